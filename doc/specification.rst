@@ -1,0 +1,491 @@
+.. ===========================================================================
+.. specification.rst -- Bluethroat-DSB specification
+.. ===========================================================================
+
+==============================
+Bluethroat-DSB specification
+==============================
+
+1. Design
+=========
+
+Bluethroat-DSB is the adaptive MMSE despreader bank of a CDMA satellite
+return-link gateway demodulator. It despreads 128 users from one shared
+baseband stream and sends one soft symbol per user and symbol to the decoder.
+It is built in IHP SG13G2 and runs at 131.072 MHz.
+
+Chips arrive at 4.096 Mchip/s as one 32-bit word per chip, holding two
+samples of 8-bit I and Q. One chip therefore arrives every 32 core cycles, and
+one symbol of 16 chips lasts 512 cycles (the symbol period). Configuration
+words travel on the same stream, tagged in TUSER.
+
+Each user owns a fractionally spaced complex filter of 32 taps, one symbol
+long. For every symbol the taps are first updated by LMS with the error of the
+user's previous symbol and then applied to the current window, so an update
+always reaches the very next symbol. A user trains on a known pilot sequence
+and then switches itself to decision-directed tracking.
+
+The design has two levels. The partition ``dsb_bank`` is hardened once and
+placed four times. Each bank holds ``LANES`` lanes (planned 2, accepted range
+1 to 2), and each lane serves 16 users at one tap per cycle. The top
+``dsb_top`` holds the stream parser and fan-out, the configuration decoder,
+the output merge, the memory BIST controller and an IEEE 1149.1 TAP.
+
+2. Numbers and algorithm
+========================
+
+2.1 Sample and tap formats
+--------------------------
+
+All values are two's complement. The formats below are exact, and the
+reference model follows them bit for bit.
+
+=================== ======= ================= ================================
+Quantity            Bits    Scale             Notes
+=================== ======= ================= ================================
+sample I, Q         8       1.0 = 128         from the chip word
+tap I, Q            16      1.0 = 16384       saturating
+accumulator I, Q    30      1.0 = 2^21        exact, never overflows
+soft symbol I, Q    8       1.0 = 128         saturating
+pilot, decision     8       +-64              QPSK points
+error I, Q          9       1.0 = 128         range -192 to +191
+update term I, Q    17      1.0 = 16384       before the step shift
+=================== ======= ================= ================================
+
+2.2 Window and taps
+-------------------
+
+Chips are numbered by an 8-bit chip index ``c`` that counts accepted chip
+words from 0 after reset and wraps at 256. A window of a user is the 16 chips
+that end at its end index ``E``. Tap ``k`` (0 to 31) multiplies sample
+``k mod 2`` of chip ``E - 15 + floor(k/2)``, where sample 0 is the on-time
+sample and sample 1 the half-chip sample.
+
+2.3 Update, apply, decision and error
+-------------------------------------
+
+A job processes one window ``E`` of one user. ``L`` is the end index of the
+window that the user processed last, ``x`` the current window, ``x'`` the
+window ending at ``L`` and ``e`` the error that the previous job left. For
+every tap, in order k = 0 to 31:
+
+.. code-block:: text
+
+   g_I   = e_I * x'_I + e_Q * x'_Q
+   g_Q   = e_Q * x'_I - e_I * x'_Q
+   w_I   = sat16(w_I + (g_I >>> mu))
+   w_Q   = sat16(w_Q + (g_Q >>> mu))
+   acc_I = acc_I + w_I * x_I - w_Q * x_Q
+   acc_Q = acc_Q + w_I * x_Q + w_Q * x_I
+
+``>>>`` is an arithmetic shift right, which rounds toward minus infinity, and
+``mu`` is the user's step field (0 to 15). The updated tap is written back to
+the tap memory and used in the apply step of the same job. After tap 31:
+
+.. code-block:: text
+
+   s_I = sat8(acc_I >>> 14)              s_Q = sat8(acc_Q >>> 14)
+   d_I = (s_I < 0) ? -64 : +64           d_Q = (s_Q < 0) ? -64 : +64
+   r   = pilot point while training, else d
+   e_I = r_I - s_I                       e_Q = r_Q - s_Q
+
+The job emits the soft symbol ``s`` and leaves ``e`` and ``L = E`` for the
+user's next job. ``sat16`` and ``sat8`` clamp to the signed range of their
+width.
+
+2.4 Fresh taps
+--------------
+
+A user with its fresh flag set uses zero in place of every tap read from
+memory and zero for ``e``, so its first job applies all-zero taps and emits a
+zero symbol. The job writes every updated tap back, which initializes the
+user's 32 words of tap memory, and clears the flag. The flag is set by reset,
+at the end of a memory BIST run and by a restart of training (section 3.4). The
+tap memories are never cleared and never return unwritten data to a lane.
+
+2.5 Pilot sequence and training
+-------------------------------
+
+Each user has a 9-bit pilot generator, a Fibonacci shift register with the
+polynomial x^9 + x^5 + 1. A restart of training loads it with ``{2'b01, u}``,
+where ``u`` is the 7-bit user ID, so the value is never zero. Each training job
+takes its pilot point from the register before stepping it (bit 0 gives I and
+bit 1 gives Q, and a bit of 1 means -64), and then steps the register twice.
+One step shifts left by one and enters ``s[8] ^ s[4]`` at bit 0.
+
+A user in training mode counts its training jobs. The first 32 jobs after a
+restart use the pilot point, and every later job uses the decision. The switch
+to tracking is therefore made by the count and never changes the mode field,
+so a configuration write and a job never write the same register. A user
+configured to tracking uses the decision on every job.
+
+3. Users, windows and jobs
+==========================
+
+3.1 User mapping
+----------------
+
+User ``u`` (0 to 127) maps to lane ``u[6]``, bank ``u[5:4]`` and slot
+``u[3:0]``. With ``LANES = 1`` all four banks still carry users 0 to 63. A
+configuration word for a user ID of ``64 * LANES`` or more is dropped and
+counted in ``cfg_drops``.
+
+3.2 Configuration fields
+------------------------
+
+Each user has the three configuration fields below. Reset sets every user to
+off, step 0 and offset 0.
+
+========= ====== =============================================================
+Field     Bits   Meaning
+========= ====== =============================================================
+mode      2      0 off, 1 training, 2 tracking, 3 off
+step      4      ``mu``, the right shift of the update term
+offset    4      window offset in chips, 0 to 15
+========= ====== =============================================================
+
+A user's windows end at the chip indices ``E`` with
+``(E - offset) mod 16 = 15``. After reset the next end index of every user is
+15. An off user emits nothing, but its window marks keep advancing. When a
+window completes while its user is off, the user's next job uses zero for
+``e``, because the window that it processed last may no longer be in the
+history.
+
+3.3 When a configuration write takes effect
+-------------------------------------------
+
+A configuration word that is accepted on the stream after chip ``c`` and
+before chip ``c + 1`` takes effect from the window that ends at chip ``c + 2``.
+Windows that end at ``c + 1`` or earlier use the old values, however late
+their job starts. The rule depends only on the order of words on the stream,
+so the sender can predict it and the lane's backlog never changes it.
+
+A write of the offset is applied as a signed step ``new - old`` (-15 to +15)
+to the user's next end index when chip ``c + 1`` arrives, after the window
+ending at ``c + 1`` has been checked. If the stepped end index is then less
+than two chips ahead of ``c + 1``, 16 is added to it. No window is skipped
+silently and no window is started twice, and a step never leaves the next end
+index in the past.
+
+3.4 Restart of training
+-----------------------
+
+A write of mode 1 (training) restarts training, even for a user that is
+already training. The first job of the user for a window ending at ``c + 2``
+or later starts with fresh taps, zero error, a training count of zero and the
+pilot generator loaded. Jobs for earlier windows that are still pending run
+first, as before the write.
+
+3.5 Jobs and the queue
+----------------------
+
+When chip ``E`` arrives, every user whose window ends at ``E`` and whose mode
+is training or tracking gets a pending job. A user can have two pending jobs.
+A window that completes while two jobs of the same user are pending is
+dropped and counted in ``window_drops``. Jobs of one user run in the order of
+their windows.
+
+Each lane runs one job at a time, one tap per cycle, back to back. Among the
+pending jobs it takes the oldest window first, and among equal windows the
+lowest slot. A job never starts while the previous job of the same slot is
+still in the lane, because its error is not yet known. The lane then runs
+another pending job, or waits when there is none.
+
+3.6 Early start
+---------------
+
+A lane with no pending job starts early on the user whose window ends with the
+next chip (the lowest slot if there are several, and not a slot whose previous
+job is still in the lane). It runs taps 0 to 29 from the history and, if the
+awaited chip is still missing, waits before tap 30 until that chip has been
+written to the history. Taps 30 and 31 then read it from the history by its
+chip index, so a late chip, or a chip that arrives while the lane waits, can
+never be taken for the awaited one. When the awaited chip arrives, the
+early-started window is not queued again. Readiness changes only when a chip
+arrives, so an early start costs no throughput.
+
+3.7 Backlog and late chips
+--------------------------
+
+With 16 active users a lane is fully booked, and time lost to a late chip is
+never recovered, so the backlog persists. No window is lost while the
+accumulated lateness stays below one symbol period (512 cycles). Beyond that,
+windows are dropped as in section 3.5 and counted. The history holds 256
+chips, which covers every window that a backlog within the pending limit can
+still read.
+
+3.8 Throughput and latency
+--------------------------
+
+A lane carries 16 users at 256 ksym/s each, so the design carries 128 users
+and emits 128 soft symbols per symbol period in steady state.
+
+The idle latency is measured from the cycle in which the last chip word of a
+user's window is accepted on ``s_axis`` to the cycle in which that user's soft
+symbol is presented on ``m_axis`` with ``m_axis_tready`` high, while the
+user's lane has no other job. Its limit is 50 cycles. The budget below holds
+when all eight lanes finish in one cycle.
+
+===================================================== ========
+Stage                                                 Cycles
+===================================================== ========
+input register, parser and fan-out register           2
+chip register in the bank                             1
+history write and read of the awaited chip            3
+taps 30 and 31: update, apply, accumulate             5
+final sum, scaling and saturation, bank output        3
+merge register, wait behind seven lanes, arbiter      10
+m_axis output register                                1
+total                                                 25
+===================================================== ========
+
+4. Streams
+==========
+
+4.1 Input stream
+----------------
+
+``s_axis`` carries one chip word or one configuration word per transfer.
+``s_axis_tuser`` is 0 for a chip word and 1 for a configuration word.
+``s_axis_tlast`` is accepted and ignored. ``s_axis_tready`` is high at all
+times except during reset, during the two cycles after the reset is released
+and during a memory BIST run. The front end must not send more than one chip
+word in 32 cycles on average.
+
+4.2 Output stream
+-----------------
+
+``m_axis`` carries one soft symbol per transfer. Each lane feeds an output
+FIFO of eight entries, and an arbiter serves the lanes round robin. When a
+lane's FIFO is full, a new symbol of that lane is dropped and counted in
+``symbol_drops``. Dropping a symbol never changes the user's state. Symbols of
+one user leave in the order of their windows, and the order between users is
+free. ``m_axis_tvalid`` stays high until the word is taken and the word does
+not change meanwhile.
+
+The word formats are given in the interface specification.
+
+5. Memories
+===========
+
+Every bank holds the macros below. Each sits behind a wrapper that ties
+``A_DLY`` and ``B_DLY`` to 1, ties the functional byte masks high and joins
+each port's ``CLK`` and ``BIST_CLK`` to one clock net.
+
+============================ ================================== ===================== ===========================
+Instance                     Macro                              Port A                Port B
+============================ ================================== ===================== ===========================
+lane tap memory (per lane)   RM_IHPSG13_2P_512x32_c2_bm_bist    read tap (slot*32+k)  write updated tap
+current-window history       RM_IHPSG13_2P_256x32_c2_bm_bist    write chip            read, lanes alternate
+previous-window history      RM_IHPSG13_2P_256x32_c2_bm_bist    write chip            read, lanes alternate
+============================ ================================== ===================== ===========================
+
+A tap word holds I in bits 15:0 and Q in bits 31:16. Both history copies hold
+the same chips at address ``c``. Lane 0 reads the history on even cycles and
+lane 1 on odd cycles, and each read returns both samples of one chip, which
+serve two taps.
+
+The ports never meet on one address. A tap is read on port A and written on
+port B four cycles later, and the same tap is read again only by the next job
+of that slot, which cannot start until the write has been made. A chip is
+written on port A and read on port B no earlier than the cycle after the
+write.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The two clocks are listed below.
+
+======= ======= =============================== =================================
+Clock   Port    Period                          Reaches
+======= ======= =============================== =================================
+clk     clk     7.6294 ns (func, mbist),        everything but the TAP,
+                40 ns (shift)                   and the TAP too in test mode
+tck     tck     50 ns, asynchronous to clk      the TAP and its data registers
+======= ======= =============================== =================================
+
+Every crossing between clk and tck is a one-bit control through a two-stage
+synchronizer, or held data qualified by such a control.
+
+6.2 Resets
+----------
+
+``rst_n`` resets the clk domain and is released through a two-stage
+synchronizer in the top and again in each partition. ``trst_n`` resets the TAP
+controller and its instruction register directly, without a release
+synchronizer, because TMS is high while it is released and the controller
+stays in Test-Logic-Reset. A host can therefore move the TAP on the first TCK
+edge after ``trst_n`` rises. The TAP's data registers are released through a
+two-stage synchronizer on tck.
+
+The outcome of each reset alone is given below. No port accepts a transfer
+while the logic behind it is in reset.
+
+=================================== ==========================================================
+Event                               Outcome
+=================================== ==========================================================
+``rst_n`` in mid-traffic            Every user is off with fresh taps, the chip index restarts
+                                    at 0, pending jobs and output FIFOs are emptied and the
+                                    counters are cleared. ``s_axis_tready`` and
+                                    ``m_axis_tvalid`` are low until two cycles after release.
+                                    The TAP is not disturbed.
+``rst_n`` during a BIST run         The run is abandoned. The TAP's status copy keeps its last
+                                    value, and a start bit still set does not start a new run.
+``rst_n`` after a finished run      As in mid-traffic, and no run is started although the start
+                                    bit is still set. The TAP still reads the finished run.
+``trst_n`` in mid-traffic           The TAP returns to Test-Logic-Reset with IDCODE selected and
+                                    its start bit cleared. Traffic is not disturbed.
+``trst_n`` during a BIST run        The run completes. Once its done flag is synchronized, the
+                                    TAP's status copy takes done and the fail flags.
+=================================== ==========================================================
+
+6.3 Modes
+---------
+
+The design has the three modes below.
+
+======= ============== ========================================================
+Mode    clk            Conditions
+======= ============== ========================================================
+func    131.072 MHz    ``test_mode`` 0, ``scan_en`` 0, BIST enable 0
+mbist   131.072 MHz    ``test_mode`` 0, ``scan_en`` 0, BIST enable 1
+shift   25 MHz         ``test_mode`` 1, ``scan_en`` timed as an input
+======= ============== ========================================================
+
+In test mode the asynchronous resets are held inactive, the reset
+synchronizers are bypassed and the TAP is clocked from clk through a test
+clock multiplexer, so the whole design shifts on one clock. ``scan_out`` and
+``tdo`` are forced to 0 outside test mode and ``tdo`` is also held at 0 in test
+mode, because in shift mode the TCK domain runs on the 40 ns clock and its
+output budget would leave a negative window.
+
+7. Memory BIST
+==============
+
+A run is started by a rising edge of the start bit in the TAP's ``MBIST_CTRL``
+register. The clk-side edge detector resets to the seen state, so a start bit
+that is still set across ``rst_n`` does not start a second run. During a run
+``s_axis_tready`` is low, the lanes are held and every macro is on its BIST
+port.
+
+The controller runs March C- on all macros in parallel, first through port A
+and then through port B, so the two ports never write one word in one cycle.
+March C- is the sequence w0 up, (r0, w1) up, (r1, w0) up, (r0, w1) down,
+(r1, w0) down, r0, with solid data backgrounds. One pass covers 512
+addresses in 5,120 cycles, and a run takes 10,240 cycles and a few cycles of
+pipeline. The 256-word macros ignore addresses 256 to 511 and their compares
+are masked there.
+
+Each bank compares the read data at its capture registers with the expected
+value and keeps a sticky fail flag for each macro and port. Flags are cleared
+at the start of a run. At the end of a run every user in every bank is set to
+off with fresh taps, pending jobs are emptied and the chip index restarts at
+0, because March C- leaves zeros in the tap and history memories. The TAP
+keeps its own copy of done and the fail flags, taken while the synchronized
+done flag is high.
+
+8. Floorplan
+============
+
+Utilization is the standard-cell area over the placeable area, which is the
+core less the macros and their 10 um halos. It starts at 62% in ``dsb_bank``
+and 66% in the top's own area, and it fixes the outline at RTL freeze.
+
+The die is a 2x2 array of banks with a horizontal spine of top logic between
+the two rows. Data flows west to east along the spine: the input stream
+enters at the west end beside the clock corner, the configuration decoder,
+MBIST controller and TAP sit near the centre, and the output merge sits at
+the east end beside the output pins. Plain channels carry wires and repeaters
+only and are at most 60 um wide.
+
+The banks are placed R0 (southwest), MY (southeast), MX (northwest) and R180
+(northeast), so that every bank's pin edge faces the spine. Inside a bank the
+four macros stand in one column along the bank's outer side, in pairs whose
+pin edges face each other across a pin channel of 100 um. From the spine
+side: lane 0 tap memory, channel A, current history, previous history,
+channel B, lane 1 tap memory. The capture registers for read data sit in the
+channels at the macro pins.
+
+The estimates below count 10 um halos and the pin channels. The outline is
+set from the synthesized cell areas at RTL freeze.
+
+====================================== ================================
+Item                                   Estimate
+====================================== ================================
+macro column with two pin channels     703 x 943 um
+bank outline                           1.36 x 1.10 mm
+spine height                           185 um
+die                                    2.86 x 2.40 mm (6.9 mm2), 1.19:1
+====================================== ================================
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2 for
+power.
+
+9. Clock structure
+==================
+
+clk enters at the southwest corner. A trunk of placed buffers runs up the west
+channel to the spine, east along the spine to the die centre, and splits into
+an H whose four ends reach the bank clock pins at the middle of each bank's
+spine edge. The trunk from the corner to each partition is routed at double
+width and double spacing, because it carries long-life current at 125 C. The
+top's own registers hang off the trunk through leaf trees balanced against the
+partitions' insertion delay.
+
+The clock budgets at the slow corner (1.08 V, 125 C) are given below.
+
+=========================================== ======= ==================================
+Budget                                      Limit   Plan
+=========================================== ======= ==================================
+insertion delay, clk pin to any clock pin   5.1 ns  trunk 1.6 ns, partition tree 1.4 ns
+skew over every register and macro pin      0.7 ns  0.35 flop spread, 0.1 between
+                                                    levels, 0.15 SRAM advance
+=========================================== ======= ==================================
+
+The 512x32 read takes 6.60 ns at the slow corner and 6.93 ns with OCV, so the
+capture registers sit at the macro pins and the SRAM clock pins are taken
+about 0.15 ns earlier than the flops. The SRAM inputs need 1.0 ns of hold at
+the slow corner and 0.4 ns at the fast one, so hold is repaired at both
+corners.
+
+10. Power
+=========
+
+Each rail enters through six TopMetal2 taps, three on the north edge and
+three on the south, at one sixth, one half and five sixths of the die width.
+Vertical TopMetal2 trunks join each north tap to its south tap and horizontal
+TopMetal2 straps join the trunks. The partition grid is TopMetal1 (vertical)
+and Metal5 (horizontal) over Metal1 rails, and Metal5 stripes cross the SRAMs
+to reach their Metal4 supply pins. ``VDDARRAY`` of every SRAM is joined to
+``VDD``.
+
+The peak workload is all 128 users in decision-directed tracking on a
+full-scale noise input. The supply budgets at 1.25 times its power are shared
+between the levels as below.
+
+=============================== ================================= ======================================
+Budget                          Limit                             Split
+=============================== ================================= ======================================
+static IR drop per rail         2%                                1.0% top, 1.0% partition
+                                                                  (0.8% each at 1.0 times)
+current in supply wires, vias   70% of the LEF DC limit derated   38.5% of the LEF value
+                                to 55%                            (30.8% at 1.0 times)
+=============================== ================================= ======================================
+
+The LEF gives the cut layers' limit as one value per layer. Until the kit's
+process specification settles whether it is per cut or per square micron of
+cut, the stricter reading is used.
+
+11. Test
+========
+
+Every flip-flop is a scan flop and every clock gate is an ``sg13g2_slgcp_1``
+with its scan enable on ``scan_en``. Each partition has four chains. The top
+has 20 chains: top chain ``4b + c`` runs through chain ``c`` of bank ``b``,
+and chains 16 to 19 run through the top's own flops. No chain ends on the
+first stage of a synchronizer. Lockup latches (``sg13g2_dllrq_1``) separate
+the edges where a chain changes clock edge.
