@@ -96,8 +96,8 @@ Bits    Field        Content
 ==================
 
 The ports of ``dsb_bank`` are listed below. Every port except clk, rst_n,
-bank_id and the scan ports is registered inside the partition, and every signal pin lies
-on the partition edge that faces the spine.
+bank_id and the scan ports is registered inside the partition, and every
+signal pin lies on the partition edge that faces the spine.
 
 =============== ===== ====== =====================================================
 Port            Dir   Width  Function
@@ -166,8 +166,9 @@ Code        Name     Bits   Content
 ``MBIST_CTRL`` is a written register: Update-DR loads the shifted bit, and
 Capture-DR loads the current value. ``MBIST_STATUS`` captures the TAP's own
 copy of done and the fail flags. The copy is cleared by ``trst_n`` and by a
-rising edge of the start bit, and loads while the synchronized done flag is
-high.
+rising edge of the start bit, and loads when the synchronized done flag rises.
+The start bit is cleared in Test-Logic-Reset, whether that state is reached
+through ``trst_n`` or through TMS.
 
 The counters are 16-bit, saturate at 65,535 and are cleared by ``rst_n``.
 Selecting ``COUNTERS`` in Update-IR raises a request that is synchronized into

@@ -48,7 +48,7 @@ tap I, Q            16      1.0 = 16384       saturating
 accumulator I, Q    30      1.0 = 2^21        exact, never overflows
 soft symbol I, Q    8       1.0 = 128         saturating
 pilot, decision     8       +-64              QPSK points
-error I, Q          9       1.0 = 128         range -192 to +191
+error I, Q          9       1.0 = 128         range -191 to +192
 update term I, Q    17      1.0 = 16384       before the step shift
 =================== ======= ================= ================================
 
@@ -248,8 +248,9 @@ total                                                 25
 ``s_axis`` carries one chip word or one configuration word per transfer.
 ``s_axis_tuser`` is 0 for a chip word and 1 for a configuration word.
 ``s_axis_tlast`` is accepted and ignored. ``s_axis_tready`` is high at all
-times except during reset, during the two cycles after the reset is released
-and during a memory BIST run. The front end must not send more than one chip
+times except during reset, during the eight cycles after ``rst_n`` is released
+(which cover the release synchronizers of the top and of the partitions) and
+during a memory BIST run. The front end must not send more than one chip
 word in 32 cycles on average.
 
 4.2 Output stream
@@ -329,8 +330,9 @@ Event                               Outcome
 =================================== ==========================================================
 ``rst_n`` in mid-traffic            Every user is off with fresh taps, the chip index restarts
                                     at 0, pending jobs and output FIFOs are emptied and the
-                                    counters are cleared. ``s_axis_tready`` and
-                                    ``m_axis_tvalid`` are low until two cycles after release.
+                                    counters are cleared. ``s_axis_tready`` is low until
+                                    eight cycles after release, and ``m_axis_tvalid`` is low
+                                    until a symbol is ready.
                                     The TAP is not disturbed.
 ``rst_n`` during a BIST run         The run is abandoned. The TAP's status copy keeps its last
                                     value, and a start bit still set does not start a new run.
@@ -384,8 +386,9 @@ value and keeps a sticky fail flag for each macro and port. Flags are cleared
 at the start of a run. At the end of a run every user in every bank is set to
 off with fresh taps, pending jobs are emptied and the chip index restarts at
 0, because March C- leaves zeros in the tap and history memories. The TAP
-keeps its own copy of done and the fail flags, taken while the synchronized
-done flag is high.
+keeps its own copy of done and the fail flags, taken when the synchronized
+done flag rises. A copy taken later could see the flags already cleared by
+``rst_n`` while done still reads high through the synchronizer.
 
 8. Floorplan
 ============

@@ -1,0 +1,86 @@
+.. ===========================================================================
+.. design_review.rst -- review findings against the plan
+.. ===========================================================================
+
+============================
+Bluethroat-DSB design review
+============================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second pass read the plan for ordering and reset hazards. Each
+finding that held is listed below with its fix and the test or run that
+covers it. The status column names the run that showed the outcome, or says
+that it is still open.
+
+2. Findings of the first pass
+=============================
+
+The findings of the first pass are listed below.
+
+==== =============================================== ======== =============================================== ======================================== ==============
+ID   Failing case                                    Severity Fix                                             Covered by                               Status
+==== =============================================== ======== =============================================== ======================================== ==============
+R1   Eight aligned users, one per lane, all lanes    high     An idle lane starts early on the user whose     bench run latency: eight aligned single  open
+     idle: a 47-cycle pass ends in every lane in one          window ends with the next chip and reads the    users, and seven lanes fully booked,
+     cycle, and the last symbol leaves after 54               awaited chip as soon as it is written           FIGURE idle_latency_cycles (limit 50)
+     cycles.
+R2   One chip 40 cycles late on a fully booked lane  high     Next and last end index per user, two pending   bench run late_chip: 40-cycle gap and    open
+     merges two windows of one user, and an offset            jobs per user in completion order, signed       offset steps of +1 and -1 at the window
+     step of +-1 duplicates or skips a window.                offset step, update from the window processed   boundary, checked against the model
+                                                              last
+R3   rst_n alone after a finished BIST run restarts  medium   Edge-started BIST with the detector reset to    bench run resets: rst_n after a run,     open
+     BIST over live traffic.                                  seen, the TAP's own status copy, s_axis_tready  trst_n during a run
+                                                              low during a run
+R4   A configuration write during a job is lost to   medium   The lane writes back only the fields it owns,   bench run config_timing: writes at every open
+     the job's write-back.                                    and the switch to tracking is made by the       cycle offset of a job
+                                                              training count, not by writing the mode
+R5   With LANES = 1 only 32 of 64 users are served.  medium   lane = u[6], bank = u[5:4], slot = u[3:0], IDs  make target for LANES = 1: users 0 to 63  open
+                                                              of 64 x LANES or more dropped and counted       produce symbols, user 64 is dropped
+R6   One March sweep over 512 addresses fails the    medium   Addresses per macro depth with masked           bench run mbist (FIGURE                  open
+     256-word macros, and both ports stepping                 compares, port A then port B                    mbist_macros_passed) and a planted read
+     together write one word twice.                                                                           fault that sets exactly one flag
+R7   A 70 um pin channel cannot carry 230 nets out   medium   100 um channels, checked at global route first  the partition's first global route and    open
+     of one mouth.                                                                                            its congestion map
+R8   Tap memories are read before they are ever      medium   Fresh-taps flag set by reset, BIST and a        four-state reset check, and bench run    open
+     written.                                                 restart of training                             training from reset
+R9   A 0.4 ns SRAM clock advance leaves 0.1 ns of    high     Advance of about 0.15 ns, skew budget 0.6 ns    flat timing script: insertion delay and  open
+     skew budget for the flops.                                                                               skew at every corner
+R10  SRAM input hold fails at the slow corner by     medium   Hold repaired at both corners, BIST inputs      partition sign-off timing, hold at slow  open
+     0.48 ns.                                                 from shared nets                                and fast
+R11  tdo in shift mode has a negative window.        high     tdo held at 0 in test mode                      top sign-off timing in shift mode and a  open
+                                                                                                              scan-mode simulation showing tdo constant
+R12  Halos were left out of the outline estimate.    medium   Outline estimated with halos and 100 um         utilization script on the placed levels  open
+                                                              channels
+R13  The LEF's cut current limit is ambiguous (per   note     The stricter reading holds until the kit's      electromigration script, seen to fail on open
+     cut or per square micron).                               process specification settles it                a narrowed strap
+==== =============================================== ======== =============================================== ======================================== ==============
+
+3. Findings of the second pass
+==============================
+
+The second pass gave the cases below. Each was carried into the specification
+before the RTL was written.
+
+==== =============================================== ======== =============================================== ======================================== ==============
+ID   Failing case                                    Severity Fix                                             Covered by                               Status
+==== =============================================== ======== =============================================== ======================================== ==============
+S1   A chip held back by configuration words makes   high     The lane reads the awaited chip from the        bench run late_chip: chips delayed by    open
+     an early-started job take the next chip from             history by its index and waits until it has     configuration words ahead of them
+     the chip register.                                       been written
+S2   The window at which training starts depends on  high     A write takes effect from the window that ends  bench run config_timing, checked against open
+     the user's place in the lane's queue.                    at the second chip after it, through a shadow   the model
+                                                              copy loaded at each chip
+S3   A negative offset step puts the next end index  medium   16 is added when the stepped index is less than bench run late_chip: a negative step at   open
+     in the past and silences the user.                       two chips ahead of the latest chip              every chip position
+S4   A one-chip step runs one slot twice in a row    medium   A job never starts while the previous job of    bench run late_chip: offset step of -1    open
+     before its error is known.                               its slot is in the lane                         on the last slot of a full lane
+S5   After a BIST run tracking users resume on       medium   The end of a run returns every user to off      bench run mbist: no symbol until a user   open
+     erased taps.                                             with fresh taps and restarts the chip index     is configured again
+S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the controller and instruction    bench run resets: TMS = 0, 1, 0, 0 on the open
+     ignore the first two TCK edges.                          register directly                               first edges after the release
+==== =============================================== ======== =============================================== ======================================== ==============
