@@ -1,0 +1,875 @@
+// ============================================================================
+// dsb_tb.sv -- self-checking testbench of the despreader bank
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dsb_tb;
+
+  // --------------------------------------------------------------------------
+  // Stimulus entry kinds, as written by the case generator
+  // --------------------------------------------------------------------------
+  localparam logic [7:0] KIND_CHIP            = 8'h00;
+  localparam logic [7:0] KIND_CONFIG          = 8'h01;
+  localparam logic [7:0] KIND_IDLE            = 8'h02;
+  localparam logic [7:0] KIND_RESET           = 8'h03;
+  localparam logic [7:0] KIND_BIST            = 8'h04;
+  localparam logic [7:0] KIND_MEASURE_ADD     = 8'h05;
+  localparam logic [7:0] KIND_MEASURE_CLEAR   = 8'h06;
+  localparam logic [7:0] KIND_COUNTERS        = 8'h07;
+  localparam logic [7:0] KIND_READY_LOW       = 8'h08;
+  localparam logic [7:0] KIND_LENIENT         = 8'h09;
+  localparam logic [7:0] KIND_DRAIN           = 8'h0A;
+  localparam logic [7:0] KIND_TRST            = 8'h0B;
+  localparam logic [7:0] KIND_THROUGHPUT      = 8'h0C;
+  localparam logic [7:0] KIND_JTAG_SUITE      = 8'h0D;
+  localparam logic [7:0] KIND_BYPASS_SET      = 8'h0E;
+  localparam logic [7:0] KIND_BYPASS_CHECK    = 8'h0F;
+  localparam logic [7:0] KIND_TRAINING_REPORT = 8'h10;
+  localparam logic [7:0] KIND_STATUS_CHECK    = 8'h11;
+  localparam logic [7:0] KIND_TEST_MODE       = 8'h12;
+  localparam logic [7:0] KIND_END             = 8'hFF;
+
+  localparam int STIMULUS_DEPTH  = 8192;
+  localparam int EXPECTED_DEPTH  = 8192;
+  localparam int USERS           = 128;
+  localparam int LATENCY_LIMIT   = 50;
+  localparam int BIST_CYCLES     = 10240;
+  localparam int BIST_PIPELINE   = 64;
+  localparam int RELEASE_CYCLES  = 8;
+  localparam int RELEASE_WATCH   = 300;
+  localparam int DRAIN_TIMEOUT   = 6000;
+  localparam int LOST_PER_RESET  = 3;
+  localparam real TCK_HALF_NS    = 25.0;
+  localparam real WATCHDOG_NS    = 4.0e6;
+
+  // TAP instructions
+  localparam logic [3:0] IR_IDCODE       = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL   = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_COUNTERS     = 4'b1010;
+  localparam logic [3:0] IR_BYPASS       = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE   = 32'h1D5B_0001;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+  logic        clk           = 1'b0;
+  logic        rst_n         = 1'b0;
+  logic [31:0] s_axis_tdata  = '0;
+  logic        s_axis_tuser  = 1'b0;
+  logic        s_axis_tlast  = 1'b0;
+  logic        s_axis_tvalid = 1'b0;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready = 1'b1;
+  logic        tck           = 1'b0;
+  logic        tms           = 1'b1;
+  logic        tdi           = 1'b0;
+  logic        tdo;
+  logic        trst_n        = 1'b0;
+  logic        test_mode     = 1'b0;
+  logic        scan_en       = 1'b0;
+  logic [19:0] scan_in       = '0;
+  logic [19:0] scan_out;
+
+  dsb_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run settings
+  // --------------------------------------------------------------------------
+  string test_name;
+  real   period_ns;
+  int    lanes;
+  bit    trace;
+
+  initial begin
+    period_ns = 7.6294;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // tck starts off the clk grid so the ratio stays non-integer in phase too
+  initial begin
+    #3.3;
+    forever #(TCK_HALF_NS) tck = ~tck;
+  end
+
+  initial begin
+    #(WATCHDOG_NS);
+    note_error("watchdog expired");
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // Error accounting
+  // --------------------------------------------------------------------------
+  int    errors = 0;
+  string first_error = "";
+  bit    finished = 1'b0;
+
+  function automatic void note_error(string message);
+    if (finished)
+      return;
+    $display("ERROR %0t: %s", $realtime, message);
+    if (errors == 0)
+      first_error = message;
+    errors++;
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    finished = 1'b1;
+    $finish;
+    // $finish takes effect at the end of the time step, so nothing may print after the verdict
+    wait (1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Expected symbols per user
+  // --------------------------------------------------------------------------
+  logic [39:0] stimulus [STIMULUS_DEPTH];
+  logic [39:0] expected [EXPECTED_DEPTH];
+  logic [55:0] expect_queue [USERS][$];
+
+  int epoch          = 0;
+  int leniency       = 0;
+  int skipped_total  = 0;
+  int window_skipped = 0;
+  int matched_total  = 0;
+  int received_count [USERS];
+  int training_early = 0;
+  int training_late  = 0;
+  int early_count    = 0;
+  int late_count     = 0;
+
+  function automatic int decision_error(logic [7:0] component);
+    int value;
+    int difference;
+    value = int'($signed(component));
+    difference = (value < 0 ? -64 : 64) - value;
+    return difference < 0 ? -difference : difference;
+  endfunction
+
+  function automatic string describe(logic [31:0] word);
+    return $sformatf("%08h (user %0d end %0d pilot %0d I %0d Q %0d)", word, word[22:16],
+                     word[31:24], word[23], $signed(word[7:0]), $signed(word[15:8]));
+  endfunction
+
+  function automatic void check_symbol(logic [31:0] word);
+    int user;
+    int error_sum;
+    logic [55:0] front;
+    user = int'(word[22:16]);
+    forever begin
+      if (expect_queue[user].size() == 0) begin
+        note_error($sformatf("unexpected symbol %s", describe(word)));
+        return;
+      end
+      front = expect_queue[user][0];
+      if (int'(front[39:32]) < epoch) begin
+        void'(expect_queue[user].pop_front());
+        continue;
+      end
+      // with windows dropped upstream the values diverge, so only the end index is matched
+      if (leniency == 2) begin
+        void'(expect_queue[user].pop_front());
+        if (front[31:24] == word[31:24]) begin
+          matched_total++;
+          return;
+        end
+        window_skipped++;
+        continue;
+      end
+      if (front[31:0] == word) begin
+        void'(expect_queue[user].pop_front());
+        matched_total++;
+        received_count[user]++;
+        error_sum = decision_error(word[7:0]) + decision_error(word[15:8]);
+        if (received_count[user] >= 2 && received_count[user] <= 5) begin
+          training_early += error_sum;
+          early_count++;
+        end
+        if (received_count[user] >= 37) begin
+          training_late += error_sum;
+          late_count++;
+        end
+        return;
+      end
+      if (leniency == 1) begin
+        void'(expect_queue[user].pop_front());
+        skipped_total++;
+        continue;
+      end
+      note_error($sformatf("mismatch user %0d: expected %s seen %s", user,
+                           describe(front[31:0]), describe(word)));
+      void'(expect_queue[user].pop_front());
+      return;
+    end
+  endfunction
+
+  // expectations of windows sent before entry number limit of the expected file
+  function automatic int overdue(int limit);
+    int total;
+    total = 0;
+    for (int user = 0; user < USERS; user++)
+      foreach (expect_queue[user][index]) begin
+        if (int'(expect_queue[user][index][55:40]) >= limit)
+          break;
+        total++;
+      end
+    return total;
+  endfunction
+
+  function automatic void advance_epoch();
+    int lost;
+    int lost_total;
+    epoch++;
+    lost_total = 0;
+    for (int user = 0; user < USERS; user++) begin
+      lost = 0;
+      while (expect_queue[user].size() > 0 && int'(expect_queue[user][0][39:32]) < epoch) begin
+        void'(expect_queue[user].pop_front());
+        lost++;
+      end
+      if (lost > LOST_PER_RESET)
+        note_error($sformatf("user %0d lost %0d symbols of windows long before the reset", user, lost));
+      lost_total += lost;
+    end
+    $display("epoch %0d: %0d symbols of the previous epoch were still in flight", epoch, lost_total);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stream monitors, sampled on the rising clock edge
+  // --------------------------------------------------------------------------
+  longint      cycle          = 0;
+  int          since_release  = 0;
+  bit          input_taken    = 1'b0;
+  int          chip_counter   = 0;
+  longint      accept_cycle [256];
+  bit          measured [USERS];
+  int          worst_latency  = -1;
+  int          output_count   = 0;
+  bit          held_valid     = 1'b0;
+  logic [31:0] held_data      = '0;
+  int          low_run        = 0;
+  int          longest_low    = 0;
+  bit          bist_window    = 1'b0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!rst_n)
+      since_release = 0;
+    else if (since_release < 1_000_000)
+      since_release++;
+
+    // input handshake and release timing
+    input_taken = s_axis_tvalid && s_axis_tready;
+    if (!rst_n && s_axis_tready)
+      note_error("s_axis_tready high during rst_n");
+    if (rst_n && since_release <= RELEASE_CYCLES && s_axis_tready)
+      note_error($sformatf("s_axis_tready high %0d cycles after rst_n release", since_release));
+    if (rst_n && since_release > RELEASE_CYCLES && since_release <= RELEASE_WATCH && !s_axis_tready && !bist_window)
+      note_error($sformatf("s_axis_tready low %0d cycles after rst_n release", since_release));
+    if (input_taken && !s_axis_tuser) begin
+      accept_cycle[chip_counter % 256] = cycle;
+      if (trace && !finished) $display("chip %0d accepted at cycle %0d", chip_counter, cycle);
+      chip_counter++;
+    end
+
+    // BIST holds s_axis_tready low
+    if (rst_n && !s_axis_tready) begin
+      low_run++;
+      if (low_run > longest_low)
+        longest_low = low_run;
+    end else begin
+      low_run = 0;
+    end
+
+    if (!test_mode && scan_out !== 20'h0)
+      note_error($sformatf("scan_out %05h outside test mode", scan_out));
+    if (test_mode && tdo !== 1'b0)
+      note_error("tdo high in test mode");
+
+    // output handshake and protocol
+    if (!rst_n && m_axis_tvalid)
+      note_error("m_axis_tvalid high during rst_n");
+    if (rst_n && since_release <= RELEASE_CYCLES && m_axis_tvalid)
+      note_error($sformatf("m_axis_tvalid high %0d cycles after rst_n release", since_release));
+    if (rst_n && held_valid && !m_axis_tvalid)
+      note_error($sformatf("m_axis_tvalid fell before its word %08h was taken", held_data));
+    if (rst_n && held_valid && m_axis_tvalid && m_axis_tdata != held_data)
+      note_error($sformatf("m_axis_tdata changed from %08h to %08h while waiting", held_data, m_axis_tdata));
+    held_valid = rst_n && m_axis_tvalid && !m_axis_tready;
+    held_data = m_axis_tdata;
+    if (rst_n && m_axis_tvalid && m_axis_tready) begin
+      output_count++;
+      if (trace && !finished) $display("symbol %08h at cycle %0d", m_axis_tdata, cycle);
+      if (measured[m_axis_tdata[22:16]])
+        record_latency(m_axis_tdata);
+      check_symbol(m_axis_tdata);
+    end
+  end
+
+  // idle latency from the accepted last chip word to the taken symbol word
+  function automatic void record_latency(logic [31:0] word);
+    int latency;
+    latency = int'(cycle - accept_cycle[word[31:24]]);
+    if (latency > worst_latency)
+      worst_latency = latency;
+    if (latency > LATENCY_LIMIT)
+      note_error($sformatf("idle latency %0d cycles for %s", latency, describe(word)));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // s_axis driver, changing inputs on the falling clock edge
+  // --------------------------------------------------------------------------
+  task automatic send_word(input bit is_config, input logic [31:0] word);
+    s_axis_tvalid = 1'b1;
+    s_axis_tdata  = word;
+    s_axis_tuser  = is_config;
+    s_axis_tlast  = $urandom_range(0, 1) == 1;
+    do
+      @(negedge clk);
+    while (!input_taken);
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata  = $urandom;
+    s_axis_tuser  = $urandom_range(0, 1) == 1;
+  endtask
+
+  task automatic pulse_reset(input int cycles);
+    advance_epoch();
+    rst_n = 1'b0;
+    chip_counter = 0;
+    skipped_total = 0;
+    window_skipped = 0;
+    fork
+      begin
+        repeat (cycles) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic hold_output(input int cycles);
+    fork
+      begin
+        m_axis_tready = 1'b0;
+        repeat (cycles) @(negedge clk);
+        m_axis_tready = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    int missing;
+    waited = 0;
+    while (overdue(limit) > 0 && waited < DRAIN_TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int user = 0; user < USERS; user++) begin
+      missing = 0;
+      while (expect_queue[user].size() > missing && int'(expect_queue[user][missing][55:40]) < limit)
+        missing++;
+      if (missing > 0)
+        note_error($sformatf("missing %0d symbols of user %0d, first %s", missing, user,
+                             describe(expect_queue[user][0][31:0])));
+      repeat (missing) void'(expect_queue[user].pop_front());
+    end
+  endtask
+
+  task automatic measure_throughput(input int cycles);
+    fork
+      begin
+        int first;
+        int symbols;
+        int per_period;
+        first = output_count;
+        repeat (cycles) @(negedge clk);
+        symbols = output_count - first;
+        per_period = symbols * 512 / cycles;
+        $display("FIGURE symbols_per_period %0d", per_period);
+        if (per_period != 64 * lanes)
+          note_error($sformatf("%0d symbols per period in steady state, expected %0d", per_period, 64 * lanes));
+      end
+    join_none
+  endtask
+
+  // --------------------------------------------------------------------------
+  // JTAG host, changing TMS and TDI on the falling TCK edge
+  // --------------------------------------------------------------------------
+  bit jtag_busy = 1'b0;
+
+  // the host parks the TAP in Run-Test/Idle or Test-Logic-Reset
+  always @(posedge tck)
+    if (!jtag_busy && tdo !== 1'b0)
+      note_error("tdo high while the TAP is parked");
+
+  task automatic claim_tap();
+    wait (!jtag_busy);
+    jtag_busy = 1'b1;
+  endtask
+
+  task automatic release_tap();
+    jtag_busy = 1'b0;
+  endtask
+
+  task automatic tap_step(input bit tms_value, input bit tdi_value, output bit tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // a step outside the shift states, where tdo must stay low
+  task automatic tap_move(input bit tms_value);
+    bit sampled;
+    tap_step(tms_value, 1'b0, sampled);
+    if (sampled !== 1'b0)
+      note_error("tdo high outside a shift state");
+  endtask
+
+  task automatic tap_idle(input int steps);
+    repeat (steps) tap_move(1'b0);
+  endtask
+
+  task automatic tap_reset();
+    repeat (5) tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    bit sampled;
+    data_out = '0;
+    for (int index = 0; index < bits; index++) begin
+      tap_step(index == bits - 1, data_in[index], sampled);
+      data_out[index] = sampled;
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic [63:0] data_out;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(4, {60'b0, code}, data_out);
+    captured = data_out[3:0];
+    if (captured !== 4'b0001)
+      note_error($sformatf("instruction register captured %04b, expected 0001", captured));
+  endtask
+
+  task automatic tap_dr(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(bits, data_in, data_out);
+  endtask
+
+  task automatic select(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+  endtask
+
+  task automatic check_idcode(input string where);
+    logic [63:0] data_out;
+    tap_dr(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      note_error($sformatf("IDCODE %08h %s, expected %08h", data_out[31:0], where, IDCODE_VALUE));
+  endtask
+
+  task automatic check_bypass(input string where);
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    data_in = {32'h0, $urandom};
+    tap_dr(24, data_in, data_out);
+    if (data_out[0] !== 1'b0 || data_out[23:1] !== data_in[22:0])
+      note_error($sformatf("BYPASS %s shifted %06h for %06h", where, data_out[23:0], data_in[23:0]));
+  endtask
+
+  task automatic read_counters(output logic [48:0] value);
+    logic [63:0] data_out;
+    select(IR_COUNTERS);
+    tap_idle(8);
+    tap_dr(49, 64'h0, data_out);
+    value = data_out[48:0];
+    if (!value[0])
+      note_error("COUNTERS captured without its ready bit");
+  endtask
+
+  task automatic check_counters(input logic [31:0] expected_drops);
+    logic [48:0] value;
+    claim_tap();
+    read_counters(value);
+    release_tap();
+    $display("counters: cfg_drops %0d window_drops %0d symbol_drops %0d (windows missed %0d, symbols missed %0d)",
+             value[16:1], value[32:17], value[48:33], window_skipped, skipped_total);
+    if (value[16:1] != expected_drops[15:0])
+      note_error($sformatf("cfg_drops %0d, expected %0d", value[16:1], expected_drops[15:0]));
+    if (int'(value[32:17]) != int'(expected_drops[31:16]) + window_skipped)
+      note_error($sformatf("window_drops %0d, but %0d windows gave no symbol", value[32:17],
+                           int'(expected_drops[31:16]) + window_skipped));
+    if (int'(value[48:33]) != skipped_total)
+      note_error($sformatf("symbol_drops %0d, but %0d expected symbols did not arrive",
+                           value[48:33], skipped_total));
+  endtask
+
+  // trst_n with TMS high, then TMS = 0, 1, 0, 0 from the first TCK edge
+  task automatic trst_and_idcode();
+    logic [63:0] data_out;
+    bit sampled;
+    claim_tap();
+    @(negedge tck);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    #5;
+    trst_n = 1'b1;
+    #5;
+    tms = 1'b0;
+    @(posedge tck);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift(32, 64'h0, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE)
+      note_error($sformatf("IDCODE %08h right after trst_n, expected %08h", data_out[31:0], IDCODE_VALUE));
+    release_tap();
+  endtask
+
+  task automatic status_read(output logic [32:0] status);
+    logic [63:0] data_out;
+    tap_dr(33, 64'h0, data_out);
+    status = data_out[32:0];
+  endtask
+
+  function automatic int macros_passed(logic [31:0] flags);
+    int passed;
+    passed = 0;
+    for (int bank = 0; bank < 4; bank++)
+      for (int macro = 0; macro < 4; macro++)
+        if ((lanes == 2 || macro != 3) && flags[8 * bank + 2 * macro +: 2] == 2'b00)
+          passed++;
+    return passed;
+  endfunction
+
+  // mode bit 0: trst_n during the run, bit 1: a second start edge during the run,
+  // bit 2: rst_n during the run, which abandons it
+  task automatic run_bist(input logic [2:0] mode);
+    logic [63:0] data_out;
+    logic [32:0] status;
+    int polls;
+    claim_tap();
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    bist_window = 1'b1;
+    longest_low = 0;
+    tap_dr(1, 64'h1, data_out);
+
+    if (mode[1]) begin
+      repeat (200) @(posedge tck);
+      tap_dr(1, 64'h0, data_out);
+      tap_dr(1, 64'h1, data_out);
+    end
+
+    if (mode[2]) begin
+      repeat (2000) @(negedge clk);
+      if (s_axis_tready)
+        note_error("no BIST run in progress before rst_n");
+      bist_window = 1'b0;
+      pulse_reset(8);
+      repeat (8 + RELEASE_WATCH) @(negedge clk);
+      select(IR_MBIST_CTRL);
+      tap_dr(1, 64'h1, data_out);
+      if (data_out[0] !== 1'b1)
+        note_error("MBIST_CTRL start bit lost across rst_n");
+      select(IR_MBIST_STATUS);
+      status_read(status);
+      if (status !== 33'h0)
+        note_error($sformatf("MBIST_STATUS %09h after the run was abandoned, expected the cleared copy", status));
+      $display("mbist: run abandoned by rst_n, status %09h", status);
+      release_tap();
+      return;
+    end
+
+    if (mode[0]) begin
+      repeat (120) @(posedge tck);
+      if (s_axis_tready)
+        note_error("no BIST run in progress before trst_n");
+      @(negedge tck);
+      tms = 1'b1;
+      trst_n = 1'b0;
+      repeat (3) @(negedge tck);
+      #5;
+      trst_n = 1'b1;
+      tap_move(1'b0);
+      select(IR_MBIST_CTRL);
+      tap_dr(1, 64'h0, data_out);
+      if (data_out[0] !== 1'b0)
+        note_error("MBIST_CTRL start bit survived trst_n");
+    end
+
+    select(IR_MBIST_STATUS);
+    status = '0;
+    for (polls = 0; polls < 80 && !status[0]; polls++) begin
+      repeat (40) @(posedge tck);
+      status_read(status);
+    end
+    repeat (8) @(negedge clk);
+    bist_window = 1'b0;
+    release_tap();
+
+    $display("mbist: done %0d after %0d polls, fail flags %08h, s_axis_tready low for %0d cycles",
+             status[0], polls, status[32:1], longest_low);
+    if (!status[0])
+      note_error("MBIST run did not report done");
+    if (status[32:1] != 32'h0)
+      note_error($sformatf("MBIST fail flags %08h", status[32:1]));
+    if (longest_low < BIST_CYCLES || longest_low > BIST_CYCLES + BIST_PIPELINE)
+      note_error($sformatf("s_axis_tready low for %0d cycles during the run, expected %0d and a few",
+                           longest_low, BIST_CYCLES));
+    if (!s_axis_tready)
+      note_error("s_axis_tready still low after the run reported done");
+    $display("FIGURE mbist_macros_passed %0d", status[0] ? macros_passed(status[32:1]) : 0);
+    advance_epoch();
+    chip_counter = 0;
+  endtask
+
+  task automatic status_check();
+    logic [32:0] status;
+    logic [63:0] data_out;
+    claim_tap();
+    select(IR_MBIST_STATUS);
+    status_read(status);
+    if (status !== 33'h1)
+      note_error($sformatf("MBIST_STATUS %09h after rst_n, expected the finished run (done, no fails)", status));
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h1, data_out);
+    if (data_out[0] !== 1'b1)
+      note_error("MBIST_CTRL start bit lost across rst_n");
+
+    // Test-Logic-Reset through TMS clears the start bit
+    tap_reset();
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    if (data_out[0] !== 1'b0)
+      note_error("MBIST_CTRL start bit survived Test-Logic-Reset through TMS");
+    release_tap();
+  endtask
+
+  // tdo stays low in test mode whatever the TAP sees; the design is reset afterwards
+  task automatic test_mode_check(input int cycles);
+    claim_tap();
+    test_mode = 1'b1;
+    repeat (cycles) begin
+      @(negedge clk);
+      scan_en = $urandom_range(0, 1) == 1;
+      scan_in = 20'($urandom);
+      tms = $urandom_range(0, 3) == 0;
+      tdi = $urandom_range(0, 1) == 1;
+    end
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    pulse_reset(8);
+    repeat (4) @(negedge tck);
+    trst_n = 1'b1;
+    tap_move(1'b0);
+    check_idcode("after test mode");
+    release_tap();
+  endtask
+
+  task automatic jtag_suite();
+    logic [63:0] data_in;
+    logic [63:0] data_out;
+    logic [3:0] captured;
+    logic [48:0] counters;
+    logic [3:0] unlisted [6] = '{4'b0000, 4'b0010, 4'b0111, 4'b1011, 4'b1100, 4'b1110};
+    claim_tap();
+    tap_reset();
+    check_idcode("after Test-Logic-Reset");
+
+    select(IR_BYPASS);
+    check_bypass("code 1111");
+    foreach (unlisted[index]) begin
+      select(unlisted[index]);
+      check_bypass($sformatf("code %04b", unlisted[index]));
+    end
+
+    select(IR_IDCODE);
+    data_in = {$urandom, $urandom};
+    tap_dr(64, data_in, data_out);
+    if (data_out[31:0] !== IDCODE_VALUE || data_out[63:32] !== data_in[31:0])
+      note_error($sformatf("IDCODE register shifted %016h", data_out));
+
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    if (data_out[0] !== 1'b0)
+      note_error("MBIST_CTRL start bit set after reset");
+    select(IR_MBIST_STATUS);
+    tap_dr(33, 64'h0, data_out);
+    if (data_out[32:0] !== 33'h0)
+      note_error($sformatf("MBIST_STATUS %09h without a run", data_out[32:0]));
+
+    read_counters(counters);
+    if (counters[48:1] != 48'h0)
+      note_error($sformatf("COUNTERS %013h on clean traffic", counters));
+
+    tap_reset();
+    check_idcode("after a second Test-Logic-Reset");
+    release_tap();
+    $display("jtag: IDCODE, BYPASS, unlisted codes and registers checked");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main sequence
+  // --------------------------------------------------------------------------
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case();
+    string folder;
+    int count;
+    folder = {"tests/cases/", test_name, "/"};
+    if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})) begin
+      note_error($sformatf("case %s has no stimulus or expected file", test_name));
+      finish_run();
+    end
+    foreach (stimulus[index])
+      stimulus[index] = {KIND_END, 32'h0};
+    foreach (expected[index])
+      expected[index] = {8'hFF, 32'h0};
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expected.hex"}, expected);
+    count = 0;
+    foreach (expected[index]) begin
+      if (expected[index][39:32] == 8'hFF)
+        break;
+      expect_queue[expected[index][22:16]].push_back({16'(index), expected[index]});
+      count++;
+    end
+    $display("case %s: %0d expected symbols", test_name, count);
+    if (count == 0)
+      note_error("no expected symbols loaded");
+  endtask
+
+  task automatic run_stimulus();
+    logic [7:0]  kind;
+    logic [31:0] data;
+    logic [63:0] data_out;
+    for (int index = 0; index < STIMULUS_DEPTH; index++) begin
+      kind = stimulus[index][39:32];
+      data = stimulus[index][31:0];
+      case (kind)
+        KIND_CHIP:          send_word(1'b0, data);
+        KIND_CONFIG:        send_word(1'b1, data);
+        KIND_IDLE:          repeat (data) @(negedge clk);
+        KIND_RESET:         pulse_reset(int'(data));
+        KIND_BIST:          run_bist(data[2:0]);
+        KIND_MEASURE_ADD:   measured[data[6:0]] = 1'b1;
+        KIND_MEASURE_CLEAR: measured = '{default: 1'b0};
+        KIND_COUNTERS:      check_counters(data);
+        KIND_READY_LOW:     hold_output(int'(data));
+        KIND_LENIENT:       leniency = int'(data);
+        KIND_DRAIN:         drain(int'(data));
+        KIND_TRST:          fork trst_and_idcode(); join_none
+        KIND_THROUGHPUT:    measure_throughput(int'(data));
+        KIND_JTAG_SUITE:    fork jtag_suite(); join_none
+        KIND_BYPASS_SET: begin
+          claim_tap();
+          select(IR_BYPASS);
+          release_tap();
+        end
+        KIND_BYPASS_CHECK: begin
+          claim_tap();
+          check_bypass("kept across rst_n");
+          release_tap();
+        end
+        KIND_TRAINING_REPORT: report_training();
+        KIND_STATUS_CHECK:  status_check();
+        KIND_TEST_MODE:     test_mode_check(int'(data));
+        KIND_END:           return;
+        default:            note_error($sformatf("unknown stimulus entry %010h", stimulus[index]));
+      endcase
+    end
+    note_error("stimulus has no end entry");
+  endtask
+
+  task automatic report_training();
+    int early;
+    int late;
+    early = early_count > 0 ? training_early / early_count : 0;
+    late = late_count > 0 ? training_late / late_count : 999;
+    $display("training: decision error early %0d late %0d (sum of |I| and |Q|, 1.0 = 128)", early, late);
+    if (early_count == 0 || late_count == 0 || 2 * late >= early)
+      note_error($sformatf("training error does not shrink: early %0d late %0d", early, late));
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("lanes=%d", lanes))
+      lanes = 2;
+    trace = $test$plusargs("trace");
+    $timeformat(-9, 1, " ns", 0);
+    measured = '{default: 1'b0};
+    received_count = '{default: 0};
+    load_case();
+
+    // power-up: TAP reset with TMS high, then rst_n
+    #20;
+    trst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    claim_tap();
+    tap_move(1'b0);
+    release_tap();
+
+    run_stimulus();
+    drain(EXPECTED_DEPTH);
+    wait (!jtag_busy);
+    if (worst_latency >= 0)
+      $display("FIGURE idle_latency_cycles %0d", worst_latency);
+    $display("run %s: %0d symbols matched, %0d skipped, %0d cycles", test_name, matched_total,
+             skipped_total, cycle);
+    finish_run();
+  end
+
+endmodule
