@@ -180,7 +180,9 @@ first, as before the write.
 ----------------------
 
 When chip ``E`` arrives, every user whose window ends at ``E`` and whose mode
-is training or tracking gets a pending job. A user can have two pending jobs.
+is training or tracking gets a pending job. A window that ends before chip 15
+after reset or after a BIST run would reach back before the first chip
+received, so it is skipped like the window of an off user. A user can have two pending jobs.
 A window that completes while two jobs of the same user are pending is
 dropped and counted in ``window_drops``. Jobs of one user run in the order of
 their windows.
@@ -359,10 +361,10 @@ shift   25 MHz         ``test_mode`` 1, ``scan_en`` timed as an input
 
 In test mode the asynchronous resets are held inactive, the reset
 synchronizers are bypassed and the TAP is clocked from clk through a test
-clock multiplexer, so the whole design shifts on one clock. ``scan_out`` and
-``tdo`` are forced to 0 outside test mode and ``tdo`` is also held at 0 in test
-mode, because in shift mode the TCK domain runs on the 40 ns clock and its
-output budget would leave a negative window.
+clock multiplexer, so the whole design shifts on one clock. ``scan_out`` is forced
+to 0 outside test mode. ``tdo`` is 0 whenever the TAP is not shifting, and it
+is held at 0 in test mode, because in shift mode the TCK domain runs on the
+40 ns clock and its output budget would leave a negative window.
 
 7. Memory BIST
 ==============
@@ -383,9 +385,11 @@ are masked there.
 
 Each bank compares the read data at its capture registers with the expected
 value and keeps a sticky fail flag for each macro and port. Flags are cleared
-at the start of a run. At the end of a run every user in every bank is set to
-off with fresh taps, pending jobs are emptied and the chip index restarts at
-0, because March C- leaves zeros in the tap and history memories. The TAP
+at the start of a run. At the end of a run every user in every bank returns to
+its reset state (off, step 0, offset 0, next end index 15, fresh taps),
+pending jobs are emptied and the chip index restarts at 0, because March C-
+leaves zeros in the tap and history memories. The drop counters keep their
+values. The TAP
 keeps its own copy of done and the fail flags, taken when the synchronized
 done flag rises. A copy taken later could see the flags already cleared by
 ``rst_n`` while done still reads high through the synchronizer.

@@ -45,11 +45,13 @@ module dsb_tap_update
   logic signed [TAP_BITS-1:0]    tap_i;
   logic signed [TAP_BITS-1:0]    tap_q;
 
+  // A fresh job's previous window may never have been written, so its
+  // product is forced to zero rather than relying on a zero error.
   always_ff @(posedge clk) begin
-    gradient_i <= UPDATE_BITS'(error_i) * UPDATE_BITS'(previous_i)
-                + UPDATE_BITS'(error_q) * UPDATE_BITS'(previous_q);
-    gradient_q <= UPDATE_BITS'(error_q) * UPDATE_BITS'(previous_i)
-                - UPDATE_BITS'(error_i) * UPDATE_BITS'(previous_q);
+    gradient_i <= fresh ? '0 : UPDATE_BITS'(error_i) * UPDATE_BITS'(previous_i)
+                             + UPDATE_BITS'(error_q) * UPDATE_BITS'(previous_q);
+    gradient_q <= fresh ? '0 : UPDATE_BITS'(error_q) * UPDATE_BITS'(previous_i)
+                             - UPDATE_BITS'(error_i) * UPDATE_BITS'(previous_q);
     tap_i      <= fresh ? '0 : tap_word[TAP_BITS-1:0];
     tap_q      <= fresh ? '0 : tap_word[2*TAP_BITS-1:TAP_BITS];
   end

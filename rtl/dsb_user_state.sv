@@ -24,6 +24,7 @@ module dsb_user_state
   // Chip arrival
   input  logic                          chip_valid,
   input  logic [CHIP_BITS-1:0]          chip_index,
+  input  logic                          history_ready,
 
   // Window state to the scheduler
   output logic [SLOTS-1:0]              window_complete,
@@ -201,7 +202,7 @@ module dsb_user_state
         end
         live_restart <= (mode_write & (cfg_mode == MODE_TRAINING)) | (live_restart & ~chip_valid);
         restart_flag <= (chip_valid & live_restart) | (restart_flag & ~take[slot]);
-        gap_flag     <= (window_complete[slot] & ~shadow_on_flag) | (gap_flag & ~take[slot]);
+        gap_flag     <= (window_complete[slot] & ~shadow_on[slot]) | (gap_flag & ~take[slot]);
       end
     end
 
@@ -263,7 +264,9 @@ module dsb_user_state
     end
 
     assign next_end[slot]        = end_index;
-    assign shadow_on[slot]       = shadow_on_flag;
+    // A window that reaches back before the first chip after reset or a
+    // BIST run is skipped like the window of an off user.
+    assign shadow_on[slot]       = shadow_on_flag & history_ready;
     assign shadow_training[slot] = shadow_training_flag;
     assign shadow_step[slot]     = shadow_step_value;
 
