@@ -1,0 +1,77 @@
+# ============================================================================
+# dsb_bank.toml -- sign-off configuration of the despreader partition
+# ============================================================================
+
+include = "signoff/dsb_bank.limits.toml"
+design  = "designs/dsb_bank.json"
+patience = 3
+
+[files]
+synth = "build/dsb_bank/synth/dsb_bank.v"
+def   = "build/dsb_bank/final/dsb_bank.def"
+gds   = "build/dsb_bank/final/dsb_bank.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/dsb_bank_func.sdc", "constraints/dsb_bank.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/dsb_bank_mbist.sdc", "constraints/dsb_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dsb_bank_shift.sdc", "constraints/dsb_bank.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# Scan pins: the top's 22.5 ns budget plus about 2.5 ns of feedthrough
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_ns  = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+
+# Registered partition ports: half of the period on each side of the edge
+[[timing.port]]
+name       = ["*"]
+input_pct  = 50
+output_pct = 50
+driver     = "sg13g2_buf_4"
+load_ff    = 20.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func", "mbist"]
+reason = "the top's synchronized reset, synchronized again in the partition"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode holds the reset inactive and bypasses the synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped and chains stitched after the floorplan"
