@@ -1,0 +1,122 @@
+# ============================================================================
+# load.tcl -- reading, saving and reporting one stage of a block
+# ============================================================================
+
+# Cells and technology come from the OpenROAD platform of the kit, whose via
+# rules sign-off reads the DEF with. The two-port SRAMs come from the kit.
+set ::platform    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::sram_dir    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set ::build_dir   $::env(BUILD_DIR)
+set ::report_dir  $::build_dir/reports
+file mkdir $::report_dir
+
+# ----------------------------------------------------------------------------
+# Corner names as used in the kit's file names
+# ----------------------------------------------------------------------------
+array set ::cell_corner {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m40C
+}
+array set ::sram_corner {
+  slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
+  fast  fast_1p32V_m55C
+}
+
+proc read_physical {} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  foreach memory $::memories {
+    read_lef $::sram_dir/lef/$memory.lef
+  }
+  foreach lef $::block_lefs {
+    read_lef $lef
+  }
+}
+
+proc read_timing {corner} {
+  read_liberty $::platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib
+  foreach memory $::memories {
+    read_liberty $::sram_dir/lib/${memory}_$::sram_corner($corner).lib
+  }
+  foreach view $::block_views {
+    read_liberty [string map [list CORNER $corner] $view]
+  }
+}
+
+proc set_parasitics {} {
+  source $::platform/setRC.tcl
+  set_routing_layers -signal $::signal_layers
+}
+
+# ----------------------------------------------------------------------------
+# Stage input and output
+# ----------------------------------------------------------------------------
+proc open_stage {stage {corner slow}} {
+  read_physical
+  read_timing $corner
+  read_db $::build_dir/$stage.odb
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+  if {$stage in {clock eco}} {
+    set_propagated_clock [all_clocks]
+  }
+  set_parasitics
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+# ----------------------------------------------------------------------------
+# Stage report
+# ----------------------------------------------------------------------------
+proc instance_area {filter} {
+  set area 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
+    set is_block [expr {[$master getType] eq "BLOCK"}]
+    if {($filter eq "macros") != $is_block} {
+      continue
+    }
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr count
+  }
+  return [list $count $area]
+}
+
+proc report_stage {stage} {
+  set path $::report_dir/$stage.rpt
+  lassign [instance_area cells] cell_count cell_area
+  lassign [instance_area macros] macro_count macro_area
+  set flops [llength [get_cells -hierarchical -filter "is_sequential==true"]]
+  set stream [open $path w]
+  puts $stream [format "%-24s %s" "stage" $stage]
+  puts $stream [format "%-24s %d" "standard cells" $cell_count]
+  puts $stream [format "%-24s %d" "sequential cells" $flops]
+  puts $stream [format "%-24s %.1f" "standard cell area um2" $cell_area]
+  puts $stream [format "%-24s %d" "macros" $macro_count]
+  puts $stream [format "%-24s %.1f" "macro area um2" $macro_area]
+  puts $stream [format "%-24s %.3f" "setup wns ns" [worst_slack -max]]
+  puts $stream [format "%-24s %.3f" "setup tns ns" [total_negative_slack -max]]
+  close $stream
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::report_dir/$stage.setup.rpt
+  set macro_names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macro_names [$inst getName]
+    }
+  }
+  if {$macro_names ne ""} {
+    set macro_outputs [get_pins -of_objects [get_cells $macro_names] -filter "direction==output"]
+    report_checks -path_delay max -through $macro_outputs > $::report_dir/$stage.macro_paths.rpt
+  }
+  puts [exec cat $path]
+}

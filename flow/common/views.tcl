@@ -1,0 +1,18 @@
+# ============================================================================
+# views.tcl -- abstract and timing view of a partition
+# ============================================================================
+# Run once for each corner: with several corners loaded the fast view takes
+# the slow clock-to-output and hides hold misses at the top.
+
+source $::env(FLOW_DIR)/$::env(BLOCK)/setup.tcl
+source $::env(FLOW_DIR)/common/load.tcl
+
+set corner   $::env(CORNER)
+set view_dir $::env(VIEW_DIR)
+open_stage $::env(STAGE) $corner
+estimate_parasitics -placement
+
+write_timing_model -library_name $::design\_$corner -cell_name $::design $view_dir/$::design\_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::design.lef
+}

@@ -1,0 +1,93 @@
+# ============================================================================
+# floorplan.tcl -- dsb_top outline, bank array, pins, scan swap
+# ============================================================================
+
+source $::env(FLOW_DIR)/dsb_top/setup.tcl
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/common/tracks.tcl
+source $::env(FLOW_DIR)/common/floorplan.tcl
+
+read_physical
+read_timing slow
+read_verilog $::env(NETLIST)
+link_design $::design
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+
+# ----------------------------------------------------------------------------
+# Outline from the banks and the top's own cell area
+# ----------------------------------------------------------------------------
+# Channels and margins are fixed by the plan. The spine takes what the
+# top's cells need beyond them, and never less than its minimum.
+set bank_master [[ord::get_db] findMaster dsb_bank]
+set bank_width  [ord::dbu_to_microns [$bank_master getWidth]]
+set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+set core_width  [snap_up [expr {$::west_channel + 2 * $bank_width + $::middle_channel + $::edge_margin}] $::site_width]
+set cell_area   [standard_cell_area]
+set fixed_free  [expr {($::west_channel - $::macro_halo) * 2 * $bank_height \
+                     + ($::middle_channel - 2 * $::macro_halo) * 2 * $bank_height \
+                     + ($::edge_margin - $::macro_halo) * 2 * $bank_height \
+                     + ($::edge_margin - $::macro_halo) * 2 * $core_width}]
+set spine [expr {($cell_area / $::utilization - $fixed_free) / $core_width + 2 * $::macro_halo}]
+set spine [snap_up [expr {max($spine, $::min_spine)}] $::row_height]
+set core_height [snap_up [expr {2 * $bank_height + $spine + 2 * $::edge_margin}] $::row_height]
+set margin_x    [snap_up $::core_margin $::site_width]
+set margin_y    [snap_up $::core_margin $::row_height]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+puts [format "outline: cells %.0f um2, spine %.2f um, core %.2f x %.2f um, die %.2f x %.2f um" \
+  $cell_area $spine $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+make_cell_tracks
+
+# ----------------------------------------------------------------------------
+# Bank array
+# ----------------------------------------------------------------------------
+# The west channel and the south margin here hold the core edge, so the
+# banks sit at these offsets from the core corner.
+set column_x(west) [expr {$margin_x + $::west_channel}]
+set column_x(east) [expr {$margin_x + $::west_channel + $bank_width + $::middle_channel}]
+set row_y(south)   [snap_up [expr {$margin_y + $::edge_margin}] $::row_height]
+set row_y(north)   [expr {$row_y(south) + $bank_height + $spine}]
+foreach entry $::bank_plan {
+  lassign $entry pattern orientation column row
+  set inst [find_macro $pattern dsb_bank]
+  place_macro -macro_name [$inst getName] -location [list $column_x($column) $row_y($row)] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+add_macro_halos $::macro_halo
+cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo -row_min_width 20
+
+# ----------------------------------------------------------------------------
+# Pins by edge
+# ----------------------------------------------------------------------------
+set edge_length(west)  $die_height
+set edge_length(east)  $die_height
+set edge_length(south) $die_width
+set edge_length(north) $die_width
+set edge_region(west)  left
+set edge_region(east)  right
+set edge_region(south) bottom
+set edge_region(north) top
+set ports [signal_ports]
+foreach entry $::pin_plan {
+  lassign $entry pattern edge from to
+  set names [lsearch -all -inline -glob $ports $pattern]
+  set start [format %.2f [expr {$from * $edge_length($edge)}]]
+  set end   [format %.2f [expr {$to * $edge_length($edge)}]]
+  set_io_pin_constraint -region $edge_region($edge):$start-$end -pin_names $names
+}
+place_pins -hor_layers [lindex $::pin_layers 0] -ver_layers [lindex $::pin_layers 1] -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+swap_scan_flops scan_en
+
+save_stage floorplan
+report_stage floorplan

@@ -1,0 +1,142 @@
+# ============================================================================
+# flow.mk -- make rules for the physical flow stages
+# ============================================================================
+# Tool commands come from tools/tools.mk, which must be included first.
+
+RTL_DIR        ?= rtl
+SDC_DIR        ?= constraints
+BUILD          ?= build
+FLOW_DIR       ?= flow
+OPENROAD       ?= openroad
+PICTURE         = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+
+RTL_FILES      := $(RTL_DIR)/dsb_pkg.sv $(filter-out $(RTL_DIR)/dsb_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+# Cells from the kit's OpenROAD platform, as sign-off reads them
+PLATFORM       := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB        = $(PLATFORM)/lib/sg13g2_stdcell_$(1).lib
+SRAM_512        = $(KIT_REF)/sg13g2_sram/$(1)/RM_IHPSG13_2P_512x32_c2_bm_bist$(2)
+SRAM_256        = $(KIT_REF)/sg13g2_sram/$(1)/RM_IHPSG13_2P_256x32_c2_bm_bist$(2)
+TECH_LEF       := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF       := $(PLATFORM)/lef/sg13g2_stdcell.lef
+export BANK_VIEWS := $(BUILD)/dsb_bank/views
+
+# ----------------------------------------------------------------------------
+# Per block inputs
+# ----------------------------------------------------------------------------
+dsb_bank_LIBS   := $(call CELL_LIB,slow_1p08V_125C) \
+                   $(call SRAM_512,lib,_slow_1p08V_125C.lib) \
+                   $(call SRAM_256,lib,_slow_1p08V_125C.lib)
+dsb_bank_LEFS   := $(CELL_LEF) $(call SRAM_512,lef,.lef) $(call SRAM_256,lef,.lef)
+dsb_bank_BOXES  :=
+dsb_bank_DEPS   :=
+
+dsb_top_LIBS    := $(call CELL_LIB,slow_1p08V_125C) $(BANK_VIEWS)/dsb_bank_slow.lib
+dsb_top_LEFS    := $(CELL_LEF) $(BANK_VIEWS)/dsb_bank.lef
+dsb_top_BOXES   := dsb_bank
+dsb_top_DEPS    := $(BANK_VIEWS)/dsb_bank.lef $(BANK_VIEWS)/dsb_bank_slow.lib \
+                   $(BANK_VIEWS)/dsb_bank_typ.lib $(BANK_VIEWS)/dsb_bank_fast.lib
+
+RUN_STAGE       = env $(STAGE_ENV) $(PNR_CMD) $(FLOW_DIR)/$*/$(1).tcl > $(BUILD)/$*/$(2).log 2>&1 \
+                  || { tail -30 $(BUILD)/$*/$(2).log; exit 1; }
+# The mode file sets the period and case analysis, the block file follows.
+# Both are joined into one, as they share Tcl variables.
+SDC_FILES       = $(wildcard $(SDC_DIR)/$(1)_func.sdc) $(wildcard $(SDC_DIR)/$(1).sdc)
+STAGE_ENV       = BUILD_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
+                  NETLIST=$(BUILD)/$*/synth.v SDC_FILES=$(BUILD)/$*/func.sdc
+
+.SECONDEXPANSION:
+.NOTINTERMEDIATE:
+.PHONY: views-dsb_bank check-floorplan check-floorplan-bad
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(BUILD)/%/func.sdc: $$(call SDC_FILES,$$*)
+	mkdir -p $(BUILD)/$*
+	cat $^ > $@
+
+$(BUILD)/%/synth.v: $(RTL_FILES) $(BUILD)/%/func.sdc $(SYNTH_SCRIPT) $$($$*_DEPS)
+	env DESIGN=$* RESULTS_DIR=$(BUILD)/$* THREADS=$(THREADS) \
+	  RTL_FILES="$(RTL_FILES)" SDC_FILES=$(BUILD)/$*/func.sdc \
+	  LIB_FILES="$($*_LIBS)" TECH_LEF=$(TECH_LEF) LEF_FILES="$($*_LEFS)" \
+	  BLACK_BOXES="$($*_BOXES)" DONT_USE="$(SYNTH_DONT_USE)" SDC_READ_DIRS="$(SDC_READ_DIRS) $(SDC_DIR)" \
+	  $(SYNTH_CMD) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	$(call SYNTH_SUMMARY,$(BUILD)/$*/synth.log)
+
+synth-%: $(BUILD)/%/synth.v ;
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(FLOW_DIR)/%/floorplan.tcl $(FLOW_DIR)/%/setup.tcl \
+                          $(wildcard $(FLOW_DIR)/common/*.tcl)
+	$(call RUN_STAGE,floorplan,floorplan)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb $(FLOW_DIR)/%/pdn.tcl
+	$(call RUN_STAGE,pdn,pdn)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb $(FLOW_DIR)/%/place.tcl
+	$(call RUN_STAGE,place,place)
+
+$(BUILD)/%/placed.def: $(BUILD)/%/place.odb
+	cp $(BUILD)/$*/place.def $@
+
+$(BUILD)/%/placed.png: $(BUILD)/%/placed.def scripts/picture.tcl
+	env DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" $(PICTURE) scripts/picture.tcl
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/place.odb $(FLOW_DIR)/%/route.tcl
+	$(call RUN_STAGE,route,groute)
+
+$(BUILD)/%/congestion.png: $(BUILD)/%/groute.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $(BUILD)/$*/groute.def $(BUILD)/$*/reports/groute.congestion.rpt $@ $($*_LEFS)
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb $(FLOW_DIR)/%/clock.tcl
+	$(call RUN_STAGE,clock,clock)
+
+# A placement ECO, for example: make eco-dsb_bank ECO_FILE=eco/fix.tcl
+ECO_STAGE      ?= clock
+eco-%: $(BUILD)/%/$(ECO_STAGE).odb $(FLOW_DIR)/%/eco.tcl
+	test -f "$(ECO_FILE)"
+	env $(STAGE_ENV) ECO_STAGE=$(ECO_STAGE) ECO_FILE=$(ECO_FILE) $(PNR_CMD) $(FLOW_DIR)/$*/eco.tcl \
+	  > $(BUILD)/$*/eco.log 2>&1 || { tail -30 $(BUILD)/$*/eco.log; exit 1; }
+
+floorplan-%: $(BUILD)/%/floorplan.odb ;
+pdn-%: $(BUILD)/%/pdn.odb ;
+place-%: $(BUILD)/%/placed.def $(BUILD)/%/placed.png ;
+groute-%: $(BUILD)/%/groute.odb $(BUILD)/%/congestion.png ;
+clock-%: $(BUILD)/%/clock.odb ;
+
+# ----------------------------------------------------------------------------
+# Partition views, one session per corner
+# ----------------------------------------------------------------------------
+# The clock port's driving cell would count into every arc of the views
+$(BANK_VIEWS)/views.sdc: $(BUILD)/dsb_bank/func.sdc
+	mkdir -p $(BANK_VIEWS)
+	grep -v "set_driving_cell" $< > $@
+
+$(BANK_VIEWS)/dsb_bank_%.lib: $(BUILD)/dsb_bank/place.odb $(BANK_VIEWS)/views.sdc $(FLOW_DIR)/common/views.tcl
+	env BUILD_DIR=$(BUILD)/dsb_bank FLOW_DIR=$(FLOW_DIR) SDC_FILES=$(BANK_VIEWS)/views.sdc \
+	  VIEW_DIR=$(BANK_VIEWS) CORNER=$* BLOCK=dsb_bank STAGE=place \
+	  $(PNR_CMD) $(FLOW_DIR)/common/views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -30 $(BANK_VIEWS)/$*.log; exit 1; }
+
+$(BANK_VIEWS)/dsb_bank.lef: $(BANK_VIEWS)/dsb_bank_slow.lib
+
+views-dsb_bank: $(BANK_VIEWS)/dsb_bank_slow.lib $(BANK_VIEWS)/dsb_bank_typ.lib \
+                $(BANK_VIEWS)/dsb_bank_fast.lib $(BANK_VIEWS)/dsb_bank.lef
+
+# ----------------------------------------------------------------------------
+# Floorplan checks
+# ----------------------------------------------------------------------------
+CHECK = $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/dsb_bank/placed.def $(BUILD)/dsb_top/placed.def
+	env BLOCK=dsb_bank DEF_FILE=$(BUILD)/dsb_bank/placed.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" $(CHECK)
+	env BLOCK=dsb_top DEF_FILE=$(BUILD)/dsb_top/placed.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $(dsb_top_LEFS)" $(CHECK)
+
+# A floorplan with the bank's macros turned and its pins moved must fail
+check-floorplan-bad: $(BUILD)/dsb_bank/placed.def
+	env DEF_FILE=$< OUT_FILE=$(BUILD)/dsb_bank/bad.def LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" \
+	  $(OPENROAD) -exit -no_splash scripts/spoil_floorplan.tcl
+	! env BLOCK=dsb_bank DEF_FILE=$(BUILD)/dsb_bank/bad.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" $(CHECK)
