@@ -7,9 +7,9 @@ design  = "designs/dsb_bank.json"
 patience = 3
 
 [files]
-synth = "build/dsb_bank/synth/dsb_bank.v"
-def   = "build/dsb_bank/final/dsb_bank.def"
-gds   = "build/dsb_bank/final/dsb_bank.gds"
+synth = "build/dsb_bank/synth.v"
+def   = "build/dsb_bank/final.def"
+gds   = "build/dsb_bank/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,8 +38,8 @@ output_ns = [0.0, 25.0]
 # Registered partition ports: half of the period on each side of the edge
 [[timing.port]]
 name       = ["*"]
-input_pct  = 50
-output_pct = 50
+input_pct  = [0, 50]
+output_pct = [0, 50]
 driver     = "sg13g2_buf_4"
 load_ff    = 20.0
 

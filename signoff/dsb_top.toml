@@ -7,9 +7,9 @@ design   = "designs/dsb_top.json"
 patience = 3
 
 [files]
-synth = "build/dsb_top/synth/dsb_top.v"
-def   = "build/dsb_top/final/dsb_top.def"
-gds   = "build/dsb_top/final/dsb_top.gds"
+synth = "build/dsb_top/synth.v"
+def   = "build/dsb_top/final.def"
+gds   = "build/dsb_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -38,7 +38,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "dsb_bank"
 lef  = "build/dsb_bank/views/dsb_bank.lef"
-gds  = "build/dsb_bank/final/dsb_bank.gds"
+gds  = "build/dsb_bank/final.gds"
 lib  = { slow = "build/dsb_bank/views/dsb_bank_slow.lib", typical = "build/dsb_bank/views/dsb_bank_typ.lib", fast = "build/dsb_bank/views/dsb_bank_fast.lib" }
 
 # ----------------------------------------------------------------------------
