@@ -2,7 +2,7 @@
 # tools.mk -- tool commands and options used by the flow
 # ============================================================================
 
-THREADS        ?= 8
+THREADS        ?= 6
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -23,3 +23,25 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
 # ----------------------------------------------------------------------------
 PNR            := laypnr
 PNR_CMD         = $(PNR) -exit -no_splash -threads $(THREADS)
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+SIM            := poppy
+SIM_THREADS    ?= 1
+SIM_SEED       ?= 1
+# Four-state run, compiled and started at once, non-zero exit on $error.
+# One simulation thread still keeps a second one busy for output.
+SIM_RUN         = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed $(SIM_SEED)
+SIM_FILELIST    = -f $(1)
+SIM_TOPS        = $(foreach top,$(1),--top $(top))
+SIM_DEFINE      = +define+$(1)
+# Gate-level runs take no cell delays or timing checks
+SIM_NO_TIMING  := -nospecify
+
+# ----------------------------------------------------------------------------
+# Project checks
+# ----------------------------------------------------------------------------
+CHECK_THREADS  ?= 2
+# Flat timing of the whole hierarchy, in OpenROAD's commands
+FLAT_TIMER      = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
