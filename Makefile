@@ -2,5 +2,52 @@
 # Makefile -- Bluethroat-DSB build entry
 # ============================================================================
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include flow/flow.mk
+include verify/verify.mk
+
+BLOCKS         := dsb_bank dsb_top
+SIGNOFF        := signoff
+SIGNOFF_JOBS   ?= 6
+
+.PHONY: all ci model-test cases-check function-% early-% signoff signoff-%
+
+all: $(foreach block,$(BLOCKS),place-$(block))
+
+# ----------------------------------------------------------------------------
+# Reference model and generated cases
+# ----------------------------------------------------------------------------
+model-test:
+	python3 -m unittest discover -s model
+
+# The cases are committed with their generator, so a fresh run must give the
+# same files.
+cases-check:
+	python3 model/gen_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+# Function checks on the RTL: lock, design, bench, coverage and mutants
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.function
+
+# Constraints and taps on the placed design
+early-%: $(BUILD)/%/placed.def
+	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
+
+# Whole sign-off of one level, then of the next
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+signoff: signoff-dsb_bank signoff-dsb_top
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: model-test cases-check $(foreach block,$(BLOCKS),function-$(block)) \
+    $(foreach block,$(BLOCKS),early-$(block)) check-floorplan
