@@ -7,6 +7,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include verify/verify.mk
+include checks/checks.mk
 
 BLOCKS         := dsb_bank dsb_top
 SIGNOFF        := signoff

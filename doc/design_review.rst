@@ -56,8 +56,9 @@ R11  tdo in shift mode has a negative window.        high     tdo held at 0 in t
                                                                                                               scan-mode simulation showing tdo constant
 R12  Halos were left out of the outline estimate.    medium   Outline estimated with halos and 100 um         utilization script on the placed levels  open
                                                               channels
-R13  The LEF's cut current limit is ambiguous (per   note     The stricter reading holds until the kit's      electromigration script, seen to fail on open
-     cut or per square micron).                               process specification settles it                a narrowed strap
+R13  The LEF's cut current limit is ambiguous (per   note     The SG13G2 Process Specification, section 2.15, electromigration script, seen to fail on open
+     cut or per square micron).                               gives vias in mA per via, so the limit is read  a narrowed strap
+                                                              per cut
 ==== =============================================== ======== =============================================== ======================================== ==============
 
 3. Findings of the second pass

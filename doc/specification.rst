@@ -483,9 +483,10 @@ current in supply wires, vias   70% of the LEF DC limit derated   38.5% of the L
                                 to 55%                            (30.8% at 1.0 times)
 =============================== ================================= ======================================
 
-The LEF gives the cut layers' limit as one value per layer. Until the kit's
-process specification settles whether it is per cut or per square micron of
-cut, the stricter reading is used.
+The LEF gives the cut layers' limit as one value per layer. The SG13G2
+Process Specification (section 2.15, Maximum Current Densities) gives the same
+values in mA per via, so the cut limits apply per cut. Both are rated for 11
+years at 105 C, which the derating to 55% covers for 15 years at 125 C.
 
 11. Test
 ========

@@ -1,0 +1,165 @@
+# ============================================================================
+# flat_timing.tcl -- flat timing of the top with its partitions
+# ============================================================================
+
+set mode          $::env(MODE)
+set corner        $::env(CORNER)
+set result        $::env(RESULT_FILE)
+
+# Clock budgets at the slow corner. Shift runs at 40 ns with the TAP on clk
+# behind the test clock mux, so its tree is reported but not held to them.
+set max_insertion 5.1
+set max_skew      0.7
+set budget_modes  {func mbist}
+
+proc give_up {text} {
+  puts "FAIL  flat-timing $::mode $::corner: $text"
+  exit 1
+}
+
+foreach name {TOP_NETLIST BANK_NETLIST TOP_SPEF BANK_SPEF} {
+  if {![file readable $::env($name)]} {
+    give_up "missing $::env($name)"
+  }
+}
+foreach file [concat $::env(LIB_FILES) $::env(SDC_FILES)] {
+  if {![file readable $file]} {
+    give_up "missing $file"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Netlists, libraries and parasitics
+# ----------------------------------------------------------------------------
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design dsb_top
+
+set banks [get_cells -filter "ref_name == dsb_bank" *]
+if {[llength $banks] != 4} {
+  give_up "[llength $banks] dsb_bank instances, expected 4"
+}
+
+# Where a name holds a slash, sign-off writes the file with the '|' divider,
+# which the timer can't be switched to here. Such a file is read through a
+# copy that escapes each slash and takes '/' as its divider.
+proc spef_for_reader {path label} {
+  set stream [open $path]
+  set head [read $stream 4096]
+  close $stream
+  if {![regexp -line {^\*DIVIDER\s+\|} $head]} {
+    return $path
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set cut [string first "\n*NAME_MAP" $text]
+  if {$cut < 0} {
+    set cut [string first "\n*D_NET" $text]
+  }
+  set header [regsub -line {^\*DIVIDER\s+\|} [string range $text 0 $cut] {*DIVIDER /}]
+  set body [string map [list / \\/ | /] [string range $text [expr {$cut + 1}] end]]
+  set copy [file rootname $::result].$label.spef
+  set stream [open $copy w]
+  puts -nonewline $stream $header$body
+  close $stream
+  return $copy
+}
+
+read_spef [spef_for_reader $::env(TOP_SPEF) top]
+set bank_spef [spef_for_reader $::env(BANK_SPEF) bank]
+foreach bank $banks {
+  read_spef -path [get_full_name $bank] $bank_spef
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of the mode
+# ----------------------------------------------------------------------------
+set ::env(SIGNOFF_MODE)   $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+foreach sdc $::env(SDC_FILES) {
+  read_sdc $sdc
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns  [worst_slack -min]
+set hold_tns  [total_negative_slack -min]
+set failed {}
+if {$setup_wns < 0} {
+  lappend failed "setup"
+}
+if {$hold_wns < 0} {
+  lappend failed "hold"
+}
+set line [format "setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
+
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > [file rootname $result].setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > [file rootname $result].hold.rpt
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew of clk
+# ----------------------------------------------------------------------------
+# Every register and macro clock pin of clk, partition registers included.
+# The arrival is the late rising one, as the timer prints it for the pin.
+proc clock_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {[regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late] && [string is double -strict $late]} {
+    return $late
+  }
+  return ""
+}
+
+set insertion ""
+set skew ""
+if {[string match slow* $corner]} {
+  set pins [all_registers -clock [get_clocks clk] -clock_pins]
+  set count 0
+  foreach pin $pins {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    if {$count == 0 || $arrival > $insertion} {
+      set insertion $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$count == 0 || $arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin [get_full_name $pin]
+    }
+    incr count
+  }
+  if {$count == 0} {
+    give_up "no clock arrival found at any of [llength $pins] clk pins"
+  }
+  set unclocked [expr {[llength $pins] - $count}]
+  set skew [expr {$insertion - $earliest}]
+  set judged [expr {$mode in $budget_modes}]
+  if {$judged && $insertion > $max_insertion} {
+    lappend failed "insertion"
+  }
+  if {$judged && $skew > $max_skew} {
+    lappend failed "skew"
+  }
+  append line [format ", clk insertion %.3f ns (at most %.1f, %s), skew %.3f ns (at most %.1f, %s to %s) over %d pins, %d with clk stopped%s" \
+    $insertion $max_insertion $latest_pin $skew $max_skew $earliest_pin $latest_pin $count $unclocked [expr {$judged ? "" : ", not judged in this mode"}]]
+}
+
+set stream [open $result w]
+puts $stream [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew]
+close $stream
+
+if {[llength $failed] > 0} {
+  puts "FAIL  flat-timing $mode $corner: $line; failing [join $failed {, }]"
+  exit 1
+}
+puts "PASS  flat-timing $mode $corner: $line"
