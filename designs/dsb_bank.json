@@ -56,6 +56,8 @@
       "+test=training",
       "+test=latency",
       "+test=late_chip",
+      "+test=offset_steps",
+      "+test=early_start",
       "+test=config_timing",
       "+test=backpressure",
       "+test=resets",

@@ -76,8 +76,8 @@ S1   A chip held back by configuration words makes   high     The lane reads the
 S2   The window at which training starts depends on  high     A write takes effect from the window that ends  bench run config_timing, checked against open
      the user's place in the lane's queue.                    at the second chip after it, through a shadow   the model
                                                               copy loaded at each chip
-S3   A negative offset step puts the next end index  medium   16 is added when the stepped index is less than bench run late_chip: a negative step at   open
-     in the past and silences the user.                       two chips ahead of the latest chip              every chip position
+S3   A negative offset step puts the next end index  medium   16 is added when the stepped index is less than bench runs late_chip and offset_steps:    open
+     in the past and silences the user.                       two chips ahead of the latest chip              every step on every user at random chips
 S4   A one-chip step runs one slot twice in a row    medium   A job never starts while the previous job of    bench run late_chip: offset step of -1    open
      before its error is known.                               its slot is in the lane                         on the last slot of a full lane
 S5   After a BIST run tracking users resume on       medium   The end of a run returns every user to off      bench run mbist: no symbol until a user   open

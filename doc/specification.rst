@@ -163,7 +163,8 @@ so the sender can predict it and the lane's backlog never changes it.
 A write of the offset is applied as a signed step ``new - old`` (-15 to +15)
 to the user's next end index when chip ``c + 1`` arrives, after the window
 ending at ``c + 1`` has been checked. If the stepped end index is then less
-than two chips ahead of ``c + 1``, 16 is added to it. No window is skipped
+than two chips ahead of ``c + 1``, 16 is added to it. A write of the offset
+that the user already has is no step. No window is skipped
 silently and no window is started twice, and a step never leaves the next end
 index in the past.
 

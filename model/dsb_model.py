@@ -174,7 +174,8 @@ class Model:
             user.mode = pending["mode"]
         if "step" in pending:
             user.step = pending["step"]
-        if "offset" in pending:
+        # rewriting the current offset is no step, so it never skips a window
+        if "offset" in pending and pending["offset"] != user.offset:
             user.next_end += pending["offset"] - user.offset
             user.offset = pending["offset"]
             if user.next_end < now + 2:

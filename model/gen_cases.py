@@ -64,6 +64,7 @@ class Case:
         self.rng = random.Random(seed)
         self.stimulus = []
         self.expected = []
+        self.windows = []
         self.epoch = 0
         self.cycle = 0
 
@@ -78,6 +79,7 @@ class Case:
         self.cycle += 1
         for symbol in self.model.chip(word):
             self.expected.append((self.epoch, symbol))
+            self.windows.append((self.cycle, symbol_fields(symbol)["user"]))
 
     def config(self, user, mode=None, step=None, offset=None):
         self.config_raw(config_word(user, mode, step, offset))
@@ -93,11 +95,16 @@ class Case:
             self.cycle += cycles
 
     def slot(self, word=None, pre=(), post=(), length=PERIOD):
-        """One chip period: configs ahead of the chip, the chip, timed configs."""
+        """One chip period: configs ahead of the chip, the chip, timed configs.
+
+        post may also be a function, called after the chip has been modelled.
+        """
         start = self.cycle
         for config in pre:
             self.config_raw(config)
         self.chip(self.noise() if word is None else word)
+        if callable(post):
+            post = post()
         position = 1 + len(pre)
         for offset, config in sorted(post):
             offset = max(offset + len(pre), position)
@@ -109,6 +116,13 @@ class Case:
     def chips(self, count, source=None):
         for index in range(count):
             self.slot(None if source is None else source(index))
+
+    def spread(self, words, per_slot=24, source=None):
+        """Configuration words after the chips of as many periods as needed."""
+        while words:
+            batch, words = words[:per_slot], words[per_slot:]
+            self.slot(None if source is None else source(),
+                      post=[(index + 2, word) for index, word in enumerate(batch)])
 
     def reset(self, cycles=8):
         self.emit("reset", cycles)
@@ -255,6 +269,25 @@ def case_training():
 
 def case_latency():
     case = Case("latency", seed=33)
+
+    # every slot alone in an idle lane, windows two chips apart
+    previous = []
+    for slots in (range(0, 8), range(8, 16)):
+        users = [user_of(lane, bank, slot)
+                 for lane in range(2) for bank in range(4) for slot in slots]
+        for words in ([config_word(user, mode=MODE_OFF) for user in previous],
+                      [config_word(user, MODE_TRACKING, 8, 2 * (user & 7)) for user in users]):
+            case.spread(words)
+        case.emit("measure_clear")
+        for user in users:
+            case.emit("measure_add", user)
+        case.chips(48)
+        previous = users
+    case.emit("measure_clear")
+    words = [config_word(user, mode=MODE_OFF) for user in previous]
+    case.spread(words)
+    case.chips(2)
+
     singles = [user_of(lane, bank, 0) for lane in range(2) for bank in range(4)]
     for user in singles:
         case.config(user, mode=MODE_TRACKING, step=8, offset=0)
@@ -265,9 +298,7 @@ def case_latency():
     case.emit("measure_add", 112)
     writes = [config_word(user, MODE_TRACKING, 9, spread_offset(user))
               for user in range(112) if user not in singles]
-    while writes:
-        batch, writes = writes[:24], writes[24:]
-        case.slot(post=[(index + 2, word) for index, word in enumerate(batch)])
+    case.spread(writes)
     case.chips(112)
     case.emit("measure_clear")
     case.counters()
@@ -353,6 +384,238 @@ def case_late_chip():
 
 
 # ----------------------------------------------------------------------------
+# Offset steps: every step value on every user, at varied chip positions
+# ----------------------------------------------------------------------------
+
+STEP_VALUES = [delta for delta in range(-15, 16) if delta != 0]
+
+
+def offset_walk(rng, start):
+    """Offsets from start whose steps take every value from -15 to +15 once."""
+    def extend(path, left):
+        if not left:
+            return path
+        here = path[-1]
+        choices = [delta for delta in left if 0 <= here + delta <= 15]
+        rng.shuffle(choices)
+        # the widest steps fit in the fewest places, so they go first
+        choices.sort(key=lambda delta: -abs(delta))
+        for delta in choices[:3]:
+            found = extend(path + [here + delta], left - {delta})
+            if found:
+                return found
+        return None
+
+    walk = extend([start], frozenset(STEP_VALUES))
+    assert walk, "no offset walk from %d" % start
+    return walk
+
+
+class Walker:
+    def __init__(self, user, offsets):
+        self.user = user
+        self.offsets = offsets
+        self.index = 1
+        self.applied = -1
+        self.due = None
+
+    @property
+    def done(self):
+        return self.index == len(self.offsets)
+
+
+def lane_of(user):
+    return (user >> 6) * 4 + ((user >> 4) & 3)
+
+
+class LaneLoad:
+    """Cycle at which each lane would finish its queued jobs, job_cycles each."""
+
+    def __init__(self, case, job_cycles=34):
+        self.case = case
+        self.job_cycles = job_cycles
+        self.free = [0] * 8
+        self.seen = 0
+
+    def backlog(self, lane):
+        for cycle, user in self.case.windows[self.seen:]:
+            self.free[lane_of(user)] = max(self.free[lane_of(user)], cycle) + self.job_cycles
+        self.seen = len(self.case.windows)
+        return max(0, self.free[lane] - self.case.cycle)
+
+
+def walk_posts(case, walkers, load):
+    """Offset writes for the chip just sent, one per user and period."""
+    model = case.model
+    now = model.chip_count - 1
+    post = []
+    for walker in walkers:
+        if walker.done:
+            continue
+        state = model.users[walker.user]
+        if walker.due is None:
+            # the previous step is checked by a window that ends after it
+            if state.last_end is None or state.last_end <= walker.applied:
+                continue
+            walker.due = now + case.rng.randrange(16)
+        if now < walker.due:
+            continue
+        offset = walker.offsets[walker.index]
+        # a step back brings a window forward, so it waits while the lane is behind
+        backward = offset < walker.offsets[walker.index - 1]
+        if backward and load.backlog(lane_of(walker.user)) > 2 * PERIOD:
+            continue
+        post.append((2 + case.rng.randrange(28), config_word(walker.user, offset=offset)))
+        walker.index += 1
+        walker.applied = now + 1
+        walker.due = None
+    return post
+
+
+def most_pending(case, job_cycles=36):
+    """Most pending jobs of one user, with every window queued when it ends.
+
+    Jobs are taken oldest window first, each for job_cycles, which is longer
+    than a real job, so early starts only shorten the queues found here.
+    """
+    worst = 0
+    for lane in range(8):
+        arrivals = [(cycle, user) for cycle, user in case.windows
+                    if lane_of(user) == lane]
+        free = 0
+        pending = {}
+        queue = []
+        for cycle, user in arrivals:
+            while queue and max(free, queue[0][0]) + job_cycles <= cycle:
+                start = max(free, queue[0][0])
+                waiting_user = queue.pop(0)[1]
+                pending[waiting_user] -= 1
+                free = start + job_cycles
+            pending[user] = pending.get(user, 0) + 1
+            worst = max(worst, pending[user])
+            queue.append((cycle, user))
+    return worst
+
+
+def case_offset_steps():
+    case = Case("offset_steps", seed=122)
+    rng = case.rng
+    orders = [rng.sample(range(16), 16) for _ in range(8)]
+    walkers = []
+    words = []
+    for lane, order in enumerate(orders):
+        for slot in order:
+            user = user_of(lane >> 2, lane & 3, slot)
+            offset = rng.randrange(16)
+            walkers.append(Walker(user, offset_walk(rng, offset)))
+            step = rng.randrange(6, 12)
+            words.append(config_word(user, mode=MODE_TRACKING, step=step, offset=offset))
+
+    # users configured before chip 0 or after one of the first chips, where a
+    # window ending before chip 15 would reach back before the first chip
+    early = {}
+    for word in words:
+        early.setdefault(rng.randrange(-1, 14), []).append(word)
+    for word in early.pop(-1, []):
+        case.config_raw(word)
+    for chip in range(14):
+        case.slot(post=[(3 + index, word) for index, word in enumerate(early.get(chip, []))])
+
+    # a user goes off once the window after its last step has been checked
+    load = LaneLoad(case)
+    finished = set()
+
+    def posts():
+        post = walk_posts(case, walkers, load)
+        words = []
+        for walker in walkers:
+            state = case.model.users[walker.user]
+            if (walker.done and walker.user not in finished
+                    and state.last_end is not None and state.last_end > walker.applied):
+                finished.add(walker.user)
+                words.append(config_word(walker.user, mode=MODE_OFF))
+        taken = {position for position, _ in post}
+        free = [position for position in range(2, 31) if position not in taken]
+        return post + list(zip(free, words))
+
+    periods = 0
+    while len(finished) < len(walkers):
+        case.slot(post=posts)
+        periods += 1
+        assert periods < 2000
+    case.chips(20)
+    pending = most_pending(case)
+    print("  offset steps: %d chip periods, at most %d jobs pending per user" % (periods, pending))
+
+    assert pending < 3
+    assert case.model.chip_count > 512
+    case.counters()
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Early starts beside windows ending on the same chip, with saturation
+# ----------------------------------------------------------------------------
+
+# slot groups whose windows end on one chip, and the offset of each group
+EARLY_ROUNDS = [
+    [((0, 1, 2), 0), ((3, 4, 5), 4), ((6, 7, 8), 8), ((9, 10, 11), 12)],
+    [((0, 3, 6), 0), ((1, 9, 12), 4), ((2, 13, 14), 8), ((4, 15), 12)],
+]
+
+
+def strong_word(rng):
+    word = 0
+    for position in range(4):
+        magnitude = rng.randrange(90, 129)
+        sample = -magnitude if rng.getrandbits(1) else min(magnitude, 127)
+        word |= (sample & 0xFF) << (8 * position)
+    return word
+
+
+def case_early_start():
+    case = Case("early_start", seed=133)
+    rng = case.rng
+    active = set()
+    for number, groups in enumerate(EARLY_ROUNDS):
+        words = []
+        chosen = set()
+        for lane in range(2):
+            for bank in range(4):
+                for slots, offset in groups:
+                    for slot in slots:
+                        user = user_of(lane, bank, slot)
+                        chosen.add(user)
+                        mode = MODE_TRAINING if number and slot % 2 else MODE_TRACKING
+                        words.append(config_word(user, mode=mode, step=slot % 2, offset=offset))
+        words += [config_word(user, mode=MODE_OFF) for user in sorted(active - chosen)]
+        active = chosen
+        if number == 0:
+            for word in words:
+                case.config_raw(word)
+        else:
+            case.spread(words, 28, lambda: strong_word(rng))
+        case.chips(96, lambda index: strong_word(rng))
+    case.counters()
+    case.finish()
+
+    # both rails of I and Q in every lane of every bank
+    rails = {}
+    for _, word in case.expected:
+        fields = symbol_fields(word)
+        user = fields["user"]
+        for name in ("i", "q"):
+            if fields[name] in (-128, 127):
+                rails.setdefault((user >> 6, (user >> 4) & 3), set()).add((name, fields[name]))
+    for lane in range(2):
+        for bank in range(4):
+            seen = rails.get((lane, bank), ())
+            assert len(seen) == 4, "lane %d bank %d misses a rail" % (lane, bank)
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Configuration writes at every cycle offset of a job
 # ----------------------------------------------------------------------------
 
@@ -425,9 +688,7 @@ def case_backpressure():
         case.slot(length=8)
     case.chips(40)
     restarts = [config_word(user, mode=MODE_TRAINING) for user in range(128)]
-    while restarts:
-        batch, restarts = restarts[:24], restarts[24:]
-        case.slot(post=[(index + 2, word) for index, word in enumerate(batch)])
+    case.spread(restarts)
     case.chips(40)
     case.drain()
     case.emit("lenient", 0)
@@ -486,16 +747,21 @@ def case_resets():
 def case_mbist():
     case = Case("mbist", seed=88)
     users = list(range(0, 128, 5))
-    configure_all(case, users, MODE_TRACKING, lambda u: 8, lambda u: 0)
+    configure_all(case, users, MODE_TRACKING, lambda u: 8, spread_offset)
     case.chips(48)
     case.idle(1000)
     case.bist(second_start=True)
 
-    # users stay off until reconfigured
+    # offsets written right after the run step from offset 0 and end index 15
+    configure_all(case, users[:6], MODE_TRACKING, lambda u: 8, lambda u: 15 - spread_offset(u))
+    for user in users[6:12]:
+        case.config(user, offset=(spread_offset(user) + 5) % 16)
+
+    # the others stay off until reconfigured
     case.chips(64)
     stale = max(user.next_end for user in case.model.users)
     assert stale <= case.model.chip_count + 16
-    configure_all(case, users[:12], MODE_TRACKING, lambda u: 8, lambda u: 0)
+    configure_all(case, users[6:12], MODE_TRACKING, lambda u: 8, lambda u: (u * 3) % 16)
     case.chips(40)
 
     # rst_n after a finished run
@@ -558,8 +824,8 @@ def case_single_lane():
 
 
 CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
-                 case_config_timing, case_backpressure, case_resets, case_mbist,
-                 case_jtag, case_single_lane]
+                 case_offset_steps, case_early_start, case_config_timing, case_backpressure,
+                 case_resets, case_mbist, case_jtag, case_single_lane]
 
 
 def main():

@@ -147,6 +147,48 @@ class Windows(unittest.TestCase):
         model.chip(0)
         self.assertEqual(model.users[2].next_end, 79)
 
+    def test_first_window_after_reset(self):
+        # offset 5 would end a window at chip 4, which reaches back before chip 0
+        model = Model()
+        model.config(config_word(6, mode=MODE_TRACKING, offset=5))
+        ends = []
+        for _ in range(40):
+            ends += [symbol_fields(word)["end"] for word in model.chip(0x01010101)]
+        self.assertEqual(ends, [20, 36])
+
+    def test_offset_after_bist(self):
+        model = Model()
+        model.config(config_word(6, mode=MODE_TRACKING, offset=9))
+        for _ in range(30):
+            model.chip(0)
+        self.assertEqual(model.users[6].next_end, 40)
+        model.bist()
+        # the step is taken from offset 0 and end index 15
+        model.config(config_word(6, mode=MODE_TRACKING, offset=4))
+        model.chip(0)
+        self.assertEqual((model.users[6].offset, model.users[6].next_end), (4, 19))
+
+    def test_window_across_wrap(self):
+        model = Model()
+        words = [chip_word(index % 100, 1, 2, 3) for index in range(256)]
+        model.config(config_word(8, mode=MODE_TRACKING, offset=3))
+        symbols = []
+        for index in range(260):
+            symbols += [symbol_fields(word) for word in model.chip(words[index % 256])]
+        self.assertEqual(symbols[-1]["end"], 2)
+        self.assertEqual(model.window(258)[-2:], [(2, 1), (2, 3)])
+
+    def test_same_offset_keeps_window(self):
+        model = Model()
+        model.config(config_word(3, mode=MODE_TRACKING, offset=4))
+        for _ in range(34):
+            model.chip(0)
+        self.assertEqual(model.users[3].next_end, 35)
+        model.config(config_word(3, offset=4))
+        self.assertEqual(model.chip(0), [])
+        self.assertEqual(model.users[3].next_end, 35)
+        self.assertEqual(len(model.chip(0)), 1)
+
     def test_last_write_wins(self):
         model = Model()
         model.config(config_word(7, offset=15))

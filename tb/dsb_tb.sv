@@ -30,7 +30,7 @@ module dsb_tb;
   localparam logic [7:0] KIND_TEST_MODE       = 8'h12;
   localparam logic [7:0] KIND_END             = 8'hFF;
 
-  localparam int STIMULUS_DEPTH  = 8192;
+  localparam int STIMULUS_DEPTH  = 16384;
   localparam int EXPECTED_DEPTH  = 8192;
   localparam int USERS           = 128;
   localparam int LATENCY_LIMIT   = 50;
@@ -543,15 +543,19 @@ module dsb_tb;
                            value[48:33], skipped_total));
   endtask
 
-  // trst_n with TMS high, then TMS = 0, 1, 0, 0 from the first TCK edge
+  // trst_n alone from Run-Test/Idle with BYPASS loaded, then TMS = 0, 1, 0, 0
+  // from the first TCK edge. TMS stays low on every edge while trst_n is low,
+  // so only trst_n can bring the controller back to Test-Logic-Reset.
   task automatic trst_and_idcode();
     logic [63:0] data_out;
     bit sampled;
     claim_tap();
+    select(IR_BYPASS);
     @(negedge tck);
-    tms = 1'b1;
+    tms = 1'b0;
     trst_n = 1'b0;
     repeat (3) @(negedge tck);
+    tms = 1'b1;
     #5;
     trst_n = 1'b1;
     #5;
