@@ -45,3 +45,11 @@ SIM_NO_TIMING  := -nospecify
 CHECK_THREADS  ?= 2
 # Flat timing of the whole hierarchy, in OpenROAD's commands
 FLAT_TIMER      = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# Its rules use the flow's variables, so flow.mk includes them last
+TOOL_RULES     := tools/rules.mk
+comma          := ,
+
