@@ -8,6 +8,7 @@ SDC_DIR        ?= constraints
 BUILD          ?= build
 FLOW_DIR       ?= flow
 OPENROAD       ?= openroad
+KLAYOUT        ?= klayout
 PICTURE         = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 RTL_FILES      := $(RTL_DIR)/dsb_pkg.sv $(filter-out $(RTL_DIR)/dsb_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
@@ -30,6 +31,7 @@ dsb_bank_LIBS   := $(call CELL_LIB,slow_1p08V_125C) \
 dsb_bank_LEFS   := $(CELL_LEF) $(call SRAM_512,lef,.lef) $(call SRAM_256,lef,.lef)
 dsb_bank_BOXES  :=
 dsb_bank_DEPS   :=
+dsb_bank_GDS    := $(call SRAM_512,gds,.gds) $(call SRAM_256,gds,.gds)
 
 dsb_top_LIBS    := $(call CELL_LIB,slow_1p08V_125C) $(BANK_VIEWS)/dsb_bank_slow.lib
 dsb_top_LEFS    := $(CELL_LEF) $(BANK_VIEWS)/dsb_bank.lef
@@ -41,9 +43,26 @@ RUN_STAGE       = env $(STAGE_ENV) $(PNR_CMD) $(FLOW_DIR)/$*/$(1).tcl > $(BUILD)
                   || { tail -30 $(BUILD)/$*/$(2).log; exit 1; }
 # The mode file sets the period and case analysis, the block file follows.
 # Both are joined into one, as they share Tcl variables.
+MODES          := func mbist shift
 SDC_FILES       = $(wildcard $(SDC_DIR)/$(1)_func.sdc) $(wildcard $(SDC_DIR)/$(1).sdc)
+MODE_SDC_FILES  = $(wildcard $(SDC_DIR)/$(1)_$(2).sdc) $(wildcard $(SDC_DIR)/$(1).sdc)
 STAGE_ENV       = BUILD_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) \
-                  NETLIST=$(BUILD)/$*/synth.v SDC_FILES=$(BUILD)/$*/func.sdc
+                  NETLIST=$(BUILD)/$*/synth.v SDC_FILES=$(BUILD)/$*/func.sdc MODES="$(MODES)"
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A target hangs on the stamp of its inputs, which holds their checksums and
+# is rewritten only when one of them changes. A fresh checkout then rebuilds
+# nothing that is unchanged, while an edited file rebuilds what follows it.
+STAMP           = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
+                  { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+# A stage script, the block's settings and the shared files it sources
+STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl \
+                  $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o 'common/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
+
+.PHONY: FORCE
+FORCE:
 
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
@@ -56,7 +75,18 @@ $(BUILD)/%/func.sdc: $$(call SDC_FILES,$$*)
 	mkdir -p $(BUILD)/$*
 	cat $^ > $@
 
-$(BUILD)/%/synth.v: $(RTL_FILES) $(BUILD)/%/func.sdc $(SYNTH_SCRIPT) $$($$*_DEPS)
+$(BUILD)/%/mbist.sdc: $$(call MODE_SDC_FILES,$$*,mbist)
+	mkdir -p $(BUILD)/$*
+	cat $^ > $@
+
+$(BUILD)/%/shift.sdc: $$(call MODE_SDC_FILES,$$*,shift)
+	mkdir -p $(BUILD)/$*
+	cat $^ > $@
+
+$(BUILD)/%/synth.sha: $(RTL_FILES) $(BUILD)/%/func.sdc $(SYNTH_SCRIPT) $$($$*_DEPS) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 	env DESIGN=$* RESULTS_DIR=$(BUILD)/$* THREADS=$(THREADS) \
 	  RTL_FILES="$(RTL_FILES)" SDC_FILES=$(BUILD)/$*/func.sdc \
 	  LIB_FILES="$($*_LIBS)" TECH_LEF=$(TECH_LEF) LEF_FILES="$($*_LEFS)" \
@@ -70,14 +100,23 @@ synth-%: $(BUILD)/%/synth.v ;
 # Layout stages
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v $(FLOW_DIR)/%/floorplan.tcl $(FLOW_DIR)/%/setup.tcl \
-                          $(wildcard $(FLOW_DIR)/common/*.tcl)
+$(BUILD)/%/floorplan.sha: $(BUILD)/%/synth.v $$(call STAGE_INPUTS,$$*,floorplan) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.sha
 	$(call RUN_STAGE,floorplan,floorplan)
 
-$(BUILD)/%/pdn.odb: $(BUILD)/%/floorplan.odb $(FLOW_DIR)/%/pdn.tcl
+$(BUILD)/%/pdn.sha: $(BUILD)/%/floorplan.odb $$(call STAGE_INPUTS,$$*,pdn) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/pdn.odb: $(BUILD)/%/pdn.sha
 	$(call RUN_STAGE,pdn,pdn)
 
-$(BUILD)/%/place.odb: $(BUILD)/%/pdn.odb $(FLOW_DIR)/%/place.tcl
+$(BUILD)/%/place.sha: $(BUILD)/%/pdn.odb $$(foreach mode,$(MODES),$(BUILD)/$$*/$$(mode).sdc) \
+                      $$(call STAGE_INPUTS,$$*,place) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.sha
 	$(call RUN_STAGE,place,place)
 
 $(BUILD)/%/placed.def: $(BUILD)/%/place.odb
@@ -86,14 +125,48 @@ $(BUILD)/%/placed.def: $(BUILD)/%/place.odb
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def scripts/picture.tcl
 	env DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" $(PICTURE) scripts/picture.tcl
 
-$(BUILD)/%/groute.odb: $(BUILD)/%/place.odb $(FLOW_DIR)/%/route.tcl
+$(BUILD)/%/clock.sha: $(BUILD)/%/place.odb $$(call STAGE_INPUTS,$$*,clock) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/clock.odb: $(BUILD)/%/clock.sha
+	$(call RUN_STAGE,clock,clock)
+
+$(BUILD)/%/groute.sha: $(BUILD)/%/clock.odb $$(call STAGE_INPUTS,$$*,route) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/groute.odb: $(BUILD)/%/groute.sha
 	$(call RUN_STAGE,route,groute)
 
 $(BUILD)/%/congestion.png: $(BUILD)/%/groute.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py $(BUILD)/$*/groute.def $(BUILD)/$*/reports/groute.congestion.rpt $@ $($*_LEFS)
 
-$(BUILD)/%/clock.odb: $(BUILD)/%/place.odb $(FLOW_DIR)/%/clock.tcl
-	$(call RUN_STAGE,clock,clock)
+$(BUILD)/%/detail.sha: $(BUILD)/%/groute.odb $$(call STAGE_INPUTS,$$*,detail) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/detail.odb: $(BUILD)/%/detail.sha
+	$(call RUN_STAGE,detail,detail)
+
+$(BUILD)/%/final.sha: $(BUILD)/%/detail.odb $$(call STAGE_INPUTS,$$*,final) FORCE
+	@$(STAMP)
+
+$(BUILD)/%/final.odb: $(BUILD)/%/final.sha
+	$(call RUN_STAGE,final,final)
+
+$(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
+
+# ----------------------------------------------------------------------------
+# GDS: the routed DEF merged with the cells' and macros' layouts
+# ----------------------------------------------------------------------------
+CELL_GDS       := $(PLATFORM)/gds/sg13g2_stdcell.gds
+$(BUILD)/%/final.gds.sha: $(BUILD)/%/final.def $(FLOW_DIR)/common/merge_gds.py FORCE
+	@$(STAMP)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.gds.sha
+	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
+	  LEF_FILES="$(TECH_LEF) $($*_LEFS)" GDS_FILES="$(CELL_GDS) $($*_GDS)" \
+	  DEF_FILE=$(BUILD)/$*/final.def DESIGN=$* OUT_FILE=$@ \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(BUILD)/$*/gds.log 2>&1 \
+	  || { tail -30 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
 
 # A placement ECO, for example: make eco-dsb_bank ECO_FILE=eco/fix.tcl
 ECO_STAGE      ?= clock
@@ -107,6 +180,8 @@ pdn-%: $(BUILD)/%/pdn.odb ;
 place-%: $(BUILD)/%/placed.def $(BUILD)/%/placed.png ;
 groute-%: $(BUILD)/%/groute.odb $(BUILD)/%/congestion.png ;
 clock-%: $(BUILD)/%/clock.odb ;
+detail-%: $(BUILD)/%/detail.odb ;
+final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds ;
 
 # ----------------------------------------------------------------------------
 # Partition views, one session per corner
@@ -116,9 +191,14 @@ $(BANK_VIEWS)/views.sdc: $(BUILD)/dsb_bank/func.sdc
 	mkdir -p $(BANK_VIEWS)
 	grep -v "set_driving_cell" $< > $@
 
-$(BANK_VIEWS)/dsb_bank_%.lib: $(BUILD)/dsb_bank/place.odb $(BANK_VIEWS)/views.sdc $(FLOW_DIR)/common/views.tcl
+# Each corner in a session of its own, from the routed database
+$(BANK_VIEWS)/views.sha: $(BUILD)/dsb_bank/final.odb $(BANK_VIEWS)/views.sdc \
+                         $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl FORCE
+	@$(STAMP)
+
+$(BANK_VIEWS)/dsb_bank_%.lib: $(BANK_VIEWS)/views.sha
 	env BUILD_DIR=$(BUILD)/dsb_bank FLOW_DIR=$(FLOW_DIR) SDC_FILES=$(BANK_VIEWS)/views.sdc \
-	  VIEW_DIR=$(BANK_VIEWS) CORNER=$* BLOCK=dsb_bank STAGE=place \
+	  VIEW_DIR=$(BANK_VIEWS) CORNER=$* BLOCK=dsb_bank STAGE=final \
 	  $(PNR_CMD) $(FLOW_DIR)/common/views.tcl > $(BANK_VIEWS)/$*.log 2>&1 || { tail -30 $(BANK_VIEWS)/$*.log; exit 1; }
 
 $(BANK_VIEWS)/dsb_bank.lef: $(BANK_VIEWS)/dsb_bank_slow.lib
@@ -140,3 +220,11 @@ check-floorplan-bad: $(BUILD)/dsb_bank/placed.def
 	env DEF_FILE=$< OUT_FILE=$(BUILD)/dsb_bank/bad.def LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" \
 	  $(OPENROAD) -exit -no_splash scripts/spoil_floorplan.tcl
 	! env BLOCK=dsb_bank DEF_FILE=$(BUILD)/dsb_bank/bad.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" $(CHECK)
+
+# ----------------------------------------------------------------------------
+# Top-level rules and the tool layer's own
+# ----------------------------------------------------------------------------
+-include $(FLOW_DIR)/dsb_top/rules.mk
+include $(TOOL_RULES)
+
+all: final-dsb_bank views-dsb_bank

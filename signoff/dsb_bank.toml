@@ -61,12 +61,6 @@ from   = ["rst_n"]
 modes  = ["func", "mbist"]
 reason = "the top's synchronized reset, synchronized again in the partition"
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["shift"]
-reason = "test mode holds the reset inactive and bypasses the synchronizer"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -74,4 +68,4 @@ reason = "test mode holds the reset inactive and bypasses the synchronizer"
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped and chains stitched after the floorplan"
+reason = "scan flops are swapped after the floorplan, and the chains are stitched by location, each behind an AND of its scan_in with test_mode"

@@ -55,7 +55,7 @@ module dsb_tb;
   // Design under test
   // --------------------------------------------------------------------------
   logic        clk           = 1'b0;
-  logic        rst_n         = 1'b0;
+  logic        rst_n         = 1'b1;
   logic [31:0] s_axis_tdata  = '0;
   logic        s_axis_tuser  = 1'b0;
   logic        s_axis_tlast  = 1'b0;
@@ -68,7 +68,7 @@ module dsb_tb;
   logic        tms           = 1'b1;
   logic        tdi           = 1'b0;
   logic        tdo;
-  logic        trst_n        = 1'b0;
+  logic        trst_n        = 1'b1;
   logic        test_mode     = 1'b0;
   logic        scan_en       = 1'b0;
   logic [19:0] scan_in       = '0;
@@ -857,8 +857,14 @@ module dsb_tb;
     received_count = '{default: 0};
     load_case();
 
+    // Both resets fall after time zero, so that flops which start in a random
+    // state see an asserting edge before the first clock edge.
+    #1;
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
+
     // power-up: TAP reset with TMS high, then rst_n
-    #20;
+    #19;
     trst_n = 1'b1;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;

@@ -32,3 +32,41 @@ proc run_eco {stage change_file} {
   check_placement -verbose
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Routed ECO helpers
+# ----------------------------------------------------------------------------
+# Master and place of every cell, to find what a repair changed
+proc cell_places {} {
+  set places {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Wires of every signal net on a new, resized or moved cell are removed, so
+# the router makes them again
+proc unroute_changed_nets {places} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $places $name] && [dict get $places $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+}

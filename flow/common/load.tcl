@@ -120,3 +120,73 @@ proc report_stage {stage} {
   }
   puts [exec cat $path]
 }
+
+# ----------------------------------------------------------------------------
+# Scenes: every mode at the slow and fast corner
+# ----------------------------------------------------------------------------
+# The mode files are build/<block>/<mode>.sdc, each joined from the mode's
+# settings and the block's constraints.
+set ::timing_corners {slow fast}
+set ::modes          {func mbist shift}
+if {[info exists ::env(MODES)]} {
+  set ::modes $::env(MODES)
+}
+
+proc corner_libraries {corner} {
+  set libraries [list $::platform/lib/sg13g2_stdcell_$::cell_corner($corner).lib]
+  foreach memory $::memories {
+    lappend libraries $::sram_dir/lib/${memory}_$::sram_corner($corner).lib
+  }
+  foreach view $::block_views {
+    lappend libraries [string map [list CORNER $corner] $view]
+  }
+  return $libraries
+}
+
+# Constraints are read again once the tree is built, as the port budgets
+# then count from its mean arrival
+proc read_modes {} {
+  foreach mode $::modes {
+    read_sdc -mode $mode $::build_dir/$mode.sdc
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc open_stage_scenes {stage} {
+  read_physical
+  define_corners {*}$::timing_corners
+  foreach corner $::timing_corners {
+    foreach library [corner_libraries $corner] {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $::build_dir/$stage.odb
+  read_modes
+  foreach mode $::modes {
+    foreach corner $::timing_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+    }
+  }
+  set_parasitics
+}
+
+proc report_scenes {stage} {
+  set stream [open $::report_dir/$stage.scenes.rpt w]
+  puts $stream [format "%-14s %10s %12s %10s %12s" scene "setup wns" "setup tns" "hold wns" "hold tns"]
+  foreach mode $::modes {
+    foreach corner $::timing_corners {
+      set scene ${mode}_$corner
+      puts $stream [format "%-14s %10.3f %12.3f %10.3f %12.3f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+  }
+  close $stream
+  puts [exec cat $::report_dir/$stage.scenes.rpt]
+}

@@ -9,8 +9,18 @@ source $::env(FLOW_DIR)/common/load.tcl
 
 set corner   $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
-open_stage $::env(STAGE) $corner
-estimate_parasitics -placement
+set stage    $::env(STAGE)
+
+# A routed stage is extracted, with port budgets and clocks behind its tree
+if {$stage in {final detail}} {
+  set ::clock_tree_built 1
+  open_stage $stage $corner
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+} else {
+  open_stage $stage $corner
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name $::design\_$corner -cell_name $::design $view_dir/$::design\_$corner.lib
 if {$corner eq "slow"} {

@@ -1,22 +1,48 @@
 # ============================================================================
-# route.tcl -- dsb_bank global route and congestion
+# route.tcl -- dsb_bank global route, repair, antennas and fill
 # ============================================================================
 
 source $::env(FLOW_DIR)/dsb_bank/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/tracks.tcl
 
-open_stage place
+set ::clock_tree_built 1
+open_stage_scenes clock
+set_dont_use $::dont_use
 
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The pin channels drain east through their mouths, about 230 nets each,
-# so overflow is allowed here and reported rather than stopping the run
 set_layer_adjustments
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -verbose \
   -congestion_report_file $::report_dir/groute.congestion.rpt
 estimate_parasitics -global_routing
 
+# ----------------------------------------------------------------------------
+# Timing repair on global routes
+# ----------------------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::route_setup_margin
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $::report_dir/groute.congestion.rpt
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Plain fill only: the kit's decap cells break M1.b
+filler_placement $::fill_cells
+global_connect
+check_placement -verbose
+
 save_stage groute
 report_stage groute
+report_scenes groute

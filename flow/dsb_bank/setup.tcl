@@ -67,8 +67,44 @@ set ::clock_cluster_size 8
 set ::clock_max_skew  0.15
 set ::hold_margin     0.10
 
+# Extraction reads the reset tree's recovery paths up to 0.26 ns worse
+# than global routes do, so the last repair keeps that much in hand
+set ::route_setup_margin 0.30
+set ::routed_setup_margin 0.25
+
+# Hold is held to 0.1 ns up to global route. On extracted wires only a
+# miss is mended, since sign-off matched the flow's hold within 5 ps there.
+set ::routed_hold_margin 0.03
+
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
 set ::place_density   0.70
-set ::scan_stitched   0
+set ::dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_*}
+
+#   chains, columns in each chain's strip, tail and synchronizer names
+set ::scan_chains     4
+set ::scan_columns    4
+set ::scan_in_net     {scan_in[%d]}
+set ::scan_out_gate   {g_scan_out[%d].u_scan_out_gate.u_gate}
+set ::scan_sync_first {*_sync.stage1*}
+set ::scan_lockup     sg13g2_dllrq_1
+set ::scan_in_gate    sg13g2_and2_1
+set ::scan_test_mode  test_mode
+set ::port_buffer     sg13g2_buf_2
+
+# ----------------------------------------------------------------------------
+# Clock advance and hold
+# ----------------------------------------------------------------------------
+set ::sram_clock_advance     0.15
+set ::sram_advance_tolerance 0.05
+set ::hold_delay_cell        sg13g2_dlygate4sd3_1
+set ::shared_hold_min_loads  3
+
+# ----------------------------------------------------------------------------
+# Antennas, fill and detailed route
+# ----------------------------------------------------------------------------
+set ::antenna_diode   sg13g2_antennanp
+set ::antenna_margin  30
+set ::fill_cells      {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set ::bottom_layer    Metal2
