@@ -1,0 +1,63 @@
+.. ===========================================================================
+.. bank_route.rst -- partition from placement to GDS
+.. ===========================================================================
+
+=====================================
+Run B1: partition routed to GDS
+=====================================
+
+The partition was taken from placement through scan stitching, the clock
+tree, hold and setup repair at the slow and fast corners, global and detailed
+routing, antenna repair, fill and the GDS merge, and its views were written.
+Source: commit ``85f5d7f``. From an empty build the partition takes 3 minutes
+on six threads, equivalence included.
+
+The first sign-off timing run on the routed partition failed in the
+functional modes by 18.65 ns:
+
+.. code-block:: text
+
+   setup_slack_func_slow_1p08V_125C_ns   -18.653875
+   setup_slack_shift_slow_1p08V_125C_ns   11.522324
+
+The failing paths started at ``scan_in`` and ended on the scan data pins of
+the first flop of each chain. The constraints give the scan pins 25 ns of
+outside delay in every mode, and the scan flops' setup check on their scan
+data pin holds whatever the scan enable is, so the 7.63 ns functional clock
+could never meet it. Each scan input now passes an AND with ``test_mode`` at
+the partition edge, inserted with the chains, so no functional path starts at
+a scan pin. The second cause of loss was the setup margin after routing,
+which was raised from 0.15 ns to 0.25 ns once the extracted slack came out
+below the router's estimate.
+
+The figures before and after are listed below (slow corner unless named).
+
+=============================== =============== ===============
+Figure                          first route     final
+=============================== =============== ===============
+setup WNS func (ns)             -18.654         +0.151
+setup WNS shift (ns)            +11.522         +11.367
+hold WNS slow / fast (ns)       +0.120 / +0.017 +0.206 / +0.077
+global route overflow           0               0
+router violations               0               0
+placed cells                                    33,149
+hold delay cells                                208 (plan 220)
+clock insertion (ns)                            1.34 to 1.59
+clock skew (ns)                                 0.20
+SRAM clock advance (ns)                         0.14 to 0.19
+utilization, sign-off figure                    76.0%
+IR drop at 1.0x power                           0.08%
+power (mW)                      34.1            34.3
+=============================== =============== ===============
+
+On the final layout the sign-off groups timing, layout, logic, DRC and LVS
+pass. A whole run on the layout before the last margin change failed in
+``gatesim`` and ``record``. ``gatesim`` failed from random start states only,
+because the testbench held both resets low from time zero and a flop that
+starts in a random state saw no asserting edge; the testbench now lets them
+fall after time zero. ``record`` needs the run's figures in
+``runs/signoff.csv``.
+
+Equivalence between the final netlist and the RTL is proved with the
+checker's pulse rule off, because with it on the checker stops at the
+registers that reset to 1. Metal density was not checked.
