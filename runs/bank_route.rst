@@ -26,9 +26,8 @@ outside delay in every mode, and the scan flops' setup check on their scan
 data pin holds whatever the scan enable is, so the 7.63 ns functional clock
 could never meet it. Each scan input now passes an AND with ``test_mode`` at
 the partition edge, inserted with the chains, so no functional path starts at
-a scan pin. The second cause of loss was the setup margin after routing,
-which was raised from 0.15 ns to 0.25 ns once the extracted slack came out
-below the router's estimate.
+a scan pin. The setup margin of the repair after routing was also raised from
+0.15 ns to 0.25 ns for the final layout.
 
 The figures before and after are listed below (slow corner unless named).
 
