@@ -36,6 +36,7 @@
     "files": [
       "rtl/dsb_sync.sv",
       "rtl/dsb_clock_mux.sv",
+      "rtl/dsb_clock_inverter.sv",
       "rtl/dsb_stream_parser.sv",
       "rtl/dsb_config_decoder.sv",
       "rtl/dsb_output_merge.sv",

@@ -363,7 +363,10 @@ shift   25 MHz         ``test_mode`` 1, ``scan_en`` timed as an input
 In test mode the asynchronous resets are held inactive, the reset
 synchronizers are bypassed and the TAP is clocked from clk through a test
 clock multiplexer, so the whole design shifts on one clock. ``scan_out`` is forced
-to 0 outside test mode. ``tdo`` is 0 whenever the TAP is not shifting, and it
+to 0 outside test mode, and each partition gates its ``scan_in`` pins with
+``test_mode`` at its edge, so no functional path starts at a scan pin. In test
+mode the output stream carries no symbols, because shifting scrambles the
+datapath, and the decoder must ignore it. ``tdo`` is 0 whenever the TAP is not shifting, and it
 is held at 0 in test mode, because in shift mode the TCK domain runs on the
 40 ns clock and its output budget would leave a negative window.
 
@@ -496,5 +499,7 @@ Every flip-flop is a scan flop and every clock gate is an ``sg13g2_slgcp_1``
 with its scan enable on ``scan_en``. Each partition has four chains. The top
 has 20 chains: top chain ``4b + c`` runs through chain ``c`` of bank ``b``,
 and chains 16 to 19 run through the top's own flops. No chain ends on the
-first stage of a synchronizer. Lockup latches (``sg13g2_dllrq_1``) separate
-the edges where a chain changes clock edge.
+first stage of a synchronizer. The TAP's TDO register, which takes the falling
+edge of TCK, is clocked from the rising edge of clk in test mode, so every
+flop shifts on one edge and no chain needs a lockup latch
+(``sg13g2_dllrq_1``).

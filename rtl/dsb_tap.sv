@@ -4,6 +4,7 @@
 
 module dsb_tap (
   input  logic        tck,
+  input  logic        tdo_clk,
   input  logic        trst_n,
   input  logic        data_rst_n,
   input  logic        scan_en,
@@ -273,10 +274,11 @@ module dsb_tap (
   // Test data output
   // ---------------------------------------------------------------------------
   // Forced low in test mode, where the TAP shifts on the 40 ns clock and the
-  // output budget would leave no valid window
+  // output budget would leave no valid window. tdo_clk is the inverted tck
+  // outside test mode.
   logic tdo_register;
 
-  always_ff @(negedge tck or negedge trst_n) begin
+  always_ff @(posedge tdo_clk or negedge trst_n) begin
     if (!trst_n) begin
       tdo_register <= 1'b0;
     end else if (state == SHIFT_DR) begin

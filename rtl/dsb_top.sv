@@ -41,6 +41,8 @@ module dsb_top
   // ---------------------------------------------------------------------------
   logic core_rst_n;
   logic tap_clk;
+  logic tck_inverted;
+  logic tdo_clk;
   logic tap_trst_n;
   logic tap_data_rst_n;
 
@@ -56,6 +58,21 @@ module dsb_top
     .test_clk       (clk),
     .test_mode      (test_mode),
     .clk_out        (tap_clk)
+  );
+
+  // TDO changes on the falling edge of TCK. In test mode its register takes
+  // the rising edge of clk like every other flop, so the chain through the
+  // TAP needs no lockup latch and scan_en keeps its whole shift period.
+  dsb_clock_inverter u_tck_inverter (
+    .clk          (tck),
+    .clk_inverted (tck_inverted)
+  );
+
+  dsb_clock_mux u_tdo_clock_mux (
+    .functional_clk (tck_inverted),
+    .test_clk       (clk),
+    .test_mode      (test_mode),
+    .clk_out        (tdo_clk)
   );
 
   // The controller takes trst_n with no release synchronizer, because TMS is
@@ -362,6 +379,7 @@ module dsb_top
   // ---------------------------------------------------------------------------
   dsb_tap u_tap (
     .tck                 (tap_clk),
+    .tdo_clk             (tdo_clk),
     .trst_n              (tap_trst_n),
     .data_rst_n          (tap_data_rst_n),
     .scan_en             (scan_en),

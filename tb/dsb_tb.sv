@@ -315,23 +315,28 @@ module dsb_tb;
     if (test_mode && tdo !== 1'b0)
       note_error("tdo high in test mode");
 
-    // output handshake and protocol
-    if (!rst_n && m_axis_tvalid)
-      note_error("m_axis_tvalid high during rst_n");
-    if (rst_n && since_release <= RELEASE_CYCLES && m_axis_tvalid)
-      note_error($sformatf("m_axis_tvalid high %0d cycles after rst_n release", since_release));
-    if (rst_n && held_valid && !m_axis_tvalid)
-      note_error($sformatf("m_axis_tvalid fell before its word %08h was taken", held_data));
-    if (rst_n && held_valid && m_axis_tvalid && m_axis_tdata != held_data)
-      note_error($sformatf("m_axis_tdata changed from %08h to %08h while waiting", held_data, m_axis_tdata));
-    held_valid = rst_n && m_axis_tvalid && !m_axis_tready;
-    held_data = m_axis_tdata;
-    if (rst_n && m_axis_tvalid && m_axis_tready) begin
-      output_count++;
-      if (trace && !finished) $display("symbol %08h at cycle %0d", m_axis_tdata, cycle);
-      if (measured[m_axis_tdata[22:16]])
-        record_latency(m_axis_tdata);
-      check_symbol(m_axis_tdata);
+    // output handshake and protocol, not judged in test mode, where a netlist
+    // shifts its scan chains and the stream carries no symbols
+    if (test_mode) begin
+      held_valid = 1'b0;
+    end else begin
+      if (!rst_n && m_axis_tvalid)
+        note_error("m_axis_tvalid high during rst_n");
+      if (rst_n && since_release <= RELEASE_CYCLES && m_axis_tvalid)
+        note_error($sformatf("m_axis_tvalid high %0d cycles after rst_n release", since_release));
+      if (rst_n && held_valid && !m_axis_tvalid)
+        note_error($sformatf("m_axis_tvalid fell before its word %08h was taken", held_data));
+      if (rst_n && held_valid && m_axis_tvalid && m_axis_tdata != held_data)
+        note_error($sformatf("m_axis_tdata changed from %08h to %08h while waiting", held_data, m_axis_tdata));
+      held_valid = rst_n && m_axis_tvalid && !m_axis_tready;
+      held_data = m_axis_tdata;
+      if (rst_n && m_axis_tvalid && m_axis_tready) begin
+        output_count++;
+        if (trace && !finished) $display("symbol %08h at cycle %0d", m_axis_tdata, cycle);
+        if (measured[m_axis_tdata[22:16]])
+          record_latency(m_axis_tdata);
+        check_symbol(m_axis_tdata);
+      end
     end
   end
 

@@ -2,7 +2,7 @@
 // kit_cells.sv -- behavioural stand-ins of kit cells for RTL runs
 // ============================================================================
 // The kit's own cell models do not parse in the simulator. These replace the
-// three cells that the RTL instantiates, in RTL runs only.
+// four cells that the RTL instantiates, in RTL runs only.
 
 `timescale 1ns/1ps
 
@@ -44,5 +44,15 @@ module sg13g2_and2_1 (
 );
 
   assign X = A & B;
+
+endmodule
+
+// Inverter
+module sg13g2_inv_4 (
+  input  A,
+  output Y
+);
+
+  assign Y = ~A;
 
 endmodule
