@@ -37,13 +37,33 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dsb_bank"
-lef  = "build/dsb_bank/views/dsb_bank.lef"
+lef  = "build/dsb_top/dsb_bank.lef"
 gds  = "build/dsb_bank/final.gds"
 lib  = { slow = "build/dsb_bank/views/dsb_bank_slow.lib", typical = "build/dsb_bank/views/dsb_bank_typ.lib", fast = "build/dsb_bank/views/dsb_bank_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Supply taps
+# ----------------------------------------------------------------------------
+# TopMetal2 trunk ends on the south and north edges at 1/6, 1/2 and 5/6 of
+# the die width, VDD west of VSS
+[power]
+sources.VDD = [["TopMetal2",  433.21, 25.0], ["TopMetal2", 1359.36, 25.0], ["TopMetal2", 2285.51, 25.0],
+               ["TopMetal2",  433.21, 2322.38], ["TopMetal2", 1359.36, 2322.38], ["TopMetal2", 2285.51, 2322.38]]
+sources.VSS = [["TopMetal2",  493.21, 25.0], ["TopMetal2", 1419.36, 25.0], ["TopMetal2", 2345.51, 25.0],
+               ["TopMetal2",  493.21, 2322.38], ["TopMetal2", 1419.36, 2322.38], ["TopMetal2", 2345.51, 2322.38]]
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
+# The TAP controller, its instruction register and tdo take trst_n with no
+# release synchronizer (specification section 6.2)
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+to     = ["u_tap.state", "u_tap.instruction", "u_tap.tdo_register"]
+modes  = ["func", "mbist"]
+reason = "TMS is high while trst_n rises, so the controller stays in Test-Logic-Reset"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "trst_n"]
@@ -51,14 +71,42 @@ modes  = ["func", "mbist"]
 reason = "outside reset pins released through synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_counters.acknowledge", "u_mbist.done", "u_tap.counter_request", "u_tap.mbist_start"]
+reason = "one-bit controls between clk and tck through two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bank*.bist_fail"]
+to     = ["u_tap.fail_copy"]
+reason = "fail flags held at the end of a run, copied when the synchronized done rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.hold"]
+to     = ["u_tap.dr_shift"]
+reason = "counter snapshot held until the synchronized acknowledge"
+
+[[crossing]]
 scheme = "other"
-from   = ["rst_n", "trst_n"]
+from   = ["u_bank*.scan_out"]
+to     = ["scan_out"]
 modes  = ["shift"]
-reason = "test mode holds both resets inactive and bypasses the synchronizers"
+reason = "the banks' timing views carry no arc to their scan outputs, which shift on clk"
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch ahead of the TAP's falling-edge tdo register on its chain"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tlast"]
+reason = "the stream's tlast is ignored, a packet being one word (interface section 2.2)"
+
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]

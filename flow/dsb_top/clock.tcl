@@ -1,18 +1,22 @@
 # ============================================================================
-# clock.tcl -- dsb_top clock trunk, H to the banks and own tree
+# clock.tcl -- dsb_top clock trunk, H to the banks and leaf trees
 # ============================================================================
 
 source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
+source $::env(FLOW_DIR)/dsb_top/scan.tcl
+source $::env(FLOW_DIR)/dsb_top/balance.tcl
 
-open_stage place
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+open_stage_scenes place
+drop_scan_paths
+set_dont_use $::dont_use
 
-set block  [ord::get_db_block]
-set buffer [[ord::get_db] findMaster $::clock_root_buffer]
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $::clock_root_buffer]
+set trunk_nets  {}
+set trunk_cells {}
 
-# One trunk buffer at a point, legalized and fixed once all are in
 proc add_trunk_buffer {name input_net x y} {
   set block [ord::get_db_block]
   set inst  [odb::dbInst_create $block $::trunk_master $name]
@@ -26,45 +30,40 @@ proc add_trunk_buffer {name input_net x y} {
   lappend ::trunk_cells $inst
   return $output_net
 }
-set ::trunk_master $buffer
-set ::trunk_nets {}
-set ::trunk_cells {}
 
 # ----------------------------------------------------------------------------
-# Trunk points
+# Trunk up the west channel and along the spine
 # ----------------------------------------------------------------------------
-# clk enters at the southwest corner, climbs the west channel to the spine,
-# runs east along the spine to the centre and splits in an H whose legs
-# end at the banks' clock pins, at the middle of each bank's spine edge.
 set clock_net [$block findNet clk]
-set die       [$block getDieArea]
-set banks     {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "dsb_bank"} {
-    lappend banks $inst
-  }
-}
-set bank_south [lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $banks] 0]
-set spine_y   [expr {[ord::dbu_to_microns [[$bank_south getBBox] yMax]] + $::trunk_spine_offset}]
-set channel_x [expr {[ord::dbu_to_microns [[$block getCoreArea] xMin]] + $::west_channel / 2.0}]
+set core      [$block getCoreArea]
+set banks     [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "dsb_bank" ? $inst : ""}}] ?*]
+set south_top    [tcl::mathfunc::min {*}[lmap bank $banks {[$bank getBBox] yMax}]]
+set north_bottom [tcl::mathfunc::max {*}[lmap bank $banks {[$bank getBBox] yMin}]]
+set spine_y   [ord::dbu_to_microns [expr {($south_top + $north_bottom) / 2}]]
+set channel_x [expr {[ord::dbu_to_microns [$core xMin]] + ($::west_channel - $::macro_halo) / 2.0}]
 set clock_y   [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] yMin]]
+set centre_x  [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 
 set net $clock_net
-set step [expr {($spine_y - $clock_y) / $::trunk_segments}]
-for {set index 1} {$index <= $::trunk_segments} {incr index} {
-  set net [add_trunk_buffer clk_trunk_west$index $net $channel_x [expr {$clock_y + $index * $step}]]
+set count [expr {int(ceil(($spine_y - $clock_y) / $::trunk_step))}]
+for {set index 1} {$index <= $count} {incr index} {
+  set y [expr {$clock_y + ($spine_y - $clock_y) * ($index - 0.5) / $count}]
+  set net [add_trunk_buffer clk_trunk_west$index $net $channel_x $y]
 }
-set centre_x [expr {[ord::dbu_to_microns [$die xMax]] / 2.0}]
-set step [expr {($centre_x - $channel_x) / $::trunk_segments}]
-for {set index 1} {$index <= $::trunk_segments} {incr index} {
-  set net [add_trunk_buffer clk_trunk_spine$index $net [expr {$channel_x + $index * $step}] $spine_y]
+set count [expr {int(ceil(($centre_x - $channel_x) / $::trunk_step))}]
+for {set index 1} {$index <= $count} {incr index} {
+  set x [expr {$channel_x + ($centre_x - $channel_x) * $index / $count}]
+  set net [add_trunk_buffer clk_trunk_spine$index $net $x $spine_y]
 }
 set centre_net $net
 
 # ----------------------------------------------------------------------------
 # H to the bank clock pins
 # ----------------------------------------------------------------------------
-set leg_nets {}
+# The bar runs along the spine from the centre, and each leg buffer stands
+# between the clock pins of the two banks in its column, at the middle of
+# their spine edges.
 foreach side {west east} {
   set pins {}
   foreach bank $banks {
@@ -75,7 +74,13 @@ foreach side {west east} {
       set leg_x [ord::dbu_to_microns $pin_x]
     }
   }
-  set leg_net [add_trunk_buffer clk_h_$side $centre_net $leg_x $spine_y]
+  set leg_net $centre_net
+  set count [expr {max(1, int(ceil(abs($leg_x - $centre_x) / $::trunk_step)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$centre_x + ($leg_x - $centre_x) * $index / $count}]
+    set name [expr {$index == $count ? "clk_h_$side" : "clk_h_$side$index"}]
+    set leg_net [add_trunk_buffer $name $leg_net $x $spine_y]
+  }
   foreach pin $pins {
     $pin disconnect
     $pin connect $leg_net
@@ -93,24 +98,40 @@ foreach iterm [$clock_net getITerms] {
   }
 }
 
+set trunk_group [$block findGroup west_trunk]
+foreach inst $::trunk_cells {
+  if {[string match clk_trunk_west* [$inst getName]]} {
+    $trunk_group addInst $inst
+  }
+}
 detailed_placement
 foreach inst $::trunk_cells {
   $inst setPlacementStatus FIRM
 }
+set_dont_touch [lmap inst $::trunk_cells {$inst getName}]
 
 # ----------------------------------------------------------------------------
-# Non-default rule on the trunk and H, tree for the tap
+# Double width and spacing from the corner to each bank
 # ----------------------------------------------------------------------------
-# Nets behind the clock gates and the test clock mux get a tree only if
-# they are listed, so the whole network below the tap is collected here
+create_ndr -name clock_double -width *2 -spacing *2
+foreach trunk_net [concat [list $clock_net] $::trunk_nets] {
+  if {$trunk_net ne $tap_net} {
+    assign_ndr -ndr clock_double -net [$trunk_net getName]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Leaf trees below the tap, the test clock mux and the clock gates
+# ----------------------------------------------------------------------------
+# Nets behind gates and the mux get a tree only if listed
 set tree_nets [list $tap_net]
-set pending [list $tap_net]
+set pending   [list $tap_net]
 while {[llength $pending] > 0} {
   set pending_net [lindex $pending 0]
   set pending [lrange $pending 1 end]
   foreach iterm [$pending_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || [[$inst getMaster] findMTerm Q] ne "NULL"} {
+    if {[$iterm isOutputSignal] || [[$inst getMaster] findMTerm Q] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
       continue
     }
     foreach output [$inst getITerms] {
@@ -122,21 +143,40 @@ while {[llength $pending] > 0} {
     }
   }
 }
-create_ndr -name clock_double -width *2 -spacing *2
-foreach trunk_net [concat [list $clock_net] $::trunk_nets] {
-  if {$trunk_net ne $tap_net} {
-    assign_ndr -ndr clock_double -net [$trunk_net getName]
+clock_tree_synthesis -clk_nets [lmap tree_net $tree_nets {$tree_net getName}] \
+  -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
+  -sink_clustering_size $::clock_cluster_size -max_skew $::clock_max_skew -apply_ndr none
+
+# A net of ten registers or fewer can stay without a tree
+foreach tree_net $tree_nets {
+  if {[$tree_net getName] ne [$tap_net getName] && [llength [$tree_net getITerms]] <= 11} {
+    set driver [$tree_net getFirstOutput]
+    if {$driver ne "NULL" && ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
+      insert_buffer -buffer_cell [lindex $::clock_buffers 0] -net [$tree_net getName] -buffer_name clock_leaf
+    }
   }
 }
-clock_tree_synthesis -clk_nets [lmap tree_net $tree_nets {$tree_net getName}] -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
-  -sink_clustering_size $::clock_cluster_size -apply_ndr half
-set_propagated_clock [all_clocks]
+
+set ::clock_tree_built 1
+read_modes
+drop_scan_paths
 estimate_parasitics -placement
+report_clock_latency -clock clk > $::report_dir/clock.latency.before.rpt
+
+# ----------------------------------------------------------------------------
+# Balance against the banks
+# ----------------------------------------------------------------------------
+# The banks' registers see the trunk's arrival at their pins plus their
+# own tree from the timing view. The top's registers are brought to the
+# same time by buffers ahead of the tap, or ahead of the H when late,
+# once the early leaves have been brought to the mean.
+balance_leaves $::leaf_tolerance
+balance_top_tree $tap_net $centre_net $banks
 
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose
@@ -144,6 +184,6 @@ estimate_parasitics -placement
 
 save_stage clock
 report_stage clock
+report_scenes clock
 report_clock_skew > $::report_dir/clock.skew.rpt
-report_clock_latency > $::report_dir/clock.latency.rpt
-report_worst_slack -min > $::report_dir/clock.hold.rpt
+report_clock_latency -include_internal_latency > $::report_dir/clock.latency.rpt

@@ -1,25 +1,38 @@
 # ============================================================================
-# place.tcl -- dsb_top global and detailed placement
+# place.tcl -- dsb_top placement, scan stitching and repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/tracks.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
+source $::env(FLOW_DIR)/dsb_top/scan.tcl
 
-open_stage pdn
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp}
+open_stage_scenes pdn
+drop_scan_paths
+set_dont_use $::dont_use
 
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 set_layer_adjustments
 global_placement -timing_driven -routability_driven -density $::place_density
+
+# ----------------------------------------------------------------------------
+# Scan chains 16 to 19 through the top's own flops
+# ----------------------------------------------------------------------------
+stitch_top_chains $::scan_first $::scan_count $::scan_columns $::build_dir/scan_chains.txt
+remove_idle_ties
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Electrical and timing repair
 # ----------------------------------------------------------------------------
-repair_design
+# Every switching port gets a buffer of its own. repair_design also builds
+# the scan_en tree, which fans out to every flop.
+buffer_ports -inputs -outputs
+repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 optimize_mirroring
@@ -28,3 +41,4 @@ estimate_parasitics -placement
 
 save_stage place
 report_stage place
+report_scenes place

@@ -4,23 +4,32 @@
 
 set ::design          dsb_top
 set ::memories        {}
-set ::block_lefs      [list $::env(BANK_VIEWS)/dsb_bank.lef]
+# The bank's abstract with its obstructions opened above the edge pins
+set ::block_lefs      [list [file dirname [file dirname $::env(BANK_VIEWS)]]/dsb_top/dsb_bank.lef]
 set ::block_views     [list $::env(BANK_VIEWS)/dsb_bank_CORNER.lib]
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 set ::utilization     0.66
-set ::west_channel    60.0
-set ::middle_channel  60.0
-set ::edge_margin     20.0
 set ::core_margin     2.0
-
-# The spine holds the clock trunk and the banks' feed logic. At 60 um the
-# feed logic of one bank stretched along a millimetre of spine and missed
-# the clock by several ns, so it never shrinks below the planned 185 um.
-set ::min_spine       185.0
 set ::macro_halo      10.0
+
+# Placement repair grew the synthesized area (scan twins counted) by 8%
+# before the first legal placement, so the outline is sized for it.
+set ::placement_growth 1.08
+
+# Plain channels carry wires and repeaters only, so the spine takes all the
+# area that the top's cells need beyond them. The west channel holds the
+# clock trunk and the input stream. The middle one is no wider than the two
+# halos and carries the test pins' wires over no rows.
+set ::west_channel    30.0
+set ::middle_channel  20.0
+set ::edge_margin     10.0
+set ::min_spine       60.0
+set ::min_row_width   10.0
+set ::fence_start     500.0
+set ::fence_clearance 60.0
 
 # Every bank's pin edge faces the spine.
 #   name pattern    orientation  column  row
@@ -31,20 +40,22 @@ set ::bank_plan {
   {*bank*3*         R180         east    north}
 }
 
-# Pins: edge, then the span along that edge as fractions of its length
+# Pins: edge, then the span along that edge as fractions of its length, or
+# spine (the spine's height less the halos) or middle (the middle channel
+# widened by the given microns on each side)
 #   pattern         edge    from    to
 set ::pin_plan {
   {clk              west    0.010   0.020}
   {rst_n            west    0.020   0.030}
   {s_axis_*         west    0.030   0.200}
-  {m_axis_*         east    0.420   0.580}
-  {tck              south   0.470   0.480}
-  {tms              south   0.480   0.490}
-  {tdi              south   0.490   0.500}
-  {tdo              south   0.500   0.510}
-  {trst_n           south   0.510   0.520}
-  {test_mode        south   0.520   0.530}
-  {scan_*           south   0.530   0.700}
+  {m_axis_*         east    spine   0.0}
+  {tck              south   middle  40.0}
+  {tms              south   middle  40.0}
+  {tdi              south   middle  40.0}
+  {tdo              south   middle  40.0}
+  {trst_n           south   middle  40.0}
+  {test_mode        south   middle  40.0}
+  {scan_*           south   middle  40.0}
 }
 
 # ----------------------------------------------------------------------------
@@ -53,12 +64,13 @@ set ::pin_plan {
 set ::signal_layers   Metal2-TopMetal1
 set ::top_layer       TopMetal1
 set ::pin_layers      {Metal3 Metal4}
+# The spine's long horizontal buses need most of the tracks over it
 set ::layer_adjustments {
-  Metal2     0.15
-  Metal3     0.15
-  Metal4     0.15
-  Metal5     0.15
-  TopMetal1  0.15
+  Metal2     0.10
+  Metal3     0.05
+  Metal4     0.10
+  Metal5     0.05
+  TopMetal1  0.05
 }
 
 # ----------------------------------------------------------------------------
@@ -69,10 +81,18 @@ set ::core_straps {
   {Metal5       1.00    26.46   12.73   10.34}
   {TopMetal1    2.20    75.60   13.60   35.60}
 }
+
+# Each rail has a trunk at each tap place, the VDD trunk west of the VSS
+# one, and straps on the same layer between them. A strap stops short of
+# the other rail's trunks, since both share TopMetal2.
+# The core grid stops this far from the banks, so that the rails of the
+# spine's outer rows still get vias up
+set ::grid_halo       2.0
 set ::strap_layer     TopMetal2
-set ::strap_width     10.0
+set ::strap_width     20.0
 set ::strap_pitch     200.0
-set ::trunk_width     20.0
+set ::trunk_width     50.0
+set ::trunk_gap       10.0
 set ::tap_fractions   {0.1667 0.5 0.8333}
 
 # ----------------------------------------------------------------------------
@@ -82,13 +102,38 @@ set ::clock_root_buffer sg13g2_buf_16
 set ::clock_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_cluster_size 8
 set ::clock_max_skew  0.15
-set ::hold_margin     0.10
-set ::trunk_segments  4
-set ::trunk_spine_offset 60.0
+set ::trunk_step      275.0
 set ::trunk_tap_offset 40.0
+set ::balance_buffer  sg13g2_buf_2
+set ::balance_step    0.12
+set ::leaf_tolerance  0.15
+set ::hold_margin     0.18
+
+# Sign-off's extraction at its maximum wires read setup up to 0.75 ns and
+# hold up to 0.13 ns worse than the flow's own, so repair keeps that much
+# in hand
+set ::setup_margin    0.8
 
 # ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
-set ::place_density   0.72
-set ::scan_stitched   0
+set ::dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_*}
+set ::place_density   0.82
+set ::electrical_margin 10
+set ::scan_stitched   1
+set ::scan_first      16
+set ::scan_count      4
+set ::scan_columns    12
+set ::scan_in_net     {scan_in[%d]}
+set ::scan_out_gate   {gen_scan_out[%d].u_scan_out_gate.u_gate}
+set ::scan_sync_first {*_sync.stage1*}
+set ::scan_lockup     sg13g2_dllrq_1
+set ::scan_in_delay   sg13g2_dlygate4sd3_1
+
+# ----------------------------------------------------------------------------
+# Antennas, fill and detailed route
+# ----------------------------------------------------------------------------
+set ::antenna_diode   sg13g2_antennanp
+set ::antenna_margin  30
+set ::fill_cells      {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set ::bottom_layer    Metal2

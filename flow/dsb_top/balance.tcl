@@ -1,0 +1,129 @@
+# ============================================================================
+# balance.tcl -- dsb_top leaf trees balanced against the banks
+# ============================================================================
+
+# Clock tree delay inside a bank, from the slow timing view: the first
+# entry of the table, for the sharp edge that a leg buffer gives
+proc view_insertion {} {
+  set stream [open [string map {CORNER slow} [lindex $::block_views 0]] r]
+  set text [regsub -all {\s+} [read $stream] ""]
+  close $stream
+  set insertion 0.0
+  foreach {match values} [regexp -all -inline {max_clock_tree_path;[^\}]*?values\("([^"]+)"\)} $text] {
+    set insertion [expr {max($insertion, [lindex [split $values ,] 0])}]
+  }
+  return $insertion
+}
+
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Mean arrival of clk at the top's own register clock pins in the
+# functional mode at the slow corner
+proc top_arrival {} {
+  set_mode func
+  set total 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==true"] {
+    if {[string match u_bank* [get_full_name $pin]]} {
+      continue
+    }
+    if {[get_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    set total [expr {$total + [clock_arrival $pin]}]
+    incr count
+  }
+  return [expr {$total / max($count, 1)}]
+}
+
+proc bank_arrival {banks} {
+  set_mode func
+  set total 0.0
+  foreach bank $banks {
+    set total [expr {$total + [clock_arrival [get_pins [$bank getName]/clk]]}]
+  }
+  return [expr {$total / [llength $banks] + [view_insertion]}]
+}
+
+# Buffers go ahead of the tap while the top is early, or ahead of both H
+# legs while it is late, one at a time, until the two meet within half a
+# buffer's delay
+proc balance_top_tree {tap_net centre_net banks} {
+  set_mode func
+  foreach inst $::trunk_cells {
+    puts [format "trunk: %-20s %.3f ns" [$inst getName] [clock_arrival [get_pins [$inst getName]/X]]]
+  }
+  set tap_loads [lmap iterm [$tap_net getITerms] {
+    expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : ""}}]
+  set tap_loads [lsearch -all -inline -not -exact $tap_loads ""]
+  set legs [list clk_h_west/A clk_h_east/A]
+  set trunk_names [lmap inst $::trunk_cells {$inst getName}]
+  unset_dont_touch $trunk_names
+  for {set step 0} {$step < 40} {incr step} {
+    set top  [top_arrival]
+    set bank [bank_arrival $banks]
+    puts [format "balance: top registers %.3f ns, bank registers %.3f ns (view %.3f)" $top $bank [view_insertion]]
+    if {abs($top - $bank) < 0.06} {
+      break
+    }
+    if {$top < $bank} {
+      insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $tap_loads] -buffer_name clock_balance_tap
+    } else {
+      foreach leg $legs {
+        insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $leg] -buffer_name clock_balance_h
+      }
+    }
+    estimate_parasitics -placement
+  }
+  set_dont_touch $trunk_names
+}
+
+# Register clock pins on each net of the top's tree that drives them
+proc leaf_groups {} {
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==true"] {
+    set name [get_full_name $pin]
+    if {[string match u_bank* $name] || [get_name [get_property $pin clocks]] ne "clk"} {
+      continue
+    }
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  return $groups
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival [get_pins $pin]]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Leaves that come early against the mean, such as the free-running ones
+# beside the gated branches, get buffers ahead of their registers. Port
+# registers then arrive with the rest.
+proc balance_leaves {tolerance} {
+  set_mode func
+  set groups [leaf_groups]
+  set all {}
+  dict for {net pins} $groups {
+    lappend all {*}$pins
+  }
+  set target [mean_arrival $all]
+  set added 0
+  dict for {net pins} $groups {
+    set early [expr {$target - [mean_arrival $pins]}]
+    if {$early < $tolerance} {
+      continue
+    }
+    set count [expr {max(1, int(round($early / $::balance_step)))}]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $pins] -buffer_name clock_leaf_delay
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "balance: %d leaf buffers toward %.3f ns" $added $target]
+}

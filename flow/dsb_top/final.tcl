@@ -1,0 +1,27 @@
+# ============================================================================
+# final.tcl -- dsb_top final database, netlist and timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/dsb_top/setup.tcl
+source $::env(FLOW_DIR)/common/load.tcl
+source $::env(FLOW_DIR)/dsb_top/scan.tcl
+
+set ::clock_tree_built 1
+open_stage_scenes detail
+drop_scan_paths
+
+# ----------------------------------------------------------------------------
+# Final database and netlist
+# ----------------------------------------------------------------------------
+# Written ahead of extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells $::fill_cells $::build_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Checks and extracted timing
+# ----------------------------------------------------------------------------
+check_placement -verbose
+check_antennas -report_file $::report_dir/final.antenna.rpt
+extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+report_stage final
+report_scenes final
