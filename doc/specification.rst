@@ -415,13 +415,13 @@ only and are at most 60 um wide.
 The banks are placed R0 (southwest), MY (southeast), MX (northwest) and R180
 (northeast), so that every bank's pin edge faces the spine. Inside a bank the
 four macros stand in one column along the bank's outer side, in pairs whose
-pin edges face each other across a pin channel of 100 um. From the spine
+pin edges face each other across a pin channel of 105 um. From the spine
 side: lane 0 tap memory, channel A, current history, previous history,
 channel B, lane 1 tap memory. The capture registers for read data sit in the
 channels at the macro pins.
 
-The estimates below count 10 um halos and the pin channels. The outline is
-set from the synthesized cell areas at RTL freeze.
+The plan's estimates below count 10 um halos and the pin channels. The
+outline is set from the synthesized cell areas at RTL freeze.
 
 ====================================== ================================
 Item                                   Estimate
@@ -431,6 +431,41 @@ bank outline                           1.36 x 1.10 mm
 spine height                           185 um
 die                                    2.86 x 2.40 mm (6.9 mm2), 1.19:1
 ====================================== ================================
+
+The outline that the synthesized areas give is derived below. The partition's
+height is held by its macro column and the port band above it, so only its
+width follows the cell area. Flops count at the size of their scan twins.
+
+================================================ ===========================
+Partition quantity                               Value
+================================================ ===========================
+standard-cell area after synthesis               555,742 um2
+macros with 10 um halos                          565,236 um2
+core height (column of four macros, two 105 um   1,084.86 um
+channels, port band)
+core width, (555,742 / 0.62 + 565,236) / 1,084.86 1,347.36 um
+die                                              1,356.96 x 1,100.00 um
+                                                 (1.49 mm2, 1.23:1)
+================================================ ===========================
+
+The top's own logic came to about a third of the plan's estimate, so the
+spine is sized from its area rather than from the estimate. Placement adds
+about 8% of buffers before the first legal placement.
+
+================================================ ===========================
+Top quantity                                     Value
+================================================ ===========================
+standard-cell area after synthesis               190,791 um2
+area at first legal placement                    206,055 um2
+placeable area at 66%                            312,200 um2
+west channel (rows 20 um wide), middle channel   30 um, 20 um, 10 um
+(halos only), edge margins
+rows in the west channel, 20 um x 2 x 1,100 um   44,000 um2
+core width, 30 + 2 x 1,356.96 + 20 + 10          2,773.92 um
+spine, (312,200 - 44,000) / 2,773.92 + 2 x 10    117.18 um
+die                                              2,778.72 x 2,347.38 um
+                                                 (6.52 mm2, 1.18:1)
+================================================ ===========================
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2 for
