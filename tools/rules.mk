@@ -17,14 +17,14 @@ EQUIV_WALL_S   ?= 3600
 EQUIV_PORTS    := scan_out
 EQUIV_DIR       = $(BUILD)/$(1)/equiv
 
-$(BUILD)/%/equiv.sha: $(BUILD)/%/final.v $(RTL_FILES) tools/rules.mk tools/remove_port.py FORCE
+$(BUILD)/%/equiv.sha: $(BUILD)/%/final.v $$(call BLOCK_RTL,$$*) tools/rules.mk tools/remove_port.py FORCE
 	@$(STAMP)
 
 $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.sha
 	rm -rf $(call EQUIV_DIR,$*) && mkdir -p $(call EQUIV_DIR,$*)/in
 	$(SYNTH) ref --top $* $(foreach lib,$($*_LIBS),--lib $(lib)) \
 	  $(foreach port,$(EQUIV_PORTS),--remove-port $(port)) \
-	  -o $(call EQUIV_DIR,$*)/in/ref.v $(RTL_FILES) > $(call EQUIV_DIR,$*)/ref.log 2>&1 \
+	  -o $(call EQUIV_DIR,$*)/in/ref.v $(call BLOCK_RTL,$*) > $(call EQUIV_DIR,$*)/ref.log 2>&1 \
 	  || { tail -20 $(call EQUIV_DIR,$*)/ref.log; exit 1; }
 	python3 tools/remove_port.py $(EQUIV_PORTS) < $(BUILD)/$*/final.v > $(call EQUIV_DIR,$*)/in/net.v
 	{ echo "input_paths:"; \

@@ -24,6 +24,9 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
 PNR            := laypnr
 PNR_CMD         = $(PNR) -exit -no_splash -threads $(THREADS)
 
+# Opens, dead ends and rings of the routed wiring, returns the fault count
+WIRING_CHECK   := check_wiring -verbose
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
