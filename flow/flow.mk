@@ -12,6 +12,9 @@ KLAYOUT        ?= klayout
 PICTURE         = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
 
 RTL_FILES      := $(RTL_DIR)/dsb_pkg.sv $(filter-out $(RTL_DIR)/dsb_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+# A block's own files from its design description, else the whole RTL
+DESIGN_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+BLOCK_RTL       = $(or $($(1)_RTL),$(RTL_FILES))
 # Cells from the kit's OpenROAD platform, as sign-off reads them
 PLATFORM       := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_REF        := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -25,6 +28,7 @@ export BANK_VIEWS := $(BUILD)/dsb_bank/views
 # ----------------------------------------------------------------------------
 # Per block inputs
 # ----------------------------------------------------------------------------
+dsb_bank_RTL    := $(call DESIGN_FILES,dsb_bank)
 dsb_bank_LIBS   := $(call CELL_LIB,slow_1p08V_125C) \
                    $(call SRAM_512,lib,_slow_1p08V_125C.lib) \
                    $(call SRAM_256,lib,_slow_1p08V_125C.lib)
@@ -66,7 +70,7 @@ FORCE:
 
 .SECONDEXPANSION:
 .NOTINTERMEDIATE:
-.PHONY: views-dsb_bank check-floorplan check-floorplan-bad
+.PHONY: views-dsb_bank check-floorplan check-floorplan-bad flow-check ci-flow
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -83,12 +87,12 @@ $(BUILD)/%/shift.sdc: $$(call MODE_SDC_FILES,$$*,shift)
 	mkdir -p $(BUILD)/$*
 	cat $^ > $@
 
-$(BUILD)/%/synth.sha: $(RTL_FILES) $(BUILD)/%/func.sdc $(SYNTH_SCRIPT) $$($$*_DEPS) FORCE
+$(BUILD)/%/synth.sha: $$(call BLOCK_RTL,$$*) $(BUILD)/%/func.sdc $(SYNTH_SCRIPT) $$($$*_DEPS) FORCE
 	@$(STAMP)
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.sha
 	env DESIGN=$* RESULTS_DIR=$(BUILD)/$* THREADS=$(THREADS) \
-	  RTL_FILES="$(RTL_FILES)" SDC_FILES=$(BUILD)/$*/func.sdc \
+	  RTL_FILES="$(call BLOCK_RTL,$*)" SDC_FILES=$(BUILD)/$*/func.sdc \
 	  LIB_FILES="$($*_LIBS)" TECH_LEF=$(TECH_LEF) LEF_FILES="$($*_LEFS)" \
 	  BLACK_BOXES="$($*_BOXES)" DONT_USE="$(SYNTH_DONT_USE)" SDC_READ_DIRS="$(SDC_READ_DIRS) $(SDC_DIR)" \
 	  $(SYNTH_CMD) > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
@@ -157,13 +161,16 @@ $(BUILD)/%/final.def $(BUILD)/%/final.v: $(BUILD)/%/final.odb ;
 # ----------------------------------------------------------------------------
 # GDS: the routed DEF merged with the cells' and macros' layouts
 # ----------------------------------------------------------------------------
+# The layout reader takes a relative LEF path from the DEF's folder, where a
+# partition's abstract is not found. It then gets no size, and mirrored
+# copies shift, so every path is given whole.
 CELL_GDS       := $(PLATFORM)/gds/sg13g2_stdcell.gds
 $(BUILD)/%/final.gds.sha: $(BUILD)/%/final.def $(FLOW_DIR)/common/merge_gds.py FORCE
 	@$(STAMP)
 
 $(BUILD)/%/final.gds: $(BUILD)/%/final.gds.sha
 	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
-	  LEF_FILES="$(TECH_LEF) $($*_LEFS)" GDS_FILES="$(CELL_GDS) $($*_GDS)" \
+	  LEF_FILES="$(abspath $(TECH_LEF) $($*_LEFS))" GDS_FILES="$(abspath $(CELL_GDS) $($*_GDS))" \
 	  DEF_FILE=$(BUILD)/$*/final.def DESIGN=$* OUT_FILE=$@ \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(BUILD)/$*/gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
@@ -186,10 +193,12 @@ final-%: $(BUILD)/%/final.odb $(BUILD)/%/final.gds ;
 # ----------------------------------------------------------------------------
 # Partition views, one session per corner
 # ----------------------------------------------------------------------------
-# The clock port's driving cell would count into every arc of the views
+# The functional constraints without the clock port's driving cell, which
+# would count into every arc, and without case analysis, which would drop
+# the scan and BIST arcs that the top times in its test modes
 $(BANK_VIEWS)/views.sdc: $(BUILD)/dsb_bank/func.sdc
 	mkdir -p $(BANK_VIEWS)
-	grep -v "set_driving_cell" $< > $@
+	grep -v -e "set_driving_cell" -e "set_case_analysis" $< > $@
 
 # Each corner in a session of its own, from the routed database
 $(BANK_VIEWS)/views.sha: $(BUILD)/dsb_bank/final.odb $(BANK_VIEWS)/views.sdc \
@@ -220,6 +229,37 @@ check-floorplan-bad: $(BUILD)/dsb_bank/placed.def
 	env DEF_FILE=$< OUT_FILE=$(BUILD)/dsb_bank/bad.def LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" \
 	  $(OPENROAD) -exit -no_splash scripts/spoil_floorplan.tcl
 	! env BLOCK=dsb_bank DEF_FILE=$(BUILD)/dsb_bank/bad.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" $(CHECK)
+
+# ----------------------------------------------------------------------------
+# Flow check of the routed levels
+# ----------------------------------------------------------------------------
+# Reads what the flow left at both levels and builds nothing: a missing
+# layout or report fails. Rows of the pending list excuse known items.
+FLOW_CHECK_BLOCKS := dsb_bank dsb_top
+PENDING        ?= signoff/pending
+
+flow-check:
+	for block in $(FLOW_CHECK_BLOCKS); do \
+	  for mode in $(MODES); do \
+	    mkdir -p $(BUILD)/$$block/reports; \
+	    env BLOCK=$$block MODE=$$mode MODES="$(MODES)" BUILD_DIR=$(BUILD)/$$block FLOW_DIR=$(FLOW_DIR) \
+	      WIRING_CHECK="$(WIRING_CHECK)" $(PNR_CMD) scripts/flow_check.tcl \
+	      > $(BUILD)/$$block/reports/flow_check.$$mode.log 2>&1; \
+	  done; \
+	done
+	python3 scripts/flow_check.py --build $(BUILD) --pending $(PENDING) $(FLOW_CHECK_BLOCKS)
+
+# Synthesis to final at both levels, the partition's views, equivalence
+# and the flow check, in this order. A level with an equivalence rule of
+# its own adds it to CI_EQUIV.
+CI_EQUIV       := equiv-dsb_bank
+
+ci-flow:
+	$(MAKE) final-dsb_bank
+	$(MAKE) final-dsb_top
+	$(MAKE) views-dsb_bank
+	$(MAKE) $(CI_EQUIV)
+	$(MAKE) flow-check
 
 # ----------------------------------------------------------------------------
 # Top-level rules and the tool layer's own

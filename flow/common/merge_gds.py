@@ -14,11 +14,18 @@ design = os.environ["DESIGN"]
 # ----------------------------------------------------------------------------
 # The technology file finds its LEFs from the DEF's folder, so a run-time
 # copy of its options names every LEF by its full path
+lef_files = os.environ["LEF_FILES"].split()
+missing = [path for path in lef_files if not os.path.isabs(path) or not os.path.isfile(path)]
+for path in missing:
+    print(f"[ERROR] LEF {path} is not an existing absolute path")
+if missing:
+    sys.exit(1)
+
 technology = pya.Technology()
 technology.load(os.environ["LYT_FILE"])
 options = technology.load_layout_options
 options.lefdef_config.map_file = os.environ["MAP_FILE"]
-options.lefdef_config.lef_files = os.environ["LEF_FILES"].split()
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
