@@ -25,36 +25,36 @@ The findings of the first pass are listed below.
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status
 ==== =============================================== ======== =============================================== ======================================== ==============
-R1   Eight aligned users, one per lane, all lanes    high     An idle lane starts early on the user whose     bench run latency: eight aligned single  open
+R1   Eight aligned users, one per lane, all lanes    high     An idle lane starts early on the user whose     bench run latency: eight aligned single  passed, 26
      idle: a 47-cycle pass ends in every lane in one          window ends with the next chip and reads the    users, and seven lanes fully booked,
      cycle, and the last symbol leaves after 54               awaited chip as soon as it is written           FIGURE idle_latency_cycles (limit 50)
      cycles.
-R2   One chip 40 cycles late on a fully booked lane  high     Next and last end index per user, two pending   bench run late_chip: 40-cycle gap and    open
+R2   One chip 40 cycles late on a fully booked lane  high     Next and last end index per user, two pending   bench run late_chip: 40-cycle gap and    passed
      merges two windows of one user, and an offset            jobs per user in completion order, signed       offset steps of +1 and -1 at the window
      step of +-1 duplicates or skips a window.                offset step, update from the window processed   boundary, checked against the model
                                                               last
-R3   rst_n alone after a finished BIST run restarts  medium   Edge-started BIST with the detector reset to    bench run resets: rst_n after a run,     open
+R3   rst_n alone after a finished BIST run restarts  medium   Edge-started BIST with the detector reset to    bench run resets: rst_n after a run,     passed
      BIST over live traffic.                                  seen, the TAP's own status copy, s_axis_tready  trst_n during a run
                                                               low during a run
-R4   A configuration write during a job is lost to   medium   The lane writes back only the fields it owns,   bench run config_timing: writes at every open
+R4   A configuration write during a job is lost to   medium   The lane writes back only the fields it owns,   bench run config_timing: writes at every passed
      the job's write-back.                                    and the switch to tracking is made by the       cycle offset of a job
                                                               training count, not by writing the mode
-R5   With LANES = 1 only 32 of 64 users are served.  medium   lane = u[6], bank = u[5:4], slot = u[3:0], IDs  make target for LANES = 1: users 0 to 63  open
+R5   With LANES = 1 only 32 of 64 users are served.  medium   lane = u[6], bank = u[5:4], slot = u[3:0], IDs  make target for LANES = 1: users 0 to 63  passed
                                                               of 64 x LANES or more dropped and counted       produce symbols, user 64 is dropped
-R6   One March sweep over 512 addresses fails the    medium   Addresses per macro depth with masked           bench run mbist (FIGURE                  open
+R6   One March sweep over 512 addresses fails the    medium   Addresses per macro depth with masked           bench run mbist (FIGURE                  passed, 16
      256-word macros, and both ports stepping                 compares, port A then port B                    mbist_macros_passed) and a planted read
      together write one word twice.                                                                           fault that sets exactly one flag
-R7   A 70 um pin channel cannot carry 230 nets out   medium   100 um channels, checked at global route first  the partition's first global route and    open
+R7   A 70 um pin channel cannot carry 230 nets out   medium   100 um channels, checked at global route first  the partition's first global route and    passed
      of one mouth.                                                                                            its congestion map
-R8   Tap memories are read before they are ever      medium   Fresh-taps flag set by reset, BIST and a        four-state reset check, and bench run    open
+R8   Tap memories are read before they are ever      medium   Fresh-taps flag set by reset, BIST and a        four-state reset check, and bench run    passed
      written.                                                 restart of training                             training from reset
 R9   A 0.4 ns SRAM clock advance leaves 0.1 ns of    high     Advance of about 0.15 ns, skew budget 0.6 ns    flat timing script: insertion delay and  open
      skew budget for the flops.                                                                               skew at every corner
-R10  SRAM input hold fails at the slow corner by     medium   Hold repaired at both corners, BIST inputs      partition sign-off timing, hold at slow  open
+R10  SRAM input hold fails at the slow corner by     medium   Hold repaired at both corners, BIST inputs      partition sign-off timing, hold at slow  passed
      0.48 ns.                                                 from shared nets                                and fast
 R11  tdo in shift mode has a negative window.        high     tdo held at 0 in test mode                      top sign-off timing in shift mode and a  open
                                                                                                               scan-mode simulation showing tdo constant
-R12  Halos were left out of the outline estimate.    medium   Outline estimated with halos and 100 um         utilization script on the placed levels  open
+R12  Halos were left out of the outline estimate.    medium   Outline estimated with halos and 100 um         utilization script on the placed levels  passed
                                                               channels
 R13  The LEF's cut current limit is ambiguous (per   note     The SG13G2 Process Specification, section 2.15, electromigration script, seen to fail on open
      cut or per square micron).                               gives vias in mA per via, so the limit is read  a narrowed strap
@@ -70,18 +70,18 @@ before the RTL was written.
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status
 ==== =============================================== ======== =============================================== ======================================== ==============
-S1   A chip held back by configuration words makes   high     The lane reads the awaited chip from the        bench run late_chip: chips delayed by    open
+S1   A chip held back by configuration words makes   high     The lane reads the awaited chip from the        bench run late_chip: chips delayed by    passed
      an early-started job take the next chip from             history by its index and waits until it has     configuration words ahead of them
      the chip register.                                       been written
-S2   The window at which training starts depends on  high     A write takes effect from the window that ends  bench run config_timing, checked against open
+S2   The window at which training starts depends on  high     A write takes effect from the window that ends  bench run config_timing, checked against passed
      the user's place in the lane's queue.                    at the second chip after it, through a shadow   the model
                                                               copy loaded at each chip
-S3   A negative offset step puts the next end index  medium   16 is added when the stepped index is less than bench runs late_chip and offset_steps:    open
+S3   A negative offset step puts the next end index  medium   16 is added when the stepped index is less than bench runs late_chip and offset_steps:    passed
      in the past and silences the user.                       two chips ahead of the latest chip              every step on every user at random chips
-S4   A one-chip step runs one slot twice in a row    medium   A job never starts while the previous job of    bench run late_chip: offset step of -1    open
+S4   A one-chip step runs one slot twice in a row    medium   A job never starts while the previous job of    bench run late_chip: offset step of -1    passed
      before its error is known.                               its slot is in the lane                         on the last slot of a full lane
-S5   After a BIST run tracking users resume on       medium   The end of a run returns every user to off      bench run mbist: no symbol until a user   open
+S5   After a BIST run tracking users resume on       medium   The end of a run returns every user to off      bench run mbist: no symbol until a user   passed
      erased taps.                                             with fresh taps and restarts the chip index     is configured again
-S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the controller and instruction    bench run resets: TMS = 0, 1, 0, 0 on the open
+S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the controller and instruction    bench run resets: TMS = 0, 1, 0, 0 on the passed
      ignore the first two TCK edges.                          register directly                               first edges after the release
 ==== =============================================== ======== =============================================== ======================================== ==============

@@ -34,7 +34,11 @@ The synthesis log reads, for the partition and the top:
 
 The 512x32 read reaches its capture register at the macro pins in 6.91 ns
 with 0.15 ns of slack. The three overflowing gcells of the partition lie on
-Metal2 at its west edge, beside the macro column.
+Metal2 at its west edge, beside the macro column, and the pin channels
+between the macro pairs carry their nets out of their east mouths without
+overflow (congestion map below, overflowing gcells in red over the macros).
+
+.. image:: dsb_bank_congestion.png
 
 The top's own logic came out at a third of the estimate, mostly because the
 output merge holds its FIFOs in 2,048 flops and nothing else is large. With
