@@ -56,3 +56,13 @@ FLAT_TIMER      = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
 TOOL_RULES     := tools/rules.mk
 comma          := ,
 
+
+# ----------------------------------------------------------------------------
+# Presence of the tools
+# ----------------------------------------------------------------------------
+.PHONY: tools-present
+
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
