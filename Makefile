@@ -50,5 +50,9 @@ signoff: signoff-dsb_bank signoff-dsb_top
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: model-test cases-check $(foreach block,$(BLOCKS),function-$(block)) \
-    $(foreach block,$(BLOCKS),early-$(block)) check-floorplan
+# RTL checks first, then the flow at full size through detailed routing,
+# then the checks that read its layouts and netlists.
+ci: model-test cases-check check-reset sim-lanes1 sim-mbist-fault \
+    $(foreach block,$(BLOCKS),function-$(block)) ci-flow \
+    $(foreach block,$(BLOCKS),early-$(block)) check-floorplan check-utilization \
+    scan-shift mbist-netlist
