@@ -9,8 +9,11 @@ Run B1: partition routed to GDS
 The partition was taken from placement through scan stitching, the clock
 tree, hold and setup repair at the slow and fast corners, global and detailed
 routing, antenna repair, fill and the GDS merge, and its views were written.
-Source: commit ``85f5d7f``. From an empty build the partition takes 3 minutes
-on six threads, equivalence included.
+The first routed run (B1) was made on sources that were changed before they
+were committed, and the final layout comes from commit ``85f5d7f``; its
+whole sign-off (B2) passed on the same layout with the views and GDS merge of
+commit ``77d4cb0``. From an empty build the partition takes 3 minutes 15
+seconds on six threads, equivalence included.
 
 The first sign-off timing run on the routed partition failed in the
 functional modes by 18.65 ns:
@@ -49,13 +52,18 @@ IR drop at 1.0x power                           0.08%
 power (mW)                      34.1            34.3
 =============================== =============== ===============
 
-On the final layout the sign-off groups timing, layout, logic, DRC and LVS
-pass. A whole run on the layout before the last margin change failed in
+A whole run on the layout before the last margin change failed in
 ``gatesim`` and ``record``. ``gatesim`` failed from random start states only,
 because the testbench held both resets low from time zero and a flop that
 starts in a random state saw no asserting edge; the testbench now lets them
 fall after time zero. ``record`` needs the run's figures in
-``runs/signoff.csv``.
+``runs/signoff.csv``. A further gatesim failure came from the jtag run's
+test-mode phase, in which the scanned netlist shifts garbage onto
+``m_axis``; the testbench no longer judges the stream in test mode.
+
+The whole sign-off B2 then gave ``SIGNOFF PASS dsb_bank`` with 28 checks
+passed in 940 s on eight threads (excerpt in ``signoff_dsb_bank.txt``), and
+recorded its figures.
 
 Equivalence between the final netlist and the RTL is proved with the
 checker's pulse rule off, because with it on the checker stops at the

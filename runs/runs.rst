@@ -1,0 +1,26 @@
+.. ===========================================================================
+.. runs.rst -- table of the runs that decided something
+.. ===========================================================================
+
+===================
+Bluethroat-DSB runs
+===================
+
+Every run that decided something is listed below with the commit of its
+sources (none where the run was made on sources that were changed again
+before they were committed). WNS and TNS are setup slack at the slow corner in the functional
+mode, hold is the worst hold slack over the slow and fast corners, and area is
+the die area. A record of each run stands beside this table.
+
+====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
+Run    Commit    Level    Stage reached      WNS (ns)   TNS (ns) Hold (ns) Overflow   DRC   Area (mm2) Record
+====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
+P1     bc16c7a   dsb_bank global route       +0.147     0                  3 gcells         1.49       trial_placement.rst
+P1     bc16c7a   dsb_top  placement          +1.621     0                                   6.96       trial_placement.rst
+B1     none      dsb_bank sign-off, routed   -18.654    not kept +0.017    0          0     1.49       bank_route.rst
+B2     77d4cb0   dsb_bank SIGNOFF PASS       +0.151     0        +0.077    0          0     1.49       bank_route.rst
+====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
+
+Figures from the sign-off command are kept in ``signoff.csv``, which its
+record check compares with each whole run, and short excerpts of the reports
+in ``signoff_<level>.txt``, made by ``scripts/signoff_excerpt.py``.
