@@ -79,9 +79,12 @@ module dsb_bank
     end
   end
 
+  // Gates over registers with a reset also open while the reset is low,
+  // because a simulation that starts with the reset already low sees no
+  // reset edge and would leave those registers in their start state.
   dsb_clock_gate u_chip_gate (
     .clk       (clk),
-    .enable    (chip_valid),
+    .enable    (chip_valid | ~bank_rst_n),
     .scan_en   (scan_en),
     .gated_clk (chip_clk)
   );
@@ -117,7 +120,7 @@ module dsb_bank
 
   dsb_clock_gate u_cfg_gate (
     .clk       (clk),
-    .enable    (cfg_valid),
+    .enable    (cfg_valid | ~bank_rst_n),
     .scan_en   (scan_en),
     .gated_clk (cfg_clk)
   );
@@ -166,7 +169,7 @@ module dsb_bank
 
   dsb_clock_gate u_bist_gate (
     .clk       (clk),
-    .enable    (bist_en),
+    .enable    (bist_en | ~bank_rst_n),
     .scan_en   (scan_en),
     .gated_clk (bist_clk)
   );

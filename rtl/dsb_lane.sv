@@ -112,9 +112,12 @@ module dsb_lane
   // Job registers
   logic job_clk;
 
+  // Gates over registers with a reset also open while the reset is low,
+  // because a simulation that starts with the reset already low sees no
+  // reset edge and would leave those registers in their start state.
   dsb_clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (start | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (job_clk)
   );
@@ -149,7 +152,7 @@ module dsb_lane
 
   dsb_clock_gate u_address_gate (
     .clk       (clk),
-    .enable    (address_enable),
+    .enable    (address_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_clk)
   );

@@ -124,9 +124,12 @@ module dsb_scheduler
 
   assign latest_next = history_latest + 8'd1;
 
+  // Gates over registers with a reset also open while the reset is low,
+  // because a simulation that starts with the reset already low sees no
+  // reset edge and would leave those registers in their start state.
   dsb_clock_gate u_stage1_gate (
     .clk       (clk),
-    .enable    (event_history[1]),
+    .enable    (event_history[1] | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage1_clk)
   );
@@ -158,7 +161,7 @@ module dsb_scheduler
 
   dsb_clock_gate u_stage2_gate (
     .clk       (clk),
-    .enable    (event_history[2]),
+    .enable    (event_history[2] | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage2_clk)
   );
@@ -213,7 +216,7 @@ module dsb_scheduler
 
   dsb_clock_gate u_stage3_gate (
     .clk       (clk),
-    .enable    (event_history[3]),
+    .enable    (event_history[3] | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (stage3_clk)
   );
@@ -254,7 +257,7 @@ module dsb_scheduler
 
   dsb_clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (select_load),
+    .enable    (select_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (job_clk)
   );
@@ -353,14 +356,14 @@ module dsb_scheduler
 
     dsb_clock_gate u_head_gate (
       .clk       (clk),
-      .enable    (head_load),
+      .enable    (head_load | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (head_clk)
     );
 
     dsb_clock_gate u_tail_gate (
       .clk       (clk),
-      .enable    (tail_load),
+      .enable    (tail_load | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (tail_clk)
     );
@@ -401,7 +404,7 @@ module dsb_scheduler
 
   dsb_clock_gate u_lane_gate (
     .clk       (clk),
-    .enable    (lane_enable),
+    .enable    (lane_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (lane_clk)
   );
@@ -431,7 +434,7 @@ module dsb_scheduler
 
   dsb_clock_gate u_drop_gate (
     .clk       (clk),
-    .enable    (drop_enable),
+    .enable    (drop_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (drop_clk)
   );

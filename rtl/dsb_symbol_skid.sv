@@ -67,9 +67,12 @@ module dsb_symbol_skid (
     end
   end
 
+  // Gates over registers with a reset also open while the reset is low,
+  // because a simulation that starts with the reset already low sees no
+  // reset edge and would leave those registers in their start state.
   dsb_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (output_enable),
+    .enable    (output_enable | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );

@@ -97,9 +97,12 @@ module dsb_user_state
                      : pilot_base;
   assign count_after = count_base + 6'(use_pilot);
 
+  // Gates over registers with a reset also open while the reset is low,
+  // because a simulation that starts with the reset already low sees no
+  // reset edge and would leave those registers in their start state.
   dsb_clock_gate u_job_gate (
     .clk       (clk),
-    .enable    (select_load),
+    .enable    (select_load | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (job_clk)
   );
@@ -167,7 +170,7 @@ module dsb_user_state
 
     dsb_clock_gate u_config_gate (
       .clk       (clk),
-      .enable    (clear | cfg_hit | chip_valid | take[slot]),
+      .enable    (clear | cfg_hit | chip_valid | take[slot] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (config_clk)
     );
@@ -239,7 +242,7 @@ module dsb_user_state
 
     dsb_clock_gate u_window_gate (
       .clk       (clk),
-      .enable    (clear | chip_valid),
+      .enable    (clear | chip_valid | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (window_clk)
     );
@@ -282,7 +285,7 @@ module dsb_user_state
 
     dsb_clock_gate u_start_gate (
       .clk       (clk),
-      .enable    (clear | start_hit),
+      .enable    (clear | start_hit | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (start_clk)
     );
@@ -315,7 +318,7 @@ module dsb_user_state
 
     dsb_clock_gate u_done_gate (
       .clk       (clk),
-      .enable    (done_hit),
+      .enable    (done_hit | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (done_clk)
     );
