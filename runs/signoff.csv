@@ -2,16 +2,32 @@ name,figure,value
 dsb_bank,bench_idle_latency_cycles,26
 dsb_bank,bench_mbist_macros_passed,16
 dsb_bank,bench_symbols_per_period,128
-dsb_bank,cell_area_um2,616754
-dsb_bank,core_area_um2,1.4617e+06
-dsb_bank,die_area_um2,1.49266e+06
+dsb_bank,cell_area_um2,620082
+dsb_bank,core_area_um2,1.46274e+06
+dsb_bank,die_area_um2,1.49371e+06
 dsb_bank,excepted_endpoints,10
 dsb_bank,exceptions,9
-dsb_bank,hold_slack_ns,0.076781
+dsb_bank,hold_slack_ns,0.043705
 dsb_bank,max_delays_ns,47.6294
 dsb_bank,period_ns,7.6294
-dsb_bank,power_mw,34.2965
-dsb_bank,setup_slack_ns,0.151062
-dsb_bank,synth_cells,26996
+dsb_bank,power_mw,34.3013
+dsb_bank,setup_slack_ns,0.018304
+dsb_bank,synth_cells,27378
 dsb_bank,timed_endpoints,49051
-dsb_bank,wire_length_um,1.8825e+06
+dsb_bank,wire_length_um,1.90094e+06
+dsb_top,bench_idle_latency_cycles,26
+dsb_top,bench_mbist_macros_passed,16
+dsb_top,bench_symbols_per_period,128
+dsb_top,cell_area_um2,238739
+dsb_top,core_area_um2,6.49047e+06
+dsb_top,die_area_um2,6.52271e+06
+dsb_top,excepted_endpoints,646
+dsb_top,exceptions,15
+dsb_top,hold_slack_ns,0.054879
+dsb_top,max_delays_ns,97.6294
+dsb_top,period_ns,7.6294
+dsb_top,power_mw,141.048
+dsb_top,setup_slack_ns,0.2474
+dsb_top,synth_cells,5543
+dsb_top,timed_endpoints,19580
+dsb_top,wire_length_um,1.06506e+06
