@@ -68,3 +68,34 @@ recorded its figures.
 Equivalence between the final netlist and the RTL is proved with the
 checker's pulse rule off, because with it on the checker stops at the
 registers that reset to 1. Metal density was not checked.
+
+Run B3: gates open in reset
+===========================
+
+The top's whole sign-off then failed gate simulation from random starts,
+because the partition, simulated there as RTL, received a reset that was
+already low at time zero and its registers behind closed clock gates never
+took their reset value (spurious symbols of user 95 from window 142 in every
+run). The partition's clock gates now also open while the reset is low
+(commit ``eec321f``), and the partition was rebuilt and signed off again.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsb_bank: 28 passed; not applicable: frozen, rebuilt,
+   levels, goals, faults, record
+
+The figures of B2 and B3 are listed below. Setup slack at the slow corner
+fell by 0.13 ns with the wider gate enables, and remains positive.
+
+=============================== =============== ===============
+Figure                          B2              B3
+=============================== =============== ===============
+synthesized cells               26,996          27,378
+setup WNS slow (ns)             +0.151          +0.018
+hold WNS fast (ns)              +0.077          +0.044
+clock latency, skew (ns)        1.537, 0.202    1.500, 0.215
+port skew (ns)                  0.112           0.126
+power (mW)                      34.3            34.3
+IR drop at 1.0x power           0.08%           0.08%
+mutants caught (all, control)   28/30, 19/20    28/30, 19/20
+=============================== =============== ===============

@@ -19,6 +19,7 @@ P1     bc16c7a   dsb_bank global route       +0.147     0                  3 gce
 P1     bc16c7a   dsb_top  placement          +1.621     0                                   6.96       trial_placement.rst
 B1     none      dsb_bank sign-off, routed   -18.654    not kept +0.017    0          0     1.49       bank_route.rst
 B2     77d4cb0   dsb_bank SIGNOFF PASS       +0.151     0        +0.077    0          0     1.49       bank_route.rst
+B3     eec321f   dsb_bank SIGNOFF PASS       +0.018     0        +0.044    0          0     1.49       bank_route.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 Figures from the sign-off command are kept in ``signoff.csv``, which its
