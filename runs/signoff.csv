@@ -18,16 +18,16 @@ dsb_bank,wire_length_um,1.90094e+06
 dsb_top,bench_idle_latency_cycles,26
 dsb_top,bench_mbist_macros_passed,16
 dsb_top,bench_symbols_per_period,128
-dsb_top,cell_area_um2,238739
-dsb_top,core_area_um2,6.49047e+06
-dsb_top,die_area_um2,6.52271e+06
-dsb_top,excepted_endpoints,646
+dsb_top,cell_area_um2,250442
+dsb_top,core_area_um2,6.49497e+06
+dsb_top,die_area_um2,6.52722e+06
+dsb_top,excepted_endpoints,662
 dsb_top,exceptions,15
-dsb_top,hold_slack_ns,0.054879
+dsb_top,hold_slack_ns,0.059198
 dsb_top,max_delays_ns,97.6294
 dsb_top,period_ns,7.6294
-dsb_top,power_mw,141.048
-dsb_top,setup_slack_ns,0.2474
-dsb_top,synth_cells,5543
-dsb_top,timed_endpoints,19580
-dsb_top,wire_length_um,1.06506e+06
+dsb_top,power_mw,141.201
+dsb_top,setup_slack_ns,0.113406
+dsb_top,synth_cells,5554
+dsb_top,timed_endpoints,19582
+dsb_top,wire_length_um,1.20374e+06

@@ -37,7 +37,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "dsb_bank"
-lef  = "build/dsb_top/dsb_bank.lef"
+lef  = "build/dsb_bank/views/dsb_bank.lef"
 gds  = "build/dsb_bank/final.gds"
 lib  = { slow = "build/dsb_bank/views/dsb_bank_slow.lib", typical = "build/dsb_bank/views/dsb_bank_typ.lib", fast = "build/dsb_bank/views/dsb_bank_fast.lib" }
 
@@ -56,13 +56,13 @@ sources.VSS = [["TopMetal2",  493.21, 25.0], ["TopMetal2", 1419.36, 25.0], ["Top
 # Crossings
 # ----------------------------------------------------------------------------
 # The TAP controller, its instruction register and tdo take trst_n with no
-# release synchronizer (specification section 6.2)
+# release synchronizer, as IEEE 1149.1 allows
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
 to     = ["u_tap.state", "u_tap.instruction", "u_tap.tdo_register"]
 modes  = ["func", "mbist"]
-reason = "TMS is high while trst_n rises, so the controller stays in Test-Logic-Reset"
+reason = "direct IEEE 1149.1 TAP reset by design (Bluethroat-DSB specification, section 6.2): TMS is high while trst_n rises, so the controller stays in Test-Logic-Reset"
 
 [[crossing]]
 scheme = "reset"
@@ -87,21 +87,9 @@ from   = ["u_counters.hold"]
 to     = ["u_tap.dr_shift"]
 reason = "counter snapshot held until the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_bank*.scan_out"]
-to     = ["scan_out"]
-modes  = ["shift"]
-reason = "the banks' timing views carry no arc to their scan outputs, which shift on clk"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latch ahead of the TAP's falling-edge tdo register on its chain"
-
 [[allow]]
 what   = "unread_input"
 names  = ["s_axis_tlast"]

@@ -5,11 +5,9 @@
 source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
-source $::env(FLOW_DIR)/dsb_top/scan.tcl
 source $::env(FLOW_DIR)/dsb_top/balance.tcl
 
 open_stage_scenes place
-drop_scan_paths
 set_dont_use $::dont_use
 
 set block [ord::get_db_block]
@@ -31,6 +29,42 @@ proc add_trunk_buffer {name input_net x y} {
   return $output_net
 }
 
+proc port_buffer {port_net pin_y} {
+  set block  [ord::get_db_block]
+  set core   [$block getCoreArea]
+  set row    ""
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {[$box xMin] == [$core xMin] && [$box yMin] <= [ord::microns_to_dbu $pin_y] && [$box yMax] > [ord::microns_to_dbu $pin_y]} {
+      set row $candidate
+    }
+  }
+  set orientation [expr {[$row getOrient] eq "R0" ? "MY" : "R180"}]
+  add_trunk_buffer clk_port $port_net 0 0
+  set inst [lindex $::trunk_cells end]
+  $inst setOrient $orientation
+  $inst setLocation [$core xMin] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+
+  # Metal3 pin on the track through the buffer's input, from the die edge
+  # to one site inside the buffer, so that the access is a short piece
+  # within the buffer's footprint
+  set input  [[$inst findITerm A] getBBox]
+  set layer  [[ord::get_db_tech] findLayer Metal3]
+  set pitch  [ord::microns_to_dbu 0.42]
+  set centre [expr {round(([$input yMin] + [$input yMax]) / 2.0 / $pitch) * $pitch}]
+  set half   [$layer getWidth]
+  set bterm  [$block findBTerm [$port_net getName]]
+  foreach pin [$bterm getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  set reach  [expr {[[$inst getBBox] xMin] + [ord::microns_to_dbu $::site_width]}]
+  odb::dbBox_create $pin $layer 0 [expr {$centre - $half}] $reach [expr {$centre + $half}]
+  $pin setPlacementStatus FIRM
+  return $inst
+}
+
 # ----------------------------------------------------------------------------
 # Trunk up the west channel and along the spine
 # ----------------------------------------------------------------------------
@@ -45,7 +79,16 @@ set channel_x [expr {[ord::dbu_to_microns [$core xMin]] + ($::west_channel - $::
 set clock_y   [ord::dbu_to_microns [[[$block findBTerm clk] getBBox] yMin]]
 set centre_x  [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2.0}]
 
-set net $clock_net
+# ----------------------------------------------------------------------------
+# Port buffer at the clock pin
+# ----------------------------------------------------------------------------
+# The router narrows a rule's wire where it enters a pin, which left the
+# port segment at single width along the die edge. The first buffer stands
+# in the row at the pin, turned so that its input faces the edge, and the
+# pin is drawn at double width on Metal3 from the edge over that input.
+set port_buffer [port_buffer $clock_net $clock_y]
+set net [[$port_buffer findITerm X] getNet]
+
 set count [expr {int(ceil(($spine_y - $clock_y) / $::trunk_step))}]
 for {set index 1} {$index <= $count} {incr index} {
   set y [expr {$clock_y + ($spine_y - $clock_y) * ($index - 0.5) / $count}]
@@ -92,7 +135,7 @@ foreach side {west east} {
 # ----------------------------------------------------------------------------
 set tap_net [add_trunk_buffer clk_tap $centre_net [expr {$centre_x + $::trunk_tap_offset}] $spine_y]
 foreach iterm [$clock_net getITerms] {
-  if {[[$iterm getInst] getName] ne "clk_trunk_west1"} {
+  if {[[$iterm getInst] getName] ne "clk_port"} {
     $iterm disconnect
     $iterm connect $tap_net
   }
@@ -159,7 +202,6 @@ foreach tree_net $tree_nets {
 
 set ::clock_tree_built 1
 read_modes
-drop_scan_paths
 estimate_parasitics -placement
 report_clock_latency -clock clk > $::report_dir/clock.latency.before.rpt
 
@@ -172,6 +214,7 @@ report_clock_latency -clock clk > $::report_dir/clock.latency.before.rpt
 # once the early leaves have been brought to the mean.
 balance_leaves $::leaf_tolerance
 balance_top_tree $tap_net $centre_net $banks
+delay_registers $::late_registers $::late_clock_delay
 
 # ----------------------------------------------------------------------------
 # Timing repair

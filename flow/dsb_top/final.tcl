@@ -4,11 +4,9 @@
 
 source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
-source $::env(FLOW_DIR)/dsb_top/scan.tcl
 
 set ::clock_tree_built 1
-open_stage_scenes detail
-drop_scan_paths
+open_stage_scenes repair
 
 # ----------------------------------------------------------------------------
 # Final database and netlist

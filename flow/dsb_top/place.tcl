@@ -9,7 +9,6 @@ source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/dsb_top/scan.tcl
 
 open_stage_scenes pdn
-drop_scan_paths
 set_dont_use $::dont_use
 
 # ----------------------------------------------------------------------------

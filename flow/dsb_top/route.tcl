@@ -6,12 +6,10 @@ source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/tracks.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
-source $::env(FLOW_DIR)/dsb_top/scan.tcl
 source $::env(FLOW_DIR)/dsb_top/antenna.tcl
 
 set ::clock_tree_built 1
 open_stage_scenes clock
-drop_scan_paths
 set_dont_use $::dont_use
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,7 @@
 
 set ::design          dsb_top
 set ::memories        {}
-# The bank's abstract with its obstructions opened above the edge pins
-set ::block_lefs      [list [file dirname [file dirname $::env(BANK_VIEWS)]]/dsb_top/dsb_bank.lef]
+set ::block_lefs      [list $::env(BANK_VIEWS)/dsb_bank.lef]
 set ::block_views     [list $::env(BANK_VIEWS)/dsb_bank_CORNER.lib]
 
 # ----------------------------------------------------------------------------
@@ -91,7 +90,8 @@ set ::grid_halo       2.0
 set ::strap_layer     TopMetal2
 set ::strap_width     20.0
 set ::strap_pitch     200.0
-set ::trunk_width     50.0
+# The kit wants a slit in TopMetal2 wider than 30 um (Slt.c.TM2)
+set ::trunk_width     30.0
 set ::trunk_gap       10.0
 set ::tap_fractions   {0.1667 0.5 0.8333}
 
@@ -105,14 +105,36 @@ set ::clock_max_skew  0.15
 set ::trunk_step      275.0
 set ::trunk_tap_offset 40.0
 set ::balance_buffer  sg13g2_buf_2
+set ::balance_leaf_buffer sg13g2_buf_4
 set ::balance_step    0.12
 set ::leaf_tolerance  0.15
-set ::hold_margin     0.18
+# Every scan data pin is a hold end. At 0.18 ns the repairs before routing
+# added over 3,000 buffers and global route overflowed, so the routed
+# repair pads the rest.
+set ::hold_margin     0.10
+
+# The output merge's read mux runs across the spine to the output and skid
+# registers at the east edge, up to 0.9 ns over the period once routed,
+# because long wires in the crowded spine extract with 1.5 times the
+# capacitance that placement estimates. Those registers take their clock
+# this much later. The port registers' skew limit of 0.5 ns from their mean
+# allows it, and the output ports after them have over 2 ns to spare.
+set ::late_registers  {u_merge.m_axis_tdata* u_merge.skid_data*}
+set ::late_clock_delay 0.60
 
 # Sign-off's extraction at its maximum wires read setup up to 0.75 ns and
 # hold up to 0.13 ns worse than the flow's own, so repair keeps that much
 # in hand
 set ::setup_margin    0.8
+
+# ----------------------------------------------------------------------------
+# Post-route repair
+# ----------------------------------------------------------------------------
+# On the flow's own extraction, which read setup 0.42 ns better than
+# sign-off at the slow corner. Sign-off found hold up to 0.015 ns short at
+# the fast corner on an earlier layout, so ends are padded well beyond it.
+set ::eco_setup_margin 0.60
+set ::eco_hold_margin  0.08
 
 # ----------------------------------------------------------------------------
 # Placement and scan
@@ -127,7 +149,6 @@ set ::scan_columns    12
 set ::scan_in_net     {scan_in[%d]}
 set ::scan_out_gate   {gen_scan_out[%d].u_scan_out_gate.u_gate}
 set ::scan_sync_first {*_sync.stage1*}
-set ::scan_lockup     sg13g2_dllrq_1
 set ::scan_in_delay   sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------
