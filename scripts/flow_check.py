@@ -80,15 +80,17 @@ def check_block(verdict, build, block):
         verdict.item(f"{block}:constraints/{mode}", len(unmatched), "; ".join(unmatched[:3]))
         section = text.split(f"flow_check: unconstrained {mode} begin", 1)[1]
         section = section.split(f"flow_check: unconstrained {mode} end", 1)[0]
-        count = 0
+        # An input that drives nothing is no endpoint. The interface defines
+        # such inputs (s_axis_tlast), and sign-off's structure check lists them.
+        unread = set(re.findall(r"flow_check: unread input (\S+)", text))
         names = []
         for line in section.splitlines():
-            found = re.search(r"There (?:is|are) (\d+) unconstrained endpoints?", line)
-            if found:
-                count += int(found.group(1))
-            elif line.startswith("  ") and line.strip():
+            if line.startswith("  ") and line.strip() and line.strip() not in unread:
                 names.append(line.strip())
-        verdict.item(f"{block}:unconstrained/{mode}", count, " ".join(names[:5]))
+        detail = " ".join(names[:5])
+        if unread:
+            detail = (detail + " " if detail else "") + "(unread inputs left out: " + " ".join(sorted(unread)) + ")"
+        verdict.item(f"{block}:unconstrained/{mode}", len(names), detail)
         if mode == MODES[0]:
             for found in re.finditer(r"flow_check: item (\S+)\s+(\d+)  ?(.*)", text):
                 items[found.group(1)] = (int(found.group(2)), found.group(3).strip())

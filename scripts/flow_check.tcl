@@ -28,6 +28,14 @@ puts "flow_check: unconstrained $mode begin"
 check_setup -verbose -unconstrained_endpoints
 puts "flow_check: unconstrained $mode end"
 
+# Inputs that drive nothing have no path to time
+foreach port [all_inputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    puts "flow_check: unread input [get_full_name $port]"
+  }
+}
+
 if {$mode ne [lindex $::modes 0]} {
   exit 0
 }
