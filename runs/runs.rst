@@ -20,7 +20,13 @@ P1     bc16c7a   dsb_top  placement          +1.621     0                       
 B1     none      dsb_bank sign-off, routed   -18.654    not kept +0.017    0          0     1.49       bank_route.rst
 B2     77d4cb0   dsb_bank SIGNOFF PASS       +0.151     0        +0.077    0          0     1.49       bank_route.rst
 B3     eec321f   dsb_bank SIGNOFF PASS       +0.018     0        +0.044    0          0     1.49       bank_route.rst
+T1     none      dsb_top  sign-off, routed   -17.345    -68.05   -0.015    163 edges  n/r   6.52       top_route.rst
+T2     none      dsb_top  sign-off, routed   +0.247     0        +0.055    not kept   69    6.52       top_route.rst
+T4     3e34ace   dsb_top  SIGNOFF PASS       +0.113     0        +0.059    7 edges    0     6.52       top_route.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
+
+In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
+over their capacity by global routing, which detailed routing resolved.
 
 Figures from the sign-off command are kept in ``signoff.csv``, which its
 record check compares with each whole run, and short excerpts of the reports
