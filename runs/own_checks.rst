@@ -29,7 +29,7 @@ em                  worst 44.1% of the derated limit (Metal1 cell rail), vias   
                     read per cut, both levels at 1.25 x peak
 trunk-check         19 trunk nets, 135 segments, all at double width and spacing  PASS     trunk_single_width.py
 flat-timing         func and mbist at the slow corner fail (below), shift and     FAIL     flat_timing_half_period.patch
-                    the fast corner pass; insertion delay 4.195 ns (limit 5.1)             (not yet run with the fault)
+                    the fast corner pass; insertion delay 4.195 ns (limit 5.1)
 =================== ============================================================ ======== ===================================
 
 Flat timing reads both levels' final netlists and extracted parasitics
@@ -50,7 +50,10 @@ ns against 10.89 ns of arrival) through different slews under the mode's case
 analysis. The partition's own sign-off meets the same paths in every mode.
 Both misses stand in ``signoff/pending``.
 
-The planted faults of check-reset, sim-lanes1, sim-mbist-fault, the
-utilization and flow checks were run here; those of the netlist, IR, EM and
-trunk checks were run on earlier layouts of the same scripts. The flat-timing
-fault has not been run yet.
+Each planted fault was run by hand against its check when the check was
+written, the netlist, IR, EM and trunk faults on earlier layouts of the same
+scripts. On the signed-off layouts the utilization fault (90.6% on the placed
+partition) and the flat-timing fault were run again. With the functional
+period halved, flat timing reads setup WNS -3.798 ns and TNS -19,133 ns in
+func at the slow corner, where the clean run reads +0.017 ns. The faults are
+not listed under the sign-off configuration's fault check yet.
