@@ -75,7 +75,9 @@ flat-timing:
 # Static IR drop summed over the levels
 # ----------------------------------------------------------------------------
 ir-sum:
-	@python3 scripts/check_ir_sum.py --top $(TOP_SIGNOFF) --bank $(BANK_SIGNOFF)
+	@mkdir -p $(CHECK_OUT)
+	@python3 scripts/check_ir_sum.py --top $(TOP_SIGNOFF) --bank $(BANK_SIGNOFF) > $(CHECK_OUT)/ir_sum.rpt; \
+	status=$$?; cat $(CHECK_OUT)/ir_sum.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Electromigration of the supply grids
@@ -97,7 +99,8 @@ em:
 	@$(call SUPPLY_SHAPES,dsb_bank,$(BANK_SIGNOFF))
 	@python3 scripts/check_em.py --lef $(KIT_TECH_LEF) \
 	  --level dsb_top $(TOP_SIGNOFF) $(EM_OUT)/dsb_top.shapes.tsv \
-	  --level dsb_bank $(BANK_SIGNOFF) $(EM_OUT)/dsb_bank.shapes.tsv
+	  --level dsb_bank $(BANK_SIGNOFF) $(EM_OUT)/dsb_bank.shapes.tsv > $(EM_OUT)/em.rpt; \
+	status=$$?; cat $(EM_OUT)/em.rpt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Clock trunk width and spacing at the top

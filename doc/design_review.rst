@@ -14,8 +14,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. A second pass read the plan for ordering and reset hazards. Each
 finding that held is listed below with its fix and the test or run that
-covers it. The status column names the run that showed the outcome, or says
-that it is still open.
+covers it. The status column gives the outcome of that test or run on the
+signed-off design (runs B3 and T4 and the own checks on them), with the
+measured figure where there is one. R9 failed: the flat skew check reads
+0.858 ns against 0.7 ns, and the miss stands in the pending list.
 
 2. Findings of the first pass
 =============================
@@ -48,15 +50,15 @@ R7   A 70 um pin channel cannot carry 230 nets out   medium   100 um channels, c
      of one mouth.                                                                                            its congestion map
 R8   Tap memories are read before they are ever      medium   Fresh-taps flag set by reset, BIST and a        four-state reset check, and bench run    passed
      written.                                                 restart of training                             training from reset
-R9   A 0.4 ns SRAM clock advance leaves 0.1 ns of    high     Advance of about 0.15 ns, skew budget 0.6 ns    flat timing script: insertion delay and  open
+R9   A 0.4 ns SRAM clock advance leaves 0.1 ns of    high     Advance of about 0.15 ns, skew budget 0.6 ns    flat timing script: insertion delay and  failed, 0.858
      skew budget for the flops.                                                                               skew at every corner
 R10  SRAM input hold fails at the slow corner by     medium   Hold repaired at both corners, BIST inputs      partition sign-off timing, hold at slow  passed
      0.48 ns.                                                 from shared nets                                and fast
-R11  tdo in shift mode has a negative window.        high     tdo held at 0 in test mode                      top sign-off timing in shift mode and a  open
-                                                                                                              scan-mode simulation showing tdo constant
+R11  tdo in shift mode has a negative window.        high     tdo held at 0 in test mode                      top sign-off timing in shift mode and a  passed
+                                                                                                              scan-mode simulation, tdo held at 0
 R12  Halos were left out of the outline estimate.    medium   Outline estimated with halos and 100 um         utilization script on the placed levels  passed
                                                               channels
-R13  The LEF's cut current limit is ambiguous (per   note     The SG13G2 Process Specification, section 2.15, electromigration script, seen to fail on open
+R13  The LEF's cut current limit is ambiguous (per   note     The SG13G2 Process Specification, section 2.15, electromigration script, seen to fail on passed
      cut or per square micron).                               gives vias in mA per via, so the limit is read  a narrowed strap
                                                               per cut
 ==== =============================================== ======== =============================================== ======================================== ==============
@@ -82,6 +84,6 @@ S4   A one-chip step runs one slot twice in a row    medium   A job never starts
      before its error is known.                               its slot is in the lane                         on the last slot of a full lane
 S5   After a BIST run tracking users resume on       medium   The end of a run returns every user to off      bench run mbist: no symbol until a user   passed
      erased taps.                                             with fresh taps and restarts the chip index     is configured again
-S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the controller and instruction    bench run resets: TMS = 0, 1, 0, 0 on the passed
+S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the controller and instruction    bench run resets: TMS 0, 1, 0, 0 on the  passed
      ignore the first two TCK edges.                          register directly                               first edges after the release
 ==== =============================================== ======== =============================================== ======================================== ==============

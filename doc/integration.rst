@@ -13,19 +13,24 @@ The block is handed over as one hard macro, ``dsb_top``, with the four
 ``dsb_bank`` partitions and their SRAMs inside it. ``make`` builds every view
 from the repository into ``build/``. The views are listed below.
 
-=================== ================================================ ==============================
-View                File                                             Made by
-=================== ================================================ ==============================
-GDS                 ``build/dsb_top/final.gds``                      top GDS merged with the
-                                                                     partitions' and the SRAMs'
-LEF abstract        ``build/dsb_top/views/dsb_top.lef``              routed top database
-Liberty             ``build/dsb_top/views/dsb_top_<corner>.lib``     one session per corner
-netlist             ``build/dsb_top/final.v``                        routed top database
-SPEF                ``build/signoff/dsb_top/parasitics/<corner>.spef`` sign-off extraction
-SDC                 ``constraints/dsb_top_<mode>.sdc`` and
-                    ``constraints/dsb_top.sdc``                      by mode
-IR and EM reports   ``build/checks/``                                the project's own scripts
-=================== ================================================ ==============================
+======================= ===================================================== ==============================
+View                    File                                                  Made by
+======================= ===================================================== ==============================
+GDS                     ``build/dsb_top/final.gds``                           top GDS merged with the
+                                                                              partitions' and the SRAMs'
+LEF abstract            ``build/dsb_top/views/dsb_top.lef``                   routed top database
+Liberty                 ``build/dsb_top/views/dsb_top_<corner>.lib``          one session per corner
+netlist                 ``build/dsb_top/final.v``                             routed top database
+SPEF                    ``build/signoff/dsb_top/parasitics/<corner>.spef``    sign-off extraction
+SDC                     ``constraints/dsb_top_<mode>.sdc``, then              by mode
+                        ``constraints/dsb_top.sdc``
+IR drop                 ``build/signoff/<level>/ir/`` and                     sign-off, ``make ir-sum``
+                        ``build/checks/ir_sum.rpt``
+electromigration        ``build/checks/em/em.rpt``                            ``make em``
+======================= ===================================================== ==============================
+
+The partition's own views, which the top reads, lie in
+``build/dsb_bank/views/`` under the same names.
 
 2. Clocks and resets
 ====================

@@ -152,16 +152,16 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture
 value is ``0001``. The design has no boundary-scan register. Unlisted codes
 select BYPASS. Data registers shift out least significant bit first.
 
-=========== ======== ====== ===========================================================
-Code        Name     Bits   Content
-=========== ======== ====== ===========================================================
-0001        IDCODE   32     ``0x1D5B0001``, selected after reset
-1000        MBIST_CTRL 1    bit 0 start: a rising edge starts a run
-1001        MBIST_STATUS 33 bit 0 done, bits 32:1 fail flags
-1010        COUNTERS 49     bit 0 ready, bits 16:1 cfg_drops, 32:17 window_drops,
-                            48:33 symbol_drops
-1111        BYPASS   1      0 on capture
-=========== ======== ====== ===========================================================
+====== ============== ====== ============================================================
+Code   Name           Bits   Content
+====== ============== ====== ============================================================
+0001   IDCODE         32     ``0x1D5B0001``, selected after reset
+1000   MBIST_CTRL     1      bit 0 start: a rising edge starts a run
+1001   MBIST_STATUS   33     bit 0 done, bits 32:1 fail flags
+1010   COUNTERS       49     bit 0 ready, bits 16:1 cfg_drops, 32:17 window_drops,
+                             48:33 symbol_drops
+1111   BYPASS         1      0 on capture
+====== ============== ====== ============================================================
 
 ``MBIST_CTRL`` is a written register: Update-DR loads the shifted bit, and
 Capture-DR loads the current value. ``MBIST_STATUS`` captures the TAP's own

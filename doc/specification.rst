@@ -432,40 +432,39 @@ spine height                           185 um
 die                                    2.86 x 2.40 mm (6.9 mm2), 1.19:1
 ====================================== ================================
 
-The outline that the synthesized areas give is derived below. The partition's
-height is held by its macro column and the port band above it, so only its
-width follows the cell area. Flops count at the size of their scan twins.
+The RTL was frozen at commit ``eec321f``, after the first full pass of both
+levels through sign-off, and every later change of the RTL needs a reason
+from a report, a review or a failing test. The outline that its synthesized
+areas give is derived below. The partition's height is held by its macro
+column and the port band above it, so only its width follows the cell area.
+Flops count at the size of their scan twins.
 
-================================================ ===========================
-Partition quantity                               Value
-================================================ ===========================
-standard-cell area after synthesis               555,742 um2
-macros with 10 um halos                          565,236 um2
-core height (column of four macros, two 105 um   1,084.86 um
-channels, port band)
-core width, (555,742 / 0.62 + 565,236) / 1,084.86 1,347.36 um
-die                                              1,356.96 x 1,100.00 um
-                                                 (1.49 mm2, 1.23:1)
-================================================ ===========================
+========================================================== ========================
+Partition quantity                                         Value
+========================================================== ========================
+standard-cell area after synthesis                         556,406 um2
+macros with 10 um halos                                    565,236 um2
+core height: four macros, two 105 um channels, port band   1,084.86 um
+core width: (556,406 / 0.62 + 565,236) / 1,084.86          1,348.32 um
+die, 1.49 mm2 at 1.23:1                                    1,357.92 x 1,100.00 um
+========================================================== ========================
 
 The top's own logic came to about a third of the plan's estimate, so the
 spine is sized from its area rather than from the estimate. Placement adds
 about 8% of buffers before the first legal placement.
 
-================================================ ===========================
-Top quantity                                     Value
-================================================ ===========================
-standard-cell area after synthesis               190,791 um2
-area at first legal placement                    206,055 um2
-placeable area at 66%                            312,200 um2
-west channel (rows 20 um wide), middle channel   30 um, 20 um, 10 um
-(halos only), edge margins
-rows in the west channel, 20 um x 2 x 1,100 um   44,000 um2
-core width, 30 + 2 x 1,356.96 + 20 + 10          2,773.92 um
-spine, (312,200 - 44,000) / 2,773.92 + 2 x 10    117.18 um
-die                                              2,778.72 x 2,347.38 um
-                                                 (6.52 mm2, 1.18:1)
-================================================ ===========================
+============================================================== ========================
+Top quantity                                                   Value
+============================================================== ========================
+standard-cell area after synthesis                             190,634 um2
+area at first legal placement                                  205,884 um2
+placeable area at 66%                                          311,945 um2
+west channel, middle channel, edge margins                     30 um, 20 um, 10 um
+rows in the west channel: 20 um x 2 x 1,100 um                 44,000 um2
+core width: 30 + 2 x 1,357.92 + 20 + 10                        2,775.84 um
+spine: (311,945 - 44,000) / 2,775.84 + 2 x 10, in whole rows   117.18 um
+die, 6.53 mm2 at 1.18:1                                        2,780.64 x 2,347.38 um
+============================================================== ========================
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2 for
