@@ -15,7 +15,7 @@ SIGNOFF_JOBS   ?= 6
 
 .PHONY: all ci model-test cases-check function-% early-% signoff signoff-%
 
-all: $(foreach block,$(BLOCKS),place-$(block))
+all: final-dsb_bank views-dsb_bank final-dsb_top views-dsb_top
 
 # ----------------------------------------------------------------------------
 # Reference model and generated cases
@@ -45,7 +45,12 @@ early-%: $(BUILD)/%/placed.def
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-dsb_bank signoff-dsb_top
+# The whole hand-off from the committed files: every level to GDS and views,
+# the sign-off command at each level, then the own checks on their results.
+signoff: all
+	$(MAKE) signoff-dsb_bank
+	$(MAKE) signoff-dsb_top
+	$(MAKE) -k physical-checks check-reset-netlist scan-shift mbist-netlist RESET_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Continuous integration

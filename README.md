@@ -1,0 +1,92 @@
+# Bluethroat-DSB
+
+Bluethroat-DSB is the adaptive MMSE despreader bank of a CDMA satellite
+return-link gateway demodulator. It despreads 128 users from one shared
+4.096 Mchip/s baseband stream, each with a 32-tap fractionally spaced complex
+filter that trains by LMS on a pilot and then tracks on its own decisions, and
+sends one 8-bit soft symbol per user and symbol to the decoder. It is built in
+IHP SG13G2 at 131.072 MHz as four hardened `dsb_bank` partitions, each with
+two lanes and four two-port SRAMs, under the `dsb_top` level.
+
+![dsb_top layout](runs/dsb_top_layout.png)
+
+The table below holds the targets against the measured results. The
+sign-off figures come from the whole runs B3 (partition, RTL of commit
+`eec321f`) and T4 (top, commit `3e34ace`); the own checks ran on those
+layouts. [runs/runs.rst](runs/runs.rst) lists every run.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Sign-off command, every mode | SIGNOFF PASS | PASS at both levels | B3, T4 |
+| Setup slack, slow corner | at least 0 ns | partition +0.018 ns, top +0.113 ns | B3, T4 |
+| Hold slack, slow and fast corners | at least 0 ns | partition +0.044 ns, top +0.059 ns | B3, T4 |
+| Throughput | 128 symbols per period | 128 | testbench, workload run |
+| Idle latency | at most 50 cycles | 26 cycles | testbench, latency run |
+| Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
+| Flat setup across the hierarchy | at least 0 ns | func +0.017 ns, **mbist -0.379 ns** | `make flat-timing` |
+| Clock insertion delay, flat | at most 5.1 ns | 4.195 ns | `make flat-timing` |
+| Clock skew, flat | at most 0.7 ns | **0.858 ns** | `make flat-timing` |
+| Static IR drop per rail at 1.25x peak | at most 2% | 0.902% (top 0.642%, partition 0.079% at 1.0x) | `make ir-sum` |
+| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 44.1% of that | `make em` |
+| Clock trunks | double width and spacing | all 19 trunk nets | `make trunk-check` |
+| Placed utilization with halos | 62% partition, 66% top | 64.6%, 65.5% | `make check-utilization` |
+| Instances after synthesis | about 28,000 and 17,000 | 27,378 per partition, 5,543 top | B3, T4 |
+| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1 | T4 |
+| DRC and LVS | clean, no waiver | clean at both levels | B3, T4 |
+| Power, workload at 1.0x | | 141.2 mW (34.3 mW per partition) | T4 |
+
+
+## Status
+
+**The design is not signed off.** Both levels give SIGNOFF PASS in every
+mode, but the project's own flat timing script fails on two items, which
+stand in [signoff/pending](signoff/pending): the flat clock skew of 0.858 ns,
+which the output merge's deliberately later clock pushes past 0.7 ns, and a
+flat setup miss of -0.379 ns in the mbist mode inside the partitions, whose
+cause is not yet found. The two passing runs came from the incremental build;
+one `make signoff` from a clean checkout has not been run yet. The RTL is
+frozen at commit `eec321f` (specification, section 8).
+
+Closed: the specification, interface and review table; the reference model,
+RTL and testbench (eleven runs, coverage and mutants in CI); constraints by
+level and mode; the flow at both levels through scan, clock trees, routing,
+repair, GDS and views; the own checks listed above. Open: the two flat timing
+misses, a clean `make signoff`, the planted faults of the own checks under
+the sign-off command's fault check (each was seen to fail by hand, as
+[runs/own_checks.rst](runs/own_checks.rst) records), metal density and the
+strict antenna deck, and a rebuilt-view check of the hand-off views.
+
+
+## Building and testing
+
+The test command, which continuous integration runs through `.ci/run`, is:
+
+    make ci
+
+It runs the model's unit tests, checks that the generated test cases are
+current, runs the sign-off command's function checks (lock, design, bench,
+coverage and mutants) and its early constraint checks at both levels, the flow
+at full size through detailed routing with its own check, equivalence of the
+partition, and the floorplan and utilization checks. `make` builds every
+level from the committed files into `build/`, and `make signoff` runs the
+whole sign-off of the partition and then of the top.
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the IHP SG13G2 kit in `$PDK_ROOT`. The tools that run synthesis, placement and
+routing, simulation and equivalence, and the steps each one runs, are listed
+in [tools/README.rst](tools/README.rst).
+
+## Contents
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification, interface, design review and integration notes (reStructuredText) |
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `model/` | bit-exact reference model and the generator of `tests/cases/` |
+| `tb/`, `tests/` | self-checking testbench, generated cases and planted faults |
+| `verify/`, `checks/`, `scripts/` | the project's own simulation and physical checks |
+| `constraints/` | SDC by level and mode |
+| `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level |
+| `tools/` | tool commands, the synthesis script and tool notes |
+| `signoff/` | sign-off configurations, locked limits and the list of open items |
+| `runs/` | table of runs, run records, layout pictures and sign-off figures |
