@@ -40,7 +40,7 @@ foreach box $::env(BLACK_BOXES) {
 read_rtl {*}$rtl_options {*}$::env(RTL_FILES)
 link_design $design
 
-# The constraints source signoff's helper and their own files
+# The constraints source the sign-off command's sdc.tcl and their own files
 set sdc_options {}
 foreach folder $::env(SDC_READ_DIRS) {
   lappend sdc_options -read_dir [file normalize $folder]
