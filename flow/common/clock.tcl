@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl -- clock tree helpers: macro advance, shared hold
+# clock.tcl -- clock tree procedures: macro advance, shared hold
 # ============================================================================
 
 proc macro_clock_pins {} {

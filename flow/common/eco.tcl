@@ -34,7 +34,7 @@ proc run_eco {stage change_file} {
 }
 
 # ----------------------------------------------------------------------------
-# Routed ECO helpers
+# Routed ECO procedures
 # ----------------------------------------------------------------------------
 # Master and place of every cell, to find what a repair changed
 proc cell_places {} {

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl -- shared outline and pin helpers
+# floorplan.tcl -- shared outline and pin procedures
 # ============================================================================
 
 set ::site_width  0.48
