@@ -16,6 +16,7 @@ EQUIV          := eqcheck
 EQUIV_WALL_S   ?= 3600
 EQUIV_PORTS    := scan_out
 EQUIV_DIR       = $(BUILD)/$(1)/equiv
+EQUIV_CLOCKS_dsb_top := clk tck
 
 $(BUILD)/%/equiv.sha: $(BUILD)/%/final.v $$(call BLOCK_RTL,$$*) tools/rules.mk tools/remove_port.py FORCE
 	@$(STAMP)
@@ -32,11 +33,11 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.sha
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$*'"; \
 	  echo "verilog_design2_top: '$*'"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$($*_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$($*_LIBS),'$(abspath $(lib))'))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk']"; \
+	  echo "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(or $(EQUIV_CLOCKS_$*),clk),'$(clock)'))]"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "report_json: equiv.json"; \
