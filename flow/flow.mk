@@ -252,7 +252,7 @@ flow-check:
 # Synthesis to final at both levels, the partition's views, equivalence
 # and the flow check, in this order. A level with an equivalence rule of
 # its own adds it to CI_EQUIV.
-CI_EQUIV       := equiv-dsb_bank
+CI_EQUIV       := equiv-dsb_bank equiv-dsb_top
 
 ci-flow:
 	$(MAKE) final-dsb_bank
