@@ -64,12 +64,14 @@ The test command, which continuous integration runs through `.ci/run`, is:
     make ci
 
 It runs the model's unit tests, checks that the generated test cases are
-current, runs the sign-off command's function checks (lock, design, bench,
-coverage and mutants) and its early constraint checks at both levels, the flow
-at full size through detailed routing with its own check, equivalence of the
-partition, and the floorplan and utilization checks. `make` builds every
-level from the committed files into `build/`, and `make signoff` runs the
-whole sign-off of the partition and then of the top.
+current, runs the own RTL checks and the sign-off command's function checks
+(lock, design, bench, coverage and mutants), then the flow at full size
+through detailed routing at both levels with its own check and equivalence
+with the RTL, the sign-off command's early constraint checks, the floorplan
+and utilization checks, and scan shift and MBIST on the final netlists. It
+takes about 45 minutes. `make` builds every level from the committed files
+into `build/`, and `make signoff` builds them and runs the whole sign-off of
+the partition, then of the top, then the own checks on their results.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the IHP SG13G2 kit in `$PDK_ROOT`. The tools that run synthesis, placement and
