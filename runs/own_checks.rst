@@ -55,5 +55,10 @@ written, the netlist, IR, EM and trunk faults on earlier layouts of the same
 scripts. On the signed-off layouts the utilization fault (90.6% on the placed
 partition) and the flat-timing fault were run again. With the functional
 period halved, flat timing reads setup WNS -3.798 ns and TNS -19,133 ns in
-func at the slow corner, where the clean run reads +0.017 ns. The faults are
-not listed under the sign-off configuration's fault check yet.
+func at the slow corner, where the clean run reads +0.017 ns. The faults of
+check-reset, sim-lanes1, sim-mbist-fault and check-utilization are listed
+under the top's sign-off configuration, and its fault check caught all four
+(``signoff run signoff/dsb_top.toml --only faults``, 4 of 4 items passed,
+after run T4). The faults of the netlist, flow, IR, EM, trunk and flat timing
+checks need the sign-off results of an earlier run and are not listed there
+yet.

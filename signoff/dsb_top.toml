@@ -100,3 +100,28 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Planted faults of the own checks
+# ----------------------------------------------------------------------------
+[[fault]]
+patch   = "tests/faults/reset_flags_unreset.patch"
+command = "make check-reset"
+says    = "check-reset FAIL"
+
+[[fault]]
+patch   = "tests/faults/lanes1_user_limit.patch"
+command = "make sim-lanes1"
+says    = "sim-lanes1 FAIL"
+
+[[fault]]
+patch   = "tests/faults/mbist_history_flags_swapped.patch"
+command = "make sim-mbist-fault"
+says    = "sim-mbist-fault FAIL"
+
+[[fault]]
+name    = "utilization_cells_grown"
+build   = "python3 tests/faults/utilization_cells_grown.py"
+command = "make check-utilization"
+says    = "FAIL  utilization dsb_bank"
+needs   = ["build/dsb_bank/placed.def", "build/dsb_top/placed.def", "build/dsb_bank/views/dsb_bank.lef"]

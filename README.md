@@ -51,9 +51,10 @@ Closed: the specification, interface and review table; the reference model,
 RTL and testbench (eleven runs, coverage and mutants in CI); constraints by
 level and mode; the flow at both levels through scan, clock trees, routing,
 repair, GDS and views; the own checks listed above. Open: the two flat timing
-misses, a clean `make signoff`, the planted faults of the own checks under
-the sign-off command's fault check (each was seen to fail by hand, as
-[runs/own_checks.rst](runs/own_checks.rst) records), metal density and the
+misses, a clean `make signoff`, the planted faults of six own checks under
+the sign-off command's fault check (each was seen to fail by hand, and four
+others are listed there, as [runs/own_checks.rst](runs/own_checks.rst)
+records), metal density and the
 strict antenna deck, and a rebuilt-view check of the hand-off views.
 
 
