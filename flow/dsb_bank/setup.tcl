@@ -83,6 +83,7 @@ set ::place_density   0.70
 set ::dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_decap_*}
 
 #   chains, columns in each chain's strip, tail and synchronizer names
+set ::scan_stitched   1
 set ::scan_chains     4
 set ::scan_columns    4
 set ::scan_in_net     {scan_in[%d]}
