@@ -23,7 +23,7 @@ mbist-netlist       final netlists of both levels: 16 macros passed             
 scan-shift          final netlists: 20 chains of 627 to 1,360 flops, tdo 0        PASS     scan_order_short.sh
 flow-check          both levels: constraints, endpoints, macros, supplies,        PASS     flow_check_unmatched_port.patch
                     wiring, router violations and final slack
-check-utilization   placed partition 64.6%, placed top 65.5% (62% and 66% +-4)    PASS     utilization_cells_grown.py
+check-utilization   placed partition 65.0%, placed top 63.7% (62% and 66% +-4)    PASS     utilization_cells_grown.py
 ir-sum              VDD 0.902% = 1.25 x (0.642 top + 0.079 partition) of 1.2 V    PASS     ir_drop_raised.py
 em                  worst 44.1% of the derated limit (Metal1 cell rail), vias     PASS     em_narrow_strap.py
                     read per cut, both levels at 1.25 x peak

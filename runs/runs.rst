@@ -23,6 +23,8 @@ B3     eec321f   dsb_bank SIGNOFF PASS       +0.018     0        +0.044    0    
 T1     none      dsb_top  sign-off, routed   -17.345    -68.05   -0.015    163 edges  n/r   6.52       top_route.rst
 T2     none      dsb_top  sign-off, routed   +0.247     0        +0.055    not kept   69    6.52       top_route.rst
 T4     3e34ace   dsb_top  SIGNOFF PASS       +0.113     0        +0.059    7 edges    0     6.52       top_route.rst
+B4     fa0a2a5   dsb_bank SIGNOFF PASS       +0.018     0        +0.044    0          0     1.49       clean rebuild, below
+T5     fa0a2a5   dsb_top  SIGNOFF PASS       +0.113     0        +0.059    7 edges    0     6.53       clean rebuild, below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -31,3 +33,10 @@ over their capacity by global routing, which detailed routing resolved.
 Figures from the sign-off command are kept in ``signoff.csv``, which its
 record check compares with each whole run, and short excerpts of the reports
 in ``signoff_<level>.txt``, made by ``scripts/signoff_excerpt.py``.
+
+Runs B4 and T5 rebuilt both levels from a clean checkout of commit
+``fa0a2a5`` with ``make all`` and ran the whole sign-off of the partition and
+then of the top, with the recorded figures. Both passed (28 and 31 checks,
+the top's fault check included) with figures equal to those of B3 and T4, so
+the own checks of ``own_checks.rst``, run on the layouts of B3 and T4, hold
+for them.
