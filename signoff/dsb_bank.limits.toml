@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0               # scan shift at 25 MHz on the core clock pin
 uncertainty_ns = [0.05, 0.23]
+
+# Partition outline fixed at RTL freeze: 62% utilization (1357.92 x 1100.00 um)
+[[goal]]
+figure = "die_area_um2"
+max = 1493712

@@ -70,3 +70,9 @@ max = 50
 [[goal]]
 figure = "bench_mbist_macros_passed"
 min = 16
+
+# Outline fixed at RTL freeze: 62% utilization in the partitions and 66% in
+# the top's own area, at 1.18:1 (2780.64 x 2347.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6527219
