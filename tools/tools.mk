@@ -48,6 +48,10 @@ SIM_NO_TIMING  := -nospecify
 CHECK_THREADS  ?= 2
 # Flat timing of the whole hierarchy, in OpenROAD's commands
 FLAT_TIMER      = $(PNR) -exit -no_splash -threads $(CHECK_THREADS)
+# The timer reads a gate's inputs that carry one signal as switching together
+# by default, which sign-off's timer doesn't. This setting times them one by
+# one, as sign-off does (see runs/own_checks.rst).
+TIMER_SETUP    := set_joint_inputs 0
 
 # ----------------------------------------------------------------------------
 # Equivalence
