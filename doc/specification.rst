@@ -238,8 +238,9 @@ history write and read of the awaited chip            3
 taps 30 and 31: update, apply, accumulate             5
 final sum, scaling and saturation, bank output        3
 merge register, wait behind seven lanes, arbiter      10
+pick register                                         1
 m_axis output register                                1
-total                                                 25
+total                                                 26
 ===================================================== ========
 
 4. Streams
@@ -448,6 +449,13 @@ core height: four macros, two 105 um channels, port band   1,084.86 um
 core width: (556,406 / 0.62 + 565,236) / 1,084.86          1,348.32 um
 die, 1.49 mm2 at 1.23:1                                    1,357.92 x 1,100.00 um
 ========================================================== ========================
+
+One change of the RTL followed the freeze. The output merge gained a pick
+register between its arbiter and its output and skid registers, because the
+merge's read path across the spine missed the period in flat timing by up to
+0.9 ns once routed, and a later clock on the output registers that had met it
+broke the skew budget. It adds one cycle of latency and no throughput loss.
+The cell area moves by about 1,000 um2, well inside the top's margin.
 
 The top's own logic came to about a third of the plan's estimate, so the
 spine is sized from its area rather than from the estimate. Placement adds

@@ -165,14 +165,19 @@ module dsb_output_merge
   // Round-robin arbiter
   // ---------------------------------------------------------------------------
   // Priority goes to the FIFOs above the last one served, then wraps to the
-  // lowest index. The arbiter looks only at the registered skid state, so
-  // m_axis_tready reaches no further than the output and skid registers.
+  // lowest index. The arbiter looks only at the registered pick and skid
+  // state, so m_axis_tready reaches no further than the output and skid
+  // registers.
   logic                  skid_valid;
+  logic                  pick_valid;
+  logic                  pick_ready;
+  logic                  pick_load;
   logic [FIFOS-1:0]      priority_mask;
   logic [FIFOS-1:0]      masked_request;
   logic [FIFOS-1:0]      grant;
   logic [INDEX_BITS-1:0] grant_index;
   logic [ENTRY_BITS-1:0] grant_head;
+  logic [31:0]           grant_data;
   logic                  push;
   logic [31:0]           push_data;
 
@@ -206,20 +211,50 @@ module dsb_output_merge
     end
   end
 
-  assign push     = (|fifo_request) & ~skid_valid;
-  assign fifo_pop = grant & {FIFOS{~skid_valid}};
+  // The pick register takes a word whenever it is empty or passes its word on
+  assign pick_ready = ~pick_valid | ~skid_valid;
+  assign pick_load  = (|fifo_request) & pick_ready;
+  assign fifo_pop   = grant & {FIFOS{pick_ready}};
 
   // Soft-symbol word: end, pilot, user, Q, I
-  assign push_data = {grant_head[28:21], grant_head[20], 3'(grant_index), grant_head[3:0],
-                      grant_head[19:12], grant_head[11:4]};
+  assign grant_data = {grant_head[28:21], grant_head[20], 3'(grant_index), grant_head[3:0],
+                       grant_head[19:12], grant_head[11:4]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_mask <= '0;
-    end else if (push) begin
+    end else if (pick_load) begin
       priority_mask <= ~(grant | (grant - 1'b1));
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Pick register
+  // ---------------------------------------------------------------------------
+  // One stage between the arbiter and the output registers, because the
+  // FIFOs lie along the whole spine and the output registers at its east end
+  logic pick_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick_valid <= 1'b0;
+    end else if (pick_ready) begin
+      pick_valid <= |fifo_request;
+    end
+  end
+
+  dsb_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (pick_load),
+    .scan_en   (scan_en),
+    .gated_clk (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    push_data <= grant_data;
+  end
+
+  assign push = pick_valid & ~skid_valid;
 
   // ---------------------------------------------------------------------------
   // Output and skid registers

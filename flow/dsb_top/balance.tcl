@@ -130,26 +130,3 @@ proc balance_leaves {tolerance} {
   estimate_parasitics -placement
   puts [format "balance: %d leaf buffers toward %.3f ns" $added $target]
 }
-
-# Registers that capture a path longer than the period take their clock
-# later, by a chain of buffers ahead of their clock pins on each leaf
-proc delay_registers {patterns delay} {
-  set_mode func
-  set groups [dict create]
-  foreach pattern $patterns {
-    foreach pin [get_pins -of_objects [get_cells $pattern] -filter "is_register_clock==true"] {
-      dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
-    }
-  }
-  set count [expr {max(1, int(round($delay / $::balance_step)))}]
-  set added 0
-  dict for {net pins} $groups {
-    for {set index 0} {$index < $count} {incr index} {
-      set cell [expr {$index == $count - 1 ? $::balance_leaf_buffer : $::balance_buffer}]
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -buffer_name clock_skew_delay
-      incr added
-    }
-  }
-  estimate_parasitics -placement
-  puts [format "balance: %d buffers delay %d leaves of %s" $added [dict size $groups] $patterns]
-}

@@ -214,7 +214,6 @@ report_clock_latency -clock clk > $::report_dir/clock.latency.before.rpt
 # once the early leaves have been brought to the mean.
 balance_leaves $::leaf_tolerance
 balance_top_tree $tap_net $centre_net $banks
-delay_registers $::late_registers $::late_clock_delay
 
 # ----------------------------------------------------------------------------
 # Timing repair

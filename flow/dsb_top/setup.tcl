@@ -113,15 +113,6 @@ set ::leaf_tolerance  0.15
 # repair pads the rest.
 set ::hold_margin     0.10
 
-# The output merge's read mux runs across the spine to the output and skid
-# registers at the east edge, up to 0.9 ns over the period once routed,
-# because long wires in the crowded spine extract with 1.5 times the
-# capacitance that placement estimates. Those registers take their clock
-# this much later. The port registers' skew limit of 0.5 ns from their mean
-# allows it, and the output ports after them have over 2 ns to spare.
-set ::late_registers  {u_merge.m_axis_tdata* u_merge.skid_data*}
-set ::late_clock_delay 0.60
-
 # Sign-off's extraction at its maximum wires read setup up to 0.75 ns and
 # hold up to 0.13 ns worse than the flow's own, so repair keeps that much
 # in hand
