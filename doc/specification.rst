@@ -455,7 +455,8 @@ register between its arbiter and its output and skid registers, because the
 merge's read path across the spine missed the period in flat timing by up to
 0.9 ns once routed, and a later clock on the output registers that had met it
 broke the skew budget. It adds one cycle of latency and no throughput loss.
-The cell area moves by about 1,000 um2, well inside the top's margin.
+The top's synthesized cell area grew from 190,634 to 192,600 um2, and the
+outline stays as frozen, which puts the top's own utilization at 66.3%.
 
 The top's own logic came to about a third of the plan's estimate, so the
 spine is sized from its area rather than from the estimate. Placement adds

@@ -19,8 +19,9 @@ foreach sdc $::env(SDC_FILES) {
 # ----------------------------------------------------------------------------
 # Outline from the banks and the top's own cell area
 # ----------------------------------------------------------------------------
-# Channels and margins come from the settings. The spine takes what the
-# top's placed cells need beyond them at the target utilization.
+# Channels and margins come from the settings. The spine was sized at RTL
+# freeze for the top's placed cells at the target utilization, and it stays
+# at that height, so the outline holds through later RTL changes.
 # Rows narrower than the least row width are cut and hold no cells
 proc row_strip {width} {
   return [expr {$width >= $::min_row_width ? $width : 0.0}]
@@ -35,8 +36,12 @@ set placed_area [expr {$cell_area * $::placement_growth}]
 set fixed_free  [expr {[row_strip [expr {$::west_channel - $::macro_halo}]] * 2 * $bank_height \
                      + [row_strip [expr {$::middle_channel - 2 * $::macro_halo}]] * 2 * $bank_height \
                      + [row_strip [expr {$::edge_margin - $::macro_halo}]] * (2 * $bank_height + 2 * $core_width)}]
-set spine [expr {($placed_area / $::utilization - $fixed_free) / $core_width + 2 * $::macro_halo}]
-set spine [snap_up [expr {max($spine, $::min_spine)}] $::row_height]
+set sized_spine [expr {($placed_area / $::utilization - $fixed_free) / $core_width + 2 * $::macro_halo}]
+set sized_spine [snap_up [expr {max($sized_spine, $::min_spine)}] $::row_height]
+set spine $::frozen_spine
+if {$sized_spine > $spine} {
+  puts [format "outline: cells would need a spine of %.2f um, held at %.2f um" $sized_spine $spine]
+}
 set core_height [snap_up [expr {2 * $bank_height + $spine + 2 * $::edge_margin}] $::row_height]
 set margin_x    [snap_up $::core_margin $::site_width]
 set margin_y    [snap_up $::core_margin $::row_height]

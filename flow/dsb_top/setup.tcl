@@ -26,6 +26,8 @@ set ::west_channel    30.0
 set ::middle_channel  20.0
 set ::edge_margin     10.0
 set ::min_spine       60.0
+# Spine height at RTL freeze (specification, section 8)
+set ::frozen_spine    117.18
 set ::min_row_width   10.0
 set ::fence_start     500.0
 set ::fence_clearance 60.0
