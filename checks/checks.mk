@@ -54,6 +54,7 @@ env MODE=$(1) CORNER=$(2) RESULT_FILE=$(FLAT_OUT)/$(1)_$(2).txt \
   TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v BANK_NETLIST=$(BANK_SIGNOFF)/layout/final.v \
   TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(2).spef BANK_SPEF=$(BANK_SIGNOFF)/parasitics/$(2).spef \
   LIB_FILES="$(call FLAT_LIBS,$(2))" SDC_FILES="$(SDC_DIR)/dsb_top_$(1).sdc $(SDC_DIR)/dsb_top.sdc" \
+  TIMER_SETUP="$(TIMER_SETUP)" \
   timeout $(PHYS_TIMEOUT) $(FLAT_TIMER) scripts/flat_timing.tcl > $(FLAT_OUT)/$(1)_$(2).log 2>&1; \
 grep -h "^PASS  flat-timing\|^FAIL  flat-timing" $(FLAT_OUT)/$(1)_$(2).log \
   || echo "FAIL  flat-timing $(1) $(2): no verdict, see $(FLAT_OUT)/$(1)_$(2).log";

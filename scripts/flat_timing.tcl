@@ -11,6 +11,7 @@ set result        $::env(RESULT_FILE)
 set max_insertion 5.1
 set max_skew      0.7
 set budget_modes  {func mbist}
+set macro_masters RM_IHPSG13_*
 
 proc give_up {text} {
   puts "FAIL  flat-timing $::mode $::corner: $text"
@@ -86,6 +87,23 @@ foreach sdc $::env(SDC_FILES) {
 }
 set_propagated_clock [all_clocks]
 
+# The partitions' own mbist file holds every macro's BIST enable at 1, which
+# the top's file can't reach inside them, so it is set here as well
+if {$mode eq "mbist"} {
+  set bist_enable_nets [get_nets -of_objects [get_pins -hierarchical */A_BIST_EN]]
+  if {[llength $bist_enable_nets] == 0} {
+    give_up "no macro BIST enable found"
+  }
+  set_case_analysis 1 [get_pins -of_objects $bist_enable_nets -filter "direction == output"]
+}
+
+# Inputs of a gate that carry one signal are timed one by one, as sign-off
+# times each partition
+if {![info exists ::env(TIMER_SETUP)]} {
+  give_up "TIMER_SETUP is not set"
+}
+eval $::env(TIMER_SETUP)
+
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
@@ -118,41 +136,72 @@ proc clock_arrival {pin} {
   return ""
 }
 
-set insertion ""
-set skew ""
-if {[string match slow* $corner]} {
-  set pins [all_registers -clock [get_clocks clk] -clock_pins]
-  set count 0
-  foreach pin $pins {
-    set arrival [clock_arrival $pin]
-    if {$arrival eq ""} {
-      continue
-    }
-    if {$count == 0 || $arrival > $insertion} {
-      set insertion $arrival
-      set latest_pin [get_full_name $pin]
-    }
-    if {$count == 0 || $arrival < $earliest} {
-      set earliest $arrival
-      set earliest_pin [get_full_name $pin]
-    }
-    incr count
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count % 2} {
+    return [lindex $sorted [expr {$count / 2}]]
   }
-  if {$count == 0} {
-    give_up "no clock arrival found at any of [llength $pins] clk pins"
-  }
-  set unclocked [expr {[llength $pins] - $count}]
-  set skew [expr {$insertion - $earliest}]
-  set judged [expr {$mode in $budget_modes}]
-  if {$judged && $insertion > $max_insertion} {
-    lappend failed "insertion"
-  }
-  if {$judged && $skew > $max_skew} {
-    lappend failed "skew"
-  }
-  append line [format ", clk insertion %.3f ns (at most %.1f, %s), skew %.3f ns (at most %.1f, %s to %s) over %d pins, %d with clk stopped%s" \
-    $insertion $max_insertion $latest_pin $skew $max_skew $earliest_pin $latest_pin $count $unclocked [expr {$judged ? "" : ", not judged in this mode"}]]
+  return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
 }
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+}
+
+# Pins are split as the clock budget is: registers of the top, registers of
+# the partitions, and SRAM clock pins, which are taken earlier on purpose
+set arrivals [dict create top {} bank {} sram {}]
+set pins [all_registers -clock [get_clocks clk] -clock_pins]
+set count 0
+foreach pin $pins {
+  set arrival [clock_arrival $pin]
+  if {$arrival eq ""} {
+    continue
+  }
+  set name [get_full_name $pin]
+  if {[string match $::macro_masters [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict lappend arrivals sram $arrival
+  } elseif {[string match u_bank* $name]} {
+    dict lappend arrivals bank $arrival
+  } else {
+    dict lappend arrivals top $arrival
+  }
+  if {$count == 0 || $arrival > $insertion} {
+    set insertion $arrival
+    set latest_pin $name
+  }
+  if {$count == 0 || $arrival < $earliest} {
+    set earliest $arrival
+    set earliest_pin $name
+  }
+  incr count
+}
+foreach group {top bank sram} {
+  if {[llength [dict get $arrivals $group]] == 0} {
+    give_up "no clock arrival found at any $group clk pin of [llength $pins]"
+  }
+}
+set unclocked [expr {[llength $pins] - $count}]
+set skew [expr {$insertion - $earliest}]
+set flops [concat [dict get $arrivals top] [dict get $arrivals bank]]
+set split [format "flop spread %.3f (top %.3f, partitions %.3f), between levels %.3f, SRAM advance %.3f" \
+  [spread $flops] [spread [dict get $arrivals top]] [spread [dict get $arrivals bank]] \
+  [expr {[median [dict get $arrivals top]] - [median [dict get $arrivals bank]]}] \
+  [expr {[median $flops] - [median [dict get $arrivals sram]]}]]
+
+# Budgets hold at the slow corner in func and mbist
+set judged [expr {$mode in $budget_modes && [string match slow* $corner]}]
+if {$judged && $insertion > $max_insertion} {
+  lappend failed "insertion"
+}
+if {$judged && $skew > $max_skew} {
+  lappend failed "skew"
+}
+append line [format ", clk insertion %.3f ns (at most %.1f, %s), skew %.3f ns (at most %.1f, %s to %s; %s) over %d pins, %d with clk stopped%s" \
+  $insertion $max_insertion $latest_pin $skew $max_skew $earliest_pin $latest_pin $split $count $unclocked \
+  [expr {$judged ? "" : ", not judged here"}]]
 
 set stream [open $result w]
 puts $stream [list $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns $insertion $skew]
