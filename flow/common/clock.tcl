@@ -31,17 +31,45 @@ proc flop_latency {} {
   return [mean_clock_arrival [get_name [lindex [all_clocks] 0]] $scene]
 }
 
-# The buffer that drives a macro clock net is moved one level up the tree
-# while that brings the macro pins nearer the target, and only where the
-# upper net stays within the fanout limit
+# Earliest clock at the registers that capture a macro's read data
+proc capture_latency {macro_pin} {
+  set macro [get_cells -of_objects [get_pins $macro_pin]]
+  set outputs [get_pins -of_objects $macro -filter "direction == output"]
+  set earliest ""
+  foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $end] -filter "is_clock"] {
+      set latency [pin_latency $clock_pin]
+      if {$earliest eq "" || $latency < $earliest} {
+        set earliest $latency
+      }
+    }
+  }
+  if {$earliest eq ""} {
+    error "no capture register found for $macro_pin"
+  }
+  return $earliest
+}
+
+# The macro clock is taken ahead of its own capture registers rather than
+# of the mean flop, because the tree clocks those registers, which sit at
+# the macro pins, up to 0.1 ns before the mean. The buffer that drives a
+# macro clock net is moved one level up the tree while that brings the
+# macro pins nearer the target, and only where the upper net stays within
+# the fanout limit.
 proc set_macro_clock_advance {advance tolerance max_fanout} {
   set block [ord::get_db_block]
-  set target [expr {[flop_latency] - $advance}]
   set groups {}
   foreach pin [macro_clock_pins] {
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
   }
   dict for {net macro_pins} $groups {
+    set target ""
+    foreach pin $macro_pins {
+      set latency [expr {[capture_latency $pin] - $advance}]
+      if {$target eq "" || $latency < $target} {
+        set target $latency
+      }
+    }
     for {set step 0} {$step < 3} {incr step} {
       set latency [pin_latency [lindex $macro_pins 0]]
       puts [format "macro clock: %s at %.3f ns, target %.3f ns" $net $latency $target]
@@ -56,6 +84,7 @@ proc set_macro_clock_advance {advance tolerance max_fanout} {
       }
       set upper [[[$upper_driver getInst] findITerm A] getNet]
       if {[llength [$upper getITerms]] > $max_fanout} {
+        puts [format "macro clock: %s stays %.3f ns behind its target, the net above is full" $net [expr {$latency - $target}]]
         break
       }
       $input disconnect
