@@ -125,3 +125,60 @@ build   = "python3 tests/faults/utilization_cells_grown.py"
 command = "make check-utilization"
 says    = "FAIL  utilization dsb_bank"
 needs   = ["build/dsb_bank/placed.def", "build/dsb_top/placed.def", "build/dsb_bank/views/dsb_bank.lef"]
+
+[[fault]]
+name    = "mbist_netlist_expect_tied"
+build   = "sh tests/faults/mbist_netlist_expect_tied.sh"
+command = "make mbist-netlist"
+says    = "mbist-netlist (final) FAIL"
+needs   = ["build/dsb_bank/final.v", "build/dsb_top/final.v"]
+
+[[fault]]
+name    = "scan_order_short"
+build   = "sh tests/faults/scan_order_short.sh"
+command = "make scan-shift"
+says    = "scan-shift (final) FAIL"
+needs   = ["build/dsb_bank/final.v", "build/dsb_top/final.v",
+           "build/dsb_bank/scan_chains.txt", "build/dsb_top/scan_chains.txt"]
+
+# The constraint reaches the flow check through the block's mode files, which
+# are remade from it. Only the partition is checked, the fault being its own.
+[[fault]]
+patch   = "tests/faults/flow_check_unmatched_port.patch"
+build   = "make build/dsb_bank/func.sdc build/dsb_bank/mbist.sdc build/dsb_bank/shift.sdc"
+command = "make flow-check FLOW_CHECK_BLOCKS=dsb_bank THREADS=2"
+says    = "FAIL     dsb_bank:constraints/func"
+needs   = ["build/dsb_bank/final.odb", "build/dsb_bank/*.log", "build/dsb_bank/reports/*"]
+
+[[fault]]
+name    = "trunk_single_width"
+build   = "python3 tests/faults/trunk_single_width.py"
+command = "make trunk-check"
+says    = "FAIL  trunk-check"
+needs   = ["build/dsb_top/final.def", "build/dsb_bank/views/dsb_bank.lef"]
+
+# A copy of the project keeps only the report of a sign-off run folder, so
+# these checks read the snapshot that make signoff-snapshot keeps of the last
+# whole runs at both levels.
+[[fault]]
+name    = "ir_drop_raised"
+build   = "python3 tests/faults/ir_drop_raised.py"
+command = "make ir-sum PHYS_SIGNOFF=build/checks/snapshot"
+says    = "FAIL  ir-sum"
+needs   = ["build/checks/snapshot/dsb_top/report.json", "build/checks/snapshot/dsb_bank/report.json"]
+
+[[fault]]
+name    = "em_narrow_strap"
+build   = "python3 tests/faults/em_narrow_strap.py"
+command = "make em PHYS_SIGNOFF=build/checks/snapshot"
+says    = "FAIL  em"
+needs   = ["build/checks/snapshot/*/layout/final.def", "build/checks/snapshot/*/ir/*.current.csv",
+           "build/dsb_bank/views/dsb_bank.lef"]
+
+# Only func is timed, at the fast corner, where the halved period shows and
+# no clock budget is judged
+[[fault]]
+patch   = "tests/faults/flat_timing_half_period.patch"
+command = "make flat-timing PHYS_SIGNOFF=build/checks/snapshot MODES=func FLAT_CORNERS=fast_1p32V_m40C"
+says    = "FAIL  flat-timing func fast_1p32V_m40C"
+needs   = ["build/checks/snapshot/*/layout/final.v", "build/checks/snapshot/*/parasitics/fast_1p32V_m40C.spef"]

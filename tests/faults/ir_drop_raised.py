@@ -1,4 +1,4 @@
-# deliberate test bug: the top's sign-off report gives every rail a 1.5% drop, so the sum over the levels passes 2% (caught by make ir-sum)
+# deliberate test bug: the top's sign-off report gives every rail a 2% drop, so the sum over the levels passes 2% (caught by make ir-sum)
 # ============================================================================
 # ir_drop_raised.py -- raise the top's IR drop in its report
 # ============================================================================
@@ -13,5 +13,5 @@ items = [item for item in report["checks"]["ir"]["items"] if item["name"].starts
 if not items:
     raise SystemExit(f"{report_path} has no drop per rail")
 for item in items:
-    item["text"] = re.sub(r"^\s*[-+0-9.eE]+\s*%", "1.5 %", item["text"])
+    item["text"] = re.sub(r"^\s*[-+0-9.eE]+\s*%", "2.0 %", item["text"])
 report_path.write_text(json.dumps(report, indent=1))
