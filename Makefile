@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include verify/verify.mk
 include checks/checks.mk
+include checks/handoff.mk
+include checks/antenna.mk
 
 BLOCKS         := dsb_bank dsb_top
 SIGNOFF        := signoff
@@ -47,8 +49,14 @@ signoff-%:
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results.
+# The top's fault check reads a snapshot of both levels' extraction and
+# drop, which a copy of the project would not hold, so a short run of those
+# two checks on the top comes first.
 signoff: all
 	$(MAKE) signoff-dsb_bank
+	$(SIGNOFF) run signoff/dsb_top.toml --only parasitics,ir -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/dsb_top.drop
+	$(MAKE) signoff-snapshot TOP_SIGNOFF=$(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-dsb_top
 	$(MAKE) -k physical-checks check-reset-netlist scan-shift mbist-netlist RESET_STAGE=final
 
