@@ -1,0 +1,133 @@
+.. ===========================================================================
+.. correlation.rst -- flow extraction against sign-off at both levels
+.. ===========================================================================
+
+=========================================
+Run C1: extraction and slack correlation
+=========================================
+
+The top kept 0.8 ns of setup margin before routing and 0.6 ns after it,
+and the partition 0.30 and 0.25 ns, because the flow's extraction read setup
+better than sign-off. Run C1 compares the two on the layouts of the last
+whole sign-off at both levels (top and partition as signed off at 05:17).
+``make correlation`` extracts the DEF that sign-off extracted with the
+flow's settings, writes the result, and times func at the slow corner once
+on it and once on sign-off's SPEF, in the same timer and on the same
+netlist. Nets are classed as clock, long (over 300 um of routed wire) and
+local.
+
+1. Cause
+--------
+
+Two settings differ from sign-off's extraction. Both read setup too well.
+
+The platform's ``setRC.tcl`` sets the cut layers with ``set_layer_rc -via``
+at 2.0E-3 kohm (Via1 to Via4) and 0.4E-3 and 0.22E-3 kohm (TopVia1,
+TopVia2). That is a tenth of the technology LEF's 20, 4 and 2.2 ohm, which
+sign-off takes. The database keeps the lower value, and extraction uses it,
+so sign-off read the nets' resistance 2.3 to 6.1 times higher than the
+flow (median by class).
+
+Sign-off extracts once with the same rules file, which is nominal, and
+scales the capacitance of each corner by the kit's spread of the rules
+(``*C_UNIT 1.12 PF`` at the slow corner, 0.88 at the fast one). The flow
+times its nominal extraction at every corner. The long spine nets, which
+the router extracts close to sign-off's rules, showed the full 12%.
+
+Coupling is not a cause. Sign-off's coupling threshold (0.1 fF) and its
+extractor's default reach and depth left every net's total unchanged, and
+both timers ground the couplings.
+
+The remaining difference is that the flow's extractor counts about 0.1 fF
+a pin of coupling to neighbouring cells' pin shapes, which sign-off leaves
+out. It makes short local and clock nets 4 to 8% heavier than sign-off and
+is on the safe side. Older extractor versions and smaller reaches narrowed
+it on local nets but moved long nets off by 1 to 6%, so it is kept.
+
+2. Fix
+------
+
+The proposed settings are:
+
+* after ``setRC.tcl``, the cut layers go back to the LEF's resistance
+  (Via1 to Via4 0.020, TopVia1 0.004, TopVia2 0.0022 kohm),
+* after each timing extraction, the result is written and read back with
+  ``*C_UNIT 1.12 PF``, as sign-off reads its slow corner.
+
+With both, resistance agrees with sign-off within 0.5% and long nets'
+capacitance within 0.4% at the top and 0.6% in the partition:
+
+.. code-block:: text
+
+   class      nets    C total  median      5%     95%    R total  median      5%     95%
+   long        824      0.996   0.996   0.981   1.007    1.005   1.005   1.001   1.008   (dsb_top)
+   long        710      1.006   1.004   0.978   1.037    1.004   1.005   0.997   1.008   (dsb_bank)
+   PASS  correlation dsb_top: proposed extraction reads setup at most 0.014 ns above sign-off over its 1000 worst endpoints (limit 0.050)
+   PASS  correlation dsb_bank: proposed extraction reads setup at most 0.047 ns above sign-off over its 1000 worst endpoints (limit 0.050)
+
+The ratios (sign-off over flow) by class are given in the table below, as
+total, and as median with 5% and 95% points over the nets.
+
+========  =====  =========================  =========================  =========================  =========================
+Level     Class  C flow                     R flow                     C proposed                 R proposed
+========  =====  =========================  =========================  =========================  =========================
+dsb_top   local  1.077, 1.055 (0.84-1.11)   4.69, 5.39 (3.1-8.6)       0.962, 0.942 (0.75-0.99)   1.005, 1.004 (1.00-1.01)
+dsb_top   long   1.115, 1.115 (1.10-1.13)   2.44, 2.48 (1.3-3.6)       0.996, 0.996 (0.98-1.01)   1.005, 1.005 (1.00-1.01)
+dsb_top   clock  1.084, 1.037 (0.79-1.11)   3.86, 5.31 (2.3-8.4)       0.968, 0.925 (0.70-0.99)   1.007, 1.004 (1.00-1.01)
+dsb_bank  local  1.081, 1.047 (0.88-1.13)   5.05, 6.12 (3.1-8.4)       0.965, 0.934 (0.78-1.01)   1.004, 1.004 (1.00-1.01)
+dsb_bank  long   1.127, 1.125 (1.10-1.16)   2.29, 2.33 (1.6-3.3)       1.006, 1.004 (0.98-1.04)   1.004, 1.005 (1.00-1.01)
+dsb_bank  clock  1.061, 1.031 (0.94-1.11)   4.43, 5.31 (3.1-6.8)       0.947, 0.920 (0.84-0.99)   1.002, 1.003 (1.00-1.01)
+========  =====  =========================  =========================  =========================  =========================
+
+3. Slack before and after
+-------------------------
+
+The table below gives the flow's setup slack less the slack on sign-off's
+SPEF, in ns, over sign-off's worst 100 and 1000 endpoints. A positive
+figure means the flow reads better than sign-off.
+
+===============================  ==============  ==============  ==============  ==============
+Figure                           dsb_top flow    dsb_top fix     dsb_bank flow   dsb_bank fix
+===============================  ==============  ==============  ==============  ==============
+setup WNS, same timer            +0.202          +0.084          +0.140          -0.098
+setup WNS, sign-off SPEF         +0.108          +0.108          +0.017          +0.017
+worst 100, median                +0.404          -0.063          +0.067          +0.006
+worst 100, most optimistic       +0.898          +0.000          +0.217          +0.008
+worst 1000, median               +0.185          -0.032          +0.103          -0.046
+worst 1000, most optimistic      +0.898          +0.014          +0.452          +0.047
+worst 1000, most pessimistic     -0.017          -0.112          -0.066          -0.133
+===============================  ==============  ==============  ==============  ==============
+
+On sign-off's SPEF the timer read 0.108 and 0.017 ns, against 0.113 and
+0.018 ns in sign-off's own timing, so the timers agree. The partition's
+worst path (about 30 stages into ``u_apply.product_q[23]``) reads 0.115 ns worse
+than sign-off with the fix, about 4 ps a stage from the pin coupling.
+
+4. Residual and margins
+-----------------------
+
+With the fix, the flow's routed extraction reads setup at most 0.014 ns
+better than sign-off at the top and 0.047 ns in the partition, over the
+worst 1000 endpoints. Each routed repair margin can then be this residual
+plus 0.05 ns for the nets that a repair routes again:
+
+===============  =======================  ========  ========  =========
+Level            Setting                  Now (ns)  Residual  Proposed
+===============  =======================  ========  ========  =========
+dsb_top          ``eco_setup_margin``     0.60      0.014     0.07
+dsb_bank         ``routed_setup_margin``  0.25      0.047     0.10
+===============  =======================  ========  ========  =========
+
+The margins before routing (``setup_margin`` at the top and
+``route_setup_margin`` in the partition) also cover the placement and
+global-route estimates, which this comparison does not measure.
+
+5. Unchecked
+------------
+
+Only func at the slow corner and setup were compared. The fast corner,
+which sign-off reads with 0.88 times the capacitance, and hold were not.
+The fix was not run through a flow stage, so its effect on repair (nets
+that a repair changes keep the estimate that the repair gives them) is not
+known. Reading the scaled file with ``read_spef -corner`` left the timing
+unchanged in a session of several scenes, so it is read for all corners.
