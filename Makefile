@@ -10,6 +10,9 @@ include verify/verify.mk
 include checks/checks.mk
 include checks/handoff.mk
 include checks/antenna.mk
+include checks/boundary.mk
+include checks/correlation.mk
+include doc/doc.mk
 
 BLOCKS         := dsb_bank dsb_top
 SIGNOFF        := signoff

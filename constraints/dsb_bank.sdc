@@ -17,20 +17,26 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
-set_load 0.020 [all_outputs]
+# The top holds every net to 0.5 ns of transition and loads a partition
+# output with up to 0.2 pF of spine wire (runs/boundary.rst)
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
+set_input_transition 0.50 [all_inputs -no_clocks]
+set_load 0.250 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Registered ports toward the spine
 # ----------------------------------------------------------------------------
 # Both ends of every partition port are registers, one in the spine and one
-# at the partition edge, so each side gets half of the core period.
+# at the partition edge. Outputs leave half of the core period to the top.
+# The spine's wires to the east banks take more than half, so inputs leave
+# the top 60%, and the partition's input paths keep over 1 ns at that.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set port_budget [expr {$clk_period / 2.0}]
+set input_budget [expr {0.6 * $clk_period}]
 
 set data_in [get_ports {bank_id[*] chip_* cfg_* bist_en bist_port bist_write bist_read bist_addr[*] bist_data bist_check bist_expect}]
-set_input_delay  {*}$core_clock -max $port_budget $data_in
+set_input_delay  {*}$core_clock -max $input_budget $data_in
 set_input_delay  {*}$core_clock -min 0.0 $data_in
 
 set data_out [get_ports {sym_* bist_fail[*]}]

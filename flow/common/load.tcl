@@ -45,9 +45,41 @@ proc read_timing {corner} {
   }
 }
 
+# The platform's via resistances are a tenth of the technology LEF's, which
+# sign-off extracts with, so the LEF's values are set again (kilohm a cut)
 proc set_parasitics {} {
   source $::platform/setRC.tcl
+  foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
+    set_layer_rc -via $layer -resistance $resistance
+  }
   set_routing_layers -signal $::signal_layers
+}
+
+# Sign-off extracts once with the kit's nominal rules and scales the
+# capacitance by the rules' spread at each corner. The flow does the same
+# through a written copy of its extraction. A session holds one reading for
+# all its scenes, so repair on routed wires takes the slow one.
+array set ::capacitance_scale {
+  slow  1.12
+  typ   1.00
+  fast  0.88
+}
+
+proc extract_routed {{corner slow}} {
+  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  set nominal $::build_dir/extracted_nominal_$corner.spef
+  write_spef $nominal
+  set stream [open $nominal]
+  set text [read $stream]
+  close $stream
+  if {![regsub -line {^\*C_UNIT\s+1\s+PF} $text "*C_UNIT $::capacitance_scale($corner) PF" text]} {
+    error "no *C_UNIT 1 PF line in $nominal"
+  }
+  set scaled $::build_dir/extracted_$corner.spef
+  set stream [open $scaled w]
+  puts -nonewline $stream $text
+  close $stream
+  read_spef $scaled
 }
 
 # ----------------------------------------------------------------------------

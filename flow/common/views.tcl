@@ -21,7 +21,7 @@ if {$stage in {final detail}} {
   set ::clock_tree_built 1
   open_stage $stage $corner
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+  extract_routed $corner
 } else {
   open_stage $stage $corner
   estimate_parasitics -placement

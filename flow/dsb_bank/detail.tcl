@@ -19,12 +19,10 @@ detailed_route -output_drc $::report_dir/detail.first.drc.rpt {*}$route_options
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
-# Sign-off extracts with 12% more capacitance at the slow corner than the
-# flow's rules give, so setup keeps that in hand here
 remove_fillers
 set cells [cell_places]
 global_route -start_incremental
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_routed
 report_scenes detail.routed
 repair_timing -setup -setup_margin $::routed_setup_margin
 repair_timing -hold -hold_margin $::routed_hold_margin

@@ -68,13 +68,18 @@ set ::clock_max_skew  0.15
 set ::hold_margin     0.10
 
 # Extraction reads the reset tree's recovery paths up to 0.26 ns worse
-# than global routes do, so the last repair keeps that much in hand
+# than global routes do, so repair at global route keeps that much in hand
 set ::route_setup_margin 0.30
-set ::routed_setup_margin 0.25
 
-# Hold is held to 0.1 ns up to global route. On extracted wires only a
-# miss is mended, since sign-off matched the flow's hold within 5 ps there.
-set ::routed_hold_margin 0.03
+# On extracted wires the flow read setup at most 0.047 ns better than
+# sign-off over the 1,000 worst ends (runs/correlation.rst), and 0.05 ns
+# more covers nets that the repair routes again
+set ::routed_setup_margin 0.10
+
+# Hold is held to 0.1 ns up to global route. On extracted wires the fast
+# corner is read with the slow capacitance, which sign-off reads 24%
+# lighter, so ends keep 0.05 ns
+set ::routed_hold_margin 0.05
 
 # ----------------------------------------------------------------------------
 # Placement and scan

@@ -20,6 +20,6 @@ write_verilog -remove_cells $::fill_cells $::build_dir/final.v
 # ----------------------------------------------------------------------------
 check_placement -verbose
 check_antennas -report_file $::report_dir/final.antenna.rpt
-extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+extract_routed
 report_stage final
 report_scenes final

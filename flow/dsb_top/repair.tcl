@@ -11,8 +11,7 @@ set ::clock_tree_built 1
 open_stage_scenes detail
 set_dont_use $::dont_use
 
-set rules $::platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed
 report_scenes repair.before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.before.rpt
@@ -78,6 +77,6 @@ check_antennas -report_file $::report_dir/repair.antenna.rpt
 
 save_stage repair
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_routed
 report_scenes repair
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.rpt

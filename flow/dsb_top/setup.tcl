@@ -115,18 +115,19 @@ set ::leaf_tolerance  0.15
 # repair pads the rest.
 set ::hold_margin     0.10
 
-# Sign-off's extraction at its maximum wires read setup up to 0.75 ns and
-# hold up to 0.13 ns worse than the flow's own, so repair keeps that much
-# in hand
+# Placement estimates read the long spine wires up to 1.75 ns better than
+# their extraction, so repair before routing keeps this much in hand
 set ::setup_margin    0.8
 
 # ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
-# On the flow's own extraction, which read setup 0.42 ns better than
-# sign-off at the slow corner. Sign-off found hold up to 0.015 ns short at
-# the fast corner on an earlier layout, so ends are padded well beyond it.
-set ::eco_setup_margin 0.60
+# With the LEF's via resistance and the slow capacitance, the flow's
+# extraction read setup at most 0.014 ns better than sign-off over the 1,000
+# worst ends (runs/correlation.rst). The margin adds 0.05 ns for nets that
+# the repair routes again. Hold is read with the slow capacitance at the
+# fast corner too, which sign-off reads 24% lighter, so ends are padded.
+set ::eco_setup_margin 0.07
 set ::eco_hold_margin  0.08
 
 # ----------------------------------------------------------------------------
