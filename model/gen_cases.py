@@ -43,6 +43,9 @@ KIND = {
     "training_report": 0x10,
     "status_check":    0x11,
     "test_mode":       0x12,
+    "pace_add":        0x13,
+    "pace_clear":      0x14,
+    "cold_bist":       0x15,
     "end":             0xFF,
 }
 
@@ -136,6 +139,14 @@ class Case:
         else:
             self.model.bist()
         self.epoch += 1
+
+    def cold_bist(self):
+        """Memory BIST from power-up before any rst_n, then the reset."""
+        assert not self.stimulus, "the power-up run must come first"
+        self.emit("cold_bist")
+        self.model.bist()
+        self.epoch += 1
+        self.reset()
 
     def counters(self):
         self.emit("counters", self.model.window_drops << 16 | self.model.cfg_drops)
@@ -301,9 +312,45 @@ def case_latency():
     case.spread(writes)
     case.chips(112)
     case.emit("measure_clear")
+    case.spread([config_word(user, mode=MODE_OFF) for user in range(128)])
+    case.chips(2)
+    for bank in range(4):
+        pace_round(case, bank)
     case.counters()
     case.finish()
     return case
+
+
+PACE_USERS = 6
+PACE_PERIOD = PERIOD + 2
+
+
+def pace_round(case, bank):
+    """Six windows ending on one chip in each lane of one bank.
+
+    The chips come two cycles slower than the job length, so the back-to-back
+    jobs move across the cycles that follow each chip's arrival.
+    """
+    users = [user_of(lane, bank, slot) for lane in range(2) for slot in range(3, 3 + PACE_USERS)]
+    offset = (case.model.chip_count + 4) % 16
+    case.emit("pace_clear")
+    for user in users:
+        case.emit("pace_add", user)
+    case.slot(post=[(2 + index, config_word(user, MODE_TRACKING, 8, offset))
+                    for index, user in enumerate(users)], length=PACE_PERIOD)
+    jobs = {user: case.model.users[user].jobs for user in users}
+    rounds = 0
+    while any(case.model.users[user].jobs == jobs[user] for user in users):
+        case.slot(length=PACE_PERIOD)
+        rounds += 1
+        assert rounds < 40
+    ends = {case.model.users[user].last_end for user in users}
+    assert len(ends) == 1, "the paced windows do not end on one chip"
+    for _ in range(PACE_USERS + 1):
+        case.slot(length=PACE_PERIOD)
+    case.spread([config_word(user, mode=MODE_OFF) for user in users])
+    case.chips(2)
+    case.emit("pace_clear")
 
 
 # ----------------------------------------------------------------------------
@@ -746,6 +793,7 @@ def case_resets():
 
 def case_mbist():
     case = Case("mbist", seed=88)
+    case.cold_bist()
     users = list(range(0, 128, 5))
     configure_all(case, users, MODE_TRACKING, lambda u: 8, spread_offset)
     case.chips(48)

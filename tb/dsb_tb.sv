@@ -28,6 +28,9 @@ module dsb_tb;
   localparam logic [7:0] KIND_TRAINING_REPORT = 8'h10;
   localparam logic [7:0] KIND_STATUS_CHECK    = 8'h11;
   localparam logic [7:0] KIND_TEST_MODE       = 8'h12;
+  localparam logic [7:0] KIND_PACE_ADD        = 8'h13;
+  localparam logic [7:0] KIND_PACE_CLEAR      = 8'h14;
+  localparam logic [7:0] KIND_COLD_BIST       = 8'h15;
   localparam logic [7:0] KIND_END             = 8'hFF;
 
   localparam int STIMULUS_DEPTH  = 16384;
@@ -40,6 +43,8 @@ module dsb_tb;
   localparam int RELEASE_WATCH   = 300;
   localparam int DRAIN_TIMEOUT   = 6000;
   localparam int LOST_PER_RESET  = 3;
+  localparam int JOB_CYCLES      = 32;
+  localparam int COLD_WAIT       = 2 * BIST_CYCLES + 200;
   localparam real TCK_HALF_NS    = 25.0;
   localparam real WATCHDOG_NS    = 4.0e6;
 
@@ -279,6 +284,7 @@ module dsb_tb;
   int          low_run        = 0;
   int          longest_low    = 0;
   bit          bist_window    = 1'b0;
+  bit          unreset        = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -291,9 +297,9 @@ module dsb_tb;
     input_taken = s_axis_tvalid && s_axis_tready;
     if (!rst_n && s_axis_tready)
       note_error("s_axis_tready high during rst_n");
-    if (rst_n && since_release <= RELEASE_CYCLES && s_axis_tready)
+    if (rst_n && !unreset && since_release <= RELEASE_CYCLES && s_axis_tready)
       note_error($sformatf("s_axis_tready high %0d cycles after rst_n release", since_release));
-    if (rst_n && since_release > RELEASE_CYCLES && since_release <= RELEASE_WATCH && !s_axis_tready && !bist_window)
+    if (rst_n && !unreset && since_release > RELEASE_CYCLES && since_release <= RELEASE_WATCH && !s_axis_tready && !bist_window)
       note_error($sformatf("s_axis_tready low %0d cycles after rst_n release", since_release));
     if (input_taken && !s_axis_tuser) begin
       accept_cycle[chip_counter % 256] = cycle;
@@ -316,8 +322,9 @@ module dsb_tb;
       note_error("tdo high in test mode");
 
     // output handshake and protocol, not judged in test mode, where a netlist
-    // shifts its scan chains and the stream carries no symbols
-    if (test_mode) begin
+    // shifts its scan chains and the stream carries no symbols, nor before the
+    // first rst_n of a run that powers up without it
+    if (test_mode || unreset) begin
       held_valid = 1'b0;
     end else begin
       if (!rst_n && m_axis_tvalid)
@@ -335,6 +342,8 @@ module dsb_tb;
         if (trace && !finished) $display("symbol %08h at cycle %0d", m_axis_tdata, cycle);
         if (measured[m_axis_tdata[22:16]])
           record_latency(m_axis_tdata);
+        if (paced[m_axis_tdata[22:16]])
+          record_pace(m_axis_tdata);
         check_symbol(m_axis_tdata);
       end
     end
@@ -348,6 +357,30 @@ module dsb_tb;
       worst_latency = latency;
     if (latency > LATENCY_LIMIT)
       note_error($sformatf("idle latency %0d cycles for %s", latency, describe(word)));
+  endfunction
+
+  // Windows of one lane that end on one chip are all pending once the first
+  // has started, so from the third on their jobs and symbols follow each
+  // other by exactly one job. Only one bank's users are paced at a time.
+  bit          paced [USERS];
+  logic [7:0]  pace_end [8];
+  int          pace_count [8];
+  longint      pace_cycle [8];
+
+  function automatic void record_pace(logic [31:0] word);
+    int lane;
+    lane = int'({word[22], word[21:20]});
+    if (pace_count[lane] > 0 && word[31:24] == pace_end[lane]) begin
+      pace_count[lane]++;
+      if (pace_count[lane] >= 3 && cycle - pace_cycle[lane] != JOB_CYCLES)
+        note_error($sformatf("symbol %0d of end %0d in lane %0d of bank %0d came %0d cycles after the one before, expected %0d",
+                             pace_count[lane], word[31:24], word[22], word[21:20],
+                             cycle - pace_cycle[lane], JOB_CYCLES));
+    end else begin
+      pace_count[lane] = 1;
+      pace_end[lane] = word[31:24];
+    end
+    pace_cycle[lane] = cycle;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -369,6 +402,7 @@ module dsb_tb;
   task automatic pulse_reset(input int cycles);
     advance_epoch();
     rst_n = 1'b0;
+    unreset = 1'b0;
     chip_counter = 0;
     skipped_total = 0;
     window_skipped = 0;
@@ -673,6 +707,31 @@ module dsb_tb;
     chip_counter = 0;
   endtask
 
+  // A run from power-up with only trst_n given. The flags start as the
+  // power-up state left them, so only the clear at the start of the run makes
+  // them report the run. A run that the power-up state may have started is
+  // left to finish first. A four-state start leaves the core unknown until
+  // rst_n, so there is nothing to judge and the run is skipped.
+  task automatic cold_bist();
+    int waited;
+    int ready_run;
+    waited = 0;
+    ready_run = 0;
+    while (ready_run < 4 && waited < COLD_WAIT) begin
+      @(negedge clk);
+      if ($isunknown(s_axis_tready)) begin
+        $display("mbist: power-up run skipped, s_axis_tready unknown without rst_n");
+        advance_epoch();
+        return;
+      end
+      ready_run = s_axis_tready ? ready_run + 1 : 0;
+      waited++;
+    end
+    if (ready_run < 4)
+      note_error($sformatf("s_axis_tready not steady high %0d cycles after power-up without rst_n", waited));
+    run_bist(3'b000);
+  endtask
+
   task automatic status_check();
     logic [32:0] status;
     logic [63:0] data_out;
@@ -834,6 +893,16 @@ module dsb_tb;
         KIND_TRAINING_REPORT: report_training();
         KIND_STATUS_CHECK:  status_check();
         KIND_TEST_MODE:     test_mode_check(int'(data));
+        KIND_PACE_ADD:      paced[data[6:0]] = 1'b1;
+        KIND_PACE_CLEAR: begin
+          paced = '{default: 1'b0};
+          pace_count = '{default: 0};
+        end
+        KIND_COLD_BIST: begin
+          if (index != 0 || !unreset)
+            note_error("power-up BIST entry after the first rst_n");
+          cold_bist();
+        end
         KIND_END:           return;
         default:            note_error($sformatf("unknown stimulus entry %010h", stimulus[index]));
       endcase
@@ -859,13 +928,18 @@ module dsb_tb;
     trace = $test$plusargs("trace");
     $timeformat(-9, 1, " ns", 0);
     measured = '{default: 1'b0};
+    paced = '{default: 1'b0};
+    pace_count = '{default: 0};
     received_count = '{default: 0};
     load_case();
+    unreset = stimulus[0][39:32] == KIND_COLD_BIST;
 
     // Both resets fall after time zero, so that flops which start in a random
-    // state see an asserting edge before the first clock edge.
+    // state see an asserting edge before the first clock edge. A case that
+    // starts with a power-up BIST run keeps rst_n high until it asks for it.
     #1;
-    rst_n  = 1'b0;
+    if (!unreset)
+      rst_n = 1'b0;
     trst_n = 1'b0;
 
     // power-up: TAP reset with TMS high, then rst_n
