@@ -99,6 +99,7 @@ em:
 	@$(call SUPPLY_SHAPES,dsb_top,$(TOP_SIGNOFF))
 	@$(call SUPPLY_SHAPES,dsb_bank,$(BANK_SIGNOFF))
 	@python3 scripts/check_em.py --lef $(KIT_TECH_LEF) \
+	  --macro-lef $(sort $(filter-out $(CELL_LEF),$(dsb_bank_LEFS) $(dsb_top_LEFS))) \
 	  --level dsb_top $(TOP_SIGNOFF) $(EM_OUT)/dsb_top.shapes.tsv \
 	  --level dsb_bank $(BANK_SIGNOFF) $(EM_OUT)/dsb_bank.shapes.tsv > $(EM_OUT)/em.rpt; \
 	status=$$?; cat $(EM_OUT)/em.rpt; exit $$status

@@ -13,9 +13,12 @@ PEAK_SCALE = 1.25
 LIMIT_PCT = 2.0
 SUPPLY_V = 1.2
 
+# Name in the verdict lines, changed by scripts that import this one
+CHECK = "ir-sum"
+
 
 def fail(text):
-    print(f"FAIL  ir-sum: {text}")
+    print(f"FAIL  {CHECK}: {text}")
     sys.exit(1)
 
 
@@ -23,6 +26,11 @@ def fail(text):
 # Worst drop per rail from one level's report
 # ----------------------------------------------------------------------------
 def rail_drops(folder):
+    return {rail: percent for rail, (percent, _) in rail_items(folder).items()}
+
+
+def rail_items(folder):
+    """Drop in percent and the item's own text, per rail."""
     report_path = Path(folder) / "report.json"
     try:
         report = json.loads(report_path.read_text())
@@ -42,7 +50,7 @@ def rail_drops(folder):
         value = re.match(r"\s*([-+0-9.eE]+)\s*%", item.get("text", ""))
         if not value:
             fail(f"{report_path} item {item['name']} has no drop: {item.get('text')!r}")
-        drops[match.group(1)] = float(value.group(1))
+        drops[match.group(1)] = (float(value.group(1)), item["text"])
     if not drops:
         fail(f"{report_path} has no drop per rail")
     return drops
