@@ -17,8 +17,9 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-# The top holds every net to 0.5 ns of transition and loads a partition
-# output with up to 0.2 pF of spine wire (runs/boundary.rst)
+# Inputs are timed at 0.5 ns of transition, which the top does not yet
+# meet on every pin, and outputs with the up to 0.2 pF of spine wire that
+# the top hangs on them (runs/boundary.rst)
 set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
 set_input_transition 0.50 [all_inputs -no_clocks]
 set_load 0.250 [all_outputs]

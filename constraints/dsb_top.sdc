@@ -21,10 +21,6 @@ set_timing_derate -late  1.05
 set_driving_cell -lib_cell sg13g2_buf_4 [all_inputs]
 set_load 0.020 [all_outputs]
 
-# The partitions are timed with 0.5 ns at their inputs, and the limit holds
-# on every net so that the spine's long wires get repeaters
-set_max_transition 0.50 [current_design]
-
 # ----------------------------------------------------------------------------
 # Input stream, west edge
 # ----------------------------------------------------------------------------

@@ -45,13 +45,8 @@ proc read_timing {corner} {
   }
 }
 
-# The platform's via resistances are a tenth of the technology LEF's, which
-# sign-off extracts with, so the LEF's values are set again (kilohm a cut)
 proc set_parasitics {} {
   source $::platform/setRC.tcl
-  foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
-    set_layer_rc -via $layer -resistance $resistance
-  }
   set_routing_layers -signal $::signal_layers
 }
 
@@ -65,7 +60,18 @@ array set ::capacitance_scale {
   fast  0.88
 }
 
+# The platform's via resistances are a tenth of the technology LEF's, which
+# sign-off extracts with, so extraction takes the LEF's values (kilohm a
+# cut). Placement and global route keep the platform's, which their margins
+# were set with.
 proc extract_routed {{corner slow}} {
+  if {!$::correlated_extraction} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    return
+  }
+  foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
+    set_layer_rc -via $layer -resistance $resistance
+  }
   extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
   set nominal $::build_dir/extracted_nominal_$corner.spef
   write_spef $nominal

@@ -71,6 +71,9 @@ set ::hold_margin     0.10
 # than global routes do, so repair at global route keeps that much in hand
 set ::route_setup_margin 0.30
 
+# Extraction with the LEF's via resistance and the slow capacitance
+set ::correlated_extraction 1
+
 # On extracted wires the flow read setup at most 0.047 ns better than
 # sign-off over the 1,000 worst ends (runs/correlation.rst), and 0.05 ns
 # more covers nets that the repair routes again

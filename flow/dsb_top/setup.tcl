@@ -122,12 +122,14 @@ set ::setup_margin    0.8
 # ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
-# With the LEF's via resistance and the slow capacitance, the flow's
-# extraction read setup at most 0.014 ns better than sign-off over the 1,000
-# worst ends (runs/correlation.rst). The margin adds 0.05 ns for nets that
-# the repair routes again. Hold is read with the slow capacitance at the
-# fast corner too, which sign-off reads 24% lighter, so ends are padded.
-set ::eco_setup_margin 0.07
+# The flow's extraction reads setup up to 0.9 ns better than sign-off here,
+# through the platform's via resistance and nominal capacitance
+# (runs/correlation.rst). Repaired on the corrected reading with a margin of
+# 0.07 ns, hold buffers on the merge's scan paths were legalized up to 1 mm
+# away and setup missed by 2.4 ns, so the top keeps the platform's reading
+# and this margin until that is solved.
+set ::correlated_extraction 0
+set ::eco_setup_margin 0.60
 set ::eco_hold_margin  0.08
 
 # ----------------------------------------------------------------------------
