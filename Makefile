@@ -12,6 +12,7 @@ include checks/handoff.mk
 include checks/antenna.mk
 include checks/boundary.mk
 include checks/correlation.mk
+include checks/power.mk
 include doc/doc.mk
 
 BLOCKS         := dsb_bank dsb_top
@@ -55,7 +56,7 @@ signoff-%:
 # The top's fault check reads a snapshot of both levels' extraction and
 # drop, which a copy of the project would not hold, so a short run of those
 # two checks on the top comes first.
-signoff: all
+signoff: all handoff
 	$(MAKE) signoff-dsb_bank
 	$(SIGNOFF) run signoff/dsb_top.toml --only parasitics,ir -j $(SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/dsb_top.drop

@@ -69,3 +69,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan, and the chains are stitched by location, each behind an AND of its scan_in with test_mode"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/dsb_bank/dsb_bank.lef"
+built     = "build/handoff/dsb_bank/dsb_bank.lef"
+
+[[rebuilt]]
+committed = "views/dsb_bank/dsb_bank_*.lib"
+built     = "build/handoff/dsb_bank/dsb_bank_*.lib"
+
+[[rebuilt]]
+committed = "views/dsb_bank/dsb_bank_*.sdc"
+built     = "build/handoff/dsb_bank/dsb_bank_*.sdc"

@@ -182,3 +182,18 @@ patch   = "tests/faults/flat_timing_half_period.patch"
 command = "make flat-timing PHYS_SIGNOFF=build/checks/snapshot MODES=func FLAT_CORNERS=fast_1p32V_m40C"
 says    = "FAIL  flat-timing func fast_1p32V_m40C"
 needs   = ["build/checks/snapshot/*/layout/final.v", "build/checks/snapshot/*/parasitics/fast_1p32V_m40C.spef"]
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "views/dsb_top/dsb_top.lef"
+built     = "build/handoff/dsb_top/dsb_top.lef"
+
+[[rebuilt]]
+committed = "views/dsb_top/dsb_top_*.lib"
+built     = "build/handoff/dsb_top/dsb_top_*.lib"
+
+[[rebuilt]]
+committed = "views/dsb_top/dsb_top_*.sdc"
+built     = "build/handoff/dsb_top/dsb_top_*.sdc"

@@ -1,0 +1,75 @@
+===============================================
+Partition views against flat timing at the top
+===============================================
+
+The top was timed twice on the hand-off files of both levels (`make handoff`,
+then `make compare-views`) in the func mode. In the first run the partition
+is its Liberty view, which is how sign-off times the top. In the second run
+the partition's routed netlist and parasitics are linked flat. The slow corner
+reads maximum RC and the fast corner reads minimum RC at both levels. For each
+of the 4 x 130 partition pins the worst path through the pin was compared.
+Inputs are compared by their setup and hold slack and by their required time
+where the path enters the partition. Outputs are compared by their arrival at
+the first top-level pin. The per-pin tables and reports are in
+build/handoff/correlation.
+
+1. Result
+=========
+
+The table gives the flat figure less the Liberty figure in ns, as the mean and
+the largest difference (mean/largest) over the pins captured on clk. A negative slack difference means
+that the view hides part of a miss.
+
+============================  ============  ============
+Quantity                      slow, max RC  fast, min RC
+============================  ============  ============
+Input setup slack             +0.030/+0.049 -0.016/-0.024
+Input hold slack              -0.038/-0.055 +0.019/+0.027
+Output late arrival           +0.063/+0.125 -0.031/-0.054
+Output early arrival          +0.056/+0.107 -0.027/-0.044
+============================  ============  ============
+
+At the slow corner the view reads hold at the inputs up to 55 ps better and
+setup out of the partition up to 127 ps better than flat timing does. At the
+fast corner it reads input setup up to 24 ps better and the early output
+arrival up to 44 ps later. The early arrival matters for hold at the top's
+capturing registers. The smallest boundary hold slack is still 0.237 ns flat
+(0.266 ns with the view) at the fast corner, and the smallest setup slack
+through a partition pin is 2.126 ns flat (2.085 ns with the view) at the slow
+corner, so no path misses either way.
+
+2. Cause
+========
+
+The views are written from the flow's extraction at nominal RC in every
+corner session, while the slow and fast corners of sign-off use the maximum
+and minimum RC. Timed flat with the partition's parasitics at nominal RC, the
+two runs agree within 3 ps on every clk pin at both corners:
+
+::
+
+    output    max  clk   arrival     132    -0.002    -0.003     0.003  u_bank3/sym_q[3]
+    input     min  clk   slack       300     0.001     0.001     0.001  u_bank1/bist_expect
+
+The abstraction itself is therefore sound, and the difference is the RC of the
+partition's own wires. The fix is to write the slow view at maximum RC and the
+fast view at minimum RC. This was not changed here.
+
+3. Other differences
+====================
+
+The 32 bist_fail outputs are captured on tck under a max_delay that ignores
+clock latency. The view counts the partition's clock insertion into the output
+arc, so it reads them 1.30 ns (slow) and 0.61 ns (fast) later than flat timing
+does. This is pessimistic, and they keep over 46 ns of slack.
+
+The view has no hold check at rst_n, which the flat run times into the
+partition's reset synchronizer (at least 0.97 ns of slack at the fast corner).
+
+4. Not checked
+==============
+
+The mbist and shift modes and the typical corner were not compared. The
+layouts were those in build/ at the time of the run, with the top's final
+database of 07:34 and the partition's of 06:01, before the later rebuilds of
+both levels.

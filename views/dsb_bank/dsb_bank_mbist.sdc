@@ -1,0 +1,80 @@
+# dsb_bank_mbist.sdc written by make handoff (checks/handoff.mk from constraints/dsb_bank_mbist.sdc constraints/dsb_bank.sdc), do not edit
+# ============================================================================
+# dsb_bank_mbist.sdc -- partition memory BIST mode settings
+# ============================================================================
+
+set clk_period 7.6294
+
+# Scan and test clocking off
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# BIST enable register, found as the driver of the macros' BIST enables
+set bist_enable_net [get_nets -of_objects [get_pins -hierarchical */A_BIST_EN]]
+set_case_analysis 1 [get_pins -of_objects $bist_enable_net -filter "direction == output"]
+# ============================================================================
+# dsb_bank.sdc -- partition clock, port budgets and reset
+# ============================================================================
+# Read after one of the mode files, which sets clk_period and case analysis.
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+create_clock -name clk -period $clk_period [get_ports clk]
+
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Inputs are timed at 0.5 ns of transition, which the top does not yet
+# meet on every pin, and outputs with the up to 0.2 pF of spine wire that
+# the top hangs on them (runs/boundary.rst)
+set_driving_cell -lib_cell sg13g2_buf_4 [get_ports clk]
+set_input_transition 0.50 [all_inputs -no_clocks]
+set_load 0.250 [all_outputs]
+
+# ----------------------------------------------------------------------------
+# Registered ports toward the spine
+# ----------------------------------------------------------------------------
+# Both ends of every partition port are registers, one in the spine and one
+# at the partition edge. Outputs leave half of the core period to the top.
+# The spine's wires to the east banks take more than half, so inputs leave
+# the top 60%, and the partition's input paths keep over 1 ns at that.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+set port_budget [expr {$clk_period / 2.0}]
+set input_budget [expr {0.6 * $clk_period}]
+
+set data_in [get_ports {bank_id[*] chip_* cfg_* bist_en bist_port bist_write bist_read bist_addr[*] bist_data bist_check bist_expect}]
+set_input_delay  {*}$core_clock -max $input_budget $data_in
+set_input_delay  {*}$core_clock -min 0.0 $data_in
+
+set data_out [get_ports {sym_* bist_fail[*]}]
+set_output_delay {*}$core_clock -max $port_budget $data_out
+set_output_delay {*}$core_clock -min 0.0 $data_out
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+# The top gives its scan pins 22.5 ns of the 40 ns shift period, and the
+# feedthrough to the partition pin takes about 2.5 ns more.
+set scan_in_ports [get_ports {test_mode scan_en scan_in[*]}]
+set_input_delay  {*}$core_clock -max 25.0 $scan_in_ports
+set_input_delay  {*}$core_clock -min 0.0  $scan_in_ports
+set_output_delay {*}$core_clock -max 25.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0.0  [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Reset
+# ----------------------------------------------------------------------------
+# rst_n comes from the top's synchronizer and is synchronized again here, so
+# it gets a bound of one core period instead of a port budget.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Hold is not checked on the asynchronous reset input
+set_false_path -hold -from [get_ports rst_n]
