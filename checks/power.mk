@@ -5,8 +5,8 @@
 # included after them. Like the other checks it never starts the flow.
 
 POWER_OUT       ?= $(CHECK_OUT)/power
-POWER_RUN_BANK  ?= RUN_ID
-POWER_RUN_TOP   ?= RUN_ID
+POWER_RUN_BANK  ?= B4
+POWER_RUN_TOP   ?= T5
 POWER_CONFIG    ?= signoff/dsb_top.toml
 MACRO_LEFS       = $(filter-out $(CELL_LEF),$(dsb_bank_LEFS) $(dsb_top_LEFS))
 

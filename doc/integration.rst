@@ -1,64 +1,453 @@
 .. ===========================================================================
-.. integration.rst -- notes for chip integration
+.. integration.rst -- placing dsb_top in a chip
 .. ===========================================================================
 
 ================================
 Bluethroat-DSB integration notes
 ================================
 
-1. Hand-off
-===========
+1. Design
+=========
 
-The block is handed over as one hard macro, ``dsb_top``, with the four
-``dsb_bank`` partitions and their SRAMs inside it. ``make`` builds every view
-from the repository into ``build/``. The views are listed below.
+Bluethroat-DSB (``dsb_top``) despreads 128 users of one baseband stream and
+runs at 131.072 MHz in IHP SG13G2. It is delivered as one hard macro, which
+holds four ``dsb_bank`` partitions with four two-port SRAMs each. The chip
+connects to it through the input stream on the west edge, the output stream
+on the east edge, the TAP and the scan pins on the south edge, and twelve
+supply taps on the north and south edges. The ports and their functions are
+given in the Bluethroat-DSB interface, section 1.
 
-======================= ===================================================== ==============================
-View                    File                                                  Made by
-======================= ===================================================== ==============================
-GDS                     ``build/dsb_top/final.gds``                           top GDS merged with the
-                                                                              partitions' and the SRAMs'
-LEF abstract            ``build/dsb_top/views/dsb_top.lef``                   routed top database
-Liberty                 ``build/dsb_top/views/dsb_top_<corner>.lib``          one session per corner
-netlist                 ``build/dsb_top/final.v``                             routed top database
-SPEF                    ``build/signoff/dsb_top/parasitics/<corner>.spef``    sign-off extraction
-SDC                     ``constraints/dsb_top_<mode>.sdc``, then              by mode
+Figures taken from the build results carry the name of the run that made
+them (runs T5 and T6 of the run table). The views that ``make`` builds from the repository are listed
+below.
+
+======================= ====================================================== ===============================
+View                    File                                                   Content
+======================= ====================================================== ===============================
+GDS                     ``build/dsb_top/final.gds``                            top with the partitions and
+                                                                               SRAMs merged in
+LEF abstract            ``build/dsb_top/views/dsb_top.lef``                    outline, pins, obstructions,
+                                                                               pin antenna data
+Liberty                 ``build/dsb_top/views/dsb_top_<corner>.lib``           slow, typ and fast corners
+netlist                 ``build/dsb_top/final.v``, ``build/dsb_bank/final.v``  top and partition, both needed
+                                                                               for simulation and test
+SPEF                    ``build/signoff/<level>/parasitics/<corner>.spef``     sign-off extraction by level
+SDC                     ``constraints/dsb_top_<mode>.sdc``, then               func, mbist and shift
                         ``constraints/dsb_top.sdc``
-IR drop                 ``build/signoff/<level>/ir/`` and                     sign-off, ``make ir-sum``
-                        ``build/checks/ir_sum.rpt``
-electromigration        ``build/checks/em/em.rpt``                            ``make em``
-======================= ===================================================== ==============================
+scan chain order        ``build/<level>/scan_chains.txt``                      one line per flop, chain first
+======================= ====================================================== ===============================
 
-The partition's own views, which the top reads, lie in
-``build/dsb_bank/views/`` under the same names.
+The corners slow, typ and fast are 1.08 V at 125 C, 1.2 V at 25 C and 1.32 V
+at -40 C. The fast corner reads the -55 C views of the SRAMs, which have no
+-40 C corner.
 
-2. Clocks and resets
-====================
+2. Outline and orientation
+==========================
 
-``clk`` must reach the southwest corner of the block, where the clock
-generator sits, because the trunk inside starts at that pin. Its insertion
-delay to every register and macro clock pin is at most 5.1 ns at the slow
-corner, and the Liberty view carries it. ``tck`` is asynchronous to ``clk``.
+Every edge and coordinate in this document refers to the block placed
+without rotation or mirroring (R0, DEF orientation N), with its origin at the
+lower left corner. The outline is given below.
 
-``rst_n`` may be asserted at any time and released without regard to
-``clk``. Transfers on ``s_axis`` are accepted from the ninth cycle after the
-release. ``trst_n`` may be released with TMS high and TCK stopped, and the
-first TCK edge after it already moves the TAP.
+=================================== ==========================================
+Quantity                            Value
+=================================== ==========================================
+die                                 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1
+core                                2775.84 x 2339.82 um, from (2.40, 3.78)
+standard-cell rows                  ``CoreSite``, 0.48 x 3.78 um
+partition outline                   1357.92 x 1100.00 um
+spine between the partition rows    117.18 um, y = 1115.12 to 1232.30
+=================================== ==========================================
 
-3. Power
-========
+The partitions form a 2x2 array, each with its pin edge facing the spine.
+Their placement is given below.
 
-Each rail enters through six TopMetal2 taps, three on the north edge and
-three on the south, at one sixth, one half and five sixths of the block
-width. The package or the chip grid must feed all twelve. The IR-drop limit of
-2% at 1.25 times peak power is shared as 1% for the block's top level and 1%
-for its partitions, so the chip grid above the taps must add nothing that is
-not budgeted at chip level.
+========== ============= ============ ============================
+Instance   Quadrant      Orientation  Lower left corner (um)
+========== ============= ============ ============================
+u_bank0    southwest     R0           (32.64, 15.12)
+u_bank1    southeast     MY           (1410.72, 15.12)
+u_bank2    northwest     MX           (32.64, 1232.30)
+u_bank3    northeast     R180         (1410.72, 1232.30)
+========== ============= ============ ============================
 
-4. Test
+Data flows from west to east along the spine. The input stream and clk
+enter at the west edge near the southwest corner, the output stream leaves
+at the east edge at the height of the spine, and the test pins sit at the
+middle of the south edge. The north edge carries supply taps only.
+
+3. Pins
 =======
 
-Scan uses ``test_mode``, ``scan_en``, ``scan_in[19:0]`` and
-``scan_out[19:0]`` at 25 MHz on ``clk``. ``scan_out`` is 0 outside test mode.
-The memory BIST is started and read through the TAP (interface
-specification, section 4), and the ATE needs no other pin for it.
+Signal pins are 0.72 x 0.20 um on Metal3 (west and east edges) or 0.20 x
+0.72 um on Metal4 (south edge), and the clk pin is 2.88 x 0.40 um. The
+abstract obstructs every layer over the whole outline except for windows
+0.93 um deep at the pins, and every pin must be reached from outside the
+outline. The tables below are made from the routed DEF and checked against
+the LEF abstract.
+
+.. include:: generated/dsb_top_pins.rst
+
+The supply shapes on the north and south edges are the taps of section 6.
+The shapes on the west and east edges are the ends of the TopMetal2 straps.
+They belong to the same nets, but the block was not analysed with supply
+entering there.
+
+4. Port budgets
+===============
+
+The block was closed to the clocks below in each mode. Every mode adds a
+setup uncertainty of 0.23 ns, a hold uncertainty of 0.05 ns, derates of 0.95
+(early) and 1.05 (late), an ``sg13g2_buf_4`` driving every input and a load
+of 20 fF on every output.
+
+======= ============ ============= =============================================================
+Mode    clk          tck           Held constant
+======= ============ ============= =============================================================
+func    7.6294 ns    50 ns         ``test_mode`` 0, ``scan_en`` 0, ``scan_in`` 0, BIST enable 0
+mbist   7.6294 ns    50 ns         ``test_mode`` 0, ``scan_en`` 0, ``scan_in`` 0, BIST enable 1
+shift   40 ns        50 ns         ``test_mode`` 1, and the TAP runs on clk
+======= ============ ============= =============================================================
+
+The budgets below are the delays outside the block, as maximum and minimum
+in ns. An input budget is the time from the reference clock edge to the pin.
+An output budget is the time from the pin to the capturing register, its
+setup included. The reference edge is the clock at the block's own
+registers, at the mean arrival of section 5, not the edge at the clk pin.
+
+==================================================== ========= ====================== ======================
+Ports                                                Reference func and mbist          shift
+==================================================== ========= ====================== ======================
+``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast`` clk       3.0 / 0.0 in           3.0 / 0.0 in
+``s_axis_tvalid``                                    clk       3.0 / 0.0 in           3.0 / 0.0 in
+``s_axis_tready``                                    clk       3.0 / 0.0 out          3.0 / 0.0 out
+``m_axis_tdata``, ``m_axis_tvalid``                  clk       3.8 / 0.0 out          3.8 / 0.0 out
+``m_axis_tready``                                    clk       3.8 / 0.0 in           3.8 / 0.0 in
+``tms``, ``tdi``, ``trst_n``                         tck, clk  22.5 / 0.0 in on tck   22.5 / 0.0 in on clk
+``tdo``                                              tck, clk  22.5 / 0.0 out on tck  22.5 / 0.0 out on clk
+``scan_en``, ``scan_in``                             clk       held at 0              22.5 / 0.0 in
+``test_mode``                                        clk       held at 0              held at 1
+``scan_out``                                         clk       22.5 / 0.0 out         22.5 / 0.0 out
+``rst_n``                                            none      one clk period         one clk period
+==================================================== ========= ====================== ======================
+
+``rst_n`` is asynchronous and has no budget against a clock. Its path from
+the pin to the reset synchronizer is held within one clk period, and hold is
+not checked on it. ``scan_out`` and ``tdo`` are 0 outside test mode and in
+test mode respectively, and the stream outputs carry no symbols in test mode.
+
+A minimum of 0.0 ns means that an input must not change before the
+reference edge, and that an output holds its value until that edge. The
+Liberty views hold the resulting arcs against the clk and tck pins, and the
+chip's timing should be run on them rather than on this table.
+
+5. Clock entry point
+====================
+
+``clk`` enters at the west pin near the southwest corner (section 3). A
+trunk of placed buffers runs north in the west channel, east along the
+spine and through an H to the clock pin of each partition, at double width
+and double spacing. The top's own registers hang off the trunk through leaf
+trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
+
+The figures below were read on run T5. Sign-off times the top with the
+partitions as macros, and its mean arrival is the reference of the port
+budgets. Port skew is the largest distance of a port register's clock
+arrival from that mean. The flat figures come from the project's own timing
+of both levels' netlists and parasitics together, over every register and
+SRAM clock pin. The flat check ran at the slow and fast corners and gives
+clock figures at the slow corner only.
+
+========================================== ========= ============ ============ ========== ========
+Figure (ns)                                Slow      Typical      Fast         Limit      Run
+========================================== ========= ============ ============ ========== ========
+mean clk arrival, top registers            3.564     2.289        1.581                   T5
+clk port skew                              0.408     0.254        0.175        0.5        T5
+mean tck arrival, TAP registers            2.053     1.274        0.829                   T5
+tck port skew                              1.128     0.726        0.476        1.5        T5
+latest clk arrival, flat, func and mbist   3.767     not measured 1.722        5.1        T6
+clk skew, flat, func and mbist             0.459     not measured 0.235        0.7        T6
+latest clk arrival, flat, shift            4.694     not measured not measured not judged T5
+clk skew, flat, shift                      1.356     not measured not measured not judged T5
+========================================== ========= ============ ============ ========== ========
+
+The clock transition at the registers is at most 101.25 ps at the typical
+corner (limit 150 ps, run T5). The flat skew misses its limit (section
+11), because the output merge's registers take their clock about 0.6 ns
+late on purpose, on top of the 0.15 ns by which the SRAM clock pins are taken
+early (Bluethroat-DSB specification, section 9).
+
+6. Supply taps
+==============
+
+Each rail enters through six TopMetal2 taps of 30 x 30 um, three on the
+north edge and three on the south, at one sixth, one half and five sixths
+of the die width, VDD west of VSS. The package or the chip grid must feed
+all twelve. The tap currents below were read from the sign-off IR analysis,
+which feeds each rail at the six points of the sign-off configuration, one
+inside each tap. The analysis ran at the power of the testbench's workload
+run at the typical corner, 141.2 mW from 1.2 V (run T5).
+
+===== ====== ================== ============ ========
+Rail  Edge   Tap centre x (um)  Current (mA) Run
+===== ====== ================== ============ ========
+VDD   south  443.53             18.47        T5
+VDD   south  1370.32            19.92        T5
+VDD   south  2297.11            19.80        T5
+VDD   north  443.53             19.11        T5
+VDD   north  1370.32            20.45        T5
+VDD   north  2297.11            19.92        T5
+VSS   south  483.53             21.88        T5
+VSS   south  1410.32            18.63        T5
+VSS   south  2337.11            17.99        T5
+VSS   north  483.53             25.07        T5
+VSS   north  1410.32            16.39        T5
+VSS   north  2337.11            17.71        T5
+===== ====== ================== ============ ========
+
+Each rail carries 117.7 mA in all. The partitions draw 137.2 mW of the
+141.2 mW, 34.3 mW each. The activity comes from a simulation without cell
+delays, and glitch power is not included. The supply budgets of the
+specification hold at 1.25 times this power, where the largest tap current
+becomes 31.3 mA.
+
+The static IR drop at the workload power is given below (run T5). The
+limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for the
+top and 1% for the partitions. It holds from the taps inward, so drop in the
+chip grid up to the taps belongs to the chip's own budget.
+
+====== ============= =================== ===================== ========
+Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
+====== ============= =================== ===================== ========
+VDD    0.642%        0.079%              0.902% (10.8 mV)      T5
+VSS    0.618%        0.081%              0.873% (10.5 mV)      T5
+====== ============= =================== ===================== ========
+
+The currents in the supply wires and vias of both levels were checked
+against the kit's DC limits at 1.25 times the power, and came to 44.1% of
+the derated limit on runs B3 and T4 (Own checks on the signed-off runs).
+``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
+sign-off run.
+
+7. Routing layers
+=================
+
+The block uses every metal layer, and its abstract obstructs all of them
+over the whole outline. The chip can route nothing across the block, and
+it reaches the pins and taps only from outside the outline. The
+use of each layer is given below.
+
+============ ================================================ ========================================
+Layer        Top level                                        Partitions
+============ ================================================ ========================================
+Metal1       supply rails                                     supply rails
+Metal2       signals                                          signals
+Metal3       signals, west and east pins                      signals, pins
+Metal4       signals, south pins                              signals, pins, SRAM supply pins
+Metal5       signals, supply stripes 1.00 um at 26.46 um      signals, supply stripes, 2.00 um
+                                                              stripes over the SRAMs
+TopMetal1    a few signals, supply stripes 2.20 um at         supply stripes and supply pins
+             75.60 um
+TopMetal2    supply only: 20 um straps, 30 um trunks, taps    not used
+============ ================================================ ========================================
+
+Signals at the top are routed on Metal2 to TopMetal1 and never above, and
+TopMetal2 holds supply alone. The partitions route signals on Metal2 to
+Metal5.
+
+8. What the chip must add
+=========================
+
+The block contains standard-cell fillers but no metal fill, and the density
+of its layers has not been checked at either level. The chip's fill and its
+density checks must cover the block's area. Fill added over the block also
+adds capacitance that its sign-off extraction did not see, and this effect
+has not been estimated.
+
+The antenna check of sign-off (the router's check against the LEF's antenna
+rules) found no violation at either level. The kit's stricter antenna deck
+has not been run. The signal pins of the abstract carry their antenna data
+(gate area on inputs, diffusion area on outputs), which the chip's antenna
+check needs for the wires that reach them. ``s_axis_tlast`` has none,
+because nothing reads it.
+
+Design rules and LVS were signed off level by level. The top was checked
+with the partitions as black boxes, and the partitions with the SRAMs as the
+kit's black boxes. The merged GDS has therefore not been checked as a whole,
+and the chip's checks will be the first over the complete layout.
+
+9. Reset sequence
+=================
+
+Both resets are asynchronous and active low. ``rst_n`` resets the clk domain
+and is released through a two-stage synchronizer in the top and again in
+each partition, so clk must run for its release to take effect. ``trst_n``
+resets the TAP controller and instruction register directly, and the TAP's
+data registers through a two-stage synchronizer on tck. The outcome of each
+reset alone is given in the Bluethroat-DSB specification, section 6.2.
+
+The sequence below is the one that the testbench applies at power-up.
+
+===== ==========================================================================
+Step  Action
+===== ==========================================================================
+1     Hold ``test_mode`` and ``scan_en`` at 0, and assert ``rst_n`` and
+      ``trst_n`` from power-up.
+2     Start clk at 131.072 MHz and tck at up to 20 MHz.
+3     Release ``trst_n`` with TMS high. The first TCK edge after it already
+      moves the TAP.
+4     Release ``rst_n`` at any time, without regard to clk.
+5     Wait for ``s_axis_tready``, which stays low for eight clk cycles after
+      the release.
+6     Configure the users with configuration words, then send chip words.
+===== ==========================================================================
+
+After reset every user is off, and no symbol appears until a user is
+configured. The specification sets no minimum assertion time for either
+reset. In test mode both resets are held inactive, and scan shifting leaves
+the datapath scrambled, so both must be asserted again after test mode
+before functional use.
+
+10. Test access
+===============
+
+10.1 TAP
+--------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, whose capture
+value is ``0001``. It has no boundary-scan register, and SAMPLE/PRELOAD and
+EXTEST are not available. Registers shift out least significant bit first.
+The instructions are listed below, and the Bluethroat-DSB interface, section
+4, gives their bits.
+
+====== ============== ====== ============================================
+Code   Name           Bits   Use
+====== ============== ====== ============================================
+0001   IDCODE         32     ``0x1D5B0001``, selected after reset
+1000   MBIST_CTRL     1      start of a memory BIST run
+1001   MBIST_STATUS   33     done and fail flags of the last run
+1010   COUNTERS       49     drop counters, ready bit first
+other  BYPASS         1      0 on capture
+====== ============== ====== ============================================
+
+The IDCODE holds version 1, part number ``0xD5B0`` and a manufacturer field
+of 0. After selecting COUNTERS, a host should spend at least four TCK cycles
+in Run-Test/Idle before Capture-DR.
+
+10.2 Scan
+---------
+
+Every flip-flop is a scan flop and every clock gate takes ``scan_en``. The
+design shifts on the rising edge of clk alone, with no lockup latch. The
+settings of scan shift are given below.
+
+======================= =======================================================
+Pin                     Setting
+======================= =======================================================
+``test_mode``           1 throughout scan. It holds both resets inactive,
+                        bypasses the reset synchronizers and clocks the TAP
+                        from clk.
+``scan_en``             1 to shift, 0 to capture
+``clk``                 at most 25 MHz (40 ns)
+``scan_in[n]``          data of chain n, taken on the rising edge of clk
+``scan_out[n]``         data of chain n, changes after the rising edge of clk
+``rst_n``, ``trst_n``   ignored
+``tdo``                 held at 0
+stream pins             ignored, outputs carry no symbols
+======================= =======================================================
+
+The 20 chains are listed below (run T5). Top chain ``4b + c`` runs
+through chain ``c`` of partition ``b``, and chains 16 to 19 through the
+top's own flops. A full load of the longest chain takes 1,360 clk cycles,
+54.4 us at 25 MHz.
+
+============ ========================================== ============ ========
+Top chains   Flops                                      Length       Run
+============ ========================================== ============ ========
+0 to 15      chain ``c`` of partition ``b``             1,360 each   T5
+16, 17, 18   top                                        627 each     T5
+19           top                                        628          T5
+============ ========================================== ============ ========
+
+All 24,269 flops are on a chain. Walking-one, walking-zero and random
+patterns were shifted through every chain of the final netlists, with
+``tdo`` at 0 throughout (run T5). The shift mode times shift and capture
+at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
+have been made, and the fault coverage is not yet measured.
+
+10.3 Memory BIST
+----------------
+
+The memory BIST runs March C- on all 16 SRAMs in parallel, first through
+port A and then through port B. It is started and read through the TAP and
+needs no other pin. A run proceeds as follows.
+
+===== ==========================================================================
+Step  Action
+===== ==========================================================================
+1     Keep ``test_mode`` and ``scan_en`` at 0, clk at 131.072 MHz and
+      ``rst_n`` released.
+2     Select MBIST_CTRL and write 0, then 1. The rising edge of the bit
+      starts the run.
+3     Wait for the run. ``s_axis_tready`` is low while it lasts.
+4     Select MBIST_STATUS and read its 33 bits, again until bit 0 (done)
+      reads 1.
+5     Read the fail flags in bits 32:1. A run passes when all are 0.
+6     Configure the users again before sending traffic.
+===== ==========================================================================
+
+A run takes 10,240 clk cycles of March C- and 20 more to drain and release
+the partitions. ``s_axis_tready`` was low for 10,260 cycles in simulation of
+the final netlists (run T5), which is 78.3 us at 131.072 MHz or about
+1,570 TCK cycles at 20 MHz. The start and the done flag each cross a
+two-stage synchronizer. At the end of a run every user returns to its reset
+state and the chip index restarts at 0, because March C- leaves zeros in the
+memories. The drop counters keep their values. An ``rst_n`` during the run
+abandons it, while a ``trst_n`` does not.
+
+Fail flag ``8b + 2m + p`` (status bit ``8b + 2m + p + 1``) belongs to
+partition ``b``, macro ``m`` and port ``p`` (0 for A, 1 for B). The macros of
+each partition are numbered as below.
+
+====== ============================== ================================== ========
+Macro  Function                       Instance in ``u_bank<b>``          Words
+====== ============================== ================================== ========
+0      lane 0 tap memory              ``g_lane[0].u_lane_taps.u_macro``  512 x 32
+1      current-window history         ``u_history.u_current.u_macro``    256 x 32
+2      previous-window history        ``u_history.u_previous.u_macro``   256 x 32
+3      lane 1 tap memory              ``g_lane[1].u_lane_taps.u_macro``  512 x 32
+====== ============================== ================================== ========
+
+For example, fail flags ``0x00200000`` set flag 21 alone, which points to
+port B of the previous-window history of ``u_bank2``.
+
+11. Known limits of this release
+================================
+
+The block is not signed off. It passes the sign-off command in every mode at
+both levels, but the items below are open.
+
+=============================== ===============================================================
+Item                            State
+=============================== ===============================================================
+flat clock skew                 0.858 ns at the slow corner in func and mbist against a limit
+                                of 0.7 ns (run T5, section 5)
+flat setup in mbist             -0.379 ns, TNS -16.2 ns, at the slow corner on the lane
+                                update stage inside the partitions (run T5). The
+                                partition's own sign-off meets the same paths, and the cause
+                                is not yet found. A BIST run at full clock rate at the slow
+                                corner is not covered by timing until it is closed.
+metal fill and density          not inserted and not checked (section 8)
+strict antenna deck             not run (section 8)
+whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
+hand-off views                  the LEF and Liberty views have not been checked against a
+                                rebuild from the layout
+ATPG                            no patterns, coverage not measured (section 10.2)
+RC corners                      the kit's extraction rules are nominal, and the maximum and
+                                minimum corners scale its capacitance by 1.12 and 0.88
+SDC                             ``constraints/dsb_top.sdc`` takes the reference of the port
+                                budgets from a script of the sign-off command, so it reads
+                                only where that command is installed
+IDCODE                          the manufacturer field is 0 (section 10.1)
+own checks under sign-off       the planted faults of six own checks are not yet run by the
+                                sign-off command's fault check
+=============================== ===============================================================

@@ -48,8 +48,8 @@ which ``scripts/power_tables.py`` requires to match the power within 1%.
 ======== ====== ============= ====== =================== ========== ============= ============== ====================
 Level    Run    Bench run     Cycles Mode, corner        Power (mW) Per rail (mA) At 1.25 x (mA) Solver VDD, VSS (mA)
 ======== ====== ============= ====== =================== ========== ============= ============== ====================
-dsb_bank RUN_ID test=workload 5,283  func, typ_1p20V_25C 34.30      28.5844       35.7305        28.5843, 28.5845
-dsb_top  RUN_ID test=workload 5,283  func, typ_1p20V_25C 141.20     117.6676      147.0845       117.6630, 117.6700
+dsb_bank B4 test=workload 5,283  func, typ_1p20V_25C 34.30      28.5844       35.7305        28.5843, 28.5845
+dsb_top  T5 test=workload 5,283  func, typ_1p20V_25C 141.20     117.6676      147.0845       117.6630, 117.6700
 ======== ====== ============= ====== =================== ========== ============= ============== ====================
 
 The top's figure counts each partition at the 34.30 mW of its own run, so the
@@ -125,7 +125,7 @@ current over the allowed current. Segments on the supply pins of the SRAMs and
 of the partitions are judged against the pin's width, and are given in rows of
 their own.
 
-The partition's figures come from run RUN_ID and are given below, made by
+The partition's figures come from run B4 and are given below, made by
 ``make power-tables``. The partition's run holds its TopMetal1 pins at the
 ideal supply, so they carry no current there. The row "pin stripe, bound" adds
 up the current that all the TopVia1 arrays under one stripe take, which no
@@ -164,7 +164,7 @@ VSS  TopVia2   no supply shape
 VSS  TopMetal2 no supply shape
 ==== ========= ==================== ================================================= ========== ============ ============ =========
 
-The top's figures come from run RUN_ID and are given below, made by
+The top's figures come from run T5 and are given below, made by
 ``make power-tables``. The row "tap, whole current" judges the whole current
 of the worst tap (section 5) against the width of its pin. The rows "dsb_bank
 pin" are the partitions' TopMetal1 stripes as the top's solver loads them.
@@ -218,7 +218,7 @@ within its limits. Every share in both tables is below 100%.
 5. Supply taps
 ==============
 
-The current of each tap of the top in run RUN_ID is given below, made by
+The current of each tap of the top in run T5 is given below, made by
 ``make power-tables``. It is the current that leaves the solver's source box
 at the tap, and the six taps of each rail add up to the rail's current of
 section 2. The chip's grid must deliver these currents at every tap, up to
@@ -255,11 +255,11 @@ places, so the sum overstates the drop at any one cell.
 ==== ======== ====== ======== ========= ======================== ============= =========
 Rail Level    Run    Drop (%) Drop (mV) Worst at (um)            At 1.25 x (%) Limit (%)
 ==== ======== ====== ======== ========= ======================== ============= =========
-VDD  dsb_bank RUN_ID 0.079    0.95      _34814_ (485.4, 699.7)   0.099         1.00
-VDD  dsb_top  RUN_ID 0.642    7.70      _03357_ (1446.2, 1171.3) 0.802         1.00
+VDD  dsb_bank B4 0.079    0.95      _34814_ (485.4, 699.7)   0.099         1.00
+VDD  dsb_top  T5 0.642    7.70      _03357_ (1446.2, 1171.3) 0.802         1.00
 VDD  sum             0.721    8.66                               0.902         2.00
-VSS  dsb_bank RUN_ID 0.081    0.97      _22438_ (276.4, 702.8)   0.101         1.00
-VSS  dsb_top  RUN_ID 0.618    7.42      _05843_ (714.2, 1175.9)  0.773         1.00
+VSS  dsb_bank B4 0.081    0.97      _22438_ (276.4, 702.8)   0.101         1.00
+VSS  dsb_top  T5 0.618    7.42      _05843_ (714.2, 1175.9)  0.773         1.00
 VSS  sum             0.699    8.38                               0.873         2.00
 ==== ======== ====== ======== ========= ======================== ============= =========
 
@@ -271,7 +271,7 @@ trunks are not judged by current. They are held instead by the double width
 and spacing rule of the Bluethroat-DSB specification, section 9, which
 ``make trunk-check`` checks on every routed segment of the trunk from the clk
 pin to the four partitions. The routed widths of the 19 trunk nets in the
-top's final layout of run RUN_ID are given below, made by
+top's final layout of run T5 are given below, made by
 ``make power-tables``. Tapered lengths are pin access at the default width
 inside the footprint of a trunk cell, which the trunk check allows.
 
