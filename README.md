@@ -12,8 +12,10 @@ two lanes and four two-port SRAMs, under the `dsb_top` level.
 
 The table below holds the targets against the measured results. The
 sign-off figures come from the whole runs B4 and T5, a clean rebuild of
-commit `fa0a2a5` at both levels, which repeated the figures of runs B3 and
-T4 exactly; the own checks ran on the layouts of B3 and T4.
+commit `fa0a2a5` at both levels; the own checks ran on the layouts of B3 and
+T4, which gave the same figures. Run T6 (commit `437d29d`) routed the top
+with the pick register that the flat timing rows come from. The current
+commit's layouts have not been signed off (see Status).
 [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target | Limit | Measured | Source |
@@ -22,13 +24,13 @@ T4 exactly; the own checks ran on the layouts of B3 and T4.
 | Setup slack, slow corner | at least 0 ns | partition +0.018 ns, top +0.113 ns | B4, T5 |
 | Hold slack, slow and fast corners | at least 0 ns | partition +0.044 ns, top +0.059 ns | B4, T5 |
 | Throughput | 128 symbols per period | 128 | testbench, workload run |
-| Idle latency | at most 50 cycles | 26 cycles | testbench, latency run |
+| Idle latency | at most 50 cycles | 27 cycles | testbench, latency run |
 | Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
-| Flat setup across the hierarchy | at least 0 ns | func +0.017 ns, **mbist -0.379 ns** | `make flat-timing` |
-| Clock insertion delay, flat | at most 5.1 ns | 4.195 ns | `make flat-timing` |
-| Clock skew, flat | at most 0.7 ns | **0.858 ns** | `make flat-timing` |
+| Flat setup and hold across the hierarchy | at least 0 ns | setup +0.017 ns, hold +0.044 ns in every mode | T6, `make flat-timing` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.767 ns | T6, `make flat-timing` |
+| Clock skew, flat | at most 0.7 ns | 0.459 ns | T6, `make flat-timing` |
 | Static IR drop per rail at 1.25x peak | at most 2% | 0.902% (top 0.642%, partition 0.079% at 1.0x) | `make ir-sum` |
-| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 44.1% of that | `make em` |
+| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.3% of that with macro pins read (44.1% without) | T5, `make em` |
 | Clock trunks | double width and spacing | all 19 trunk nets | `make trunk-check` |
 | Placed utilization with halos | 62% partition, 66% top | 65.0%, 63.7% | `make check-utilization` |
 | Instances after synthesis | about 28,000 and 17,000 | 27,378 per partition, 5,554 top | B4, T5 |
@@ -39,24 +41,30 @@ T4 exactly; the own checks ran on the layouts of B3 and T4.
 
 ## Status
 
-**The design is not signed off.** Both levels give SIGNOFF PASS in every
-mode, but the project's own flat timing script fails on two items, which
-stand in [signoff/pending](signoff/pending): the flat clock skew of 0.858 ns,
-which the output merge's deliberately later clock pushes past 0.7 ns, and a
-flat setup miss of -0.379 ns in the mbist mode inside the partitions, whose
-cause is not yet found. A clean rebuild of both levels passed the sign-off
-command again with the same figures. The RTL is frozen at commit `eec321f`
-(specification, section 8).
+**The design is not signed off.** The last whole sign-off that passed at both
+levels is runs B4 and T5 (commit `fa0a2a5`). Since then the output merge
+gained a pick register, which removed the later clock on its output
+registers, and flat timing passed in every mode and corner on the top routed
+with it (run T6): the flat skew and mbist misses are closed. The partition's
+boundary constraints and its routed extraction were then changed, and these
+layouts (commit `d3de39f`) were built but not run through the sign-off
+command. [signoff/pending](signoff/pending) lists that, the partition pins
+whose input transition the top does not yet hold to the partition's model,
+and the top's flow, which still repairs with a 0.6 ns margin because its
+extraction reads optimistic. The RTL was frozen at commit `eec321f`, with
+one later change (specification, section 8).
 
-Closed: the specification, interface and review table; the reference model,
-RTL and testbench (eleven runs, coverage and mutants in CI); constraints by
-level and mode; the flow at both levels through scan, clock trees, routing,
-repair, GDS and views; the own checks listed above. Open: the two flat timing
-misses, the planted faults of six own checks under
-the sign-off command's fault check (each was seen to fail by hand, and four
-others are listed there, as [runs/own_checks.rst](runs/own_checks.rst)
-records), metal density and the
-strict antenna deck, and a rebuilt-view check of the hand-off views.
+Closed: the specification, interface, review table and integration notes;
+the reference model, RTL and testbench (mutants answered in
+[runs/mutants.rst](runs/mutants.rst)); constraints by level and mode; the
+flow at both levels; the hand-off views (`make handoff`, committed under
+`views/` and held to the rebuilt ones by the sign-off command); the power
+integrity report ([doc/power_integrity.rst](doc/power_integrity.rst)); the
+strict antenna deck on both layouts of T5 (no violation,
+[runs/antenna.rst](runs/antenna.rst)); planted faults of eleven own checks
+under the top's fault check; the extraction correlation record
+([runs/correlation.rst](runs/correlation.rst)). Open: the items in
+`signoff/pending`, metal density, and release 1.0, which was not run.
 
 
 ## Building and testing
