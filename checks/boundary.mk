@@ -51,14 +51,14 @@ boundary-check:
 # ----------------------------------------------------------------------------
 # Planted fault
 # ----------------------------------------------------------------------------
-# The partition constraints with a 5 fF output load instead of 20 fF, timed
+# The partition constraints with a 5 fF output load instead of 250 fF, timed
 # for load alone. The target passes only where the check fails on load.
 BOUNDARY_BAD       := $(BOUNDARY_OUT)/bad
 
 boundary-check-bad:
 	@mkdir -p $(BOUNDARY_BAD)
 	@rm -f $(BOUNDARY_BAD)/*.log $(BOUNDARY_BAD)/*.txt
-	@sed 's/^set_load 0\.020 /set_load 0.005 /' $(SDC_DIR)/dsb_bank.sdc > $(BOUNDARY_BAD)/dsb_bank.sdc
+	@sed 's/^set_load 0\.250 /set_load 0.005 /' $(SDC_DIR)/dsb_bank.sdc > $(BOUNDARY_BAD)/dsb_bank.sdc
 	@grep -q "^set_load 0.005 " $(BOUNDARY_BAD)/dsb_bank.sdc \
 	  || { echo "FAIL  boundary-check-bad: no set_load line to spoil in $(SDC_DIR)/dsb_bank.sdc"; exit 1; }
 	@$(call BOUNDARY_RUN,$(BOUNDARY_SLOW),load,$(BOUNDARY_BAD),$(SDC_DIR)/dsb_bank_$(BOUNDARY_MODE).sdc $(BOUNDARY_BAD)/dsb_bank.sdc)
