@@ -18,6 +18,7 @@ include doc/doc.mk
 BLOCKS         := dsb_bank dsb_top
 SIGNOFF        := signoff
 SIGNOFF_JOBS   ?= 6
+SIGNOFF_FLAGS  ?=
 
 .PHONY: all ci model-test cases-check function-% early-% signoff signoff-%
 
@@ -47,9 +48,10 @@ function-%:
 early-%: $(BUILD)/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early $< -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$*.early
 
-# Whole sign-off of one level, then of the next
+# Whole sign-off of one level, then of the next. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv.
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results.
