@@ -63,7 +63,7 @@ STAMP           = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new &&
                   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 # A stage script, the block's settings and the shared files it sources
 STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl \
-                  $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o 'common/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
+                  $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o '[a-z_]*/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
 
 .PHONY: FORCE
 FORCE:
