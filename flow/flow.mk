@@ -129,6 +129,10 @@ $(BUILD)/%/placed.def: $(BUILD)/%/place.odb
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.def scripts/picture.tcl
 	env DEF_FILE=$< IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" $(PICTURE) scripts/picture.tcl
 
+# Picture of the routed layout, which runs/ keeps for each recorded run
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb scripts/picture.tcl
+	env DEF_FILE=$(BUILD)/$*/final.def IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" $(PICTURE) scripts/picture.tcl
+
 $(BUILD)/%/clock.sha: $(BUILD)/%/place.odb $$(call STAGE_INPUTS,$$*,clock) FORCE
 	@$(STAMP)
 

@@ -7,17 +7,85 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/dsb_top/trunk.tcl
 
+# Next stronger cell of the same function: sg13g2_buf_2 to sg13g2_buf_4
+proc stronger_cell {name} {
+  if {![regexp {^(.*_)(\d+)$} $name -> stem size]} {
+    return ""
+  }
+  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    if {[get_lib_cells -quiet */$stem$next] ne ""} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+# Each driver of a net that a report of violators names (a driver for
+# capacitance, a load for slew) is replaced by its next stronger size
+proc upsize_electrical_drivers {text} {
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "upsize_electrical_drivers: no pin $name"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set instance [get_full_name [get_cells -of_objects $driver]]
+      if {$instance ni $drivers} {
+        lappend drivers $instance
+      }
+    }
+  }
+  if {[llength $drivers] == 0} {
+    error "upsize_electrical_drivers: violators reported but none parsed"
+  }
+  foreach instance $drivers {
+    set master [get_property [get_cells $instance] ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "electrical: $instance ($master) has no stronger size"
+      continue
+    }
+    replace_cell $instance $stronger
+    puts "electrical: $instance $master to $stronger"
+  }
+}
+
 set ::clock_tree_built 1
 open_stage_scenes detail
 set_dont_use $::dont_use
 
+# Sign-off reads the slow corner's capacitance at 1.12 times the nominal
+# extraction that this repair times with, and found a net over its limit
+# that the nominal reading kept under it (run T8: 327.5 fF against 300 fF,
+# and 2.776 ns of slew behind it). Limits are judged on a scaled copy.
 extract_routed
-report_scenes repair.before
+set nominal_spef $::build_dir/repair_nominal.spef
+write_spef $nominal_spef
+set stream [open $nominal_spef]
+set text [read $stream]
+close $stream
+if {![regsub -line {^\*C_UNIT\s+1\s+PF} $text "*C_UNIT $::capacitance_scale(slow) PF" text]} {
+  error "no *C_UNIT 1 PF line in $nominal_spef"
+}
+set scaled_spef $::build_dir/repair_slow_scaled.spef
+set stream [open $scaled_spef w]
+puts -nonewline $stream $text
+close $stream
+read_spef $scaled_spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.before.rpt
 set stream [open $::report_dir/repair.electrical.before.rpt]
-set electrical_misses [regexp {VIOLATED} [read $stream]]
+set electrical_text [read $stream]
 close $stream
+set electrical_misses [regexp {VIOLATED} $electrical_text]
+
+# Timing repair runs on the nominal extraction, as its margins were set
+extract_routed
+report_scenes repair.before
 
 # ----------------------------------------------------------------------------
 # Repair on the routed database
@@ -29,10 +97,11 @@ set places [cell_places]
 global_route -start_incremental
 
 # Electrical repair also buffers nets ahead of reset pins against noise,
-# which once took the banks' reset 3.6 ns late at the slow corner, so it
-# runs only where a slew or capacitance limit is broken
+# which once took the banks' reset 3.6 ns late at the slow corner. Where a
+# slew or capacitance limit is broken, the net's driver is made stronger
+# instead, which changes no net.
 if {$electrical_misses} {
-  repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+  upsize_electrical_drivers $electrical_text
 }
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
