@@ -55,27 +55,18 @@ proc upsize_electrical_drivers {text} {
 }
 
 set ::clock_tree_built 1
+set ::electrical_rounds 4
 open_stage_scenes detail
 set_dont_use $::dont_use
 
-# Sign-off reads the slow corner's capacitance at 1.12 times the nominal
-# extraction that this repair times with, and found a net over its limit
-# that the nominal reading kept under it (run T8: 327.5 fF against 300 fF,
-# and 2.776 ns of slew behind it). Limits are judged on a scaled copy.
-extract_routed
-set nominal_spef $::build_dir/repair_nominal.spef
-write_spef $nominal_spef
-set stream [open $nominal_spef]
-set text [read $stream]
-close $stream
-if {![regsub -line {^\*C_UNIT\s+1\s+PF} $text "*C_UNIT $::capacitance_scale(slow) PF" text]} {
-  error "no *C_UNIT 1 PF line in $nominal_spef"
-}
-set scaled_spef $::build_dir/repair_slow_scaled.spef
-set stream [open $scaled_spef w]
-puts -nonewline $stream $text
-close $stream
-read_spef $scaled_spef
+# Sign-off reads the slow corner with the technology LEF's via resistance
+# and 1.12 times the nominal capacitance, and found a net over its limits
+# that this repair's reading, the platform's, kept under them (run T8: 327.5
+# fF against 300 fF, and 2.735 ns of slew against 2.507 ns behind it). The
+# limits are judged on sign-off's reading, and the platform's is restored
+# for timing repair, whose margins were set with it.
+set ::correlated_extraction 1
+extract_routed slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.before.rpt
 set stream [open $::report_dir/repair.electrical.before.rpt]
@@ -83,7 +74,27 @@ set electrical_text [read $stream]
 close $stream
 set electrical_misses [regexp {VIOLATED} $electrical_text]
 
-# Timing repair runs on the nominal extraction, as its margins were set
+# Electrical repair also buffers nets ahead of reset pins against noise,
+# which once took the banks' reset 3.6 ns late at the slow corner. Where a
+# slew or capacitance limit is broken, the net's driver is made stronger
+# instead, which changes no net, a size at a time until that reading
+# meets every limit (run T10: one size left a long wire at 2.735 ns).
+set rounds 0
+while {$electrical_misses && $rounds < $::electrical_rounds} {
+  upsize_electrical_drivers $electrical_text
+  incr rounds
+  report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.after.rpt
+  set stream [open $::report_dir/repair.electrical.after.rpt]
+  set electrical_text [read $stream]
+  close $stream
+  set electrical_misses [regexp {VIOLATED} $electrical_text]
+}
+if {$electrical_misses} {
+  puts "electrical: limits still broken after $rounds rounds, see $::report_dir/repair.electrical.after.rpt"
+}
+set ::correlated_extraction 0
+source $::platform/setRC.tcl
+
 extract_routed
 report_scenes repair.before
 
@@ -96,13 +107,6 @@ remove_fillers
 set places [cell_places]
 global_route -start_incremental
 
-# Electrical repair also buffers nets ahead of reset pins against noise,
-# which once took the banks' reset 3.6 ns late at the slow corner. Where a
-# slew or capacitance limit is broken, the net's driver is made stronger
-# instead, which changes no net.
-if {$electrical_misses} {
-  upsize_electrical_drivers $electrical_text
-}
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
 
