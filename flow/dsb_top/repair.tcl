@@ -59,6 +59,12 @@ set ::electrical_rounds 4
 open_stage_scenes detail
 set_dont_use $::dont_use
 
+# Every cell's master and place are taken before any change, so that each
+# resized cell moves to a legal place and its nets are routed again
+remove_fillers
+set places [cell_places]
+global_route -start_incremental
+
 # Sign-off reads the slow corner with the technology LEF's via resistance
 # and 1.12 times the nominal capacitance, and found a net over its limits
 # that this repair's reading, the platform's, kept under them (run T8: 327.5
@@ -103,9 +109,6 @@ report_scenes repair.before
 # ----------------------------------------------------------------------------
 # Cells that the repair leaves as they were are locked around legalization,
 # so only new and resized cells move.
-remove_fillers
-set places [cell_places]
-global_route -start_incremental
 
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
