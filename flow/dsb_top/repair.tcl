@@ -110,8 +110,28 @@ report_scenes repair.before
 # Cells that the repair leaves as they were are locked around legalization,
 # so only new and resized cells move.
 
+# The clock tree is left as it was built and balanced: timing repair moved
+# a clock leaf buffer of the output merge 605 um from its gate (runs T11
+# and T12, flat clk insertion 5.582 ns), dont_touch or not (run T13), so
+# the tree's cells are also held FIRM while it runs
+set clock_cells [get_cells -quiet {clkbuf_* clock_leaf* clock_balance* clk_*}]
+set clock_gates [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *]
+set held {}
+foreach cell [concat $clock_cells $clock_gates] {
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+set_dont_touch [concat $clock_cells $clock_gates]
+puts "repair: [llength $clock_cells] clock buffers and [llength $clock_gates] clock gates left as they are"
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
+unset_dont_touch [concat $clock_cells $clock_gates]
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 set block [ord::get_db_block]
 set locked {}
