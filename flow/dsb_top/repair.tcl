@@ -56,6 +56,7 @@ proc upsize_electrical_drivers {text} {
 
 set ::clock_tree_built 1
 set ::electrical_rounds 4
+set ::correlated_setup_margin 0.05
 open_stage_scenes detail
 set_dont_use $::dont_use
 
@@ -128,6 +129,17 @@ set_dont_touch [concat $clock_cells $clock_gates]
 puts "repair: [llength $clock_cells] clock buffers and [llength $clock_gates] clock gates left as they are"
 repair_timing -setup -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::eco_hold_margin
+
+# Setup is judged once more on sign-off's reading, where it read 0.37 ns
+# worse than on the platform's on one path of the output merge (run T14:
+# -0.156 ns at sign-off, +0.216 ns here). Hold is not repaired on that
+# reading, which once left hold buffers 1 mm from their registers.
+set ::correlated_extraction 1
+extract_routed slow
+repair_timing -setup -setup_margin $::correlated_setup_margin
+set ::correlated_extraction 0
+source $::platform/setRC.tcl
+extract_routed
 unset_dont_touch [concat $clock_cells $clock_gates]
 foreach inst $held {
   $inst setPlacementStatus PLACED
