@@ -27,6 +27,16 @@ B4     fa0a2a5   dsb_bank SIGNOFF PASS       +0.018     0        +0.044    0    
 T5     fa0a2a5   dsb_top  SIGNOFF PASS       +0.113     0        +0.059    7 edges    0     6.53       clean rebuild, below
 T6     437d29d   dsb_top  slack, clocks,     +0.219     0        +0.104    not kept   n/r   6.53       below
                           electrical, flat
+B5     a2c31d1   dsb_bank SIGNOFF PASS       +0.155     0        +0.080    0          0     1.49       below
+T7     none      dsb_top  sign-off, stopped  -0.044     -0.085   +0.075    41 tracks  n/r   6.53       boundary.rst
+T8     c9efc5e   dsb_top  sign-off, stopped  +0.216     0        +0.086    24 tracks  n/r   6.53       below
+T9     none      dsb_top  flat timing        -2.847     -3.303   -0.015    83 tracks  n/r   6.53       below
+T10    none      dsb_top  sign-off, stopped  +0.216     0        +0.086    24 tracks  n/r   6.53       below
+T11    none      dsb_top  flat timing        -0.262     -0.262   -0.025    24 tracks  n/r   6.53       below
+T12    31416fb   dsb_top  flow, stopped      +0.201     0        +0.074    24 tracks  n/r   6.53       below
+T13    none      dsb_top  flow, stopped      not kept   not kept not kept  not kept   n/r   6.53       below
+T14    7253f80   dsb_top  sign-off, stopped  -0.156     -0.156   +0.085    24 tracks  n/r   6.53       below
+T15    524b92e   dsb_top  sign-off           see below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -56,5 +66,83 @@ BIST constants and inputs read one by one, mbist equals func.
 
 The layouts of commit ``d3de39f`` (partition boundary constraints, corrected
 partition extraction) were built by ``make all`` but not run through sign-off.
-The flow's own final figures were partition setup +0.117 ns and hold +0.108
-ns, top setup +0.226 ns and hold +0.102 ns, at the slow and fast corners.
+Continuous integration then failed on them: the sign-off command's
+constraint check wants a driving cell on every partition input, and the data
+inputs had only a transition.
+
+Run B5 rebuilt the partition with every input driven by the specification's
+``sg13g2_buf_4`` (fed a 0.5 ns transition on the data inputs), on ten
+threads (``make all THREADS=10``), and passed the whole sign-off with its
+figures recorded (``SIGNOFF_FLAGS=--record``): setup +0.155 ns, hold +0.080
+ns, 27 cycles of idle latency. The partition's setup margin, +0.018 ns in
+B4, is now +0.155 ns.
+
+Runs T7 to T10 built the top against B5's views on eight threads. T7 placed
+a repeater at every partition pin, and T8 is the flow without them; both are
+described in ``boundary.rst``. In the table, T7's WNS and TNS are the sign-off
+command's, its hold and T8's figures are the flow's final report, since those
+sign-off runs were stopped once they had failed. T8 failed sign-off on one
+net only: ``load_slew5898`` drove 327.5 fF against its 300 fF limit, and the
+load behind it saw 2.776 ns of slew against 2.507 ns. The top's routed repair
+judged its limits on the nominal extraction, which reads that net 12% lighter
+than sign-off's slow corner. Flat timing of T8 met setup and hold in every
+mode and corner, but the flat skew was 1.041 ns in func and mbist at the slow
+corner (limit 0.7 ns): flop spread 0.860 ns (top 0.755, partitions 0.232),
+between levels 0.268 ns, SRAM advance 0.191 ns. The top's own registers span
+3.56 to 4.18 ns of clock arrival; the latest are the gated branches of the
+output merge, whose clock gates add a stage that the tree builder does not
+balance.
+
+Run T9 balanced the top's leaves toward the latest leaf instead of their
+mean (1,444 delay buffers). At the clock stage that looked right, but on the
+routed layout the flat skew was still 1.076 ns (top flop spread 0.686 ns),
+setup failed by 2.847 ns in func at the slow corner and hold by 0.015 ns at
+the fast one, so the change was taken back.
+
+Run T10 is T8's flow with one change in the routed repair: slew and
+capacitance limits are judged on a copy of the extraction scaled to the slow
+corner's capacitance, and the driver of each net over a limit is replaced by
+its next stronger size (``load_slew5898`` to ``sg13g2_buf_2``). Sign-off then
+met every capacitance limit, but two pins still read over the slew limit
+(2.735 ns and 2.549 ns against 2.507 ns), since the platform's via
+resistance, a tenth of the technology LEF's, makes the flow's far-end slew
+read low. Flat timing of T10 met setup (+0.133 ns) and hold (+0.055 ns) in
+every mode and corner; the flat skew was 1.023 ns.
+
+Run T11 judged the routed limits on sign-off's reading (the LEF's vias and
+the slow capacitance) and upsized drivers a size at a time until it met
+every limit, then restored the platform's reading for timing repair. One
+round upsized three drivers, and the flow's final report read setup +0.201
+ns and hold +0.073 ns, but flat timing failed: clk insertion 5.582 ns, skew
+2.105 ns, setup -0.262 ns. The drivers had been resized before the repair
+took the list of cells to hold in place, so the resized cells were held
+where they overlapped their neighbours, and legalization moved a clock leaf
+buffer of the output merge 605 um away from its clock gate (0.656 ns on that
+wire alone).
+
+Run T12 took the list of cells first, as T10 did, so that only the resized
+and new cells move and their nets are routed again. The same clock leaf
+buffer still moved, from x = 624.48 um in the routed database to 1229.76
+um after the repair, so the cause was the timing repair, which moved the
+buffer before the cells were held for legalization. The run was stopped
+before sign-off.
+
+Run T13 left the clock buffers and clock gates under dont_touch while the
+routed repair ran. A probe of the repair on T12's routed database, which
+printed the buffer's place after each step, showed that setup repair still
+moved it, and that it stayed where it was once the tree's cells were FIRM.
+
+Run T14 held the clock tree's 825 buffers and 83 gates FIRM and under
+dont_touch during the routed repair, and released them after it. The
+buffer stayed beside its gate, and sign-off met every slew and capacitance
+limit, but read setup -0.156 ns on one path of the output merge
+(``u_merge.gen_fifo[6].occupied`` to ``u_merge.push_data[4]``) in func and
+mbist at the slow corner, where the flow's final report read +0.216 ns.
+Flat timing read the same path at -0.158 ns, hold +0.041 ns at worst, clk
+insertion 4.504 ns and skew 1.049 ns (flop spread 0.868 ns, top 0.758;
+between levels 0.270 ns; SRAM advance 0.191 ns).
+
+Run T15 adds a second setup repair on sign-off's reading (LEF vias, slow
+capacitance, 0.05 ns margin) after the repair on the platform's reading. That
+reading found no setup violation, so the layout is T14's. The flow's final
+report read setup +0.216 ns and hold +0.085 ns.
