@@ -36,7 +36,7 @@ T11    none      dsb_top  flat timing        -0.262     -0.262   -0.025    24 tr
 T12    31416fb   dsb_top  flow, stopped      +0.201     0        +0.074    24 tracks  n/r   6.53       below
 T13    none      dsb_top  flow, stopped      not kept   not kept not kept  not kept   n/r   6.53       below
 T14    7253f80   dsb_top  sign-off, stopped  -0.156     -0.156   +0.085    24 tracks  n/r   6.53       below
-T15    524b92e   dsb_top  sign-off           see below
+T15    524b92e   dsb_top  SIGNOFF FAIL       -0.156     -0.156   +0.045    24 tracks  0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -146,3 +146,14 @@ Run T15 adds a second setup repair on sign-off's reading (LEF vias, slow
 capacitance, 0.05 ns margin) after the repair on the platform's reading. That
 reading found no setup violation, so the layout is T14's. The flow's final
 report read setup +0.216 ns and hold +0.085 ns.
+
+The whole sign-off of T15 passed 30 checks, DRC (1,541 s) and LVS among
+them, and failed on slack (the setup miss above), on faults (the clean run
+of the trunk fault fails, since ``make trunk-check`` fails on T15: eight
+segments under twice the width at the trunk's tapers, two under twice the
+spacing) and on record (its figures differ from T5's, which stay recorded
+since no later top run passed). Its figures: 5,579 cells after synthesis,
+141.16 mW, setup -0.156 ns, hold +0.045 ns. The own checks on B5 and T15 are
+in ``own_checks.rst``; the boundary check is in ``boundary.rst``. Pictures of
+both routed layouts, from ``make build/LEVEL/final.png`` reduced to 128
+colours, are ``dsb_bank_layout.png`` (B5) and ``dsb_top_layout.png`` (T15).

@@ -10,62 +10,70 @@ two lanes and four two-port SRAMs, under the `dsb_top` level.
 
 ![dsb_top layout](runs/dsb_top_layout.png)
 
-The table below holds the targets against the measured results. The
-sign-off figures come from the whole runs B4 and T5, a clean rebuild of
-commit `fa0a2a5` at both levels; the own checks ran on the layouts of B3 and
-T4, which gave the same figures. Run T6 (commit `437d29d`) routed the top
-with the pick register that the flat timing rows come from. The current
-commit's layouts have not been signed off (see Status).
-[runs/runs.rst](runs/runs.rst) lists every run.
+The table below holds the targets against the measured results of the
+current layouts: the partition of run B5 (whole sign-off passed, figures
+recorded in `runs/signoff.csv`) and the top of run T15 (commit `524b92e`),
+whose whole sign-off fails on one setup path, and the own checks on both.
+The top's rows of `runs/signoff.csv` are still those of run T5, since no
+later top run passed. [runs/runs.rst](runs/runs.rst) lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off command, every mode | SIGNOFF PASS | PASS at both levels | B4, T5 |
-| Setup slack, slow corner | at least 0 ns | partition +0.018 ns, top +0.113 ns | B4, T5 |
-| Hold slack, slow and fast corners | at least 0 ns | partition +0.044 ns, top +0.059 ns | B4, T5 |
+| Sign-off command, every mode | SIGNOFF PASS | partition PASS; top FAIL (slack, one endpoint) | B5, T15 |
+| Setup slack, slow corner | at least 0 ns | partition +0.155 ns, top -0.156 ns | B5, T15 |
+| Hold slack, slow and fast corners | at least 0 ns | partition +0.080 ns, top +0.045 ns | B5, T15 |
 | Throughput | 128 symbols per period | 128 | testbench, workload run |
 | Idle latency | at most 50 cycles | 27 cycles | testbench, latency run |
 | Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
-| Flat setup and hold across the hierarchy | at least 0 ns | setup +0.017 ns, hold +0.044 ns in every mode | T6, `make flat-timing` |
-| Clock insertion delay, flat | at most 5.1 ns | 3.767 ns | T6, `make flat-timing` |
-| Clock skew, flat | at most 0.7 ns | 0.459 ns | T6, `make flat-timing` |
-| Static IR drop per rail at 1.25x peak | at most 2% | 0.902% (top 0.642%, partition 0.079% at 1.0x) | `make ir-sum` |
-| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.3% of that with macro pins read (44.1% without) | T5, `make em` |
-| Clock trunks | double width and spacing | all 19 trunk nets | `make trunk-check` |
-| Placed utilization with halos | 62% partition, 66% top | 65.0%, 63.7% | `make check-utilization` |
-| Instances after synthesis | about 28,000 and 17,000 | 27,378 per partition, 5,554 top | B4, T5 |
-| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1 | T5 |
-| DRC and LVS | clean, no waiver | clean at both levels | B4, T5 |
-| Power, workload at 1.0x | | 141.2 mW (34.3 mW per partition) | T5 |
+| Flat setup and hold across the hierarchy | at least 0 ns | setup -0.158 ns (func, mbist, slow), hold +0.045 ns | B5 and T15, `make flat-timing` |
+| Clock insertion delay, flat | at most 5.1 ns | 4.499 ns | B5 and T15, `make flat-timing` |
+| Clock skew, flat | at most 0.7 ns | 1.044 ns at the slow corner, 0.470 ns at the fast one | B5 and T15, `make flat-timing` |
+| Static IR drop per rail at 1.25x peak | at most 2% | 0.871% (1.25 x (0.624% top + 0.073% partition)) | `make ir-sum` |
+| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.3% of that, with the partitions' supply pins read | `make em` |
+| Clock trunks | double width and spacing | 19 trunk nets; 8 segments under 2x width and 2 under 2x spacing (FAIL) | `make trunk-check` |
+| Placed utilization with halos | 62% partition, 66% top | 64.8%, 64.4% | `make check-utilization` |
+| Instances after synthesis | about 28,000 and 17,000 | 27,363 per partition, 5,579 top | B5, T15 |
+| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1 | T15 |
+| DRC and LVS | clean, no waiver | clean at both levels | B5, T15 |
+| Power, workload at 1.0x | | 141.2 mW (34.3 mW per partition) | B5, T15 |
 
 
 ## Status
 
-**The design is not signed off.** The last whole sign-off that passed at both
-levels is runs B4 and T5 (commit `fa0a2a5`). Since then the output merge
-gained a pick register, which removed the later clock on its output
-registers, and flat timing passed in every mode and corner on the top routed
-with it (run T6): the flat skew and mbist misses are closed. The partition's
-boundary constraints and its routed extraction were then changed, and these
-layouts (commit `d3de39f`) were built but not run through the sign-off
-command. [signoff/pending](signoff/pending) lists that, the partition pins
-whose input transition the top does not yet hold to the partition's model,
-and the top's flow, which still repairs with a 0.6 ns margin because its
-extraction reads optimistic. The RTL was frozen at commit `eec321f`, with
-one later change (specification, section 8).
+**The design is not signed off.** The partition passes its whole sign-off
+(run B5). The top's whole sign-off (run T15) passes 30 checks, DRC and LVS
+among them, and fails three: slack, which misses setup by 0.156 ns at one
+endpoint of the output merge in func and mbist at the slow corner, where the
+flow's own extraction reads +0.216 ns; faults, whose trunk fault cannot be
+judged while the trunk check fails on the clean layout; and record, whose
+figures differ from the last recorded top run (T5). The project's flat timing fails on the same path and on clock
+skew (1.044 ns against 0.7 ns, from the output merge's gated clock branches),
+the clock trunk check fails on ten segments near the trunk's ends, and the
+partition pins do not hold to the partition's input model. These
+items stand in [signoff/pending](signoff/pending) with their figures. The
+RTL was frozen at commit `eec321f`, with one later change (specification,
+section 8).
 
-Closed: the specification, interface, review table and integration notes;
-the reference model, RTL and testbench (mutants answered in
+Closed in this round: the partition's inputs are driven by the
+specification's `sg13g2_buf_4` again, which continuous integration's early
+constraint check asked for, and the partition's setup margin rose from
++0.018 ns to +0.155 ns; the top's routed repair judges slew and capacitance
+on sign-off's reading (every electrical limit met) and holds the clock tree
+in place while it repairs; the boundary check and its record
+([runs/boundary.rst](runs/boundary.rst)), including a tried repeater at
+every partition pin that was taken out again.
+
+Closed before: the specification, interface, review table and integration
+notes; the reference model, RTL and testbench (mutants answered in
 [runs/mutants.rst](runs/mutants.rst)); constraints by level and mode; the
 flow at both levels; the hand-off views (`make handoff`, committed under
 `views/` and held to the rebuilt ones by the sign-off command); the power
-integrity report ([doc/power_integrity.rst](doc/power_integrity.rst)); the
-strict antenna deck on both layouts of T5 (no violation,
-[runs/antenna.rst](runs/antenna.rst)); planted faults of eleven own checks
+integrity report ([doc/power_integrity.rst](doc/power_integrity.rst), whose
+figures are those of runs B4 and T5); planted faults of eleven own checks
 under the top's fault check; the extraction correlation record
 ([runs/correlation.rst](runs/correlation.rst)). Open: the items in
-`signoff/pending`, metal density, and release 1.0, which was not run.
-
+`signoff/pending`, metal density, and release 1.0, which was not run since
+the top is not signed off.
 
 ## Building and testing
 
