@@ -72,8 +72,11 @@ integrity report ([doc/power_integrity.rst](doc/power_integrity.rst), whose
 figures are those of runs B4 and T5); planted faults of eleven own checks
 under the top's fault check; the extraction correlation record
 ([runs/correlation.rst](runs/correlation.rst)). Open: the items in
-`signoff/pending`, metal density, and release 1.0, which was not run since
-the top is not signed off.
+`signoff/pending`, metal density, release 1.0, which was not run since
+the top is not signed off, and the figures of the integration notes and the
+power integrity report, which are still those of runs B4, T5 and T6. The
+partition of B5 was built with `make all THREADS=10` and the top of T15 with
+`THREADS=8`; the flow's results are repeatable at a fixed thread count.
 
 ## Building and testing
 
