@@ -76,7 +76,7 @@ under the top's fault check; the extraction correlation record
 the top is not signed off, and the figures of the integration notes and the
 power integrity report, which are still those of runs B4, T5 and T6. The
 partition of B5 was built with `make all THREADS=10` and the top of T15 with
-`THREADS=8`; the flow's results are repeatable at a fixed thread count.
+`THREADS=8`; a rebuild at other thread counts was not compared with them.
 
 ## Building and testing
 
