@@ -4,8 +4,12 @@
 
 # The router narrows a rule's wire to the default width where it enters a
 # pin, also at the antenna diodes beside the banks' clock pins and on the
-# banks' own 0.5 um wide pins. On the trunk every such piece outside the
-# footprint of a trunk buffer is drawn again at the rule's width.
+# banks' own 0.5 um wide pins. On the trunk every such piece is drawn again
+# at the rule's width, except the pin access on Metal1 and Metal2 inside the
+# footprint of a trunk buffer or diode. A Metal3 piece over a diode is
+# widened too: left narrow between two wide pieces, it made a notch that
+# broke the Metal3 spacing rule (run T16 trial on the layout of run T15).
+set ::pin_access_layers {Metal1 Metal2}
 proc cell_boxes {net} {
   set boxes {}
   foreach iterm [$net getITerms] {
@@ -139,6 +143,7 @@ proc read_paths {wire} {
 
 proc widen_trunk_tapers {} {
   set widened 0
+  set ::widened_pieces {}
   foreach net [[ord::get_db_block] getNets] {
     set ndr [$net getNonDefaultRule]
     set wire [$net getWire]
@@ -166,8 +171,10 @@ proc widen_trunk_tapers {} {
       set items [dict get $path items]
       set tapered [expr {$rule eq "NULL" && [llength $points] > 1}]
       set rect [path_rect $points [$layer getWidth]]
-      if {$tapered && ![inside_any $rect $boxes]} {
+      set access [expr {[$layer getName] in $::pin_access_layers && [inside_any $rect $boxes]}]
+      if {$tapered && !$access} {
         set rule [$ndr getLayerRule $layer]
+        lappend ::widened_pieces [list [$layer getName] [path_rect $points [$rule getWidth]]]
         set moved [centre_on_pin $points $rect $pins]
         if {[llength $moved] != [llength $points]} {
           set items [lmap point $moved {list point {*}$point}]
@@ -203,4 +210,115 @@ proc widen_trunk_tapers {} {
   }
   puts "trunk: $widened narrowed pieces drawn at the rule's width"
   return $widened
+}
+
+# ----------------------------------------------------------------------------
+# Trunk nets and their neighbours
+# ----------------------------------------------------------------------------
+proc trunk_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# Layer name and outline of each routed segment of a net
+proc segment_rects {net} {
+  set rects {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  foreach path [read_paths $wire] {
+    set layer [dict get $path layer]
+    set rule  [dict get $path rule]
+    set width [expr {$rule eq "NULL" ? [$layer getWidth] : [$rule getWidth]}]
+    set points {}
+    foreach item [dict get $path items] {
+      if {[lindex $item 0] eq "point"} {
+        lappend points [lrange $item 1 2]
+      }
+    }
+    if {[llength $points] > 1} {
+      lappend rects [list [$layer getName] [path_rect $points $width]]
+    }
+  }
+  return $rects
+}
+
+# Signal wires that come within twice the spacing of a widened trunk piece
+# on its layer are removed, so that the router lays them again beside it: a
+# neighbour routed beside a narrowed piece made the router narrow it again
+# after each widening (run T15, three rounds). Clearing beside the whole
+# trunk routed 234 nets again and cost 0.07 ns of hold (run T16 trial).
+proc clear_trunk_neighbours {} {
+  set tech [ord::get_db_tech]
+  set zones {}
+  foreach item $::widened_pieces {
+    lassign $item layer rect
+    lassign $rect x0 y0 x1 y1
+    set reach [expr {2 * [[$tech findLayer $layer] getSpacing] + [[$tech findLayer $layer] getWidth]}]
+    lappend zones [list $layer [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" || [$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set near 0
+    foreach item [segment_rects $net] {
+      lassign $item layer rect
+      foreach zone $zones {
+        if {[lindex $zone 0] eq $layer && [overlaps $rect [lrange $zone 1 4]]} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        break
+      }
+    }
+    if {$near} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "trunk: $cleared neighbour nets routed again"
+  return $cleared
+}
+
+# The trunk's narrowed pieces are widened and their neighbours routed again
+# with the trunk nets first, until the router narrows none (run T16 trial:
+# one round left a piece next to two new neighbours). The last widening
+# stands, and the router's own check counts the violations of the wiring
+# as it stands. ::trunk_rerouted tells whether any wiring changed.
+set ::trunk_rounds 6
+
+proc finish_trunk {} {
+  set ::trunk_rerouted 0
+  for {set round 0} {$round < $::trunk_rounds} {incr round} {
+    if {[widen_trunk_tapers] == 0} {
+      break
+    }
+    set ::trunk_rerouted 1
+    global_route -start_incremental
+    clear_trunk_neighbours
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1 \
+      -first_nets [lmap net [trunk_nets] {$net getName}]
+  }
+  if {$round == $::trunk_rounds} {
+    widen_trunk_tapers
+  }
+  detailed_route -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1 \
+    -check_only -output_drc $::report_dir/trunk.drc.rpt
+  set stream [open $::report_dir/trunk.drc.rpt]
+  set text [read $stream]
+  close $stream
+  set violations [regexp -all {violation type} $text]
+  puts "trunk: $violations routing violations after $round rounds, see $::report_dir/trunk.drc.rpt"
+  return $violations
 }
