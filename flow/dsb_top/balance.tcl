@@ -49,7 +49,10 @@ proc bank_arrival {banks} {
 
 # Buffers go ahead of the tap while the top is early, or ahead of both H
 # legs while it is late, one at a time, until the two meet within half a
-# buffer's delay
+# buffer's delay. The top's registers are taken as they will read once
+# routed: their mean arrival rose ::balance_routed_drift more than the
+# banks' clock pins from this estimate to the routed layout's correlated
+# reading.
 proc balance_top_tree {tap_net centre_net banks} {
   set_mode func
   foreach inst $::trunk_cells {
@@ -62,9 +65,9 @@ proc balance_top_tree {tap_net centre_net banks} {
   set trunk_names [lmap inst $::trunk_cells {$inst getName}]
   unset_dont_touch $trunk_names
   for {set step 0} {$step < 40} {incr step} {
-    set top  [top_arrival]
+    set top  [expr {[top_arrival] + $::balance_routed_drift}]
     set bank [bank_arrival $banks]
-    puts [format "balance: top registers %.3f ns, bank registers %.3f ns (view %.3f)" $top $bank [view_insertion]]
+    puts [format "balance: top registers %.3f ns routed, bank registers %.3f ns (view %.3f)" $top $bank [view_insertion]]
     if {abs($top - $bank) < 0.06} {
       break
     }

@@ -186,13 +186,51 @@ while {[llength $pending] > 0} {
     }
   }
 }
+# Each clock gate goes to the middle of the pins that it drives, so that
+# the root of its tree is near them: a gate of the output merge drove its
+# root buffer's 185 fF wire across the spine (run T16)
+set gates_moved 0
+foreach tree_net $tree_nets {
+  set driver [$tree_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match $::clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$tree_net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set gate [$driver getInst]
+  set box [$gate getBBox]
+  $gate setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$box xMax] + [$box xMin]) / 2}] \
+                    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$box yMax] + [$box yMin]) / 2}]
+  incr gates_moved
+}
+detailed_placement
+puts "clock: $gates_moved clock gates moved to the middle of their loads"
+
 clock_tree_synthesis -clk_nets [lmap tree_net $tree_nets {$tree_net getName}] \
   -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
   -sink_clustering_size $::clock_cluster_size -max_skew $::clock_max_skew -apply_ndr none
 
-# A net of ten registers or fewer can stay without a tree
+# A net of ten registers or fewer can stay without a tree. A net on which
+# the tree builder put its root buffer has its tree: a further buffer there
+# added 0.14 ns to each gated branch of the output merge (run T15).
 foreach tree_net $tree_nets {
-  if {[$tree_net getName] ne [$tap_net getName] && [llength [$tree_net getITerms]] <= 11} {
+  set registers 0
+  foreach iterm [$tree_net getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  if {[$tree_net getName] ne [$tap_net getName] && [llength [$tree_net getITerms]] <= 11 && $registers > 0} {
     set driver [$tree_net getFirstOutput]
     if {$driver ne "NULL" && ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
       insert_buffer -buffer_cell [lindex $::clock_buffers 0] -net [$tree_net getName] -buffer_name clock_leaf

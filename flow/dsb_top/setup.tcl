@@ -103,12 +103,18 @@ set ::tap_fractions   {0.1667 0.5 0.8333}
 set ::clock_root_buffer sg13g2_buf_16
 set ::clock_buffers   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::clock_cluster_size 8
+set ::clock_gate_pattern sg13g2_*lgcp_*
 set ::clock_max_skew  0.15
 set ::trunk_step      275.0
 set ::trunk_tap_offset 40.0
 set ::balance_buffer  sg13g2_buf_2
 set ::balance_leaf_buffer sg13g2_buf_4
 set ::balance_step    0.12
+# From the tree's placement estimate to the routed layout's correlated
+# reading, the top registers' mean clock arrival rose 0.49 ns and the
+# banks' clock pins 0.19 ns (trial run T17a, gates at their loads); flat
+# timing of runs B5 and T15 put the top's median 0.28 ns after the banks'
+set ::balance_routed_drift 0.30
 set ::leaf_tolerance  0.15
 # Every scan data pin is a hold end. At 0.18 ns the repairs before routing
 # added over 3,000 buffers and global route overflowed, so the routed
@@ -122,14 +128,17 @@ set ::setup_margin    0.8
 # ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
-# The flow's extraction reads setup up to 0.9 ns better than sign-off here,
-# through the platform's via resistance and nominal capacitance
-# (runs/correlation.rst). Repaired on the corrected reading with a margin of
-# 0.07 ns, hold buffers on the merge's scan paths were legalized up to 1 mm
-# away and setup missed by 2.4 ns, so the top keeps the platform's reading
-# and this margin until that is solved.
+# The first routed repair reads the platform's extraction. The routed
+# repair then judges setup and hold on the correlated reading (the LEF's
+# via resistance, the corner's capacitance), which read setup at most
+# 0.014 ns better than sign-off over the worst 1000 endpoints
+# (runs/correlation.rst), so its margin is that residual and 0.036 ns more
+# for the nets that a round routes again. The first pass keeps the
+# proposed 0.07 ns: at 0.60 ns it changed nothing that the correlated
+# rounds read (trial run T17c, setup +0.188 ns and hold +0.072 ns there at
+# either margin).
 set ::correlated_extraction 0
-set ::eco_setup_margin 0.60
+set ::eco_setup_margin 0.07
 set ::eco_hold_margin  0.08
 
 # ----------------------------------------------------------------------------

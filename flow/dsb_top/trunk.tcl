@@ -141,6 +141,119 @@ proc read_paths {wire} {
   return $paths
 }
 
+# Access to a bank's clock pin on the pin's layer, drawn again at the rule's
+# width: a piece along the pin's middle from inside the pin to
+# ::pin_jog_reach beyond its outer edge, and there a jog to the trunk's
+# wire. The router's own access jogged right at the bank's edge, where the
+# widened jog broke the spacing to the bank's obstruction (trial run T17b).
+# A pin whose access holds a via, or that the trunk reaches otherwise than
+# by one straight piece on the pin's layer, keeps the router's access.
+set ::pin_jog_reach 1.0
+
+proc path_points {path} {
+  set points {}
+  foreach item [dict get $path items] {
+    if {[lindex $item 0] eq "point"} {
+      lappend points [lrange $item 1 2]
+    }
+  }
+  return $points
+}
+
+proc redraw_pin_access {net paths ndr} {
+  set redrawn 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set pin  [$iterm getBBox]
+    set body [$inst getBBox]
+    set layer ""
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+      }
+    }
+    if {$layer eq ""} {
+      continue
+    }
+    set reach [ord::microns_to_dbu $::pin_jog_reach]
+    set centre_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set centre_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    if {[$pin yMax] > [$body yMax]} {
+      set jog_y [expr {[$pin yMax] + $reach}]
+      set low   [expr {[$pin yMin] - $reach}]
+      set high  $jog_y
+    } elseif {[$pin yMin] < [$body yMin]} {
+      set jog_y [expr {[$pin yMin] - $reach}]
+      set low   $jog_y
+      set high  [expr {[$pin yMax] + $reach}]
+    } else {
+      continue
+    }
+    set left  [expr {[$pin xMin] - 3 * $reach}]
+    set right [expr {[$pin xMax] + 3 * $reach}]
+    set kept {}
+    set trunk_x ""
+    set dropped_taper 0
+    set usable 1
+    foreach path $paths {
+      set points [path_points $path]
+      set inside {}
+      foreach point $points {
+        lassign $point x y
+        lappend inside [expr {$x >= $left && $x <= $right && $y >= $low && $y <= $high}]
+      }
+      if {[lsearch $inside 1] < 0} {
+        lappend kept $path
+        continue
+      }
+      set has_via [expr {[lsearch -index 0 [dict get $path items] via] >= 0}]
+      if {$has_via || [dict get $path layer] ne $layer} {
+        set usable 0
+        break
+      }
+      if {[lsearch $inside 0] < 0} {
+        if {[dict get $path rule] eq "NULL"} {
+          set dropped_taper 1
+        }
+        continue
+      }
+      # A straight upright piece from inside the window to beyond it is the
+      # trunk's wire: its inner end moves to the jog
+      if {[llength $points] != 2 || [lindex $points 0 0] != [lindex $points 1 0] || $trunk_x ne ""} {
+        set usable 0
+        break
+      }
+      set trunk_x [lindex $points 0 0]
+      set outer [lindex $points [expr {[lindex $inside 0] ? 1 : 0}]]
+      dict set path items [list [list point $trunk_x $jog_y] [list point {*}$outer]]
+      if {[dict get $path rule] eq "NULL"} {
+        dict set path rule [$ndr getLayerRule $layer]
+        set dropped_taper 1
+      }
+      lappend kept $path
+    }
+    if {!$usable || $trunk_x eq ""} {
+      continue
+    }
+    set items [list [list point $centre_x $centre_y] [list point $centre_x $jog_y]]
+    if {$trunk_x != $centre_x} {
+      lappend items [list point $trunk_x $jog_y]
+    }
+    set rule [$ndr getLayerRule $layer]
+    lappend kept [dict create layer $layer type ROUTED rule $rule items $items]
+    set paths $kept
+    if {$dropped_taper} {
+      set width [$rule getWidth]
+      lappend ::widened_pieces [list [$layer getName] [path_rect [lmap item $items {lrange $item 1 2}] $width]]
+      incr redrawn
+    }
+  }
+  return [list $paths $redrawn]
+}
+
 proc widen_trunk_tapers {} {
   set widened 0
   set ::widened_pieces {}
@@ -155,6 +268,8 @@ proc widen_trunk_tapers {} {
       puts "trunk: [$net getName] left as routed"
       continue
     }
+    lassign [redraw_pin_access $net $paths $ndr] paths redrawn
+    incr widened $redrawn
     set boxes [cell_boxes $net]
     set pins  [block_pin_boxes $net]
     set encoder [odb::dbWireEncoder]
