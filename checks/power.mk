@@ -5,12 +5,12 @@
 # included after them. Like the other checks it never starts the flow.
 
 POWER_OUT       ?= $(CHECK_OUT)/power
-POWER_RUN_BANK  ?= B4
-POWER_RUN_TOP   ?= T5
+POWER_RUN_BANK  ?= B5
+POWER_RUN_TOP   ?= T17
 POWER_CONFIG    ?= signoff/dsb_top.toml
 MACRO_LEFS       = $(filter-out $(CELL_LEF),$(dsb_bank_LEFS) $(dsb_top_LEFS))
 
-.PHONY: power-tables power-tables-bad
+.PHONY: power-tables power-tables-bad power-doc
 
 # ----------------------------------------------------------------------------
 # Supply shapes of the layouts that sign-off analysed
@@ -46,6 +46,20 @@ power-tables: trunk-check
 	grep -q "^PASS  power-tables\|^FAIL  power-tables" $(POWER_OUT)/power.rpt \
 	  || { echo "FAIL  power-tables: no verdict, exit status $$status"; exit 1; }; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Tables of the power integrity report
+# ----------------------------------------------------------------------------
+# The report includes copies of the tables beside it, so that it reads the
+# same without a build. Each copy keeps the line that names its maker.
+POWER_TABLES    := limits workload em_dsb_bank em_dsb_top taps ir trunk
+
+power-doc: power-tables
+	@mkdir -p $(DOC_GENERATED)
+	@for table in $(POWER_TABLES); do \
+	  test -s $(POWER_OUT)/$$table.rst || { echo "FAIL  power-doc: missing $(POWER_OUT)/$$table.rst"; exit 1; }; \
+	  cp $(POWER_OUT)/$$table.rst $(DOC_GENERATED)/power_$$table.rst || exit 1; \
+	done; echo "PASS  power-doc: $(words $(POWER_TABLES)) tables copied to $(DOC_GENERATED)"
 
 # ----------------------------------------------------------------------------
 # Bad inputs: every case must print FAIL and stop with an error

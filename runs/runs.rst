@@ -37,6 +37,8 @@ T12    31416fb   dsb_top  flow, stopped      +0.201     0        +0.074    24 tr
 T13    none      dsb_top  flow, stopped      not kept   not kept not kept  not kept   n/r   6.53       below
 T14    7253f80   dsb_top  sign-off, stopped  -0.156     -0.156   +0.085    24 tracks  n/r   6.53       below
 T15    524b92e   dsb_top  SIGNOFF FAIL       -0.156     -0.156   +0.045    24 tracks  0     6.53       below
+T16    f38bc87   dsb_top  SIGNOFF PASS       +0.124     0        +0.040    24 tracks  0     6.53       below
+T17    f921c70   dsb_top  SIGNOFF PASS       +0.217     0        +0.069    13 tracks  0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -157,3 +159,73 @@ since no later top run passed). Its figures: 5,579 cells after synthesis,
 in ``own_checks.rst``; the boundary check is in ``boundary.rst``. Pictures of
 both routed layouts, from ``make build/LEVEL/final.png`` reduced to 128
 colours, are ``dsb_bank_layout.png`` (B5) and ``dsb_top_layout.png`` (T15).
+
+Trials of the routed repair (T16 trials) were run on copies of T15's
+database and of its sign-off extraction, and were not kept:
+
+- On sign-off's SPEF the path that failed T15 read -0.158 ns and on the
+  correlated reading -0.241 ns, while the repair's own reading before the
+  changed nets were routed again had found no violation. A setup repair on
+  the correlated reading of the routed layout resized two cells and read
+  +0.106 ns, but rerouted it read -0.224 and -0.199 ns in two more rounds:
+  the path's inverter ``remap3954`` sat in the west channel, 400 um west of
+  its driver and 1.8 mm from its one load.
+- On the correlated reading at the fast corner's capacitance, one scan path
+  of the output merge read +0.004 ns of hold where sign-off read -0.016 ns
+  and the platform's reading +0.101 ns.
+- Widening the trunk's tapers and routing their neighbours again: clearing
+  beside the whole trunk routed 234 nets again and cost 0.07 ns of hold;
+  clearing beside the widened pieces alone routed 45.
+
+Run T16 (commit ``f38bc87``) ends the top's routed repair with rounds on the
+correlated reading: setup at the slow corner (a cell of a failing path far
+outside its pins' box is moved to their middle first), then hold at the
+fast corner, each round legalized and routed again, and then the trunk's
+narrowed pieces are widened and their neighbours routed again until the
+router narrows none. The whole sign-off passed (32 checks, figures recorded
+with ``--record``): setup +0.124 ns, hold +0.040 ns, 5,579 cells after
+synthesis, 141.17 mW. Own checks on B5 and T16: trunk-check, IR sum, EM,
+utilization, scan shift, MBIST and reset on the final netlists and the
+strict antenna deck passed; flat timing met setup (+0.135 ns) and hold
+(+0.040 ns) but failed on skew, 1.059 ns in func and mbist at the slow
+corner (flop spread 0.878 ns, top 0.767 ns; between levels 0.278 ns; SRAM
+advance 0.191 ns), and the boundary check failed as before.
+
+Trials T17a to T17c rebuilt the top from its placed database in a folder of
+their own:
+
+- T17a gave each clock gate that drives at most 32 registers one level of
+  leaf buffers of its own instead of a tree. The gated branches came early,
+  but the test clock mux's branch stayed deep, and in shift mode the
+  placement repair met 423 hold misses of up to 1.1 ns and stopped at its
+  buffer limit (1,616 hold buffers). Not kept.
+- T17b kept the tree builder for every gate, moved each gate to the middle
+  of its loads, and put no further buffer on a net that the tree builder had
+  given a root buffer. On the routed correlated reading the top's register
+  clock arrivals spread 0.45 ns (3.889 to 4.338 ns) instead of 0.74 ns
+  (3.783 to 4.527 ns). From the tree's placement estimate to that reading the
+  top registers' mean arrival rose 0.49 ns and the banks' clock pins 0.19 ns,
+  so the balance against the banks was given that 0.30 ns. With it the top
+  registers spread from 3.525 to 3.993 ns, but the widened trunk access to two
+  bank clock pins jogged at the bank's edge and broke the spacing to the
+  bank's obstruction (8 violations in the router's own check).
+- T17c redrew the access to each bank clock pin along the pin's middle with
+  its jog 1 um outside the bank (router's check clean, trunk-check passed)
+  and set the first routed repair's setup margin to 0.07 ns, which changed
+  nothing that the correlated rounds read (setup +0.188 ns, hold +0.072 ns
+  there at 0.60 ns and at 0.07 ns).
+
+Run T17 (commit ``f921c70``) is T17c's flow, rebuilt in ``build/`` on eight
+threads from the floorplan (the placement was identical to T16's). Global
+route left 13 tracks of overflow (24 in T15 and T16), which detailed routing
+resolved. The whole sign-off passed (32 checks, DRC in 1,586 s, figures
+recorded with ``--record``): setup +0.217 ns, hold +0.069 ns, 5,579 cells
+after synthesis, 140.88 mW. Flat timing on B5 and T17 passed in all six
+modes and corners: setup +0.154 ns, hold +0.028 ns (fast corner), clk
+insertion 3.960 ns and skew 0.494 ns in func and mbist at the slow corner
+(flop spread 0.464 ns, top 0.464; between levels -0.067 ns; SRAM advance
+0.187 ns), 0.206 ns at the fast one. Every other own check passed except the
+boundary check (``own_checks.rst``, ``boundary.rst``). Pictures of both
+routed layouts, from ``make build/LEVEL/final.png`` reduced to 128 colours,
+are ``dsb_bank_layout.png`` (B5) and ``dsb_top_layout.png`` (T17).
+
