@@ -41,19 +41,14 @@ cell delays, so glitch power is left out. Sign-off computes the power from
 that activity at the typical corner, with the typical corner's extracted
 parasitics.
 
-The power of each level and the current of each rail at 1.2 V are given below.
-The last column is the current that the solver's grid takes from its supplies,
-which ``scripts/power_tables.py`` requires to match the power within 1%.
+The last column of the table below is the current that the solver's grid
+takes from its supplies, which ``scripts/power_tables.py`` requires to match
+the power within 1%.
 
-======== ====== ============= ====== =================== ========== ============= ============== ====================
-Level    Run    Bench run     Cycles Mode, corner        Power (mW) Per rail (mA) At 1.25 x (mA) Solver VDD, VSS (mA)
-======== ====== ============= ====== =================== ========== ============= ============== ====================
-dsb_bank B4 test=workload 5,283  func, typ_1p20V_25C 34.30      28.5844       35.7305        28.5843, 28.5845
-dsb_top  T5 test=workload 5,283  func, typ_1p20V_25C 141.20     117.6676      147.0845       117.6630, 117.6700
-======== ====== ============= ====== =================== ========== ============= ============== ====================
+.. include:: generated/power_workload.rst
 
-The top's figure counts each partition at the 34.30 mW of its own run, so the
-top's own cells draw 4.0 mW. Every figure below is taken at 1.25 times this
+The top's figure counts each partition at the 34.28 mW of its own run (B5),
+so the top's own cells draw 3.8 mW (run T17). Every figure below is taken at 1.25 times this
 power, which covers the supply of 1.32 V at the fast corner (about 10% more
 switching current). The cells' leakage, 0.009 mW per partition here, grows
 about fivefold at 125 C for a flip-flop of the cell library and remains
@@ -65,8 +60,8 @@ are fully booked only from the first window end (chip 15) to the last chip
 (chip 143), which is (144 - 15) x 32 = 4,128 cycles or 78% of the run. If all
 the power followed the lanes, their steady state would draw up to 1.28 times
 the average, which the factor of 1.25 does not quite cover. At that power the
-worst share of section 4 would become 74.0% and the summed drop of section 6
-would become 0.92%, so every limit would still hold. A power figure over the
+worst share of section 4 would become 73.9% and the summed drop of section 6
+would become 0.89% (runs B5 and T17), so every limit would still hold. A power figure over the
 booked cycles alone has not been made.
 
 3. Current limits
@@ -90,29 +85,11 @@ higher temperature for an activation energy of up to 0.57 eV. The process
 specification gives no activation energy, so this value is the design's
 assumption. The supply grids may use 70% of the derated limit.
 
-The allowed current of every metal and cut layer is given below in mA per um
-of width or per cut, made by ``make power-tables``. The allowed column holds
-at 1.25 times peak power, and the last column is the same limit at the peak
-power itself.
+The allowed column of the table below holds at 1.25 times peak power, and
+the last column is the same limit at the peak power itself, in mA per um of
+width or per cut.
 
-========= ========== ==== ===================== ============== ============= =============
-Layer     Unit       LEF  Process specification Derated to 55% Allowed (70%) At 1.0 x peak
-========= ========== ==== ===================== ============== ============= =============
-Cont      mA per cut none JMAXCNT 0.3           0.165          0.1155        0.0924
-Metal1    mA per um  1    JMAXM1 1, w > 0.36 um 0.55           0.385         0.308
-Via1      mA per cut 0.4  JMAXVIA1 0.4          0.22           0.154         0.1232
-Metal2    mA per um  2    JMAXM2 2, w > 0.3 um  1.1            0.77          0.616
-Via2      mA per cut 0.4  JMAXVIA2 0.4          0.22           0.154         0.1232
-Metal3    mA per um  2    JMAXM3 2, w > 0.3 um  1.1            0.77          0.616
-Via3      mA per cut 0.4  JMAXVIA3 0.4          0.22           0.154         0.1232
-Metal4    mA per um  2    JMAXM4 2, w > 0.3 um  1.1            0.77          0.616
-Via4      mA per cut 0.4  JMAXVIA4 0.4          0.22           0.154         0.1232
-Metal5    mA per um  2    JMAXM5 2, w > 0.3 um  1.1            0.77          0.616
-TopVia1   mA per cut 1.4  JMAXTVIA1 1.4         0.77           0.539         0.4312
-TopMetal1 mA per um  15   JMAXM6 15             8.25           5.775         4.62
-TopVia2   mA per cut 10   JMAXTVIA2 10          5.5            3.85          3.08
-TopMetal2 mA per um  16   JMAXM7 16             8.8            6.16          4.928
-========= ========== ==== ===================== ============== ============= =============
+.. include:: generated/power_limits.rst
 
 4. Electromigration
 ===================
@@ -125,143 +102,52 @@ current over the allowed current. Segments on the supply pins of the SRAMs and
 of the partitions are judged against the pin's width, and are given in rows of
 their own.
 
-The partition's figures come from run B4 and are given below, made by
-``make power-tables``. The partition's run holds its TopMetal1 pins at the
-ideal supply, so they carry no current there. The row "pin stripe, bound" adds
-up the current that all the TopVia1 arrays under one stripe take, which no
-segment of that stripe can exceed, and judges the worst stripe against it.
+The partition's run holds its TopMetal1 pins at the ideal supply, so they
+carry no current there. The row "pin stripe, bound" adds up the current that
+all the TopVia1 arrays under one stripe take, which no segment of that stripe
+can exceed, and judges the worst stripe against it.
 
-==== ========= ==================== ================================================= ========== ============ ============ =========
-Rail Layer     Shape                Worst at (um)                                     Width (um) Current (mA) Allowed (mA) Share (%)
-==== ========= ==================== ================================================= ========== ============ ============ =========
-VDD  Metal1    grid                 (584.18, 699.30)                                  0.44       0.0677       0.169        40.0
-VDD  Via1      grid                 (56.20, 979.02)                                   5 cuts     0.0637       0.770        8.3
-VDD  Metal2    no supply shape
-VDD  Via2      grid                 (56.20, 979.02)                                   5 cuts     0.0637       0.770        8.3
-VDD  Metal3    no supply shape
-VDD  Via3      grid                 (56.20, 979.02)                                   5 cuts     0.0637       0.770        8.3
-VDD  Metal4    512x32 SRAM pin VDD! (365.43, 122.20) in g_lane[1].u_lane_taps.u_macro 2.81       0.1268       2.164        5.9
-VDD  Via4      grid                 (56.20, 979.02)                                   5 cuts     0.0637       0.770        8.3
-VDD  Metal5    grid                 (511.59, 202.20)                                  2.00       0.1202       1.540        7.8
-VDD  TopVia1   grid                 (585.40, 202.56)                                  2 cuts     0.1968       1.078        18.3
-VDD  TopMetal1 grid                 (358.60, 20.00)                                   2.20       0.0000       12.705       0.0
-VDD  TopMetal1 pin stripe, bound    stripe at x = 358.60                              2.20       3.4784       12.705       27.4
-VDD  TopVia2   no supply shape
-VDD  TopMetal2 no supply shape
-VSS  Metal1    grid                 (470.97, 703.08)                                  0.44       0.0520       0.169        30.7
-VSS  Via1      grid                 (320.80, 703.08)                                  5 cuts     0.0654       0.770        8.5
-VSS  Metal2    no supply shape
-VSS  Via2      grid                 (320.80, 703.08)                                  5 cuts     0.0654       0.770        8.5
-VSS  Metal3    no supply shape
-VSS  Via3      grid                 (320.80, 703.08)                                  5 cuts     0.0654       0.770        8.5
-VSS  Metal4    512x32 SRAM pin VSS! (319.08, 115.90) in g_lane[1].u_lane_taps.u_macro 2.81       0.1062       2.164        4.9
-VSS  Via4      grid                 (320.80, 703.08)                                  5 cuts     0.0654       0.770        8.5
-VSS  Metal5    grid                 (24.32, 114.00)                                   2.00       0.0839       1.540        5.5
-VSS  TopVia1   grid                 (472.00, 114.36)                                  2 cuts     0.1115       1.078        10.3
-VSS  TopMetal1 grid                 (320.80, 7.19)                                    2.20       0.0000       12.705       0.0
-VSS  TopMetal1 pin stripe, bound    stripe at x = 245.20                              2.20       3.0469       12.705       24.0
-VSS  TopVia2   no supply shape
-VSS  TopMetal2 no supply shape
-==== ========= ==================== ================================================= ========== ============ ============ =========
+.. include:: generated/power_em_dsb_bank.rst
 
-The top's figures come from run T5 and are given below, made by
-``make power-tables``. The row "tap, whole current" judges the whole current
-of the worst tap (section 5) against the width of its pin. The rows "dsb_bank
+In the top's table, the row "tap, whole current" judges the whole current of
+the worst tap (section 5) against the width of its pin. The rows "dsb_bank
 pin" are the partitions' TopMetal1 stripes as the top's solver loads them.
 That solver draws each partition's current at the nodes of its pin shapes,
 including the stripe ends, so these rows put more current on the stripes than
-the partition's own grid does. The worst of them, 72.3% at the north end of a
-VSS stripe of ``u_bank2`` beside the north VSS tap, is the worst figure of the
-block. The partition's own bound on its stripes is 27.4%.
+the partition's own grid does. The worst of them, 72.2% at the north end of a
+VSS stripe of ``u_bank2`` beside the north VSS tap (run T17), is the worst
+figure of the block. The partition's own bound on its stripes is 27.3%
+(run B5).
 
-==== ========= ================== ============================= ========== ============ ============ =========
-Rail Layer     Shape              Worst at (um)                 Width (um) Current (mA) Allowed (mA) Share (%)
-==== ========= ================== ============================= ========== ============ ============ =========
-VDD  Metal1    grid               (1186.26, 1156.68)            0.44       0.0747       0.169        44.1
-VDD  Via1      grid               (734.20, 1171.80)             5 cuts     0.0538       0.770        7.0
-VDD  Metal2    no supply shape
-VDD  Via2      grid               (734.20, 1171.80)             5 cuts     0.0538       0.770        7.0
-VDD  Metal3    no supply shape
-VDD  Via3      grid               (734.20, 1171.80)             5 cuts     0.0538       0.770        7.0
-VDD  Metal4    no supply shape
-VDD  Via4      grid               (734.20, 1171.80)             5 cuts     0.0538       0.770        7.0
-VDD  Metal5    grid               (32.19, 1139.17)              1.00       0.0655       0.770        8.5
-VDD  TopVia1   grid               (10.58, 1139.17)              2 cuts     0.0655       1.078        6.1
-VDD  TopMetal1 grid               (10.58, 1251.18)              2.20       1.5012       12.705       11.8
-VDD  TopMetal1 dsb_bank pin VDD   (1374.04, 2277.01) in u_bank2 2.20       2.3213       12.705       18.3
-VDD  TopVia2   grid               (1374.04, 2213.71)            10 cuts    3.1591       38.500       8.2
-VDD  TopMetal2 grid               (1370.32, 40.00)              30.00      24.9000      184.800      13.5
-VDD  TopMetal2 tap, whole current (1359.36, 2322.38)            30.00      25.5575      184.800      13.8
-VSS  Metal1    grid               (1186.62, 1160.46)            0.44       0.0633       0.169        37.4
-VSS  Via1      grid               (16.00, 1220.94)              5 cuts     0.0500       0.770        6.5
-VSS  Metal2    no supply shape
-VSS  Via2      grid               (16.00, 1220.94)              5 cuts     0.0500       0.770        6.5
-VSS  Metal3    no supply shape
-VSS  Via3      grid               (16.00, 1220.94)              5 cuts     0.0500       0.770        6.5
-VSS  Metal4    no supply shape
-VSS  Via4      grid               (16.00, 1220.94)              5 cuts     0.0500       0.770        6.5
-VSS  Metal5    grid               (53.80, 1207.21)              1.00       0.0825       0.770        10.7
-VSS  TopVia1   grid               (16.00, 1207.21)              2 cuts     0.0825       1.078        7.7
-VSS  TopMetal1 grid               (16.00, 1254.96)              2.20       2.5050       12.705       19.7
-VSS  TopMetal1 dsb_bank pin VSS   (504.64, 2327.01) in u_bank2  2.20       9.1850       12.705       72.3
-VSS  TopVia2   grid               (504.64, 2313.71)             10 cuts    9.8275       38.500       25.5
-VSS  TopMetal2 grid               (501.58, 2312.24)             20.00      31.3375      123.200      25.4
-VSS  TopMetal2 tap, whole current (493.21, 2322.38)             30.00      31.3375      184.800      17.0
-==== ========= ================== ============================= ========== ============ ============ =========
+.. include:: generated/power_em_dsb_top.rst
 
 The segments that join a cell's supply pin to its rail carry one cell's
-current, at most 0.0542 mA, or 0.0678 mA at 1.25 times peak power. This is
-58.7% of the allowed current of a single contact (0.1155 mA) and 48.9% of that
-of the narrowest Metal1 line (0.385 x 0.36 mA), so the cells' own metal is
-within its limits. Every share in both tables is below 100%.
+current, which the tables leave out: at most 0.0507 mA at 1.25 times peak
+power (run T17; 0.0400 mA in run B5). This is 43.9% of the allowed current
+of a single contact (0.1155 mA) and 36.6% of that of the narrowest Metal1
+line (0.385 x 0.36 mA), so the cells' own metal is within its limits. Every
+share in both tables is below 100%.
 
 5. Supply taps
 ==============
 
-The current of each tap of the top in run T5 is given below, made by
-``make power-tables``. It is the current that leaves the solver's source box
+The current of each tap is the current that leaves the solver's source box
 at the tap, and the six taps of each rail add up to the rail's current of
 section 2. The chip's grid must deliver these currents at every tap, up to
-31.34 mA on one tap and 147.09 mA per rail at 1.25 times peak power.
+31.31 mA on one tap and 146.78 mA per rail at 1.25 times peak power (run
+T17).
 
-==== ================== ===== ============ ============== ============== =========
-Rail Tap (um)           Edge  Current (mA) At 1.25 x (mA) Pin width (um) Share (%)
-==== ================== ===== ============ ============== ============== =========
-VDD  (433.21, 25.00)    south 18.4700      23.0875        30.00          12.5
-VDD  (1359.36, 25.00)   south 19.9200      24.9000        30.00          13.5
-VDD  (2285.51, 25.00)   south 19.8000      24.7500        30.00          13.4
-VDD  (433.21, 2322.38)  north 19.1120      23.8900        30.00          12.9
-VDD  (1359.36, 2322.38) north 20.4460      25.5575        30.00          13.8
-VDD  (2285.51, 2322.38) north 19.9150      24.8938        30.00          13.5
-VDD  all six                  117.6630     147.0788
-VSS  (493.21, 25.00)    south 21.8800      27.3500        30.00          14.8
-VSS  (1419.36, 25.00)   south 18.6300      23.2875        30.00          12.6
-VSS  (2345.51, 25.00)   south 17.9900      22.4875        30.00          12.2
-VSS  (493.21, 2322.38)  north 25.0700      31.3375        30.00          17.0
-VSS  (1419.36, 2322.38) north 16.3900      20.4875        30.00          11.1
-VSS  (2345.51, 2322.38) north 17.7100      22.1375        30.00          12.0
-VSS  all six                  117.6700     147.0875
-==== ================== ===== ============ ============== ============== =========
+.. include:: generated/power_taps.rst
 
 6. Static IR drop
 =================
 
 The drop budget is 2% of 1.2 V per rail at 1.25 times peak power, 1% for each
 level, so sign-off limits each level to 0.8% at the peak power itself. The
-worst drop of each rail at each level and their sum are given below, made by
-``make power-tables``. The worst points of the two levels lie at different
-places, so the sum overstates the drop at any one cell.
+worst points of the two levels lie at different places, so the sum
+overstates the drop at any one cell.
 
-==== ======== ====== ======== ========= ======================== ============= =========
-Rail Level    Run    Drop (%) Drop (mV) Worst at (um)            At 1.25 x (%) Limit (%)
-==== ======== ====== ======== ========= ======================== ============= =========
-VDD  dsb_bank B4 0.079    0.95      _34814_ (485.4, 699.7)   0.099         1.00
-VDD  dsb_top  T5 0.642    7.70      _03357_ (1446.2, 1171.3) 0.802         1.00
-VDD  sum             0.721    8.66                               0.902         2.00
-VSS  dsb_bank B4 0.081    0.97      _22438_ (276.4, 702.8)   0.101         1.00
-VSS  dsb_top  T5 0.618    7.42      _05843_ (714.2, 1175.9)  0.773         1.00
-VSS  sum             0.699    8.38                               0.873         2.00
-==== ======== ====== ======== ========= ======================== ============= =========
+.. include:: generated/power_ir.rst
 
 7. Clock trunks
 ===============
@@ -270,19 +156,12 @@ The technology LEF gives no AC current limit for any layer, so the clock
 trunks are not judged by current. They are held instead by the double width
 and spacing rule of the Bluethroat-DSB specification, section 9, which
 ``make trunk-check`` checks on every routed segment of the trunk from the clk
-pin to the four partitions. The routed widths of the 19 trunk nets in the
-top's final layout of run T5 are given below, made by
-``make power-tables``. Tapered lengths are pin access at the default width
-inside the footprint of a trunk cell, which the trunk check allows.
+pin to the four partitions. Tapered lengths are pin access at the default
+width on Metal1 and Metal2 inside the footprint of a trunk cell, which the
+trunk check allows; every other piece, the access to the partitions' clock
+pins included, is drawn at the rule's width by the top's routed repair.
 
-====== ================ ================== ================== ==================== =========== ============
-Layer  Trunk width (um) Minimum width (um) Trunk spacing (um) Minimum spacing (um) Routed (um) Tapered (um)
-====== ================ ================== ================== ==================== =========== ============
-Metal2 0.40             0.20               0.42               0.21                 4.9         3.1
-Metal3 0.40             0.20               0.42               0.21                 69.1        10.0
-Metal4 0.40             0.20               0.42               0.21                 1468.1      0.4
-Metal5 0.40             0.20               0.42               0.21                 2782.6      0.0
-====== ================ ================== ================== ==================== =========== ============
+.. include:: generated/power_trunk.rst
 
 8. Making the tables
 ====================
@@ -291,7 +170,9 @@ Metal5 0.40             0.20               0.42               0.21              
 sign-off layouts and then runs ``scripts/power_tables.py``. The script uses
 ``scripts/check_em.py`` to read the currents and shapes and
 ``scripts/check_ir_sum.py`` to read the drops, and writes the tables of this
-document to ``build/checks/power/*.rst``. It prints FAIL and stops with an
+document to ``build/checks/power/*.rst``, and ``make power-doc`` copies them
+to ``doc/generated/power_*.rst``, which this document includes; each copy
+starts with a line naming its maker and inputs. The script prints FAIL and stops with an
 error when an input is missing or cannot be read, when the grid currents do
 not match the power, or when a share exceeds 100% or a drop its limit. The
 make variables ``POWER_RUN_BANK`` and ``POWER_RUN_TOP`` name the runs in the

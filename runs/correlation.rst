@@ -131,3 +131,56 @@ The fix was not run through a flow stage, so its effect on repair (nets
 that a repair changes keep the estimate that the repair gives them) is not
 known. Reading the scaled file with ``read_spef -corner`` left the timing
 unchanged in a session of several scenes, so it is read for all corners.
+
+===========================================
+Run C2: the same comparison on B5 and T17
+===========================================
+
+``make correlation`` was run again on the layouts and sign-off results of
+runs B5 and T17 (commit ``e84a196``). Its verdict holds the platform's
+reading (the variant ``flow``) to the 0.05 ns limit, and fails at both levels:
+
+.. code-block:: text
+
+   FAIL  correlation dsb_top: flow extraction reads setup at most 0.787 ns
+         above sign-off over its 1000 worst endpoints (limit 0.050)
+   FAIL  correlation dsb_bank: flow extraction reads setup at most 0.503 ns
+         above sign-off over its 1000 worst endpoints (limit 0.050)
+
+The proposed reading, the LEF's via resistance and the corner's scaled
+capacitance, is the one that the flows now judge their routed layouts on:
+the partition for all its routed repair, and the top for the rounds that
+end its routed repair (setup at the slow corner, hold at the fast one). Its
+setup slack less sign-off's, over sign-off's worst endpoints, was:
+
+============  ========  ==========  ==========  ==========
+Level         Worst     WNS (ns)    Median      Most above
+============  ========  ==========  ==========  ==========
+dsb_top       100       0.188       -0.050      +0.016
+dsb_top       1000      0.188       -0.022      +0.016
+dsb_bank      100       0.154       +0.003      +0.008
+dsb_bank      1000      0.154       -0.036      +0.085
+============  ========  ==========  ==========  ==========
+
+Sign-off's own WNS was 0.211 ns at the top and 0.154 ns in the partition.
+By net class, the proposed reading gave the top's resistance within 0.5 to
+0.7% of sign-off's (median) and its capacitance 0.4% low on long nets and
+6 to 7% high on local and clock nets, as in run C1.
+
+The margins now in the flows are:
+
+===============  ==================================  ==========  ===================================
+Level            Setting                             Value (ns)  Basis
+===============  ==================================  ==========  ===================================
+dsb_top          ``eco_setup_margin`` (first pass)   0.07        C1 residual 0.014 and 0.05
+dsb_top          ``correlated_setup_margin``         0.05        C1 residual 0.014 and 0.036
+dsb_top          ``correlated_hold_margin``          0.05        trial residual 0.02 and 0.03
+dsb_bank         ``routed_setup_margin``             0.10        C1 residual 0.047 and 0.05
+===============  ==================================  ==========  ===================================
+
+What stays open: the check judges the platform's reading, which the top's
+first routed pass and its stage reports still use, and the proposed
+reading itself reads the partition up to 0.085 ns above sign-off at one of
+its 1000 worst endpoints, more than the partition's 0.047 ns of run C1 and
+the 0.05 ns limit. The row ``correlation`` of ``signoff/pending`` keeps both.
+Hold was compared only on the trial of the top's repair, not by this check.
