@@ -18,7 +18,7 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them (runs T5 and T6 of the run table). The views that ``make`` builds from the repository are listed
+them (runs B5 and T17 of the run table). The views that ``make`` builds from the repository are listed
 below.
 
 ======================= ====================================================== ===============================
@@ -149,32 +149,33 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T5. Sign-off times the top with the
+The figures below were read on run T17. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together, over every register and
-SRAM clock pin. The flat check ran at the slow and fast corners and gives
-clock figures at the slow corner only.
+of both levels' netlists and parasitics together (runs B5 and T17), over
+every register and SRAM clock pin. The flat check ran at the slow and fast
+corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, top registers            3.564     2.289        1.581                   T5
-clk port skew                              0.408     0.254        0.175        0.5        T5
-mean tck arrival, TAP registers            2.053     1.274        0.829                   T5
-tck port skew                              1.128     0.726        0.476        1.5        T5
-latest clk arrival, flat, func and mbist   3.767     not measured 1.722        5.1        T6
-clk skew, flat, func and mbist             0.459     not measured 0.235        0.7        T6
-latest clk arrival, flat, shift            4.694     not measured not measured not judged T5
-clk skew, flat, shift                      1.356     not measured not measured not judged T5
+mean clk arrival, port registers           3.560     2.291        1.585                   T17
+clk port skew                              0.229     0.152        0.094        0.5        T17
+mean tck arrival, TAP registers            1.894     1.180        0.764                   T17
+tck port skew                              1.047     0.680        0.445        1.5        T17
+latest clk arrival, flat, func and mbist   3.960     not measured 1.772        5.1        T17
+clk skew, flat, func and mbist             0.494     not measured 0.206        0.7        T17
+latest clk arrival, flat, shift            4.504     not measured 2.016        not judged T17
+clk skew, flat, shift                      1.038     not measured 0.450        not judged T17
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 101.25 ps at the typical
-corner (limit 150 ps, run T5). The flat skew misses its limit (section
-11), because the output merge's registers take their clock about 0.6 ns
-late on purpose, on top of the 0.15 ns by which the SRAM clock pins are taken
-early (Bluethroat-DSB specification, section 9).
+The clock transition at the registers is at most 75.24 ps at the typical
+corner (limit 150 ps, run T17). The flat skew of 0.494 ns in func and mbist
+splits as the specification budgets it (section 9): flop spread 0.464 ns,
+between the levels -0.067 ns, and the SRAM clock pins taken 0.187 ns before
+the flops. In shift mode the TAP's registers, clocked through the test clock
+mux, arrive last; that mode has no skew limit.
 
 6. Supply taps
 ==============
@@ -185,46 +186,48 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 141.2 mW from 1.2 V (run T5).
+run at the typical corner, 140.9 mW from 1.2 V (run T17).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  443.53             18.47        T5
-VDD   south  1370.32            19.92        T5
-VDD   south  2297.11            19.80        T5
-VDD   north  443.53             19.11        T5
-VDD   north  1370.32            20.45        T5
-VDD   north  2297.11            19.92        T5
-VSS   south  483.53             21.88        T5
-VSS   south  1410.32            18.63        T5
-VSS   south  2337.11            17.99        T5
-VSS   north  483.53             25.07        T5
-VSS   north  1410.32            16.39        T5
-VSS   north  2337.11            17.71        T5
+VDD   south  443.53             18.42        T17
+VDD   south  1370.32            19.87        T17
+VDD   south  2297.11            19.75        T17
+VDD   north  443.53             19.07        T17
+VDD   north  1370.32            20.41        T17
+VDD   north  2297.11            19.88        T17
+VSS   south  483.53             21.78        T17
+VSS   south  1410.32            18.57        T17
+VSS   south  2337.11            17.94        T17
+VSS   north  483.53             25.05        T17
+VSS   north  1410.32            16.38        T17
+VSS   north  2337.11            17.70        T17
 ===== ====== ================== ============ ========
 
-Each rail carries 117.7 mA in all. The partitions draw 137.2 mW of the
-141.2 mW, 34.3 mW each. The activity comes from a simulation without cell
-delays, and glitch power is not included. The supply budgets of the
-specification hold at 1.25 times this power, where the largest tap current
-becomes 31.3 mA.
+Each rail carries 117.4 mA in all. The partitions draw 137.1 mW of the
+140.9 mW, 34.3 mW each (run B5). The activity comes from a simulation
+without cell delays, and glitch power is not included. The supply budgets
+of the specification hold at 1.25 times this power, where the largest tap
+current becomes 31.3 mA.
 
-The static IR drop at the workload power is given below (run T5). The
-limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for the
-top and 1% for the partitions. It holds from the taps inward, so drop in the
-chip grid up to the taps belongs to the chip's own budget.
+The static IR drop at the workload power is given below (runs B5 and T17).
+The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
+the top and 1% for the partitions. It holds from the taps inward, so drop in
+the chip grid up to the taps belongs to the chip's own budget.
 
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.642%        0.079%              0.902% (10.8 mV)      T5
-VSS    0.618%        0.081%              0.873% (10.5 mV)      T5
+VDD    0.625%        0.073%              0.873% (10.5 mV)      B5, T17
+VSS    0.607%        0.076%              0.854% (10.3 mV)      B5, T17
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
-against the kit's DC limits at 1.25 times the power, and came to 44.1% of
-the derated limit on runs B3 and T4 (Own checks on the signed-off runs).
+against the kit's DC limits at 1.25 times the power, and came to at most
+72.2% of the allowed current (70% of the limit derated to 55%) on runs B5
+and T17, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+power integrity, section 4).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
 
@@ -264,8 +267,10 @@ adds capacitance that its sign-off extraction did not see, and this effect
 has not been estimated.
 
 The antenna check of sign-off (the router's check against the LEF's antenna
-rules) found no violation at either level. The kit's stricter antenna deck
-has not been run. The signal pins of the abstract carry their antenna data
+rules) found no violation at either level. A stricter copy of the kit's
+antenna deck, which also counts the antennas that only a higher metal joins
+to a driver (``make antenna-strict``, runs/antenna.rst), found none on either
+final GDS file (runs B5 and T17). The signal pins of the abstract carry their antenna data
 (gate area on inputs, diffusion area on outputs), which the chip's antenna
 check needs for the wires that reach them. ``s_axis_tlast`` has none,
 because nothing reads it.
@@ -355,7 +360,7 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (run T5). Top chain ``4b + c`` runs
+The 20 chains are listed below (run T17). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
 top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 54.4 us at 25 MHz.
@@ -363,14 +368,14 @@ top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,360 each   T5
-16, 17, 18   top                                        627 each     T5
-19           top                                        628          T5
+0 to 15      chain ``c`` of partition ``b``             1,360 each   B5
+16, 18       top                                        635 each     T17
+17, 19       top                                        636 each     T17
 ============ ========================================== ============ ========
 
-All 24,269 flops are on a chain. Walking-one, walking-zero and random
+All 24,302 flops are on a chain. Walking-one, walking-zero and random
 patterns were shifted through every chain of the final netlists, with
-``tdo`` at 0 throughout (run T5). The shift mode times shift and capture
+``tdo`` at 0 throughout (runs B5 and T17). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -397,7 +402,7 @@ Step  Action
 
 A run takes 10,240 clk cycles of March C- and 20 more to drain and release
 the partitions. ``s_axis_tready`` was low for 10,260 cycles in simulation of
-the final netlists (run T5), which is 78.3 us at 131.072 MHz or about
+the final netlists (runs B5 and T17), which is 78.3 us at 131.072 MHz or about
 1,570 TCK cycles at 20 MHz. The start and the done flag each cross a
 two-stage synchronizer. At the end of a run every user returns to its reset
 state and the chip index restarts at 0, because March C- leaves zeros in the
@@ -423,24 +428,24 @@ port B of the previous-window history of ``u_bank2``.
 11. Known limits of this release
 ================================
 
-The block is not signed off. It passes the sign-off command in every mode at
-both levels, but the items below are open.
+Both levels pass the sign-off command in every mode (runs B5 and T17), and
+flat timing across the hierarchy passes. The items below are open or not
+covered.
 
 =============================== ===============================================================
 Item                            State
 =============================== ===============================================================
-flat clock skew                 0.858 ns at the slow corner in func and mbist against a limit
-                                of 0.7 ns (run T5, section 5)
-flat setup in mbist             -0.379 ns, TNS -16.2 ns, at the slow corner on the lane
-                                update stage inside the partitions (run T5). The
-                                partition's own sign-off meets the same paths, and the cause
-                                is not yet found. A BIST run at full clock rate at the slow
-                                corner is not covered by timing until it is closed.
+partition input model           the partition's constraints drive every input with
+                                ``sg13g2_buf_4`` at about 0.06 ns of transition, while the
+                                top drives them through shared spine nets at up to 1.4 ns;
+                                flat timing, which times the real drivers, passes
+flow correlation                the platform's extraction reads setup up to 0.79 ns better
+                                than sign-off; the routed repairs judge on a corrected
+                                reading (runs/correlation.rst, run C2)
 metal fill and density          not inserted and not checked (section 8)
-strict antenna deck             not run (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
-hand-off views                  the LEF and Liberty views have not been checked against a
-                                rebuild from the layout
+hand-off views                  the views are held to a rebuild by the sign-off command; the
+                                Verilog netlist is in the hand-off, not committed
 ATPG                            no patterns, coverage not measured (section 10.2)
 RC corners                      the kit's extraction rules are nominal, and the maximum and
                                 minimum corners scale its capacitance by 1.12 and 0.88
@@ -448,6 +453,4 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
                                 budgets from a script of the sign-off command, so it reads
                                 only where that command is installed
 IDCODE                          the manufacturer field is 0 (section 10.1)
-own checks under sign-off       the planted faults of six own checks are not yet run by the
-                                sign-off command's fault check
 =============================== ===============================================================
