@@ -8,12 +8,10 @@ Own checks on the final layouts
 
 The project's own scripts cover what the sign-off command does not measure.
 They were run on the layouts and sign-off results of runs B5 (partition) and
-T14 (top), the sources of commit ``524b92e``. Each was seen to fail once on the
-planted fault named in the last column, whose file lies under
+T17 (top), the sources of commit ``f921c70``. Each was seen to fail once on
+the planted fault named in the last column, whose file lies under
 ``tests/faults``; the top's sign-off configuration lists eleven of them under
-``[[fault]]``, and its fault check runs them. In run T15 it caught ten of them; the trunk
-fault could not be judged, since the trunk check already fails on the clean
-layout.
+``[[fault]]``, and its fault check caught all eleven in runs T16 and T17.
 
 =================== ============================================================ ======== ===================================
 Check               Result                                                       Verdict  Planted fault seen to fail
@@ -28,22 +26,25 @@ mbist-netlist       final netlists of both levels: 2 BIST runs, 16 macros passed
 scan-shift          final netlists: 20 chains of 635 to 1,360 flops shifted in    PASS     scan_order_short.sh
                     2,944 cycles, tdo 0 throughout
 flow-check          both levels: constraints, endpoints, macros, supplies,        PASS     flow_check_unmatched_port.patch
-                    wiring, router violations and final slack, 0 failing items
+                    wiring, router violations and final slack, 56 items,
+                    0 failing
 check-utilization   placed partition 64.8%, placed top 64.4% (62% and 66% +-4)    PASS     utilization_cells_grown.py
-ir-sum              VDD 0.871% = 1.25 x (0.624 top + 0.073 partition) of 1.2 V;   PASS     ir_drop_raised.py
-                    VSS 0.857%
-em                  worst 72.3% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
+ir-sum              VDD 0.873% = 1.25 x (0.625 top + 0.073 partition) of 1.2 V;   PASS     ir_drop_raised.py
+                    VSS 0.854%
+em                  worst 72.2% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
                     VSS pin), vias read per cut, both levels at 1.25 x peak
-trunk-check         8 segments of 19 trunk nets under 2x width, 2 under 2x        FAIL     trunk_single_width.py
-                    spacing (signoff/pending, trunk_rule)
-flat-timing         func and mbist at the slow corner fail on setup (-0.158 ns)   FAIL     flat_timing_half_period.patch
-                    and skew (1.044 ns); shift and the fast corner pass
-boundary-check      both corners fail: 328 of 524 pins outside the model at the   FAIL     boundary-check-bad (make target)
+trunk-check         19 trunk nets, 115 routed segments, every one at least 2x     PASS     trunk_single_width.py
+                    the minimum width and spacing
+flat-timing         every mode and corner met: setup +0.154 ns, hold +0.028 ns,   PASS     flat_timing_half_period.patch
+                    clk insertion 3.960 ns, skew 0.494 ns (func, mbist, slow)
+boundary-check      both corners fail: 327 of 524 pins outside the model at the   FAIL     boundary-check-bad (make target)
                     slow corner (boundary.rst)
 compare-views       1,040 partition pin rows compared between the views and the   DONE     compare-views-bad (make target)
                     flat netlist at both corners, 4 timed in one model only
 antenna-strict      strict copy of the kit's antenna deck on both final GDS        PASS     antenna-strict-bad (make target)
-                    files: no violation (partition 801 s, top 1,209 s)
+                    files: no violation (partition 760 s, top 1,083 s)
+correlation         the platform's reading fails the 0.05 ns limit at both        FAIL     correlation-bad (make target)
+                    levels (correlation.rst, run C2)
 =================== ============================================================ ======== ===================================
 
 Flat timing reads both levels' final netlists and the parasitics that the
@@ -52,22 +53,23 @@ constraints of each mode. Its verdict lines at the slow corner read:
 
 .. code-block:: text
 
-   FAIL  flat-timing func slow_1p08V_125C: setup WNS -0.158 TNS -0.158, hold WNS
-         0.116 TNS 0.000 ns, clk insertion 4.499 ns (at most 5.1, ...), skew
-         1.044 ns (at most 0.7, u_bank2/u_history.u_current.u_macro/B_CLK to
-         u_merge.gen_fifo[2].gen_entry[6].stored[26]$_DFF_P_/CLK; flop spread
-         0.863 (top 0.753, partitions 0.232), between levels 0.270, SRAM
-         advance 0.191) over 24230 pins, 104 with clk stopped
-   FAIL  flat-timing mbist slow_1p08V_125C: the same figures
-   PASS  flat-timing shift slow_1p08V_125C: setup WNS 9.771, hold WNS 0.116 ns
+   PASS  flat-timing func slow_1p08V_125C: setup WNS 0.154 TNS 0.000, hold WNS
+         0.116 TNS 0.000 ns, clk insertion 3.960 ns (at most 5.1,
+         u_merge.gen_fifo[1].gen_entry[0].stored[10]$_DFF_P_/CLK), skew 0.494 ns
+         (at most 0.7, u_bank0/u_history.u_current.u_macro/B_CLK to
+         u_merge.gen_fifo[1].gen_entry[0].stored[10]$_DFF_P_/CLK; flop spread
+         0.464 (top 0.464, partitions 0.235), between levels -0.067, SRAM
+         advance 0.187) over 24230 pins, 104 with clk stopped
+   PASS  flat-timing mbist slow_1p08V_125C: the same figures
+   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.021, hold WNS 0.116 ns,
+         skew 1.038 ns (not judged in shift)
+   PASS  flat-timing: 6 of 6 modes and corners met
 
-The setup miss is the path that the top's sign-off also misses
-(``u_merge.gen_fifo[6].occupied`` to ``u_merge.push_data[4]``). The skew
-comes from the top's own registers: the output merge's gated clock branches
-arrive about 0.6 ns after the top's earliest leaves (``runs.rst``, runs T8
-and T9). At the fast corner setup and hold pass, with a skew of 0.470 ns.
+At the fast corner setup is +1.433 ns, hold +0.028 ns and the skew 0.206 ns.
 The 104 pins with clk stopped are behind clock gates that the mode's
-constants hold closed.
+constants hold closed. On B5 and T16 the same check failed on skew alone
+(1.059 ns), which the top's clock changes of run T17 removed
+(``runs.rst``).
 
 The runs of sim-lanes1 and sim-mbist-fault are on the RTL, which did not
 change in this round; their figures are those of the earlier record.
