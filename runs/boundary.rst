@@ -95,6 +95,35 @@ shared configuration nets reach the far partitions with up to 27 times the
 model's transition, and eleven outputs carry more than 250 fF. Only two
 inputs arrive after their budget, against sixty with the repeaters.
 
+Runs T16 and T17
+================
+
+The routed repair of run T16 and the clock changes of run T17 left the
+boundary as it was (run T17):
+
+.. code-block:: text
+
+   FAIL  boundary func slow_1p08V_125C: 327 of 524 pins on 4 partitions outside
+         the budget model (weak driver 261, long wire 54, load 12, late 2), worst
+         u_bank0/chip_data[2] at 23.04 times its limit
+   FAIL  boundary func fast_1p32V_m40C: 315 of 524 pins on 4 partitions outside
+         the budget model (weak driver 261, long wire 54), worst
+         u_bank3/cfg_step[0] at 15.17 times its limit
+
+A heavier model was tried on the partition's own netlist and parasitics of
+run B5: with ``set_load`` and ``set_load -wire_load`` of 0 to 200 fF on every
+data input, the transition at four sampled inputs stayed at 0.049 to 0.051 ns
+at the slow corner, because the partition's extracted input nets, not the
+port's load, set what the model's buffer drives. The model can therefore not
+be given the top's wire within the sign-off command's rule of an
+``sg13g2_buf_4`` at every input.
+
+Flat timing on B5 and T17, which times every partition path with the top's
+real drivers and wires, passes in all six modes and corners (setup +0.154
+ns, hold +0.028 ns), so the misses above leave the assembled block's timing
+met; what they leave open is that the partition's own sign-off reads its
+inputs faster than the top delivers them.
+
 What stays open
 ===============
 
