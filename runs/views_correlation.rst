@@ -73,3 +73,31 @@ The mbist and shift modes and the typical corner were not compared. The
 layouts were those in build/ at the time of the run, with the top's final
 database of 07:34 and the partition's of 06:01, before the later rebuilds of
 both levels.
+
+5. Runs B5 and T17
+==================
+
+``make compare-views`` was run again on the hand-off of runs B5 and T17
+(commit ``f921c70``). Flat figure less the Liberty figure, in ns, as the
+mean and the largest difference over the pins captured on clk:
+
+============================  ============  ============
+Quantity                      slow, max RC  fast, min RC
+============================  ============  ============
+Input setup slack             -0.077/-0.126 -0.079/-0.117
+Input hold slack              +0.087/+0.139 +0.089/+0.130
+Output late arrival           -0.072/-0.082 -0.071/-0.076
+Output early arrival          -0.063/-0.074 -0.063/-0.068
+============================  ============  ============
+
+The view now reads the setup slack into the partition's inputs up to
+0.126 ns better than flat timing at both corners (worst at
+``u_bank1/bist_read``), and the partition's outputs up to 0.08 ns later. The
+cause was not examined again in this round; the views are still written at
+nominal RC, as section 2 describes, and each corner's view is written in a
+session of its own. The top's sign-off reads the partitions through these
+views, so its setup slack through a partition input may be up to 0.126 ns
+optimistic there; flat timing on the same layouts, which links the
+partitions' netlists and parasitics, met setup by +0.154 ns in every mode.
+The 32 ``bist_fail`` outputs on tck read 1.90 ns (slow) and 0.92 ns (fast)
+later in the view, on the pessimistic side as before.
