@@ -20,14 +20,14 @@ The table gives the flat figure less the Liberty figure in ns, as the mean and
 the largest difference (mean/largest) over the pins captured on clk. A negative slack difference means
 that the view hides part of a miss.
 
-============================  ============  ============
-Quantity                      slow, max RC  fast, min RC
-============================  ============  ============
-Input setup slack             +0.030/+0.049 -0.016/-0.024
-Input hold slack              -0.038/-0.055 +0.019/+0.027
-Output late arrival           +0.063/+0.125 -0.031/-0.054
-Output early arrival          +0.056/+0.107 -0.027/-0.044
-============================  ============  ============
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             +0.030/+0.049   -0.016/-0.024
+Input hold slack              -0.038/-0.055   +0.019/+0.027
+Output late arrival           +0.063/+0.125   -0.031/-0.054
+Output early arrival          +0.056/+0.107   -0.027/-0.044
+============================  ==============  ==============
 
 At the slow corner the view reads hold at the inputs up to 55 ps better and
 setup out of the partition up to 127 ps better than flat timing does. At the
@@ -81,14 +81,14 @@ both levels.
 (commit ``f921c70``). Flat figure less the Liberty figure, in ns, as the
 mean and the largest difference over the pins captured on clk:
 
-============================  ============  ============
-Quantity                      slow, max RC  fast, min RC
-============================  ============  ============
-Input setup slack             -0.077/-0.126 -0.079/-0.117
-Input hold slack              +0.087/+0.139 +0.089/+0.130
-Output late arrival           -0.072/-0.082 -0.071/-0.076
-Output early arrival          -0.063/-0.074 -0.063/-0.068
-============================  ============  ============
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             -0.077/-0.126   -0.079/-0.117
+Input hold slack              +0.087/+0.139   +0.089/+0.130
+Output late arrival           -0.072/-0.082   -0.071/-0.076
+Output early arrival          -0.063/-0.074   -0.063/-0.068
+============================  ==============  ==============
 
 The view now reads the setup slack into the partition's inputs up to
 0.126 ns better than flat timing at both corners (worst at
