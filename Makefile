@@ -22,7 +22,10 @@ SIGNOFF_FLAGS  ?=
 
 .PHONY: all ci model-test cases-check function-% early-% signoff signoff-%
 
-all: final-dsb_bank views-dsb_bank final-dsb_top views-dsb_top
+# The placed layouts are kept as DEF for the utilization check, whose
+# planted fault the top's sign-off runs
+all: final-dsb_bank views-dsb_bank final-dsb_top views-dsb_top \
+     $(foreach block,$(BLOCKS),$(BUILD)/$(block)/placed.def)
 
 # ----------------------------------------------------------------------------
 # Reference model and generated cases
