@@ -20,8 +20,8 @@ HANDOFF_SOURCES  = $(addprefix $(BUILD)/$(1)/,final.odb final.gds final.v scan_c
 HANDOFF_SCRIPTS  = $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/$(1)/setup.tcl \
                    scripts/handoff_spef.tcl
 VIEW_FILES       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
-                   $(foreach mode,$(MODES),$(1)_$(mode).sdc)
-HANDOFF_FILES    = $(1).gds $(1).v $(1)_max.spef $(1)_min.spef $(1)_scan_chains.txt $(call VIEW_FILES,$(1))
+                   $(foreach mode,$(MODES),$(1)_$(mode).sdc) $(1).v
+HANDOFF_FILES    = $(1).gds $(1)_max.spef $(1)_min.spef $(1)_scan_chains.txt $(call VIEW_FILES,$(1))
 # The top's views are written against the partition's hand-off views
 HANDOFF_NEEDS_dsb_top := $(addprefix $(HANDOFF)/dsb_bank/,dsb_bank.lef $(foreach corner,$(VIEW_CORNERS),dsb_bank_$(corner).lib))
 
@@ -70,12 +70,13 @@ $(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef &: $(HANDOFF)/$(1)/w
 	  $(HANDOFF_CMD) scripts/handoff_spef.tcl > $(HANDOFF)/$(1)/work/spef.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/$(1)/work/spef.log; echo "FAIL  handoff $(1): parasitics not written"; exit 1; }
 
-# Layout, netlist and scan chains as the flow wrote them
+# Layout and scan chains as the flow wrote them, and the netlist with a
+# line naming the stage that wrote it
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/work/inputs.sha
 	cp $(BUILD)/$(1)/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/work/inputs.sha
-	cp $(BUILD)/$(1)/final.v $$@
+	$(call WITH_HEAD,// $$(@F) $(call VIEW_HEAD,$(FLOW_DIR)/$(1)/final.tcl),$(BUILD)/$(1)/final.v,$$@)
 
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF)/$(1)/work/inputs.sha
 	cp $(BUILD)/$(1)/scan_chains.txt $$@
@@ -96,8 +97,9 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).sha256)
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# Only the abstract, the timing views and the constraints are committed. The
-# layout, netlist and parasitics stay in the hand-off with their checksums.
+# The abstract, the timing views, the constraints and the netlist are
+# committed. The layout and parasitics stay in the hand-off with their
+# checksums.
 views-commit: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call VIEW_FILES,$(level))))
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(COMMITTED_VIEWS)/$$level && \
