@@ -39,6 +39,8 @@ T14    7253f80   dsb_top  sign-off, stopped  -0.156     -0.156   +0.085    24 tr
 T15    524b92e   dsb_top  SIGNOFF FAIL       -0.156     -0.156   +0.045    24 tracks  0     6.53       below
 T16    f38bc87   dsb_top  SIGNOFF PASS       +0.124     0        +0.040    24 tracks  0     6.53       below
 T17    f921c70   dsb_top  SIGNOFF PASS       +0.217     0        +0.069    13 tracks  0     6.53       below
+R1     e84a196   dsb_bank release, PASS      +0.155     0        +0.080    0          0     1.49       release_notes
+R1     f1bb2c7   dsb_top  release, PASS      +0.217     0        +0.069    13 tracks  0     6.53       release_notes
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -228,4 +230,17 @@ insertion 3.960 ns and skew 0.494 ns in func and mbist at the slow corner
 boundary check (``own_checks.rst``, ``boundary.rst``). Pictures of both
 routed layouts, from ``make build/LEVEL/final.png`` reduced to 128 colours,
 are ``dsb_bank_layout.png`` (B5) and ``dsb_top_layout.png`` (T17).
+
+Run R1 is release 1.0, from a clean clone of commit ``e84a196`` with the
+build folder empty (``make all handoff THREADS=8``, then ``signoff run
+--release`` at each level and the own checks). The partition and the top
+were rebuilt with the same DEF and netlists as B5 and T17 (the partition at
+eight threads, against ten for B5). The partition's release sign-off passed
+(31 checks). The top's first release sign-off failed its fault check only,
+because the utilization fault's clean run reads the placed DEF files, which
+``make all`` did not write; after commit ``f1bb2c7`` the clone's ``make
+all`` copied them, rebuilt nothing, and the top's release sign-off passed
+(33 checks). Own checks as on B5 and T17: all pass except the boundary
+check. Its record is ``doc/release_notes.rst``, with the excerpts
+``release_dsb_bank.txt`` and ``release_dsb_top.txt``.
 

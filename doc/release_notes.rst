@@ -1,0 +1,154 @@
+.. ===========================================================================
+.. release_notes.rst -- Bluethroat-DSB release 1.0
+.. ===========================================================================
+
+==================================
+Bluethroat-DSB release 1.0 notes
+==================================
+
+1. Release run
+==============
+
+Release 1.0 was run from a clean clone of ``main`` at commit ``e84a196``,
+whose design sources are those of commit ``f921c70`` (runs B5 and T17), on
+this machine with the build folder empty:
+
+1. ``make all handoff THREADS=8`` built both levels from the committed files
+   to GDS, views and hand-off, with their checksums.
+2. ``signoff run signoff/dsb_bank.toml --release`` and, after the short run of
+   extraction and drop that the top's fault check reads,
+   ``signoff run signoff/dsb_top.toml --release``.
+3. The own checks on the same layouts: flat timing, the boundary check, scan
+   shift, MBIST and reset on the final netlists, the strict antenna deck, IR
+   sum, electromigration, the trunk rule and utilization.
+
+The rebuilt layouts were the same as those of runs B5 and T17: the DEF and
+netlist of each level had the same checksums. The GDS files carry their time
+of writing and differ for that reason alone.
+
+The first top sign-off of the release run failed its fault check: the clean
+run of the utilization check's planted fault reads the placed layouts as DEF,
+which ``make all`` did not write. Commit ``f1bb2c7`` makes ``make all`` write
+them. In the release clone, ``git pull`` and ``make all`` then copied the two
+placed DEF files and rebuilt nothing, and the top's release sign-off was run
+again on the same layouts, and passed. The short excerpts of both release
+reports are ``runs/release_dsb_bank.txt`` and ``runs/release_dsb_top.txt``.
+
+2. Verdicts
+===========
+
+- ``signoff run signoff/dsb_bank.toml --release``: SIGNOFF PASS, 31 checks
+  passed, its figures within 2% of those recorded for run B5.
+- ``signoff run signoff/dsb_top.toml --release`` (repeated): SIGNOFF PASS, 33
+  checks passed (the fault check ran all eleven planted faults), DRC in
+  699 s, its figures within 2% of those recorded for run T17.
+- Flat timing: PASS in all six modes and corners.
+- Boundary check: FAIL at both corners (section 5).
+- Scan shift, MBIST and reset on the final netlists: PASS.
+- Strict antenna deck: PASS at both levels (partition 823 s, top 1,164 s).
+- IR sum, electromigration and the trunk rule: PASS.
+- Utilization: PASS (partition 64.8%, top 64.4%), once the placed DEF files
+  were written.
+
+3. Figures against the targets
+==============================
+
+Every figure below comes from the release run (sign-off command or own
+check, as named); they equal those of runs B5 and T17.
+
+================================== ================================== ======================================= ===========================
+Target                             Limit                              Release run                             Source
+================================== ================================== ======================================= ===========================
+sign-off, every mode               SIGNOFF PASS                       both PASS with --release                sign-off command
+setup slack, slow corner           at least 0 ns                      partition +0.155 ns, top +0.217 ns      sign-off command
+hold slack, slow and fast          at least 0 ns                      partition +0.080 ns, top +0.069 ns      sign-off command
+clock period                       7.6294 ns (131.072 MHz)            met in func and mbist                   sign-off command
+throughput                         128 symbols per symbol period      128                                     testbench, workload
+idle latency                       at most 50 cycles                  27 cycles                               testbench
+memory BIST                        16 macros pass                     16, RTL and final netlists              testbench, mbist-netlist
+flat setup and hold                at least 0 ns                      +0.154 ns, +0.028 ns                    flat-timing
+clock insertion delay, flat        at most 5.1 ns                     3.960 ns                                flat-timing
+clock skew, flat                   at most 0.7 ns                     0.494 ns (slow), 0.206 ns (fast)        flat-timing
+static IR drop per rail            at most 2% at 1.25 x peak          0.873% (VDD), 0.854% (VSS)              ir-sum
+supply current                     70% of the LEF limit at 55%        72.2%                                   em
+clock trunks                       double width and spacing           every segment of 19 nets                trunk-check
+instances                          about 28,000 and 17,000            27,363 per partition, 5,579 top         sign-off command
+partition outline                  1357.92 x 1100.00 um               1357.92 x 1100.00 um                    sign-off command, goal
+top outline                        2780.64 x 2347.38 um               2780.64 x 2347.38 um, 6.53 mm2          sign-off command, goal
+placed utilization                 62% and 66%, each +-4              64.8%, 64.4%                            check-utilization
+DRC and LVS                        clean, no waiver                   clean at both levels                    sign-off command
+power, workload at 1.0 x           none                               140.88 mW (34.28 mW per partition)      sign-off command
+partition input model              top within the model               327 of 524 pins outside (FAIL)          boundary-check
+================================== ================================== ======================================= ===========================
+
+4. Views and their checksums
+============================
+
+``make handoff`` wrote the files below for each level into
+``build/handoff/LEVEL``, with these SHA-256 checksums in
+``build/handoff/LEVEL/LEVEL.sha256``. The LEF, Liberty and SDC files are also
+committed under ``views/``, and the sign-off command's rebuilt check held
+them equal to the rebuilt ones at both levels.
+
+.. code-block:: text
+
+   89447357e3c413242428d98a9fb2acfeaff7b7b82db6eff704c1ce32e9816d58  dsb_bank.gds
+   dc1de9e8536d8df7de558ed2275acb61f8a5b833f6da1e528c5ba5dd542af2eb  dsb_bank.v
+   f3a364100db1549256ff77f1c1686e3dbb184ed3e65fecf280e31446a3666f70  dsb_bank_max.spef
+   4caffbe07eea0872e430e4da2dbf9d22b4747803f5ef31e63fd27c0244fd30db  dsb_bank_min.spef
+   f98f36fd95ddfcb673f22490222c5bda49051bca6018d3c8bdb890305d3da676  dsb_bank_scan_chains.txt
+   e89292c4acbc225284cba4fb24da102e9be67471044c5f6bc81f580e9b4b6547  dsb_bank.lef
+   5800cc67fd1a431f06099a816599560af0968d886f5680f22110c7668eb69333  dsb_bank_slow.lib
+   c3bcaa57da6007814099ae55b104ca11be6887a01e4de72eb6302d150a150496  dsb_bank_typ.lib
+   27595f0891f9c36e5d8ceb06efaeaaca008c7b806043959b1c6444ea0b9df5c2  dsb_bank_fast.lib
+   82b27cae28b19a4866140a80a92d0473363ab58017b12be1a50d967a50373afd  dsb_bank_func.sdc
+   505d2e0023686f260819930dd8326360e41fa321fc307dd62c7e56daf7eeab01  dsb_bank_mbist.sdc
+   7f436ef334b1fd7611a697ed5d7254ca68ea32e00f2386167653063f91fe520a  dsb_bank_shift.sdc
+   dba69284806888daa404aee3092367f84c77cdb2dce00f04abdfd7f0ae137d1a  dsb_top.gds
+   015a747f02c9c18449dc4e9745e26d226c1610f20c5aaf4c64f4e1ecf13a2340  dsb_top.v
+   ab9c35895e519b4ae32782341b96b34afb9b1ab5ca67ef2a46475f6548bbee17  dsb_top_max.spef
+   63f8809d9fe0791a8e0fd0412c020a3f6813cc407ef6aa8eaf892b275ea3ad56  dsb_top_min.spef
+   9c54e1d4c6ccabca12826c28969f1bc0bd1fe2dffb3de1b987765970f9402afb  dsb_top_scan_chains.txt
+   be9824b7d9450704450b540dfa942ceb5d6fa9bc258ba6c3e02209a71b95eec0  dsb_top.lef
+   8cec6032f7c7e16749cb55ea13ed0889456937609f63f50d7e941fc284c893d0  dsb_top_slow.lib
+   02586958df94f312bc178aa3c3859f9dce299f0b4ad7d676eebe0e710d0d990a  dsb_top_typ.lib
+   84b1334acf3a2af91484806c4a9960397d25a2395c24dd9be6cb2222a55806a0  dsb_top_fast.lib
+   bbb5da3bed9a2b8da499dfdae9e22d75b532150fadfed4c73afafe556d676ca7  dsb_top_func.sdc
+   dda8cd33b31e71c1c64147aa47ae79805757f18de255d8318b6b59e1a73f6dd8  dsb_top_mbist.sdc
+   34949b06fa80c1a56bd7d29e73482aa7b95645b81d80557d164c91f72fa15457  dsb_top_shift.sdc
+
+The GDS checksums hold for this run only, since each GDS carries its time of
+writing. From commit ``1bcdb44`` on, ``make handoff`` also writes each
+netlist with a first line naming the stage that wrote it, commits it under
+``views/`` and holds it to the rebuilt one (the rebuilt check passed at both
+levels, 8 of 8 items, with ``--only``); the two netlist checksums above are
+those of the release run, before that line was added.
+
+5. What is open or not covered
+==============================
+
+The sign-off command's release bars pass at both levels. Two of the
+project's own checks fail on the release layouts and stay in
+``signoff/pending`` as the project's own rows, which the sign-off command
+does not judge, so release 1.0 carries these known misses:
+
+- The boundary check fails. The partition's constraints drive every input
+  with ``sg13g2_buf_4``, which the sign-off command requires, at about
+  0.06 ns of transition at the pin, while the top drives the inputs through
+  shared spine nets at up to 1.4 ns (327 of 524 pins outside the model at the
+  slow corner, 261 of them behind drivers weaker than ``sg13g2_buf_4``).
+  The partition's own sign-off therefore reads its inputs faster than the
+  top delivers them. Flat timing, which times the partitions with the top's
+  real drivers and wires, meets setup and hold in every mode.
+- The correlation check fails. The platform's extraction, which the top's
+  first routed pass and its stage reports read, is up to 0.79 ns (top) and
+  0.50 ns (partition) more optimistic than sign-off. The routed repairs judge
+  on a corrected reading, within +0.016 ns at the top and +0.085 ns in the
+  partition over the 1,000 worst endpoints.
+
+Not covered by this release: metal fill and the density checks, which the
+block leaves to the chip; DRC and LVS of the merged layout as a whole (each
+level was checked with its macros as black boxes); ATPG patterns and fault
+coverage; the typical corner and the mbist and shift modes in the views'
+comparison with flat timing; hold in the correlation check. The figures of
+the partition's views against flat timing are in ``runs/views_correlation.rst``.
