@@ -99,7 +99,7 @@ current, runs the own RTL checks and the sign-off command's function checks
 through detailed routing at both levels with its own check and equivalence
 with the RTL, the sign-off command's early constraint checks, the floorplan
 and utilization checks, and scan shift and MBIST on the final netlists. It
-takes about 45 minutes. `make` builds every level from the committed files
+takes about 30 minutes on this machine (27 minutes for commit `dbe2055` in a clean clone). `make` builds every level from the committed files
 into `build/`, and `make signoff` builds them and runs the whole sign-off of
 the partition, then of the top, then the own checks on their results.
 
