@@ -16,8 +16,8 @@ VIEW_CORNERS    := slow typ fast
 # ----------------------------------------------------------------------------
 # Contents of a level's hand-off
 # ----------------------------------------------------------------------------
-HANDOFF_SOURCES  = $(addprefix $(BUILD)/$(1)/,final.odb final.gds final.v scan_chains.txt)
-HANDOFF_SCRIPTS  = $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/$(1)/setup.tcl \
+HANDOFF_SOURCES  = $(addprefix $(BUILD)/$(1)/,final.odb final.def final.gds final.v scan_chains.txt)
+HANDOFF_SCRIPTS  = $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/$(1)/setup.tcl \
                    scripts/handoff_spef.tcl
 VIEW_FILES       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
                    $(foreach mode,$(MODES),$(1)_$(mode).sdc) $(1).v

@@ -10,6 +10,10 @@ FLOW_DIR       ?= flow
 OPENROAD       ?= openroad
 KLAYOUT        ?= klayout
 PICTURE         = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS)
+# Routed wires are extracted by the open extractor that sign-off runs, on a
+# DEF that the stage writes (flow/common/extract.tcl). One thread gives the
+# same file every time.
+export EXTRACTOR = $(OPENROAD) -exit -no_splash -no_init -threads 1
 
 RTL_FILES      := $(RTL_DIR)/dsb_pkg.sv $(filter-out $(RTL_DIR)/dsb_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 # A block's own files from its design description, else the whole RTL
@@ -62,7 +66,7 @@ STAGE_ENV       = BUILD_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) 
 STAMP           = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
                   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 # A stage script, the block's settings and the shared files it sources
-STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl \
+STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/extract.tcl \
                   $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o '[a-z_]*/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
 
 .PHONY: FORCE
@@ -206,7 +210,7 @@ $(BANK_VIEWS)/views.sdc: $(BUILD)/dsb_bank/func.sdc
 
 # Each corner in a session of its own, from the routed database
 $(BANK_VIEWS)/views.sha: $(BUILD)/dsb_bank/final.odb $(BANK_VIEWS)/views.sdc \
-                         $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl FORCE
+                         $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/extract.tcl FORCE
 	@$(STAMP)
 
 $(BANK_VIEWS)/dsb_bank_%.lib: $(BANK_VIEWS)/views.sha

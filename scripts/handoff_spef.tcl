@@ -13,21 +13,23 @@ proc give_up {text} {
   exit 1
 }
 
-if {![file readable $::build_dir/final.odb]} {
-  give_up "missing $::build_dir/final.odb"
+set layout $::build_dir/final.def
+if {![file readable $layout]} {
+  give_up "missing $layout"
 }
-
-read_physical
-read_db $::build_dir/final.odb
 
 # ----------------------------------------------------------------------------
 # Extraction
 # ----------------------------------------------------------------------------
+# The open extractor that sign-off runs, on the final DEF, with the
+# technology LEF's cut resistance and the kit's nominal rules, as the flow
+# reads its routed wires (flow/common/extract.tcl)
 set nominal $work_dir/nominal.spef
 file delete $nominal
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $nominal
+if {[catch {exec env BLOCK=$::design EXTRACT_DEF=$layout EXTRACT_SPEF=$nominal \
+              {*}$::env(EXTRACTOR) $::env(FLOW_DIR)/common/extract.tcl >& $work_dir/extract.log} failure]} {
+  give_up "extraction failed, see $work_dir/extract.log: $failure"
+}
 
 # ----------------------------------------------------------------------------
 # Maximum and minimum files

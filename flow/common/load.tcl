@@ -60,28 +60,43 @@ array set ::capacitance_scale {
   fast  0.88
 }
 
-# The platform's via resistances are a tenth of the technology LEF's, which
-# sign-off extracts with, so extraction takes the LEF's values (kilohm a
-# cut). Placement and global route keep the platform's, which their margins
-# were set with.
+# Routed wires are read as sign-off reads them: the open extractor, which
+# sign-off runs, takes the DEF of the session with the technology LEF's cut
+# resistance and the kit's nominal rules, and the nominal file is scaled to
+# the corner. The placer's own extraction read the partition's setup up to
+# 0.085 ns better than sign-off over its 1000 worst endpoints, on nets of
+# weak drivers whose capacitance it read 2 to 6% lower (runs/correlation.rst,
+# run C2). The session's cut layers are set to the LEF's resistance as well,
+# for the estimates of nets that a repair changes; placement and global
+# route keep the platform's, which their margins were set with.
+# The files go to a folder of the session's own, so that views written
+# beside a stage use other files.
+set ::extraction_dir $::build_dir/extraction
+
 proc extract_routed {{corner slow}} {
-  if {!$::correlated_extraction} {
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
-    return
-  }
   foreach {layer resistance} {Via1 0.020 Via2 0.020 Via3 0.020 Via4 0.020 TopVia1 0.004 TopVia2 0.0022} {
     set_layer_rc -via $layer -resistance $resistance
   }
-  extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
-  set nominal $::build_dir/extracted_nominal_$corner.spef
-  write_spef $nominal
+  file mkdir $::extraction_dir
+  set layout  $::extraction_dir/layout_$corner.def
+  set nominal $::extraction_dir/nominal_$corner.spef
+  set log     $::extraction_dir/$corner.log
+  file delete $nominal
+  write_def $layout
+  if {[catch {exec env BLOCK=$::design EXTRACT_DEF=$layout EXTRACT_SPEF=$nominal \
+                {*}$::env(EXTRACTOR) $::env(FLOW_DIR)/common/extract.tcl >& $log} failure]} {
+    error "extraction of $layout failed, see $log: $failure"
+  }
+  if {![file readable $nominal]} {
+    error "extraction wrote no $nominal, see $log"
+  }
   set stream [open $nominal]
   set text [read $stream]
   close $stream
   if {![regsub -line {^\*C_UNIT\s+1\s+PF} $text "*C_UNIT $::capacitance_scale($corner) PF" text]} {
     error "no *C_UNIT 1 PF line in $nominal"
   }
-  set scaled $::build_dir/extracted_$corner.spef
+  set scaled $::extraction_dir/$corner.spef
   set stream [open $scaled w]
   puts -nonewline $stream $text
   close $stream

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/common/load.tcl
 set corner   $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 set stage    $::env(STAGE)
+set ::extraction_dir $view_dir/extraction_$corner
 
 # ----------------------------------------------------------------------------
 # Timing view

@@ -69,12 +69,10 @@ set places [cell_places]
 global_route -start_incremental
 
 # Sign-off reads the slow corner with the technology LEF's via resistance
-# and 1.12 times the nominal capacitance, and found a net over its limits
-# that this repair's reading, the platform's, kept under them (run T8: 327.5
-# fF against 300 fF, and 2.735 ns of slew against 2.507 ns behind it). The
-# limits are judged on sign-off's reading, and the platform's is restored
-# for timing repair, whose margins were set with it.
-set ::correlated_extraction 1
+# and 1.12 times the nominal capacitance, and once found a net over its
+# limits that the platform's reading kept under them (run T8: 327.5 fF
+# against 300 fF, and 2.735 ns of slew against 2.507 ns behind it). The
+# limits and the timing repair below are judged on sign-off's reading.
 extract_routed slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.before.rpt
 report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.before.rpt
@@ -101,9 +99,6 @@ while {$electrical_misses && $rounds < $::electrical_rounds} {
 if {$electrical_misses} {
   puts "electrical: limits still broken after $rounds rounds, see $::report_dir/repair.electrical.after.rpt"
 }
-set ::correlated_extraction 0
-source $::platform/setRC.tcl
-
 extract_routed
 report_scenes repair.before
 
@@ -175,7 +170,6 @@ detailed_route -output_drc $::report_dir/repair.drc.rpt -bottom_routing_layer $:
 # not repaired on it, which once left hold buffers 1 mm from their
 # registers (run T8).
 proc correlated_setup_slack {} {
-  set ::correlated_extraction 1
   extract_routed slow
   set slack [tcl::mathfunc::min {*}[lmap mode {func mbist} {worst_slack -max -scene ${mode}_slow}]]
   puts "repair: setup on the correlated reading [format %.3f $slack] ns"
@@ -307,7 +301,6 @@ proc routed_round {script} {
 # 0.03 ns more. Setup, which this session then reads at the fast corner's
 # capacitance, is judged again on the slow reading at the end.
 proc correlated_hold_slack {} {
-  set ::correlated_extraction 1
   extract_routed fast
   set slack [tcl::mathfunc::min {*}[lmap mode $::modes {worst_slack -min -scene ${mode}_fast}]]
   puts "repair: hold on the correlated reading [format %.3f $slack] ns"
@@ -354,8 +347,6 @@ if {$trunk_violations > 0} {
 }
 correlated_setup_slack
 correlated_hold_slack
-set ::correlated_extraction 0
-source $::platform/setRC.tcl
 
 filler_placement $::fill_cells
 global_connect

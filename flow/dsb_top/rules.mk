@@ -48,7 +48,7 @@ $(TOP_VIEWS)/views.sdc: $(TOP_BUILD)/func.sdc
 	grep -v -e "set_driving_cell" -e "set_case_analysis" $< > $@
 
 $(TOP_VIEWS)/views.sha: $(TOP_BUILD)/final.odb $(TOP_VIEWS)/views.sdc \
-                        $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(TOP_FLOW)/setup.tcl FORCE
+                        $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/extract.tcl $(TOP_FLOW)/setup.tcl FORCE
 	@$(STAMP)
 
 $(TOP_VIEWS)/dsb_top_%.lib: $(TOP_VIEWS)/views.sha

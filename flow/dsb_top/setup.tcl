@@ -128,16 +128,13 @@ set ::setup_margin    0.8
 # ----------------------------------------------------------------------------
 # Post-route repair
 # ----------------------------------------------------------------------------
-# The first routed repair reads the platform's extraction. The routed
-# repair then judges setup and hold on the correlated reading (the LEF's
-# via resistance, the corner's capacitance), which read setup at most
-# 0.014 ns better than sign-off over the worst 1000 endpoints
-# (runs/correlation.rst), so its margin is that residual and 0.036 ns more
-# for the nets that a round routes again. The first pass keeps the
-# proposed 0.07 ns: at 0.60 ns it changed nothing that the correlated
-# rounds read (trial run T17c, setup +0.188 ns and hold +0.072 ns there at
-# either margin).
-set ::correlated_extraction 0
+# Every routed repair judges setup and hold on sign-off's reading of the
+# routed wires: the open extractor's file, with the corner's capacitance
+# (runs/correlation.rst). Nets that a repair changes are estimated until
+# they are routed again, so the correlated rounds keep 0.05 ns for them,
+# and the first pass 0.07 ns: at 0.60 ns it changed nothing that the
+# correlated rounds read (trial run T17c, setup +0.188 ns and hold +0.072
+# ns there at either margin).
 set ::eco_setup_margin 0.07
 set ::eco_hold_margin  0.08
 
