@@ -23,7 +23,7 @@ correlation-bad: CHECK_THREADS := 4
 # ----------------------------------------------------------------------------
 define CORRELATION_RUN
 level_failed=0; \
-for variant in flow proposed signoff; do \
+for variant in flow placer platform signoff; do \
   env BLOCK=$(1) PARASITICS=$$variant OUT_DIR=$(3) FLOW_DIR=$(FLOW_DIR) \
     LAYOUT=$(2)/layout/final.def SIGNOFF_SPEF=$(2)/parasitics/$(CORRELATION_CORNER).spef \
     SDC_FILES="$(SDC_DIR)/$(1)_func.sdc $(SDC_DIR)/$(1).sdc" \

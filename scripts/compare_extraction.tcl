@@ -14,8 +14,8 @@ proc give_up {text} {
   exit 1
 }
 
-if {$variant ni {flow proposed signoff}} {
-  give_up "PARASITICS is flow, proposed or signoff"
+if {$variant ni {flow placer platform signoff}} {
+  give_up "PARASITICS is flow, placer, platform or signoff"
 }
 set layout $::env(LAYOUT)
 foreach file [concat [list $layout] $::env(SDC_FILES)] {
@@ -125,12 +125,21 @@ proc spef_for_reader {path copy} {
   return $copy
 }
 
+# flow: the flow's own routed extraction, as its stages call it
+# placer: the placer's extraction with the LEF's cuts and the corner's
+#   capacitance, which the flow's routed repairs read up to run C2
+# platform: the placer's extraction with the platform's settings
 switch $variant {
   flow {
+    set ::extraction_dir $stem.extraction
+    extract_routed $corner
+    file copy -force $::extraction_dir/$corner.spef $stem.spef
+  }
+  platform {
     extract_parasitics -for_timing -ext_model_file $rules
     write_spef $stem.spef
   }
-  proposed {
+  placer {
     dict for {layer ohms} $via_resistance {
       set_layer_rc -via $layer -resistance $ohms
     }

@@ -165,7 +165,7 @@ def main():
 
     folder = Path(arguments.folder)
     level = arguments.level
-    variants = [name for name in ("flow", "proposed") if (folder / f"{level}.{name}.spef").exists()]
+    variants = [name for name in ("flow", "placer", "platform") if (folder / f"{level}.{name}.spef").exists()]
     if "flow" not in variants:
         fail(f"missing {folder / f'{level}.flow.spef'}")
     if arguments.judged not in variants:
