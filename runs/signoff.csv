@@ -2,19 +2,19 @@ name,figure,value
 dsb_bank,bench_idle_latency_cycles,27
 dsb_bank,bench_mbist_macros_passed,16
 dsb_bank,bench_symbols_per_period,128
-dsb_bank,cell_area_um2,622655
+dsb_bank,cell_area_um2,622755
 dsb_bank,core_area_um2,1.46274e+06
 dsb_bank,die_area_um2,1.49371e+06
 dsb_bank,excepted_endpoints,10
 dsb_bank,exceptions,9
-dsb_bank,hold_slack_ns,0.080015
+dsb_bank,hold_slack_ns,0.088261
 dsb_bank,max_delays_ns,47.6294
 dsb_bank,period_ns,7.6294
-dsb_bank,power_mw,34.2783
-dsb_bank,setup_slack_ns,0.154774
+dsb_bank,power_mw,34.2811
+dsb_bank,setup_slack_ns,0.154773
 dsb_bank,synth_cells,27363
 dsb_bank,timed_endpoints,49053
-dsb_bank,wire_length_um,1.91378e+06
+dsb_bank,wire_length_um,1.9143e+06
 dsb_top,bench_idle_latency_cycles,27
 dsb_top,bench_mbist_macros_passed,16
 dsb_top,bench_symbols_per_period,128
