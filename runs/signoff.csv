@@ -18,16 +18,16 @@ dsb_bank,wire_length_um,1.9143e+06
 dsb_top,bench_idle_latency_cycles,27
 dsb_top,bench_mbist_macros_passed,16
 dsb_top,bench_symbols_per_period,128
-dsb_top,cell_area_um2,241780
+dsb_top,cell_area_um2,235348
 dsb_top,core_area_um2,6.49497e+06
 dsb_top,die_area_um2,6.52722e+06
-dsb_top,excepted_endpoints,670
+dsb_top,excepted_endpoints,622
 dsb_top,exceptions,15
-dsb_top,hold_slack_ns,0.069463
+dsb_top,hold_slack_ns,0.087937
 dsb_top,max_delays_ns,97.6294
 dsb_top,period_ns,7.6294
-dsb_top,power_mw,140.885
-dsb_top,setup_slack_ns,0.217014
-dsb_top,synth_cells,5579
+dsb_top,power_mw,141.118
+dsb_top,setup_slack_ns,0.192638
+dsb_top,synth_cells,5556
 dsb_top,timed_endpoints,19819
-dsb_top,wire_length_um,1.11445e+06
+dsb_top,wire_length_um,1.08019e+06
