@@ -142,7 +142,24 @@ foreach port [get_ports *] {
   if {$direction($name) eq "output" && ![info exists load_limit($name)]} {
     give_up "output $name has no load in the partition constraints"
   }
+  # An input is judged at the partition's own cells on its net, where the
+  # partition's timing takes the transition, not at the port: behind a
+  # long wire inside the partition the two differ by up to a half.
   set model_slew($name) [number [get_property $port slew_max] "the model transition at $name"]
+  set leaves($name) {}
+  if {$direction($name) eq "input"} {
+    foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[get_property $leaf direction] ne "input"} {
+        continue
+      }
+      lappend leaves($name) [get_full_name $leaf]
+      set model_slew($name) [expr {max($model_slew($name),
+        [number [get_property $leaf slew_max] "the model transition at [get_full_name $leaf]"])}]
+    }
+    if {[llength $leaves($name)] == 0} {
+      give_up "input $name drives no cell inside the partition"
+    }
+  }
   lappend ports $name
 }
 if {[llength $ports] == 0} {
@@ -242,8 +259,52 @@ set_propagated_clock [all_clocks]
 
 # Latest arrival (late) or earliest required time (setup) launched by clk,
 # empty where clk times nothing through the pin
+# The timer reports a partition pin through the one leaf pin behind it. An
+# antenna diode beside that leaf makes two, which the timer refuses: the
+# arrival is then the latest at the leaf loads inside the partition, and
+# the required time the earliest at the leaf loads outside it.
+proc leaf_loads {pin side} {
+  set name [get_full_name $pin]
+  if {$side eq "inside"} {
+    set nets [get_nets -quiet $name]
+  } else {
+    set nets [get_nets -quiet -of_objects $pin]
+  }
+  set loads {}
+  foreach net $nets {
+    foreach leaf [get_pins -quiet -of_objects $net] {
+      if {![get_property $leaf is_hierarchical] && [get_property $leaf direction] eq "input"} {
+        lappend loads $leaf
+      }
+    }
+  }
+  if {[llength $loads] == 0} {
+    give_up "no leaf load $side the partition at $name"
+  }
+  return $loads
+}
+
 proc clk_time {command pin} {
-  with_output_to_variable text [list $command -digits 6 $pin]
+  if {[catch {with_output_to_variable text [list $command -digits 6 $pin]} failure]} {
+    if {![string match *STA-0130* $failure]} {
+      give_up "$command at [get_full_name $pin]: $failure"
+    }
+    set side [expr {$command eq "report_arrival" ? "inside" : "outside"}]
+    set times {}
+    foreach leaf [leaf_loads $pin $side] {
+      set value [clk_time $command $leaf]
+      if {$value ne ""} {
+        lappend times $value
+      }
+    }
+    if {$times eq ""} {
+      return ""
+    }
+    if {$command eq "report_arrival"} {
+      return [tcl::mathfunc::max {*}$times]
+    }
+    return [tcl::mathfunc::min {*}$times]
+  }
   set found {}
   foreach line [split [string trim $text] \n] {
     if {$line eq ""} {
@@ -321,6 +382,16 @@ foreach name $pins {
   set port $port_of($name)
   set pin $pin_of($name)
   set slew [number [get_property $pin slew_max] "the transition at $name"]
+  if {$direction($port) eq "input"} {
+    set bank $bank_of($name)
+    foreach leaf $leaves($port) {
+      set leaf_pin [get_pins -quiet $bank/$leaf]
+      if {[llength $leaf_pin] != 1} {
+        give_up "no pin $bank/$leaf behind $name"
+      }
+      set slew [expr {max($slew, [number [get_property $leaf_pin slew_max] "the transition at $bank/$leaf"])}]
+    }
+  }
   lassign $driver($name) driver_pin driver_cell
   set weak 0
   if {$direction($port) eq "input" && $driver_cell ne "port"} {
