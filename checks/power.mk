@@ -5,8 +5,8 @@
 # included after them. Like the other checks it never starts the flow.
 
 POWER_OUT       ?= $(CHECK_OUT)/power
-POWER_RUN_BANK  ?= B5
-POWER_RUN_TOP   ?= T17
+POWER_RUN_BANK  ?= B6
+POWER_RUN_TOP   ?= T18
 POWER_CONFIG    ?= signoff/dsb_top.toml
 MACRO_LEFS       = $(filter-out $(CELL_LEF),$(dsb_bank_LEFS) $(dsb_top_LEFS))
 

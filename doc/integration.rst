@@ -18,7 +18,7 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them (runs B5 and T17 of the run table). The views that ``make`` builds from the repository are listed
+them (runs B6 and T18 of the run table). The views that ``make`` builds from the repository are listed
 below.
 
 ======================= ====================================================== ===============================
@@ -31,7 +31,10 @@ LEF abstract            ``build/dsb_top/views/dsb_top.lef``                    o
 Liberty                 ``build/dsb_top/views/dsb_top_<corner>.lib``           slow, typ and fast corners
 netlist                 ``build/dsb_top/final.v``, ``build/dsb_bank/final.v``  top and partition, both needed
                                                                                for simulation and test
-SPEF                    ``build/signoff/<level>/parasitics/<corner>.spef``     sign-off extraction by level
+SPEF                    ``build/handoff/<level>/<level>_max.spef``, ``_min``   extraction of each level at
+                                                                               maximum and minimum RC, equal
+                                                                               to sign-off's slow and fast
+                                                                               files
 SDC                     ``constraints/dsb_top_<mode>.sdc``, then               func, mbist and shift
                         ``constraints/dsb_top.sdc``
 scan chain order        ``build/<level>/scan_chains.txt``                      one line per flop, chain first
@@ -149,31 +152,31 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T17. Sign-off times the top with the
+The figures below were read on run T18. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together (runs B5 and T17), over
+of both levels' netlists and parasitics together (runs B6 and T18), over
 every register and SRAM clock pin. The flat check ran at the slow and fast
 corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, port registers           3.560     2.291        1.585                   T17
-clk port skew                              0.229     0.152        0.094        0.5        T17
-mean tck arrival, TAP registers            1.894     1.180        0.764                   T17
-tck port skew                              1.047     0.680        0.445        1.5        T17
-latest clk arrival, flat, func and mbist   3.960     not measured 1.772        5.1        T17
-clk skew, flat, func and mbist             0.494     not measured 0.206        0.7        T17
-latest clk arrival, flat, shift            4.504     not measured 2.016        not judged T17
-clk skew, flat, shift                      1.038     not measured 0.450        not judged T17
+mean clk arrival, port registers           3.414     2.186        1.507                   T18
+clk port skew                              0.132     0.078        0.043        0.5        T18
+mean tck arrival, TAP registers            1.537     0.982        0.658                   T18
+tck port skew                              0.895     0.590        0.401        1.5        T18
+latest clk arrival, flat, func and mbist   3.864     not measured 1.757        5.1        T18
+clk skew, flat, func and mbist             0.432     not measured 0.239        0.7        T18
+latest clk arrival, flat, shift            4.339     not measured 1.918        not judged T18
+clk skew, flat, shift                      1.006     not measured 0.455        not judged T18
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 75.24 ps at the typical
-corner (limit 150 ps, run T17). The flat skew of 0.494 ns in func and mbist
-splits as the specification budgets it (section 9): flop spread 0.464 ns,
-between the levels -0.067 ns, and the SRAM clock pins taken 0.187 ns before
+The clock transition at the registers is at most 80.37 ps at the typical
+corner (limit 150 ps, run T18). The flat skew of 0.432 ns in func and mbist
+splits as the specification budgets it (section 9): flop spread 0.432 ns,
+between the levels -0.158 ns, and the SRAM clock pins taken 0.183 ns before
 the flops. In shift mode the TAP's registers, clocked through the test clock
 mux, arrive last; that mode has no skew limit.
 
@@ -186,32 +189,32 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 140.9 mW from 1.2 V (run T17).
+run at the typical corner, 141.1 mW from 1.2 V (run T18).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  443.53             18.42        T17
-VDD   south  1370.32            19.87        T17
-VDD   south  2297.11            19.75        T17
-VDD   north  443.53             19.07        T17
-VDD   north  1370.32            20.41        T17
-VDD   north  2297.11            19.88        T17
-VSS   south  483.53             21.78        T17
-VSS   south  1410.32            18.57        T17
-VSS   south  2337.11            17.94        T17
-VSS   north  483.53             25.05        T17
-VSS   north  1410.32            16.38        T17
-VSS   north  2337.11            17.70        T17
+VDD   south  443.53             18.44        T18
+VDD   south  1370.32            19.90        T18
+VDD   south  2297.11            19.79        T18
+VDD   north  443.53             19.10        T18
+VDD   north  1370.32            20.45        T18
+VDD   north  2297.11            19.91        T18
+VSS   south  483.53             21.84        T18
+VSS   south  1410.32            18.63        T18
+VSS   south  2337.11            18.00        T18
+VSS   north  483.53             25.04        T18
+VSS   north  1410.32            16.38        T18
+VSS   north  2337.11            17.70        T18
 ===== ====== ================== ============ ========
 
-Each rail carries 117.4 mA in all. The partitions draw 137.1 mW of the
-140.9 mW, 34.3 mW each (run B5). The activity comes from a simulation
+Each rail carries 117.6 mA in all. The partitions draw 137.1 mW of the
+141.1 mW, 34.3 mW each (run B6). The activity comes from a simulation
 without cell delays, and glitch power is not included. The supply budgets
 of the specification hold at 1.25 times this power, where the largest tap
 current becomes 31.3 mA.
 
-The static IR drop at the workload power is given below (runs B5 and T17).
+The static IR drop at the workload power is given below (runs B6 and T18).
 The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
 the top and 1% for the partitions. It holds from the taps inward, so drop in
 the chip grid up to the taps belongs to the chip's own budget.
@@ -219,14 +222,14 @@ the chip grid up to the taps belongs to the chip's own budget.
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.625%        0.073%              0.873% (10.5 mV)      B5, T17
-VSS    0.607%        0.076%              0.854% (10.3 mV)      B5, T17
+VDD    0.631%        0.073%              0.879% (10.6 mV)      B6, T18
+VSS    0.613%        0.076%              0.862% (10.3 mV)      B6, T18
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
 against the kit's DC limits at 1.25 times the power, and came to at most
-72.2% of the allowed current (70% of the limit derated to 55%) on runs B5
-and T17, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+72.2% of the allowed current (70% of the limit derated to 55%) on runs B6
+and T18, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
 power integrity, section 4).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
@@ -270,7 +273,7 @@ The antenna check of sign-off (the router's check against the LEF's antenna
 rules) found no violation at either level. A stricter copy of the kit's
 antenna deck, which also counts the antennas that only a higher metal joins
 to a driver (``make antenna-strict``, runs/antenna.rst), found none on either
-final GDS file (runs B5 and T17). The signal pins of the abstract carry their antenna data
+final GDS file (runs B6 and T18). The signal pins of the abstract carry their antenna data
 (gate area on inputs, diffusion area on outputs), which the chip's antenna
 check needs for the wires that reach them. ``s_axis_tlast`` has none,
 because nothing reads it.
@@ -360,7 +363,7 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (run T17). Top chain ``4b + c`` runs
+The 20 chains are listed below (run T18). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
 top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 54.4 us at 25 MHz.
@@ -368,14 +371,14 @@ top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,360 each   B5
-16, 18       top                                        635 each     T17
-17, 19       top                                        636 each     T17
+0 to 15      chain ``c`` of partition ``b``             1,360 each   B6
+16, 18       top                                        635 each     T18
+17, 19       top                                        636 each     T18
 ============ ========================================== ============ ========
 
 All 24,302 flops are on a chain. Walking-one, walking-zero and random
 patterns were shifted through every chain of the final netlists, with
-``tdo`` at 0 throughout (runs B5 and T17). The shift mode times shift and capture
+``tdo`` at 0 throughout (runs B6 and T18). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -402,7 +405,7 @@ Step  Action
 
 A run takes 10,240 clk cycles of March C- and 20 more to drain and release
 the partitions. ``s_axis_tready`` was low for 10,260 cycles in simulation of
-the final netlists (runs B5 and T17), which is 78.3 us at 131.072 MHz or about
+the final netlists (runs B6 and T18), which is 78.3 us at 131.072 MHz or about
 1,570 TCK cycles at 20 MHz. The start and the done flag each cross a
 two-stage synchronizer. At the end of a run every user returns to its reset
 state and the chip index restarts at 0, because March C- leaves zeros in the
@@ -428,7 +431,7 @@ port B of the previous-window history of ``u_bank2``.
 11. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B5 and T17), and
+Both levels pass the sign-off command in every mode (runs B6 and T18), and
 flat timing across the hierarchy passes. The items below are open or not
 covered.
 
@@ -439,13 +442,9 @@ partition input model           the partition's constraints drive every input wi
                                 ``sg13g2_buf_4`` at about 0.06 ns of transition, while the
                                 top drives them through shared spine nets at up to 1.4 ns;
                                 flat timing, which times the real drivers, passes
-flow correlation                the platform's extraction reads setup up to 0.79 ns better
-                                than sign-off; the routed repairs judge on a corrected
-                                reading (runs/correlation.rst, run C2)
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
-hand-off views                  the views are held to a rebuild by the sign-off command; the
-                                Verilog netlist is in the hand-off, not committed
+hand-off views                  the views are held to a rebuild by the sign-off command
 ATPG                            no patterns, coverage not measured (section 10.2)
 RC corners                      the kit's extraction rules are nominal, and the maximum and
                                 minimum corners scale its capacitance by 1.12 and 0.88

@@ -152,3 +152,14 @@ level was checked with its macros as black boxes); ATPG patterns and fault
 coverage; the typical corner and the mbist and shift modes in the views'
 comparison with flat timing; hold in the correlation check. The figures of
 the partition's views against flat timing are in ``runs/views_correlation.rst``.
+
+After release 1.0
+=================
+
+Release 1.0 stands for commit ``e84a196`` and the layouts of runs B5 and
+T17. Commit ``be62540`` changed the flow's routed extraction to the one
+that sign-off runs, and runs B6 and T18 rebuilt both levels with it; their
+layouts, views and netlists differ from the release's. Both passed their
+whole sign-off, and the correlation check now passes
+(``runs/correlation.rst``, run C3). No release run (``--release``) has been
+made on B6 and T18.

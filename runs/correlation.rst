@@ -184,3 +184,82 @@ reading itself reads the partition up to 0.085 ns above sign-off at one of
 its 1000 worst endpoints, more than the partition's 0.047 ns of run C1 and
 the 0.05 ns limit. The row ``correlation`` of ``signoff/pending`` keeps both.
 Hold was compared only on the trial of the top's repair, not by this check.
+
+==============================================
+Run C3: the flow on sign-off's own extractor
+==============================================
+
+Run C2 left two gaps: the top's first routed pass and the stage reports
+still read the platform's extraction, and the placer's extraction with the
+LEF's cuts and the corner's capacitance still read the partition up to
+0.085 ns better than sign-off. The outlier endpoints of C2 all started at
+``u_history.history_latest[1]`` and ``[2]``; on the worst of them,
+``g_lane[0].u_scheduler.stage1_early[3]``, the placer's extraction read 2 to
+6% less capacitance than sign-off on each net of a chain of weak drivers
+(``sg13g2_inv_1``, ``sg13g2_nor4_1``), and the last stage's slew alone was
+0.037 ns faster. That is a difference between the two extractors' models,
+which no layer setting of the placer's closes.
+
+Sign-off extracts with OpenROAD's extractor on its DEF, with the technology
+LEF's cut resistance and the kit's nominal rules, and scales the
+capacitance by 1.12 at the slow corner and 0.88 at the fast one. On B5's
+layout the same extractor, run by ``flow/common/extract.tcl``, gave sign-off's
+file byte for byte once scaled. Every routed stage now extracts that way
+(``extract_routed`` in ``flow/common/load.tcl``): the partition's routed
+repair and final report, the top's first routed repair, its correlated
+rounds and its final report, the views of both levels, and the hand-off
+SPEF files, which now equal sign-off's. The platform's reading is no longer
+used on routed wires; placement and global route keep their own estimates.
+``make correlation`` judges the flow's own ``extract_routed`` and reports
+beside it the placer's extraction with the LEF's cuts (``placer``, the
+flow's reading up to run C2) and with the platform's settings
+(``platform``).
+
+Runs B6 and T18 rebuilt both levels with this flow from the floorplan, and
+both passed their whole sign-off (``runs.rst``). On their layouts:
+
+.. code-block:: text
+
+   PASS  correlation dsb_top: flow extraction reads setup at most 0.000 ns
+         above sign-off over its 1000 worst endpoints (limit 0.050)
+   PASS  correlation dsb_bank: flow extraction reads setup at most 0.000 ns
+         above sign-off over its 1000 worst endpoints (limit 0.050)
+
+Setup slack less the slack on sign-off's SPEF in the same timer, over
+sign-off's worst 1000 endpoints (ns):
+
+============  ========  ==========  ==========  ==========  ==========
+Level         Variant   WNS (ns)    Median      Least       Most
+============  ========  ==========  ==========  ==========  ==========
+dsb_top       flow      0.190       0.000       0.000       0.000
+dsb_top       placer    0.116       -0.020      -0.114      +0.020
+dsb_top       platform  0.502       +0.227      -0.015      +1.089
+dsb_bank      flow      0.154       0.000       0.000       0.000
+dsb_bank      placer    0.069       -0.035      -0.115      +0.085
+dsb_bank      platform  0.151       +0.070      -0.083      +0.505
+============  ========  ==========  ==========  ==========  ==========
+
+Capacitance and resistance of every routed net agree with sign-off's to
+the third decimal by class (local, long and clock). The top's final report
+read setup +0.189 ns and sign-off +0.193 ns; the partition's +0.154 and
++0.155 ns. The check's planted fault (a level without parasitics) still
+fails it.
+
+Margins
+-------
+
+The residual is now the timers' own difference. The margins stay as they
+were, and what they hold is now allowance alone: 0.07 ns on the top's first
+routed pass and 0.05 ns on its correlated rounds, for the nets that a
+repair changes and that are estimated until they are routed again; 0.10 ns
+on the partition's routed repair, whose changed nets are likewise
+estimated. The margins before routing still cover the placement and
+global-route estimates, which this comparison does not measure.
+
+Unchecked
+---------
+
+As in C1 and C2, only func at the slow corner and setup were compared. The
+fast corner and hold use the same extraction with the fast scale, which
+the views' comparison (``views_correlation.rst``) reads within 0.06 ns of
+flat timing at both corners.

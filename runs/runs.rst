@@ -41,6 +41,8 @@ T16    f38bc87   dsb_top  SIGNOFF PASS       +0.124     0        +0.040    24 tr
 T17    f921c70   dsb_top  SIGNOFF PASS       +0.217     0        +0.069    13 tracks  0     6.53       below
 R1     e84a196   dsb_bank release, PASS      +0.155     0        +0.080    0          0     1.49       release_notes
 R1     f1bb2c7   dsb_top  release, PASS      +0.217     0        +0.069    13 tracks  0     6.53       release_notes
+B6     be62540   dsb_bank SIGNOFF PASS       +0.155     0        +0.088    0          0     1.49       below
+T18    be62540   dsb_top  SIGNOFF PASS       +0.193     0        +0.088    4 tracks   0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -243,4 +245,22 @@ all`` copied them, rebuilt nothing, and the top's release sign-off passed
 (33 checks). Own checks as on B5 and T17: all pass except the boundary
 check. Its record is ``doc/release_notes.rst``, with the excerpts
 ``release_dsb_bank.txt`` and ``release_dsb_top.txt``.
+
+Runs B6 and T18 (commit ``be62540``) rebuilt both levels from the floorplan
+with every routed extraction made by OpenROAD's extractor, as sign-off
+makes it, in place of the placer's (``correlation.rst``, run C3). The
+partition's layout changed from its first routed repair on, and the top's
+synthesis took B6's views (5,556 cells). Both whole sign-offs passed with
+their figures recorded: the partition 30 checks, setup +0.155 ns and hold
++0.088 ns, 34.28 mW; the top 32 checks, setup +0.193 ns (the flow's final
+report read +0.189 ns), hold +0.088 ns, 141.12 mW, global route 4 tracks
+over, which detailed routing resolved. Flat timing passed in all six modes
+and corners: setup +0.154 ns, hold +0.063 ns, clk insertion 3.864 ns and
+skew 0.432 ns in func and mbist at the slow corner (flop spread 0.432 ns,
+top 0.346; between levels -0.158 ns; SRAM advance 0.183 ns), 0.239 ns at
+the fast one. Every other own check passed except the boundary check
+(``own_checks.rst``, ``boundary.rst``); the correlation check now passes at
+both levels, and the views read the partition pins within 0.062 ns of flat
+timing (``views_correlation.rst``). ``make ci`` passed from a clean clone
+of this commit in 32 minutes.
 

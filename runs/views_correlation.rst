@@ -101,3 +101,30 @@ optimistic there; flat timing on the same layouts, which links the
 partitions' netlists and parasitics, met setup by +0.154 ns in every mode.
 The 32 ``bist_fail`` outputs on tck read 1.90 ns (slow) and 0.92 ns (fast)
 later in the view, on the pessimistic side as before.
+
+6. Runs B6 and T18
+==================
+
+From run B6 on, every view is written from OpenROAD's extraction at its own
+corner's capacitance, as sign-off reads the layout (``correlation.rst``,
+run C3), where the views of B5 had been written from the placer's
+extraction. ``make compare-views`` on the hand-off of runs B6 and T18
+(commit ``be62540``), flat figure less the Liberty figure, in ns, as the
+mean and the largest difference over the pins captured on clk:
+
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             -0.001/+0.034   -0.001/+0.018
+Input hold slack              +0.002/-0.028   +0.001/-0.013
+Output late arrival           -0.003/-0.006   -0.002/+0.004
+Output early arrival          -0.001/-0.007   -0.001/+0.006
+============================  ==============  ==============
+
+The views and flat timing now agree within 0.034 ns on every partition
+pin's setup slack and within 0.028 ns on its hold slack, the largest at the
+``chip_data[20]`` pins; the 0.126 ns by which B5's views read input setup
+better than flat timing is gone, so that cause was the extraction behind
+the views. The 32 ``bist_fail`` outputs on tck still read 1.82 ns (slow) and
+0.85 ns (fast) later in the views, on the pessimistic side, and the views
+still have no hold check at ``rst_n``.

@@ -144,7 +144,7 @@ foreach port [get_ports *] {
   }
   # An input is judged at the partition's own cells on its net, where the
   # partition's timing takes the transition, not at the port: behind a
-  # long wire inside the partition the two differ by up to a half.
+  # long wire inside the partition the two can differ twofold.
   set model_slew($name) [number [get_property $port slew_max] "the model transition at $name"]
   set leaves($name) {}
   if {$direction($name) eq "input"} {

@@ -5,10 +5,10 @@ The static drop of each rail at each level and their sum are given below, at pea
 ==== ======== === ======== ========= ===================================== ============= =========
 Rail Level    Run Drop (%) Drop (mV) Worst at (um)                         At 1.25 x (%) Limit (%)
 ==== ======== === ======== ========= ===================================== ============= =========
-VDD  dsb_bank B5  0.073    0.88      clkbuf_6_1__f_clk (241.4, 698.8)      0.091         1.00
-VDD  dsb_top  T17 0.625    7.50      clkbuf_0_clk_tap_out (1212.7, 1171.3) 0.781         1.00
-VDD  sum          0.698    8.38                                            0.873         2.00
-VSS  dsb_bank B5  0.076    0.91      load_slew7483 (223.5, 695.8)          0.095         1.00
-VSS  dsb_top  T17 0.607    7.29      _03351_ (682.4, 1175.3)               0.759         1.00
-VSS  sum          0.683    8.20                                            0.854         2.00
+VDD  dsb_bank B6  0.073    0.87      clkbuf_6_1__f_clk (241.4, 698.8)      0.091         1.00
+VDD  dsb_top  T18 0.631    7.57      clock_leaf_delay3211 (1154.5, 1172.1) 0.788         1.00
+VDD  sum          0.704    8.44                                            0.879         2.00
+VSS  dsb_bank B6  0.076    0.91      load_slew7483 (223.5, 695.8)          0.095         1.00
+VSS  dsb_top  T18 0.613    7.36      _04308_ (819.4, 1175.3)               0.766         1.00
+VSS  sum          0.689    8.27                                            0.862         2.00
 ==== ======== === ======== ========= ===================================== ============= =========

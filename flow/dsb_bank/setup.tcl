@@ -71,12 +71,11 @@ set ::hold_margin     0.10
 # than global routes do, so repair at global route keeps that much in hand
 set ::route_setup_margin 0.30
 
-# Routed repair judges setup on sign-off's reading of the routed wires
-# (runs/correlation.rst). The placer's own extraction read up to 0.085 ns
-# better than sign-off over the 1,000 worst ends (run C2), which this
-# margin was set to cover with 0.05 ns more for nets that the repair
-# routes again; it is kept, as those nets are still estimates until the
-# router has them.
+# Routed repair judges setup on sign-off's reading of the routed wires,
+# which leaves only the timers' own difference (runs/correlation.rst, run
+# C3). The margin, first set from run C1's residual of 0.047 ns and 0.05 ns
+# more, is kept as allowance for the nets that the repair changes, which
+# are estimates until the router has them.
 set ::routed_setup_margin 0.10
 
 # Hold is held to 0.1 ns up to global route. On extracted wires the fast
