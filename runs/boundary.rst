@@ -114,9 +114,9 @@ A heavier model was tried on the partition's own netlist and parasitics of
 run B5: with ``set_load`` and ``set_load -wire_load`` of 0 to 200 fF on every
 data input, the transition at four sampled inputs stayed at 0.049 to 0.051 ns
 at the slow corner, because the partition's extracted input nets, not the
-port's load, set what the model's buffer drives. The model can therefore not
-be given the top's wire within the sign-off command's rule of an
-``sg13g2_buf_4`` at every input.
+port's load, set what the model's buffer drives. A load on the port can
+therefore not give the model the top's wire; the input transition of the
+model's buffer can (trials T19a to T19e below).
 
 Flat timing on B5 and T17, which times every partition path with the top's
 real drivers and wires, passes in all six modes and corners (setup +0.154
@@ -124,13 +124,101 @@ ns, hold +0.028 ns), so the misses above leave the assembled block's timing
 met; what they leave open is that the partition's own sign-off reads its
 inputs faster than the top delivers them.
 
+Run T18 and the check's reading point
+======================================
+
+Until run T18 the check read the top's transition at the partition pin,
+which the timer reports at the partition's first cell behind it, and the
+model's at the partition's port, ahead of the partition's own input wire.
+Where that wire is long the two differ: in a trial partition (T19c below) at
+the fast corner, ``chip_data[15]`` read 0.131 ns at the port and 0.243 ns at
+its input buffer. The check now reads both at the partition's cells on the
+input's net, which is where the partition's timing takes the transition.
+Where an antenna diode sits beside that cell the timer refuses the
+partition pin, and the arrival is then taken at the cells themselves. On
+T18 the verdict is the same as before the change:
+
+.. code-block:: text
+
+   FAIL  boundary func slow_1p08V_125C: 335 of 524 pins on 4 partitions outside
+         the budget model (weak driver 260, long wire 57, load 18), worst
+         u_bank0/chip_data[14] at 20.85 times its limit
+   FAIL  boundary func fast_1p32V_m40C: 323 of 524 pins on 4 partitions outside
+         the budget model (weak driver 263, long wire 57, load 3), worst
+         u_bank1/chip_data[19] at 16.49 times its limit
+
+Trials T19a to T19e: a heavier model and a repeater at every pin
+=================================================================
+
+The model can be made heavier after all: ``set_driving_cell`` takes an
+input transition for its buffer, and a buffer fed a slower edge gives a
+slower one. Five trials, each built from the floorplan in a folder of its
+own on the sources of commit ``be62540`` with the changes below, put an
+``sg13g2_buf_8`` 2 um outside every switching partition pin after the top's
+first placement (520 repeaters under dont_touch; the clock pin keeps the
+trunk) and changed the partition's constraints. Their boundary checks read
+the layouts through the same extractor as sign-off, which the trials' flow
+used; T19b was read before the check's reading point changed, T19c and T19e
+after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Trial
+     - Partition model and top constraint
+     - Boundary check
+     - Setup, flow's final reading
+   * - T19a
+     - inputs fed 1.0 ns; top ``set_max_transition 1.0``
+     - not reached
+     - global route failed (324% at the west channel)
+   * - T19b
+     - inputs fed 1.0 ns
+     - slow: 50 pins (long wire 50, late 2), up to 1.26x; fast: 1 (clk)
+     - top -0.375 ns (counters)
+   * - T19c
+     - inputs fed 2.5 ns, clk fed 0.2 ns, inputs 65% of the period
+     - slow: 6 late ``chip_data`` pins of the east partitions, up to
+       1.16x; fast passes
+     - partition +0.094 ns, top +0.442 ns
+   * - T19d
+     - as T19c, chip inputs 80%
+     - not run
+     - partition -0.067 ns (``chip_valid`` at its clock gate), top -0.166
+       ns (output merge)
+   * - T19e
+     - as T19c, ``chip_data`` alone 80%
+     - passes at both corners, worst 0.89x (slow) and 0.73x (fast)
+     - partition +0.053 ns, top -0.571 ns (counters)
+
+The 2.5 ns is the cell library's ``max_transition`` (2.5074 ns), which the
+top's sign-off holds every net to, so a model fed it bounds what any
+legal top wire delivers into the repeater. The repeaters then met the model
+at every input; the chip data of the east partitions crosses the whole
+spine and arrives up to 5.75 ns after the partitions' mean clock, which the
+budget of 80% for ``chip_data`` covers, since those inputs go straight into
+registers at the partition's edge.
+
+Each change of the partition's constraints changes the partition, its
+views and so the top's synthesis, and the top's setup then moved between
++0.442 and -0.571 ns from build to build. The failing paths were the
+counters' increment chain (20 gates of drive 1 at the spine's west end,
+which the routed repair's three rounds left unchanged, with the whole top
+at +1.0 ns after placement) and the output merge's read path (T19d). The partition's own
+setup fell from +0.155 to +0.053 ns, since each input's driver now takes
+longer. With the top's setup unmet in three of the four routed trials, the
+change was not taken into the flow.
+
 What stays open
 ===============
 
-The partition's input model and the top's real drive do not agree, and the
-item stays in ``signoff/pending``. Closing it needs either a top whose
-spine registers drive the east partitions' inputs from within the budget (a
-pipeline register per partition, an RTL change after the freeze), or input
-constraints that the sign-off command accepts and that give the top a
-realistic wire (a specification change). The same paths, timed flat across
-both levels, are judged by the project's own ``make flat-timing``.
+The partition's input model and the top's real drive do not agree on
+T18, and the item stays in ``signoff/pending``. Trial T19e shows a way to
+close it within the sign-off command's rules: the model fed 2.5 ns, 80% of
+the period for ``chip_data``, and a repeater beside every partition pin. What
+it needs first is a top whose setup does not depend on the draw: the
+counters' increment chain and the output merge's read path have to meet
+their timing with the repeaters in the spine before the change can be
+signed off. The same paths, timed flat across both levels, are judged by
+the project's own ``make flat-timing``, which passes on B6 and T18.

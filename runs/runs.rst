@@ -43,6 +43,11 @@ R1     e84a196   dsb_bank release, PASS      +0.155     0        +0.080    0    
 R1     f1bb2c7   dsb_top  release, PASS      +0.217     0        +0.069    13 tracks  0     6.53       release_notes
 B6     be62540   dsb_bank SIGNOFF PASS       +0.155     0        +0.088    0          0     1.49       below
 T18    be62540   dsb_top  SIGNOFF PASS       +0.193     0        +0.088    4 tracks   0     6.53       below
+T19a   none      dsb_top  global route       not kept   not kept not kept  failed     n/r   6.53       boundary.rst
+T19b   none      dsb_top  flow, final report -0.375     -1.804   +0.097    6 tracks   n/r   6.53       boundary.rst
+T19c   none      dsb_top  flow, final report +0.442     0        +0.067    26 tracks  n/r   6.53       boundary.rst
+T19d   none      dsb_top  flow, final report -0.166     -0.166   not kept  not kept   n/r   6.53       boundary.rst
+T19e   none      dsb_top  flow, final report -0.571     -2.052   +0.077    27 tracks   n/r   6.53       boundary.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -263,4 +268,10 @@ the fast one. Every other own check passed except the boundary check
 both levels, and the views read the partition pins within 0.062 ns of flat
 timing (``views_correlation.rst``). ``make ci`` passed from a clean clone
 of this commit in 32 minutes.
+
+Trials T19a to T19e put a repeater beside every partition pin and gave the
+partition's inputs a heavier model; they are described in ``boundary.rst``
+and were not taken into the flow. Their partitions were rebuilt with the
+changed constraints too and are not listed as runs of their own. Their hold
+column is the top's fast corner from the flow's final report.
 
