@@ -47,7 +47,7 @@ T19a   none      dsb_top  global route       not kept   not kept not kept  faile
 T19b   none      dsb_top  flow, final report -0.375     -1.804   +0.097    6 tracks   n/r   6.53       boundary.rst
 T19c   none      dsb_top  flow, final report +0.442     0        +0.067    26 tracks  n/r   6.53       boundary.rst
 T19d   none      dsb_top  flow, final report -0.166     -0.166   not kept  not kept   n/r   6.53       boundary.rst
-T19e   none      dsb_top  flow, final report -0.571     -2.052   +0.077    27 tracks   n/r   6.53       boundary.rst
+T19e   none      dsb_top  flow, final report -0.571     -2.052   +0.077    27 tracks  n/r   6.53       boundary.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
