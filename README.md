@@ -53,7 +53,10 @@ netlists, and the strict antenna deck pass on the same layouts
   `sg13g2_buf_4` driver at about 0.06 ns of transition, while the top drives
   them through shared spine nets (335 of 524 pins outside the model on T18;
   [runs/boundary.rst](runs/boundary.rst)); flat timing, which times the real
-  drivers, passes.
+  drivers, passes. Trials with a repeater beside every partition pin and a
+  model fed 2.5 ns met the model at every pin (T19e), but the top's setup
+  then failed in three of four routed trials, so they were not taken into
+  the flow.
 
 Closed in this round: the correlation of the flow with sign-off. Every
 routed extraction of the flow, its views and the hand-off SPEF files are now
