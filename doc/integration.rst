@@ -440,8 +440,8 @@ Item                            State
 =============================== ===============================================================
 partition input model           the partition's constraints drive every input with
                                 ``sg13g2_buf_4`` at about 0.06 ns of transition, while the
-                                top drives them through shared spine nets at up to 1.4 ns;
-                                flat timing, which times the real drivers, passes
+                                top drives them through shared spine nets at up to 1.33 ns
+                                (run T18); flat timing, which times the real drivers, passes
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
 hand-off views                  the views are held to a rebuild by the sign-off command
