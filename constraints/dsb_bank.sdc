@@ -17,11 +17,13 @@ set_timing_derate -late  1.05
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-# Every input is driven by the specification's sg13g2_buf_4. The clock
-# comes from the top's tree; every other input is timed as if that buffer
-# were itself fed a 0.5 ns transition, and the top places a repeater at each
-# partition pin to stay within that model. Outputs carry the up to 0.25 pF
-# of spine wire that the top hangs on them.
+# Every input is driven by sg13g2_buf_4, the driver that the sign-off
+# configuration names for every port. The clock comes from the top's tree;
+# every other input is timed as if that buffer were itself fed a 0.5 ns
+# transition. The top drives most inputs through shared spine nets with
+# slower edges than this model gives (runs/boundary.rst), which flat timing
+# across both levels covers. Outputs carry the up to 0.25 pF of spine wire
+# that the top hangs on them.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X -input_transition_rise 0.50 -input_transition_fall 0.50 [all_inputs -no_clocks]
 set_load 0.250 [all_outputs]
