@@ -1,13 +1,150 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB release 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.1 and 1.0
 .. ===========================================================================
 
-==================================
-Bluethroat-DSB release 1.0 notes
-==================================
+===============================
+Bluethroat-DSB release notes
+===============================
+
+Release 1.1
+===========
 
 1. Release run
-==============
+--------------
+
+Release 1.1 was run from a clean clone of ``main`` at commit ``5acee1a``,
+whose design sources and flow are those of runs B6 and T18 (commit
+``be62540``; the later commits change comments, records, the settings of
+the generated documents and the boundary check only), on this machine with the build folder empty, by the same
+steps as release 1.0 below: ``make all handoff THREADS=8``, then
+``signoff run --release`` for the partition and, after the short run of
+extraction and drop that the top's fault check reads, for the top, and the
+own checks on the same layouts. The run took 62 minutes.
+
+The rebuilt layouts are those of runs B6 and T18: the final DEF and netlist
+of each level built in the clone have the same checksums as those built for
+B6 and T18. The GDS files carry their time of writing and differ for that
+reason alone.
+
+2. Verdicts
+-----------
+
+- ``signoff run signoff/dsb_bank.toml --release``: SIGNOFF PASS, 31 checks
+  passed, DRC in 932 s, its figures held to those recorded for run B6 (the
+  record check, 18 of 18 items).
+- ``signoff run signoff/dsb_top.toml --release``: SIGNOFF PASS, 33 checks
+  passed (the fault check ran all eleven planted faults), DRC in 1,382 s,
+  its figures held to those recorded for run T18.
+- Flat timing: PASS in all six modes and corners.
+- Boundary check: FAIL at both corners, as on T18 (section 4).
+- Correlation of the flow with sign-off: PASS at both levels, 0.000 ns.
+- Scan shift, MBIST and reset on the final netlists: PASS.
+- Strict antenna deck: PASS at both levels (partition 943 s, top 1,220 s).
+- IR sum, electromigration, the trunk rule and utilization: PASS
+  (partition 64.8%, top 64.2%).
+- The views against flat timing (``make compare-views``): done at both
+  corners, 1,040 pin rows.
+
+The short excerpts of both release reports are ``runs/release_dsb_bank.txt``
+and ``runs/release_dsb_top.txt``.
+
+3. Figures against the targets
+------------------------------
+
+Every figure below comes from the release run (sign-off command or own
+check, as named); they equal those of runs B6 and T18.
+
+================================== ================================== ======================================= ===========================
+Target                             Limit                              Release run                             Source
+================================== ================================== ======================================= ===========================
+sign-off, every mode               SIGNOFF PASS                       both PASS with --release                sign-off command
+setup slack, slow corner           at least 0 ns                      partition +0.155 ns, top +0.193 ns      sign-off command
+hold slack, slow and fast          at least 0 ns                      partition +0.088 ns, top +0.088 ns      sign-off command
+clock period                       7.6294 ns (131.072 MHz)            met in func and mbist                   sign-off command
+throughput                         128 symbols per symbol period      128                                     testbench, workload
+idle latency                       at most 50 cycles                  27 cycles                               testbench
+memory BIST                        16 macros pass                     16, RTL and final netlists              testbench, mbist-netlist
+flat setup and hold                at least 0 ns                      +0.154 ns, +0.063 ns                    flat-timing
+clock insertion delay, flat        at most 5.1 ns                     3.864 ns                                flat-timing
+clock skew, flat                   at most 0.7 ns                     0.432 ns (slow), 0.239 ns (fast)        flat-timing
+static IR drop per rail            at most 2% at 1.25 x peak          0.879% (VDD), 0.862% (VSS)              ir-sum
+supply current                     70% of the LEF limit at 55%        72.2%                                   em
+clock trunks                       double width and spacing           every segment of 19 nets                trunk-check
+instances                          about 28,000 and 17,000            27,363 per partition, 5,556 top         sign-off command
+partition outline                  1357.92 x 1100.00 um               1357.92 x 1100.00 um                    sign-off command, goal
+top outline                        2780.64 x 2347.38 um               2780.64 x 2347.38 um, 6.53 mm2          sign-off command, goal
+placed utilization                 62% and 66%, each +-4              64.8%, 64.2%                            check-utilization
+DRC and LVS                        clean, no waiver                   clean at both levels                    sign-off command
+power, workload at 1.0 x           none                               141.12 mW (34.28 mW per partition)      sign-off command
+flow against sign-off              0.05 ns over the worst 1,000       0.000 ns at both levels                 correlation
+partition input model              top within the model               335 of 524 pins outside (FAIL)          boundary-check
+================================== ================================== ======================================= ===========================
+
+4. Changes since release 1.0, and what is open
+----------------------------------------------
+
+- Every routed extraction of the flow, the views of both levels and the
+  hand-off SPEF files are made by OpenROAD's extractor with the settings
+  that sign-off uses, so the flow's routed reading equals sign-off's
+  (``runs/correlation.rst``, run C3) and the correlation check passes. The
+  partition's views read its pins within 0.034 ns of flat timing
+  (``runs/views_correlation.rst``).
+- The boundary check reads the model and the top at the partition's own
+  cells, and reads pins beside an antenna diode instead of stopping.
+- Open: the boundary check fails (335 of 524 pins outside the model at the
+  slow corner, 260 of them behind drivers weaker than ``sg13g2_buf_4``).
+  Trials with a repeater beside every partition pin and a model fed 2.5 ns
+  met the model at every pin but failed the top's setup in three of four
+  routed builds (``runs/boundary.rst``, trials T19a to T19e). Flat timing,
+  which times the partitions with the top's real drivers and wires, meets
+  setup and hold in every mode.
+- Not covered, as in release 1.0: metal fill and the density checks, DRC
+  and LVS of the merged layout as a whole, ATPG patterns and fault
+  coverage, the typical corner and the mbist and shift modes in the views'
+  comparison with flat timing, and hold in the correlation check.
+
+5. Views and their checksums
+----------------------------
+
+``make handoff`` wrote the files below for each level into
+``build/handoff/LEVEL``, with these SHA-256 checksums in
+``build/handoff/LEVEL/LEVEL.sha256``. The LEF, Liberty, SDC and netlist
+files are also committed under ``views/``, and the sign-off command's
+rebuilt check held them equal to the rebuilt ones at both levels (8 of 8
+items). The GDS checksums hold for this run only.
+
+.. code-block:: text
+
+   faf3871cd4c828b4526a22b4ea6ea4000563768071d50a57c4e6722714348b29  dsb_bank.gds
+   b3ce564002501365413498242249e662ee44f58ecee09cdfc4c58837d51b0309  dsb_bank_max.spef
+   2b40a9d2c164666ec142b245c2d6d2ad11d31adee6f29a41c2a2da85bd98f3bd  dsb_bank_min.spef
+   f98f36fd95ddfcb673f22490222c5bda49051bca6018d3c8bdb890305d3da676  dsb_bank_scan_chains.txt
+   7dffad66283857f766b009d30f73a016997d53d1b28beda819e6f45128bf1ede  dsb_bank.lef
+   43913b8598d4fa28e71c4bf70bf5afaf5104fd3fc6a494269cc7460b919d9a78  dsb_bank_slow.lib
+   177e2c4625668bd51b9a85b7301b20415281daf77e1047e2e461d1fe80d1d4b6  dsb_bank_typ.lib
+   5af544496b1fb6b09ed7db997d2880720d81189e1077ee3ab0d223cbc355d1bf  dsb_bank_fast.lib
+   82b27cae28b19a4866140a80a92d0473363ab58017b12be1a50d967a50373afd  dsb_bank_func.sdc
+   505d2e0023686f260819930dd8326360e41fa321fc307dd62c7e56daf7eeab01  dsb_bank_mbist.sdc
+   7f436ef334b1fd7611a697ed5d7254ca68ea32e00f2386167653063f91fe520a  dsb_bank_shift.sdc
+   8e630db999445e5149c28eca5cca35ae028149c65fe437a18d3b9cb7f5b9db1e  dsb_bank.v
+   ee79972df271c1626125e86311ea7b9c7e3bdf36fbc3b32d2598371fea80074b  dsb_top.gds
+   73c1178dd72ef56b11df816f1e104dac4cff73a234c53360574ed5e5af894d46  dsb_top_max.spef
+   9070d4d10c0fab65cb1bb208b05ab8af17c937343f847045bc58e8f2d8dcd8ec  dsb_top_min.spef
+   3538a66c2876d64e6edcf151375391af26d54fb298a125de5de82351035f22dc  dsb_top_scan_chains.txt
+   76ab68080fab5e44cda71ee99f2ca459699925251a30d3a3cba22f66e254ec4d  dsb_top.lef
+   559147df8214e2d298c4894735eacb5610da95730e84b88fc16a484cc4ec8d89  dsb_top_slow.lib
+   9494cddab9070c46f333c2826075026f239caf212f371249d64579526037d91c  dsb_top_typ.lib
+   1bf29ebeedcb732d494c51fca7b41053c3fec2fd2e7484eae551b15056d77ef1  dsb_top_fast.lib
+   bbb5da3bed9a2b8da499dfdae9e22d75b532150fadfed4c73afafe556d676ca7  dsb_top_func.sdc
+   dda8cd33b31e71c1c64147aa47ae79805757f18de255d8318b6b59e1a73f6dd8  dsb_top_mbist.sdc
+   34949b06fa80c1a56bd7d29e73482aa7b95645b81d80557d164c91f72fa15457  dsb_top_shift.sdc
+   281ecad9b27cbc84c2bb647753d5abe1caa269eb15313dbc1a9a8a2b46cbdff9  dsb_top.v
+
+Release 1.0
+===========
+
+1. Release run
+--------------
 
 Release 1.0 was run from a clean clone of ``main`` at commit ``e84a196``,
 whose design sources are those of commit ``f921c70`` (runs B5 and T17), on
@@ -35,7 +172,7 @@ again on the same layouts, and passed. The short excerpts of both release
 reports are ``runs/release_dsb_bank.txt`` and ``runs/release_dsb_top.txt``.
 
 2. Verdicts
-===========
+-----------
 
 - ``signoff run signoff/dsb_bank.toml --release``: SIGNOFF PASS, 31 checks
   passed, its figures within 2% of those recorded for run B5.
@@ -51,7 +188,7 @@ reports are ``runs/release_dsb_bank.txt`` and ``runs/release_dsb_top.txt``.
   were written.
 
 3. Figures against the targets
-==============================
+------------------------------
 
 Every figure below comes from the release run (sign-off command or own
 check, as named); they equal those of runs B5 and T17.
@@ -82,7 +219,7 @@ partition input model              top within the model               327 of 524
 ================================== ================================== ======================================= ===========================
 
 4. Views and their checksums
-============================
+----------------------------
 
 ``make handoff`` wrote the files below for each level into
 ``build/handoff/LEVEL``, with these SHA-256 checksums in
@@ -125,7 +262,7 @@ levels, 8 of 8 items, with ``--only``); the two netlist checksums above are
 those of the release run, before that line was added.
 
 5. What is open or not covered
-==============================
+------------------------------
 
 The sign-off command's release bars pass at both levels. Two of the
 project's own checks fail on the release layouts and stay in
@@ -152,14 +289,3 @@ level was checked with its macros as black boxes); ATPG patterns and fault
 coverage; the typical corner and the mbist and shift modes in the views'
 comparison with flat timing; hold in the correlation check. The figures of
 the partition's views against flat timing are in ``runs/views_correlation.rst``.
-
-After release 1.0
-=================
-
-Release 1.0 stands for commit ``e84a196`` and the layouts of runs B5 and
-T17. Commit ``be62540`` changed the flow's routed extraction to the one
-that sign-off runs, and runs B6 and T18 rebuilt both levels with it; their
-layouts, views and netlists differ from the release's. Both passed their
-whole sign-off, and the correlation check now passes
-(``runs/correlation.rst``, run C3). No release run (``--release``) has been
-made on B6 and T18.

@@ -43,6 +43,8 @@ R1     e84a196   dsb_bank release, PASS      +0.155     0        +0.080    0    
 R1     f1bb2c7   dsb_top  release, PASS      +0.217     0        +0.069    13 tracks  0     6.53       release_notes
 B6     be62540   dsb_bank SIGNOFF PASS       +0.155     0        +0.088    0          0     1.49       below
 T18    be62540   dsb_top  SIGNOFF PASS       +0.193     0        +0.088    4 tracks   0     6.53       below
+R2     5acee1a   dsb_bank release, PASS      +0.155     0        +0.088    0          0     1.49       release_notes
+R2     5acee1a   dsb_top  release, PASS      +0.193     0        +0.088    4 tracks   0     6.53       release_notes
 T19a   none      dsb_top  global route       not kept   not kept not kept  failed     n/r   6.53       boundary.rst
 T19b   none      dsb_top  flow, final report -0.375     -1.804   +0.097    6 tracks   n/r   6.53       boundary.rst
 T19c   none      dsb_top  flow, final report +0.442     0        +0.067    26 tracks  n/r   6.53       boundary.rst
@@ -274,4 +276,12 @@ partition's inputs a heavier model; they are described in ``boundary.rst``
 and were not taken into the flow. Their partitions were rebuilt with the
 changed constraints too and are not listed as runs of their own. Their hold
 column is the top's fast corner from the flow's final report.
+
+Run R2 is release 1.1, from a clean clone of commit ``5acee1a`` with the
+build folder empty, by the steps of R1 (62 minutes). Both levels were
+rebuilt with the same final DEF and netlists as B6 and T18, and both
+release sign-offs passed (31 and 33 checks) with their figures held to
+those recorded. Own checks as on B6 and T18: all pass except the boundary
+check. Its record is ``doc/release_notes.rst``, with the excerpts
+``release_dsb_bank.txt`` and ``release_dsb_top.txt``.
 

@@ -39,10 +39,12 @@ layouts. [runs/runs.rst](runs/runs.rst) lists every run.
 
 ## Status
 
-**Both levels pass the sign-off command, and every own check but one
-passes on the same layouts.** The partition (run B6) and the top (run T18)
-pass their whole sign-off in func, mbist and shift at the slow and fast
-corners, DRC and LVS included. Flat timing across the hierarchy, the
+**Release 1.1 (run R2, [doc/release_notes.rst](doc/release_notes.rst)):
+both levels pass the sign-off command with `--release`, and every own check
+but one passes on the same layouts.** The partition (run B6) and the top
+(run T18) pass their whole sign-off in func, mbist and shift at the slow and
+fast corners, DRC and LVS included, and the release run rebuilt both from a
+clean clone of commit `5acee1a` with the same layouts. Flat timing across the hierarchy, the
 correlation of the flow with sign-off, the trunk rule, IR drop,
 electromigration, utilization, scan shift, MBIST and reset on the final
 netlists, and the strict antenna deck pass on the same layouts
@@ -78,8 +80,7 @@ command); the power integrity report
 ([doc/power_integrity.rst](doc/power_integrity.rst)); planted faults of
 eleven own checks under the top's fault check; the strict antenna deck
 ([runs/antenna.rst](runs/antenna.rst)); the flat skew (run T17); release 1.0
-(run R1, [doc/release_notes.rst](doc/release_notes.rst)), on the layouts of
-B5 and T17, which this round has replaced. Also open: metal fill and
+(run R1), on the layouts of B5 and T17, which this round has replaced. Also open: metal fill and
 density, which the block leaves to the chip, ATPG, and DRC and LVS of the
 merged layout as a whole. The RTL was frozen at commit `eec321f`, with one
 later change (specification, section 8). Both levels of B6 and T18 were
