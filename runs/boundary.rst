@@ -147,19 +147,20 @@ T18 the verdict is the same as before the change:
          the budget model (weak driver 263, long wire 57, load 3), worst
          u_bank1/chip_data[19] at 16.49 times its limit
 
-Trials T19a to T19e: a heavier model and a repeater at every pin
-=================================================================
+Trials T19a to T19f: a heavier model and a repeater at every pin
+================================================================
 
 The model can be made heavier after all: ``set_driving_cell`` takes an
 input transition for its buffer, and a buffer fed a slower edge gives a
-slower one. Five trials, each built from the floorplan in a folder of its
-own on the sources of commit ``be62540`` with the changes below, put an
-``sg13g2_buf_8`` 2 um outside every switching partition pin after the top's
-first placement (520 repeaters under dont_touch; the clock pin keeps the
-trunk) and changed the partition's constraints. Their boundary checks read
-the layouts through the same extractor as sign-off, which the trials' flow
-used; T19b was read before the check's reading point changed, T19c and T19e
-after.
+slower one. Six trials were each built from the floorplan in a folder of
+their own, with the changes below. T19a to T19e, on the sources of commit
+``be62540``, put an ``sg13g2_buf_8`` 2 um outside every switching partition
+pin after the top's first placement (520 repeaters under dont_touch; the
+clock pin keeps the trunk) and changed the partition's constraints; T19f,
+on those of commit ``093b69e``, changed the partition's constraints alone.
+Their boundary checks read the layouts through the same extractor as
+sign-off, which the trials' flow used; T19b was read before the check's
+reading point changed, T19c, T19e and T19f after.
 
 .. list-table::
    :header-rows: 1
@@ -191,6 +192,10 @@ after.
      - as T19c, ``chip_data`` alone 80%
      - passes at both corners, worst 0.89x (slow) and 0.73x (fast)
      - partition +0.053 ns, top -0.571 ns (counters)
+   * - T19f
+     - as T19e, without the repeaters
+     - slow: 334 pins (weak driver 280, long wire 36, load 18), up to 9.79x
+     - partition +0.053 ns (the same partition), top +0.364 ns
 
 The 2.5 ns is the cell library's ``max_transition`` (2.5074 ns), which the
 top's sign-off holds every net to, so a model fed it bounds what any
@@ -208,7 +213,12 @@ which the routed repair's three rounds left unchanged, with the whole top
 at +1.0 ns after placement) and the output merge's read path (T19d). The partition's own
 setup fell from +0.155 to +0.053 ns, since each input's driver now takes
 longer. With the top's setup unmet in three of the four routed trials, the
-change was not taken into the flow.
+change was not taken into the flow. T19f built T19e's partition and top
+netlist again without the repeaters: the top then met setup by +0.364 ns,
+so in T19e the repeaters, which crowd the spine's west end, cost the
+counters' chain its slack, not the changed partition. Without them, even
+the heavier model leaves 334 pins outside, so nearly every pin needs a
+repeater.
 
 What stays open
 ===============

@@ -50,6 +50,7 @@ T19b   none      dsb_top  flow, final report -0.375     -1.804   +0.097    6 tra
 T19c   none      dsb_top  flow, final report +0.442     0        +0.067    26 tracks  n/r   6.53       boundary.rst
 T19d   none      dsb_top  flow, final report -0.166     -0.166   not kept  not kept   n/r   6.53       boundary.rst
 T19e   none      dsb_top  flow, final report -0.571     -2.052   +0.077    27 tracks  n/r   6.53       boundary.rst
+T19f   none      dsb_top  flow, final report +0.364     0        +0.075    19 tracks  n/r   6.53       boundary.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -272,8 +273,8 @@ timing (``views_correlation.rst``). ``make ci`` passed from a clean clone
 of this commit in 32 minutes.
 
 Trials T19a to T19e put a repeater beside every partition pin and gave the
-partition's inputs a heavier model; they are described in ``boundary.rst``
-and were not taken into the flow. Their partitions were rebuilt with the
+partition's inputs a heavier model, and T19f gave the heavier model alone;
+they are described in ``boundary.rst`` and were not taken into the flow. Their partitions were rebuilt with the
 changed constraints too and are not listed as runs of their own. Their hold
 column is the top's fast corner from the flow's final report.
 

@@ -57,8 +57,9 @@ netlists, and the strict antenna deck pass on the same layouts
   [runs/boundary.rst](runs/boundary.rst)); flat timing, which times the real
   drivers, passes. Trials with a repeater beside every partition pin and a
   model fed 2.5 ns met the model at every pin (T19e), but the top's setup
-  then failed in three of four routed trials, so they were not taken into
-  the flow.
+  then failed in three of four routed trials, and met again once the
+  repeaters were taken out (T19f), so the change was not taken into the
+  flow.
 
 Closed in this round: the correlation of the flow with sign-off. Every
 routed extraction of the flow, its views and the hand-off SPEF files are now
