@@ -227,8 +227,9 @@ The partition's input model and the top's real drive do not agree on
 T18, and the item stays in ``signoff/pending``. Trial T19e shows a way to
 close it within the sign-off command's rules: the model fed 2.5 ns, 80% of
 the period for ``chip_data``, and a repeater beside every partition pin. What
-it needs first is a top whose setup does not depend on the draw: the
-counters' increment chain and the output merge's read path have to meet
-their timing with the repeaters in the spine before the change can be
-signed off. The same paths, timed flat across both levels, are judged by
+it needs first is room for the repeaters in the spine: with them, the
+counters' increment chain and the output merge's read path missed setup in
+three of four trials, and without them (T19f) the same top met it. The
+change can be signed off once those paths meet their timing with the
+repeaters in place. The same paths, timed flat across both levels, are judged by
 the project's own ``make flat-timing``, which passes on B6 and T18.
