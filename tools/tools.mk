@@ -23,6 +23,8 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold \
 # ----------------------------------------------------------------------------
 PNR            := laypnr
 PNR_CMD         = $(PNR) -exit -no_splash -threads $(THREADS)
+# laypnr's own settings, read by every stage that repairs
+export PNR_SETTINGS := $(abspath tools/pnr_settings.tcl)
 
 # Opens, dead ends and rings of the routed wiring, returns the fault count
 WIRING_CHECK   := check_wiring -verbose
