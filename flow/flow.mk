@@ -66,7 +66,7 @@ STAGE_ENV       = BUILD_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) 
 STAMP           = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
                   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 # A stage script, the block's settings and the shared files it sources
-STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/extract.tcl \
+STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/extract.tcl $(PNR_SETTINGS) \
                   $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o '[a-z_]*/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
 
 .PHONY: FORCE

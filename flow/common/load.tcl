@@ -45,9 +45,37 @@ proc read_timing {corner} {
   }
 }
 
-proc set_parasitics {} {
+# A level whose setup.tcl gives ::estimate_capacitance reads the signal
+# wires of placement estimates at that many times the platform's
+# capacitance, and at each corner further by the corner's capacitance scale
+# below, as sign-off reads its extraction. The factor is the level's routed
+# nominal extraction over its placement estimate, net by net
+# (runs/correlation.rst, section Estimates before routing). Clock wires and
+# the layers of global-route estimates keep the platform's values, which
+# the clock balance and the margins before routing were measured on.
+proc set_parasitics {{corners {}}} {
   source $::platform/setRC.tcl
+  if {[info exists ::estimate_capacitance]} {
+    scale_signal_estimate $corners
+  }
   set_routing_layers -signal $::signal_layers
+}
+
+proc scale_signal_estimate {corners} {
+  set stream [open $::platform/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} \
+          $text -> resistance capacitance]} {
+    error "no set_wire_rc -signal line in $::platform/setRC.tcl"
+  }
+  # A session of one corner has no corner of that name
+  foreach corner $corners {
+    set selector [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    set scaled [expr {$capacitance * $::estimate_capacitance * $::capacitance_scale($corner)}]
+    set_wire_rc -signal {*}$selector -resistance $resistance -capacitance $scaled
+    puts "estimates: signal wires at $scaled pF/um at the $corner corner"
+  }
 }
 
 # Sign-off extracts once with the kit's nominal rules and scales the
@@ -116,7 +144,7 @@ proc open_stage {stage {corner slow}} {
   if {$stage in {clock eco}} {
     set_propagated_clock [all_clocks]
   }
-  set_parasitics
+  set_parasitics $corner
 }
 
 proc save_stage {stage} {
@@ -221,12 +249,15 @@ proc open_stage_scenes {stage} {
   }
   read_db $::build_dir/$stage.odb
   read_modes
+  # The place-and-route tool's own settings for its repairs, kept with
+  # its commands (tools/)
+  source $::env(PNR_SETTINGS)
   foreach mode $::modes {
     foreach corner $::timing_corners {
       define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
     }
   }
-  set_parasitics
+  set_parasitics $::timing_corners
 }
 
 proc report_scenes {stage} {

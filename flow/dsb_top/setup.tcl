@@ -122,8 +122,18 @@ set ::leaf_tolerance  0.15
 set ::hold_margin     0.10
 
 # Placement estimates read the long spine wires up to 1.75 ns better than
-# their extraction, so repair before routing keeps this much in hand
+# their extraction at the platform's values, so repair before routing
+# keeps this much in hand. With the scaled estimate below, global-route
+# estimates still read nets of over 200 um 1.25 to 1.41 times lighter than
+# extraction (trial run T21), so the margin stays.
 set ::setup_margin    0.8
+
+# Routed nominal extraction over the placement estimate of the same layout,
+# signal nets of over 200 um: 1.42 to 1.47 times at the slow corner (trial
+# run T20), 1.28 over the corner's 1.12. The placement estimate takes it,
+# so that the merge's read path across the spine is repaired before
+# routing: it read 0.83 ns of slack on the estimate and -0.28 ns routed.
+set ::estimate_capacitance 1.28
 
 # ----------------------------------------------------------------------------
 # Post-route repair
@@ -143,6 +153,11 @@ set ::eco_hold_margin  0.08
 # ----------------------------------------------------------------------------
 set ::dont_use        {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dlygate* sg13g2_fill_* sg13g2_decap_*}
 set ::place_density   0.82
+# Percent of cell area that the repairs may spend for 1 % of the period.
+# At the tool's default they stopped with 12.5 % of the top's area free
+# and the counters' increment chain 0.57 ns short (trial run T19e); the
+# top's area does not bind it
+set ::speed_price     10
 set ::electrical_margin 10
 set ::scan_stitched   1
 set ::scan_first      16
