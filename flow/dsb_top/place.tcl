@@ -7,6 +7,7 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/tracks.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/dsb_top/scan.tcl
+source $::env(FLOW_DIR)/dsb_top/boundary.tcl
 
 open_stage_scenes pdn
 set_dont_use $::dont_use
@@ -22,6 +23,8 @@ global_placement -timing_driven -routability_driven -density $::place_density
 # ----------------------------------------------------------------------------
 stitch_top_chains $::scan_first $::scan_count $::scan_columns $::build_dir/scan_chains.txt
 remove_idle_ties
+# A repeater beside every switching partition pin, before any repair
+add_boundary_repeaters
 detailed_placement
 estimate_parasitics -placement
 

@@ -158,6 +158,14 @@ set ::place_density   0.82
 # and the counters' increment chain 0.57 ns short (trial run T19e); the
 # top's area does not bind it
 set ::speed_price     10
+
+# Repeater at each switching partition pin (boundary.tcl), its distance
+# outside the partition's edge, and how far a row may lie from that point
+set ::repeater_cell      sg13g2_buf_8
+set ::repeater_clearance 2.0
+set ::repeater_reach     20.0
+# The clock pin is reached by the trunk, not by a repeater
+set ::repeater_skip_pins {clk}
 set ::electrical_margin 10
 set ::scan_stitched   1
 set ::scan_first      16
