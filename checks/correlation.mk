@@ -60,3 +60,29 @@ correlation-bad:
 	$(call CORRELATION_RUN,dsb_bank,$(CORRELATION_BAD)/dsb_bank,$(CORRELATION_BAD)/out) \
 	if [ $$failed -eq 1 ]; then echo "PASS  correlation-bad: a level without parasitics failed"; \
 	else echo "FAIL  correlation-bad: a level without parasitics passed"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Estimates before routing against the routed extraction
+# ----------------------------------------------------------------------------
+# On the build's final layouts: placement and global-route estimates of
+# every signal net's wire capacitance against the extraction that sign-off
+# makes of the same wires. A report: it measures what a level's
+# ::estimate_capacitance takes, and fails only where it cannot run.
+ESTIMATES_OUT       ?= $(CHECK_OUT)/estimates
+
+.PHONY: estimate-correlation
+
+estimate-correlation: CHECK_THREADS := 4
+
+estimate-correlation:
+	@mkdir -p $(ESTIMATES_OUT)
+	@rm -f $(ESTIMATES_OUT)/*.log $(ESTIMATES_OUT)/*.txt
+	@failed=0; \
+	for level in $(CORRELATION_LEVELS); do \
+	  env BLOCK=$$level BUILD_DIR=$(BUILD)/$$level FLOW_DIR=$(FLOW_DIR) \
+	    SDC_FILES="$(BUILD)/$$level/func.sdc" OUT_FILE=$(ESTIMATES_OUT)/$$level.txt \
+	    timeout $(PHYS_TIMEOUT) $(FLAT_TIMER) scripts/compare_estimates.tcl > $(ESTIMATES_OUT)/$$level.log 2>&1; \
+	  grep -h "^DONE  estimates" $(ESTIMATES_OUT)/$$level.log \
+	    || { echo "FAIL  estimates $$level: no result, see $(ESTIMATES_OUT)/$$level.log"; failed=1; }; \
+	done; \
+	exit $$failed
