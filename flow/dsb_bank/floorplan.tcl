@@ -35,11 +35,11 @@ foreach entry $::macro_column {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from cell area
+# Outline
 # ----------------------------------------------------------------------------
-# The height is held by the macro column and the port band above it, so
-# only the width follows the synthesized area. Flops count at their scan
-# twins' size.
+# The height is held by the macro column and the port band above it, and
+# the width was derived from the synthesized area at RTL freeze. Flops
+# count at their scan twins' size.
 set core_bottom [snap_up $::core_margin $::row_height]
 set core_height [snap_down [expr {$::die_height - 2 * $core_bottom}] $::row_height]
 if {$column_height + $::macro_halo > $core_height} {
@@ -56,9 +56,14 @@ foreach entry $::macro_column {
 }
 set core_width [snap_up [expr {($cell_area / $::utilization + $halo_area) / $core_height}] $::site_width]
 set core_width [expr {max($core_width, [snap_up [expr {$column_width + 2 * $::macro_halo + $::min_lane_width}] $::site_width])}]
-set die_width  [expr {$core_width + 2 * $::core_margin}]
-puts [format "outline: cells %.0f um2, macro halos %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $halo_area $core_width $core_height $die_width $::die_height]
+# The outline was fixed at RTL freeze (::die_width): the width that the
+# cell area asks for is reported, and the utilization at the fixed width.
+set area_width [expr {$core_width + 2 * $::core_margin}]
+set die_width  $::die_width
+set core_width [expr {$die_width - 2 * $::core_margin}]
+puts [format "outline: cells %.0f um2, macro halos %.0f um2, width %.2f um at %.0f%%, fixed die %.2f x %.2f um, utilization %.2f%%" \
+  $cell_area $halo_area $area_width [expr {100 * $::utilization}] $die_width $::die_height \
+  [expr {100 * $cell_area / ($core_width * $core_height - $halo_area)}]]
 
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $::die_height] \

@@ -12,6 +12,11 @@ set ::block_views     {}
 # ----------------------------------------------------------------------------
 set ::utilization     0.62
 set ::die_height      1100.0
+# Width fixed at RTL freeze (specification, section 8): constraint changes
+# after it resynthesize the partition, and its area must not move the
+# outline, which the top and the locked limits hold (run B7 grew it by one
+# site, 1358.40 um, and failed the die area goal)
+set ::die_width       1357.92
 set ::core_margin     4.8
 set ::macro_halo      10.0
 set ::pin_channel     105.0
