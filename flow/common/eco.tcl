@@ -70,3 +70,81 @@ proc unroute_changed_nets {places} {
   }
   puts "eco: [dict size $nets] nets routed again"
 }
+
+# ----------------------------------------------------------------------------
+# Electrical limits on a routed reading
+# ----------------------------------------------------------------------------
+# Next stronger cell of the same function: sg13g2_buf_2 to sg13g2_buf_4
+proc stronger_cell {name} {
+  if {![regexp {^(.*_)(\d+)$} $name -> stem size]} {
+    return ""
+  }
+  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
+    if {[get_lib_cells -quiet */$stem$next] ne ""} {
+      return $stem$next
+    }
+  }
+  return ""
+}
+
+# Each driver of a net that a report of violators names (a driver for
+# capacitance, a load for slew) is replaced by its next stronger size
+proc upsize_electrical_drivers {text} {
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "upsize_electrical_drivers: no pin $name"
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set instance [get_full_name [get_cells -of_objects $driver]]
+      if {$instance ni $drivers} {
+        lappend drivers $instance
+      }
+    }
+  }
+  if {[llength $drivers] == 0} {
+    error "upsize_electrical_drivers: violators reported but none parsed"
+  }
+  foreach instance $drivers {
+    set master [get_property [get_cells $instance] ref_name]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "electrical: $instance ($master) has no stronger size"
+      continue
+    }
+    replace_cell $instance $stronger
+    puts "electrical: $instance $master to $stronger"
+  }
+}
+
+# The slew and capacitance limits on the session's present reading:
+# each round upsizes the drivers of the nets that it names, until the
+# reading meets every limit or the rounds run out. Reports go to
+# STAGE.electrical.before.rpt and STAGE.electrical.after.rpt.
+proc upsize_electrical {stage rounds} {
+  set before $::report_dir/$stage.electrical.before.rpt
+  report_check_types -max_slew -max_capacitance -violators > $before
+  set stream [open $before]
+  set text [read $stream]
+  close $stream
+  set misses [regexp {VIOLATED} $text]
+  set round 0
+  while {$misses && $round < $rounds} {
+    upsize_electrical_drivers $text
+    incr round
+    set after $::report_dir/$stage.electrical.after.rpt
+    report_check_types -max_slew -max_capacitance -violators > $after
+    set stream [open $after]
+    set text [read $stream]
+    close $stream
+    set misses [regexp {VIOLATED} $text]
+  }
+  if {$misses} {
+    puts "electrical: limits still broken after $round rounds, see $after"
+  }
+  return $round
+}

@@ -87,6 +87,9 @@ set ::routed_setup_margin 0.10
 # corner is read with the slow capacitance, which sign-off reads 24%
 # lighter, so ends keep 0.05 ns
 set ::routed_hold_margin 0.05
+# Rounds of driver upsizing against the slew and capacitance limits on the
+# routed reading (detail.tcl)
+set ::electrical_rounds 4
 
 # ----------------------------------------------------------------------------
 # Placement and scan

@@ -7,53 +7,6 @@ source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/dsb_top/trunk.tcl
 
-# Next stronger cell of the same function: sg13g2_buf_2 to sg13g2_buf_4
-proc stronger_cell {name} {
-  if {![regexp {^(.*_)(\d+)$} $name -> stem size]} {
-    return ""
-  }
-  for {set next [expr {$size * 2}]} {$next <= 16} {set next [expr {$next * 2}]} {
-    if {[get_lib_cells -quiet */$stem$next] ne ""} {
-      return $stem$next
-    }
-  }
-  return ""
-}
-
-# Each driver of a net that a report of violators names (a driver for
-# capacitance, a load for slew) is replaced by its next stronger size
-proc upsize_electrical_drivers {text} {
-  set drivers {}
-  foreach line [split $text \n] {
-    if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      error "upsize_electrical_drivers: no pin $name"
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-      set instance [get_full_name [get_cells -of_objects $driver]]
-      if {$instance ni $drivers} {
-        lappend drivers $instance
-      }
-    }
-  }
-  if {[llength $drivers] == 0} {
-    error "upsize_electrical_drivers: violators reported but none parsed"
-  }
-  foreach instance $drivers {
-    set master [get_property [get_cells $instance] ref_name]
-    set stronger [stronger_cell $master]
-    if {$stronger eq ""} {
-      puts "electrical: $instance ($master) has no stronger size"
-      continue
-    }
-    replace_cell $instance $stronger
-    puts "electrical: $instance $master to $stronger"
-  }
-}
-
 set ::clock_tree_built 1
 set ::electrical_rounds 4
 set ::correlated_setup_margin 0.05
@@ -75,30 +28,13 @@ global_route -start_incremental
 # limits and the timing repair below are judged on sign-off's reading.
 extract_routed slow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::report_dir/repair.limits.before.rpt
-report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.before.rpt
-set stream [open $::report_dir/repair.electrical.before.rpt]
-set electrical_text [read $stream]
-close $stream
-set electrical_misses [regexp {VIOLATED} $electrical_text]
 
 # Electrical repair also buffers nets ahead of reset pins against noise,
 # which once took the banks' reset 3.6 ns late at the slow corner. Where a
 # slew or capacitance limit is broken, the net's driver is made stronger
 # instead, which changes no net, a size at a time until that reading
 # meets every limit (run T10: one size left a long wire at 2.735 ns).
-set rounds 0
-while {$electrical_misses && $rounds < $::electrical_rounds} {
-  upsize_electrical_drivers $electrical_text
-  incr rounds
-  report_check_types -max_slew -max_capacitance -violators > $::report_dir/repair.electrical.after.rpt
-  set stream [open $::report_dir/repair.electrical.after.rpt]
-  set electrical_text [read $stream]
-  close $stream
-  set electrical_misses [regexp {VIOLATED} $electrical_text]
-}
-if {$electrical_misses} {
-  puts "electrical: limits still broken after $rounds rounds, see $::report_dir/repair.electrical.after.rpt"
-}
+upsize_electrical repair $::electrical_rounds
 extract_routed
 report_scenes repair.before
 
