@@ -88,7 +88,12 @@ proc stronger_cell {name} {
 }
 
 # Each driver of a net that a report of violators names (a driver for
-# capacitance, a load for slew) is replaced by its next stronger size
+# capacitance, a load for slew) is replaced by its next stronger size. A
+# driver that has none, such as sg13g2_a22oi_1 (run B8: 2.548 ns of slew
+# on a wire of 291 um), gets a buffer at its own place that drives the
+# net's loads, so that it drives only the short wire to that buffer.
+set ::electrical_buffer sg13g2_buf_4
+
 proc upsize_electrical_drivers {text} {
   set drivers {}
   foreach line [split $text \n] {
@@ -99,25 +104,32 @@ proc upsize_electrical_drivers {text} {
     if {$pin eq ""} {
       error "upsize_electrical_drivers: no pin $name"
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
       set instance [get_full_name [get_cells -of_objects $driver]]
-      if {$instance ni $drivers} {
-        lappend drivers $instance
+      if {![dict exists $drivers $instance]} {
+        dict set drivers $instance [get_full_name $net]
       }
     }
   }
-  if {[llength $drivers] == 0} {
+  if {[dict size $drivers] == 0} {
     error "upsize_electrical_drivers: violators reported but none parsed"
   }
-  foreach instance $drivers {
+  set block [ord::get_db_block]
+  dict for {instance net} $drivers {
     set master [get_property [get_cells $instance] ref_name]
     set stronger [stronger_cell $master]
-    if {$stronger eq ""} {
-      puts "electrical: $instance ($master) has no stronger size"
+    if {$stronger ne ""} {
+      replace_cell $instance $stronger
+      puts "electrical: $instance $master to $stronger"
       continue
     }
-    replace_cell $instance $stronger
-    puts "electrical: $instance $master to $stronger"
+    set box [[$block findInst $instance] getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    insert_buffer -buffer_cell $::electrical_buffer -net $net -location [list $x $y] \
+                  -buffer_name electrical_buffer -net_name electrical_net
+    puts "electrical: $instance ($master) has no stronger size, an $::electrical_buffer at its place now drives its net $net"
   }
 }
 
