@@ -65,8 +65,10 @@ STAGE_ENV       = BUILD_DIR=$(BUILD)/$* FLOW_DIR=$(FLOW_DIR) THREADS=$(THREADS) 
 # nothing that is unchanged, while an edited file rebuilds what follows it.
 STAMP           = mkdir -p $(@D) && sha256sum $(filter-out FORCE,$^) > $@.new && \
                   { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
-# A stage script, the block's settings and the shared files it sources
+# A stage script, the block's settings, the shared files it sources and
+# the views of the partitions that it holds, whose timing every stage reads
 STAGE_INPUTS    = $(FLOW_DIR)/$(1)/$(2).tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_DIR)/common/extract.tcl $(PNR_SETTINGS) \
+                  $($(1)_DEPS) \
                   $(addprefix $(FLOW_DIR)/,$(sort $(shell grep -o '[a-z_]*/[a-z_]*\.tcl' $(FLOW_DIR)/$(1)/$(2).tcl)))
 
 .PHONY: FORCE
