@@ -256,7 +256,7 @@ balance_top_tree $tap_net $centre_net $banks
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
-repair_timing -setup -setup_margin $::setup_margin
+repair_timing -setup -setup_margin $::clock_setup_margin
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose

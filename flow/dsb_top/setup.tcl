@@ -127,6 +127,14 @@ set ::hold_margin     0.10
 # estimates still read nets of over 200 um 1.25 to 1.41 times lighter than
 # extraction (trial run T21), so the margin stays.
 set ::setup_margin    0.8
+# The clock stage repairs on the placement estimate, which reads long nets
+# at the routed extraction's capacitance (level's factor 1.28 against a
+# measured 1.30), with a spread of 16% on the heaviest tenth (runs T24 and
+# T25, correlation.rst run C4): about 0.3 ns on a path of the period, and
+# 0.1 ns more in hand. At 0.8 ns there, its repair grew the top's cell area
+# by 12.5% and filled the spine to 93-98% (run T25b), and global route
+# failed in the west channel where the spine's cells spilled over.
+set ::clock_setup_margin 0.4
 
 # Routed nominal extraction over the placement estimate of the same layout,
 # signal nets of over 200 um: 1.42 to 1.47 times at the slow corner (trial
