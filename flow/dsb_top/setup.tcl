@@ -129,11 +129,13 @@ set ::hold_margin     0.10
 set ::setup_margin    0.8
 # The clock stage repairs on the placement estimate, which reads long nets
 # at the routed extraction's capacitance (level's factor 1.28 against a
-# measured 1.30), with a spread of 16% on the heaviest tenth (runs T24 and
-# T25, correlation.rst run C4): about 0.3 ns on a path of the period, and
-# 0.1 ns more in hand. At 0.8 ns there, its repair grew the top's cell area
-# by 12.5% and filled the spine to 93-98% (run T25b), and global route
-# failed in the west channel where the spine's cells spilled over.
+# measured 1.30), 15 to 20% light on the heaviest tenth (run T24,
+# correlation.rst run C4): from about 0.05 ns to 0.6 ns on a path of the
+# period, by how many such nets it has. The margin is an allowance within
+# that range, not a residual measured on paths. At 0.8 ns there, its repair
+# grew the top's cell area by 12.5% and filled the spine to 93-98% (trial
+# run T25b), and global route failed in the west channel where the spine's
+# cells spilled over (run T25).
 set ::clock_setup_margin 0.4
 
 # Routed nominal extraction over the placement estimate of the same layout,
