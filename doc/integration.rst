@@ -431,17 +431,21 @@ port B of the previous-window history of ``u_bank2``.
 11. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B6 and T18), and
-flat timing across the hierarchy passes. The items below are open or not
-covered.
+Both levels pass the sign-off command in every mode (runs B9 and T26), and
+flat timing across the hierarchy and the boundary check pass. The items
+below are open or not covered.
 
 =============================== ===============================================================
 Item                            State
 =============================== ===============================================================
-partition input model           the partition's constraints drive every input with
-                                ``sg13g2_buf_4`` at about 0.06 ns of transition, while the
-                                top drives them through shared spine nets at up to 1.33 ns
-                                (run T18); flat timing, which times the real drivers, passes
+partition input model           met: every input is timed behind ``sg13g2_buf_4`` fed 2.5 ns,
+                                and the top drives each switching partition pin through an
+                                ``sg13g2_buf_8`` 2 um outside it (run T26, 524 of 524 pins
+                                within the model); a top that reuses the partition needs
+                                the same repeaters
+figures of this document        clock arrivals, supply taps, power and scan chains were read
+                                on runs B6 and T18 and not again on B9 and T26, unless a
+                                table names those runs
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
 hand-off views                  the views are held to a rebuild by the sign-off command

@@ -220,16 +220,112 @@ counters' chain its slack, not the changed partition. Without them, even
 the heavier model leaves 334 pins outside, so nearly every pin needs a
 repeater.
 
-What stays open
-===============
+Trials T20 and T21: why the repeaters cost the top its setup
+=============================================================
 
-The partition's input model and the top's real drive do not agree on
-T18, and the item stays in ``signoff/pending``. Trial T19e shows a way to
-close it within the sign-off command's rules: the model fed 2.5 ns, 80% of
-the period for ``chip_data``, and a repeater beside every partition pin. What
-it needs first is room for the repeaters in the spine: with them, the
-counters' increment chain and the output merge's read path missed setup in
-three of four trials, and without them (T19f) the same top met it. The
-change can be signed off once those paths meet their timing with the
-repeaters in place. The same paths, timed flat across both levels, are judged by
-the project's own ``make flat-timing``, which passes on B6 and T18.
+Both trials built T19e's partition (the model fed 2.5 ns, 65% of the
+period for the inputs and 80% for ``chip_data``) and a top with a repeater
+beside every switching partition pin, each change judged on the paths that
+had failed.
+
+T19e's counters chain (``u_counters.increment[8]`` to
+``u_counters.gen_counter[2].value[10]``, 20 gates of drive 1 at the spine's
+west end) read +1.0 ns after placement and -0.571 ns routed, and the routed
+repair's three rounds left every cell of it as it was. The repair's log gave
+the reason: its price of slack in area stopped it with 12.5% of the top's
+cell area free. T20 raised that price for the top (``::speed_price`` in
+the top's settings, ``tools/README.rst``). The counters then met timing,
+and the output merge's read path (``u_merge.gen_fifo[6].occupied`` to
+``u_merge.push_data[18]``) failed at -0.275 ns.
+
+That path runs across the spine, from x = 1,074 um through cells at 681,
+1,043 and 1,827 um to its register at 2,664 um. On T20's final placement
+the placement estimate read it at +0.833 ns and the routed extraction at
+-0.275 ns: its two long nets, behind an ``sg13g2_a22oi_1`` and an
+``sg13g2_nand3_1``, read 70 and 74 fF on the estimate and 105 and 114 fF
+routed. Over every signal net of that layout the routed extraction read
+1.42 to 1.47 times the placement estimate's wire capacitance on nets of
+over 200 um at the slow corner (``correlation.rst``, section Estimates
+before routing). T21 gave the top's placement estimate 1.28 times the
+platform's signal wire capacitance, times the corner's capacitance scale,
+so that the repairs before routing see those nets as routing makes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 30 28
+
+   * - Trial
+     - Change on T19e
+     - Boundary check
+     - Setup, flow's final reading
+   * - T20
+     - top repairs at 10% of area for 1% of the period
+     - not run
+     - top -0.275 ns (output merge), partition +0.053 ns
+   * - T21
+     - as T20, placement estimate scaled 1.28
+     - passes at both corners, worst 0.94x (slow) and 0.74x (fast)
+     - top +0.090 ns (output merge), hold +0.072 ns
+
+T21 ran its top at 7 threads and again at 8 (T21b), with the same final
+DEF. Its global route left 112 tracks over on 112 gcell edges, against 4 on
+T18, which detailed routing resolved with no violation.
+
+Runs B7 to B9 and T24 to T26: the item closed
+=============================================
+
+The changes of T21 were taken into the flow (commits ``19b9607`` and
+``7f37934``), and ``make all THREADS=8`` rebuilt both levels from them
+(run B7 for the partition, T22 for the top): the partition gave the same
+final DEF as T20's, and the top the same as T21's. B7's whole sign-off
+failed its die area goal alone (1,494,200 um2 against 1,493,712): the
+partition's floorplan took its width from the synthesized area, which the
+changed constraints had grown by one site. The outline is now held at its
+frozen width (commit ``9be14fd``), and runs B8 and T24 rebuilt both levels
+with it. T22's sign-off was stopped once B7 failed.
+
+B8's sign-off failed on two pins over the slew limit inside the partition,
+which the routed electrical repair of run B9 mends; T24's boundary check
+passed (worst 0.89 of a limit at the slow corner), but its sign-off was cut
+off before it ended. On B9's views the top's clock stage filled the spine
+and global route failed (T25); with the clock stage's margin set from the
+measured spread of its estimate, the top of run T26 routed (``runs.rst``,
+``correlation.rst``). Both B9 and T26 passed their whole sign-off.
+
+On T26 the check reads (the partition's transition at its first cells,
+against the model's there):
+
+.. code-block:: text
+
+   PASS  boundary func slow_1p08V_125C: 524 pins on 4 partitions within the
+         budget model (transition load timing), worst u_bank3/cfg_step[1] at
+         0.96 times its limit
+   PASS  boundary func fast_1p32V_m40C: 524 pins on 4 partitions within the
+         budget model (transition), worst u_bank2/clk at 0.75 times its limit
+   PASS  boundary: both corners within the budget model
+
+By input group at the slow corner (ns; used is the arrival after the
+partitions' mean clock, against 4.959 ns at 65% and 6.104 ns at 80%):
+
+============  ==========  ===============  ==========
+Inputs        Used, most  Transition, top  Model
+============  ==========  ===============  ==========
+cfg_*         4.746       0.091 at most    0.133-0.157
+bist_*        4.019       0.082 at most    0.129-0.151
+chip_data     4.963       0.079 at most    0.129-0.153
+chip_index    3.118       0.133 at most    0.136-0.242
+chip_valid    2.465       0.089            0.153
+============  ==========  ===============  ==========
+
+Every output stays within its model: at most 34.7 of its 250 fF, a
+transition of at most 0.17 of the model's, and at most 29% of its time
+budget. The configuration inputs use up to 96% of their budget (the
+``cfg_step[1]`` inputs of the two east partitions, 4.746 ns against 4.959
+ns); this is the item's smallest margin, 0.21 ns. The chip data, whose
+budget T19e's 5.75 ns set, arrive by 4.96 ns on this layout.
+
+What the change cost: 520 ``sg13g2_buf_8`` repeaters in the spine, and a
+global route of T26 with 95 tracks over on 95 gcell edges (T18: 4), which
+detailed routing resolved with no violation. The top's placed utilization
+rose from 64.2% (T18) to 68.9%, within the 66% +- 4 of its target. The
+sign-off figures of B9 and T26 are in ``runs.rst``.

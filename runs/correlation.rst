@@ -263,3 +263,122 @@ As in C1 and C2, only func at the slow corner and setup were compared. The
 fast corner and hold use the same extraction with the fast scale, which
 the views' comparison (``views_correlation.rst``) reads within 0.06 ns of
 flat timing at both corners.
+
+=====================================
+Run C4: estimates before routing
+=====================================
+
+Runs C1 to C3 compared routed extractions. The repairs before routing
+judge the placement estimate (placement and clock stages) and the
+global-route estimate (global route stage), which the setup margin of 0.8
+ns before routing at the top was set to cover. ``make
+estimate-correlation`` (``scripts/compare_estimates.tcl``) reads a level's
+final database, estimates every signal net's wire capacitance as
+placement and as global route do, at the platform's values, and extracts
+the routed wires as sign-off does, at the slow corner. It writes the ratio
+of extraction over estimate by the net's half-perimeter span, in total and
+as median with 10% and 90% points.
+
+Cause
+-----
+
+On trial T20's top (``boundary.rst``) the output merge's read path read
++0.833 ns on the placement estimate of its final placement and -0.275 ns on
+the routed extraction, with the same cells in the same places; its two long
+nets read 70 and 74 fF estimated and 105 and 114 fF routed. A first
+comparison on that layout (the same method, not yet scripted) read the
+routed wire capacitance of nets over 200 um at 1.42 to 1.47 times the
+placement estimate at the slow corner, 1.29 on nets of 50 to 100 um. At the
+corner's capacitance scale of 1.12, that is 1.27 to 1.31 times the
+platform's nominal value. The estimate takes every net on a Steiner tree at
+the platform's per-micron value; the router's detours and the coupling to
+the spine's dense wiring it does not see.
+
+Fix
+---
+
+A level's ``::estimate_capacitance`` scales the platform's signal wire
+capacitance in its placement estimates, at each corner times that corner's
+capacitance scale (``set_parasitics`` in ``flow/common/load.tcl``). The
+top takes 1.28; the partition, whose own margins were met, takes none. Clock
+wires and the layer values of global-route estimates stay as they are,
+since the clock balance (``::balance_routed_drift``) was measured with
+them.
+
+Result on T26
+-------------
+
+Runs T24 and T26 were built with the scaled estimate. The script's verdicts
+on T26, against the platform's values:
+
+.. code-block:: text
+
+   DONE  estimates dsb_top: nets over 200 um read 1.467 times their placement
+         estimate at the slow corner, 1.310 over its scale (level takes 1.28)
+   DONE  estimates dsb_bank: nets over 200 um read 1.094 times their placement
+         estimate at the slow corner, 0.977 over its scale (level takes 1.0)
+
+============  ===========  ======  =======  =======  =======  =======
+Estimate      Span (um)    Nets    Total    Median   10%      90%
+============  ===========  ======  =======  =======  =======  =======
+placement     0-50         5734    1.229    1.221    0.868    1.595
+placement     50-100       1371    1.286    1.286    0.989    1.571
+placement     100-200      495     1.371    1.365    1.056    1.640
+placement     200-500      525     1.432    1.462    1.141    1.648
+placement     500-1000     378     1.484    1.548    1.187    1.695
+placement     over 1000    97      1.477    1.531    1.180    1.721
+global route  0-50         6217    0.964    0.973    0.715    1.227
+global route  50-100       1828    1.017    1.013    0.831    1.304
+global route  100-200      578     1.124    1.089    0.882    1.609
+global route  200-500      564     1.410    1.529    1.009    1.952
+global route  500-1000     404     1.329    1.426    0.926    1.945
+global route  over 1000    102     1.302    1.315    0.976    1.765
+============  ===========  ======  =======  =======  =======  =======
+
+T24 read 1.458 (1.302 over the scale), and the total of every row of its
+table lay within 0.05 of this one; its build folder was not kept, since its
+sign-off did not end (``runs.rst``).
+
+The placement estimate leaves 1,093 nets of this layout without wire. On
+T21's placement every such net (1,194 of 1,194) was one that no timed path
+of the func mode crosses, so they do not bear on its timing and are left
+out of the ratios. The partition's long nets read within 2% of the
+platform's estimate at the nominal rules, so only the top's spine reads
+heavy, and only the top is scaled.
+
+With the scale, the output merge's read path still read about +1.2 to +1.3
+ns after the clock tree in T20, T21 and T24, and +0.090 ns (T21) and +0.88
+ns (T24) routed, where T20 had read -0.275 ns. The estimate therefore does
+not yet read that path as routing makes it: on T21 its worst stage was an
+``sg13g2_nand4_1`` at 1.47 ns into a long net, which no repair resized. The
+long nets of the global-route estimate read 1.25 to 1.47 times lighter than
+extraction, with a wide spread (10% to 90%: 0.82 to 1.99), so one factor
+does not fit it; it is left unscaled, and the 0.8 ns margin of the global
+route stage's repair stays. A trial that buffered every net over 300 um
+before routing (T23, ``runs.rst``) added 2,081 buffers and failed global
+route.
+
+Margin of the clock stage
+-------------------------
+
+The clock stage's repair judges the scaled placement estimate, whose long
+nets read 1.310 over the corner's scale against the level's 1.28 (2% light
+in total), and 15 to 20% light on the heaviest tenth (90% points of 1.648
+to 1.721 over 1.12 x 1.28). A path of the whole period whose wires take
+0.4 of its delay would read about 0.05 ns late on nets at the total ratio
+and up to 0.6 ns late if every net of it were of that heaviest tenth. The
+clock stage keeps 0.4 ns (``::clock_setup_margin``, commit ``ea30d07``),
+an allowance chosen within that range, not a residual measured on paths;
+the routed repair, judged on sign-off's extraction, takes what is left.
+At the 0.8 ns that the stage had kept before, which also covered the
+estimate's whole difference from routing before the scale, its repair
+grew the top's cells by 12.5% and global route failed (runs T25 to T25b,
+``runs.rst``). T26, at 0.4 ns, read +0.301 ns at its final report.
+
+Unchecked
+---------
+
+The factor 1.28 came from T20's layout; T21's reads 1.33, T24's 1.30 and
+T26's 1.31 against it, and no further build was made to close that gap.
+The clock stage's margin of 0.4 ns was not measured on paths. Hold and the
+fast corner were not compared.

@@ -51,6 +51,18 @@ T19c   none      dsb_top  flow, final report +0.442     0        +0.067    26 tr
 T19d   none      dsb_top  flow, final report -0.166     -0.166   not kept  not kept   n/r   6.53       boundary.rst
 T19e   none      dsb_top  flow, final report -0.571     -2.052   +0.077    27 tracks  n/r   6.53       boundary.rst
 T19f   none      dsb_top  flow, final report +0.364     0        +0.075    19 tracks  n/r   6.53       boundary.rst
+T20    none      dsb_top  flow, final report -0.275     -0.551   +0.079    6 tracks   n/r   6.53       boundary.rst
+T21    none      dsb_top  flow, final report +0.090     0        +0.072    112 tracks n/r   6.53       boundary.rst
+B7     7f37934   dsb_bank SIGNOFF FAIL       +0.053     0        +0.080    189 tracks 0     1.49       below
+T22    7f37934   dsb_top  flow, final report +0.090     0        +0.072    112 tracks n/r   6.53       below
+T23    none      dsb_top  global route       not kept   not kept not kept  failed     n/r   6.53       below
+B8     9be14fd   dsb_bank SIGNOFF FAIL       +0.105     0        +0.097    4 tracks   0     1.49       below
+T24    9be14fd   dsb_top  sign-off, cut off  +0.428     0        +0.081    89 tracks  n/r   6.53       below
+B9     83936e4   dsb_bank SIGNOFF PASS       +0.105     0        +0.097    4 tracks   0     1.49       below
+T25    83936e4   dsb_top  global route       not kept   not kept not kept  failed     n/r   6.53       below
+T25a   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       below
+T25b   none      dsb_top  global route       -0.071     -0.071   +0.093    failed     n/r   6.53       below
+T26    faa1cec   dsb_top  SIGNOFF PASS       +0.302     0        +0.074    95 tracks  0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -286,3 +298,98 @@ those recorded. Own checks as on B6 and T18: all pass except the boundary
 check. Its record is ``doc/release_notes.rst``, with the excerpts
 ``release_dsb_bank.txt`` and ``release_dsb_top.txt``.
 
+Trials T20 and T21 built T19e's partition and repeaters with, in turn, a
+higher area price for the top's repairs and a placement estimate scaled to
+the routed extraction (``boundary.rst``, ``correlation.rst`` run C4). T21
+met the top's setup and the boundary model at every pin, and its top gave
+the same final DEF at 7 and 8 threads.
+
+Runs B7 and T22 (commit ``7f37934``) took T21's changes into the flow and
+gave T20's partition and T21's top again. B7's whole sign-off failed one
+check, its die area goal (1,494,200 um2 against 1,493,712 um2): the
+partition's width followed its synthesized area, which the heavier input
+model had grown by one site. T22's sign-off was stopped then. Trial T23 on
+T22's sources buffered every net of over 300 um before routing
+(``repair_design -max_wire_length 300``), against the output merge's weak
+drivers of long nets; it added 2,081 buffers in 856 nets, and global route
+failed with 303% of capacity asked near the partitions' west pins. It was
+not kept.
+
+Runs B8 and T24 (commit ``9be14fd``) hold the partition at its frozen width
+(1357.92 um, 62.01% utilization on the synthesized area) and rebuilt both
+levels with ``make all THREADS=8``. B8's whole sign-off failed one check,
+electrical: two pins of one net over the slow corner's slew limit (2.548
+and 2.542 ns against 2.507 ns), behind ``_34279_``, an ``sg13g2_a22oi_1``
+that drives an inverter 291 um away. The partition's flow repaired slew and
+capacitance only before routing, on estimates, and its routed repair
+judged timing alone. B8 read setup +0.105 ns, hold +0.097 ns and 34.35 mW,
+with 27,109 cells after synthesis. T24's flow read setup +0.428 ns and hold
++0.081 ns; its boundary check, early checks, flow check and equivalence
+passed, and its whole sign-off was cut off before it ended, so it has no
+verdict and no record. T24 is not used for any figure below.
+
+Run B9 (flow of commit ``05099ed``, views committed in ``8dbadd1``, signed
+off at ``83936e4``, which changed only the top's flow) adds the routed
+electrical repair to the partition: its detail stage reads the routed
+layout as sign-off does at the slow corner, upsizes the driver of each net
+that breaks a slew or capacitance limit, and gives a driver that has no
+stronger size a buffer at its place (the top's post-route repair, which did
+this by upsizing alone, now shares the same procedure). On B9 that put one
+``sg13g2_buf_4`` beside ``_34279_``, and the check after the routed repair
+read no broken limit. B9 passed its whole sign-off (30 checks): setup
++0.105 ns, hold +0.097 ns, 34.35 mW, 27,109 cells after synthesis. Its
+first whole sign-off had failed the rebuilt check alone, since the views
+had not yet been committed from its hand-off; it ran again once they were.
+
+The top was built twice on B9's views. The first build, before commit
+``83936e4``, placed the top on the views of an earlier build of the same
+partition, as the top's stages after synthesis did not list the
+partition's views among their inputs, and it routed; commit ``83936e4``
+makes every stage of a level depend on its partitions' views, as a clean
+build does. On B9's own views the top (T25) then failed global route
+(GRT-0232: 354 tracks over after 50 rounds, up to 470% of capacity in the
+west channel). Its congestion report named the parser's chip and word
+data, the output merge's entries and the configuration registers on the
+channel's vertical tracks: about 250 cells, among them a quarter of the
+parser's, had been placed in the channel's open rows beside the input pins,
+600 to 900 um below the spine. Trials T25a and T25b held the parser's
+cells to a region at the spine's west end (300 um and 60 um beyond the
+channel). The detailed placer keeps other cells out of such a region, so
+T25a's clock stage lacked 4,843 sites, and T25b, which placed, overflowed
+the channel worse (1,012 nets across the north-west partition's edge), as
+earlier fence trials had (``boundary.rst``, run T7). Neither was kept.
+
+T25b's placement showed the cause: after the clock stage the spine's cells
+filled 93 to 98% of its rows in every 250 um along it, and the clock
+stage's setup repair had grown the cell area by 12.5% (997 buffers, 2,225
+cells upsized) to keep 0.8 ns in hand on the placement estimate. That
+estimate already reads long nets at the routed capacitance (C4), so the
+margin there counted the same difference twice. Run T26 (commit
+``ea30d07``) repairs setup at the clock stage with 0.4 ns in hand, the
+measured spread of the scaled estimate plus 0.1 ns; global route and its
+repair keep 0.8 ns. The cell area after the clock stage fell from 257,600
+to 247,500 um2, global route left 95 tracks over on 95 gcell edges, which
+detailed routing resolved, and the flow's final report read setup
++0.301 ns and hold +0.080 ns. T26's whole sign-off
+passed (32 checks, the top's fault check of eleven planted faults
+included): setup +0.302 ns, hold +0.074 ns, 141.36 mW, 5,585 cells after
+synthesis, 255,154 um2 of cells. T25b's row gives its clock stage's
+report, and T24's its flow's final report.
+
+Every own check passed on B9 and T26 (``own_checks.rst``): flat timing in
+all six modes and corners (setup +0.122 ns, hold +0.016 ns at the fast
+corner, clk insertion 3.739 ns and skew 0.487 ns in func and mbist at the
+slow corner, 0.230 ns at the fast one), the boundary check at both corners
+(``boundary.rst``), the correlation of the flow's routed extraction with
+sign-off (0.000 ns over the 1000 worst endpoints at both levels), IR drop,
+electromigration, the trunk rule, utilization, scan shift, MBIST and reset
+on the final netlists, and the strict antenna deck on both GDS files. The
+views read the partition pins within 0.017 ns of flat timing on clk.
+
+Flat hold at the fast corner fell from +0.063 ns (B6 and T18) to +0.016
+ns, on the top's own paths from the output merge's registers to the
+``m_axis_tdata`` ports, which the top's sign-off reads at no less than its
+worst hold of +0.074 ns. The difference between the two readings of those
+ports was not traced. Rebuilt with ``make all THREADS=8`` at commit ``782f16d``, which
+changed only a comment in the top's settings, every stage of the top ran
+again and gave a final DEF, netlist and GDS byte-identical to T26's.
