@@ -2,7 +2,9 @@
 # tools.mk -- tool commands and options used by the flow
 # ============================================================================
 
-THREADS        ?= 6
+# The layouts of record were built at 8 threads, and place and route give
+# the same files again only at the same count
+THREADS        ?= 8
 
 # ----------------------------------------------------------------------------
 # Synthesis
