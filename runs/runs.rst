@@ -392,4 +392,6 @@ ns, on the top's own paths from the output merge's registers to the
 worst hold of +0.074 ns. The difference between the two readings of those
 ports was not traced. Rebuilt with ``make all THREADS=8`` at commit ``782f16d``, which
 changed only a comment in the top's settings, every stage of the top ran
-again and gave a final DEF, netlist and GDS byte-identical to T26's.
+again and gave a final DEF, netlist and GDS byte-identical to T26's. ``make ci`` in a clean clone of commit
+``1d29d83``, which makes 8 threads the default, passed in 19 minutes, and
+its build gave B9's and T26's final netlists and T26's final DEF again.

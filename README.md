@@ -104,7 +104,8 @@ correlation of the routed extraction with sign-off (run C3). Not covered:
 metal fill and density, which the block leaves to the chip, ATPG, and DRC
 and LVS of the merged layout as a whole. The RTL was frozen at commit
 `eec321f`, with one later change (specification, section 8). Both levels
-of B9 and T26 were built with `make all THREADS=8`.
+of B9 and T26 were built with `make all THREADS=8`, and 8 threads is now
+the default.
 
 ## Building and testing
 
@@ -118,7 +119,7 @@ current, runs the own RTL checks and the sign-off command's function checks
 through detailed routing at both levels with its own check and equivalence
 with the RTL, the sign-off command's early constraint checks, the floorplan
 and utilization checks, and scan shift and MBIST on the final netlists. It
-takes about 30 minutes on this machine (32 minutes for commit `be62540` in a clean clone). `make` builds every level from the committed files
+takes about 20 minutes on this machine (19 minutes for commit `1d29d83` in a clean clone, whose build gave the final files of runs B9 and T26 byte for byte). `make` builds every level from the committed files
 into `build/`, and `make signoff` builds them and runs the whole sign-off of
 the partition, then of the top, then the own checks on their results.
 
