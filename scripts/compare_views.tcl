@@ -79,8 +79,15 @@ if {$model eq "flat"} {
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
+# The flat model takes its port budgets against the top's own registers,
+# as the Liberty model and the top's sign-off do (top_reference.tcl)
+source [file join [file dirname [info script]] top_reference.tcl]
 foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
+  if {$model eq "flat"} {
+    read_sdc_top_reference $sdc $result_dir/$run.flat.[file tail $sdc]
+  } else {
+    read_sdc $sdc
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -95,6 +102,11 @@ if {$model eq "flat" && $mode eq "mbist"} {
 }
 
 eval $::env(TIMER_SETUP)
+
+# The worst hold paths to the output ports, with each pin's arrival, slew,
+# load and net, so that both models' readings can be laid side by side
+report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pins nets} -digits 3 > $result_dir/$run.$model.ports_hold.rpt
 
 # ----------------------------------------------------------------------------
 # Worst path through each partition pin

@@ -82,10 +82,22 @@ foreach bank $banks {
 set ::env(SIGNOFF_MODE)   $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
+# Port budgets against the top's own registers, as the top's sign-off reads
+# them (top_reference.tcl)
+source [file join [file dirname [info script]] top_reference.tcl]
+set references 0
 foreach sdc $::env(SDC_FILES) {
-  read_sdc $sdc
+  incr references [read_sdc_top_reference $sdc [file rootname $result].[file tail $sdc]]
+}
+if {$references == 0} {
+  give_up "no port budget against the mean clock arrival in $::env(SDC_FILES)"
 }
 set_propagated_clock [all_clocks]
+foreach clock [lsort [array names ::top_reference]] {
+  lassign $::top_reference($clock) name time mean count
+  puts [format "flat-timing %s %s: %s budgets against %s, %.3f ns, mean of %d top registers %.3f ns" \
+    $mode $corner $clock $name $time $count $mean]
+}
 
 # The partitions' own mbist file holds every macro's BIST enable at 1, which
 # the top's file can't reach inside them, so it is set here as well
@@ -120,6 +132,10 @@ if {$hold_wns < 0} {
 }
 set line [format "setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
 
+# The worst hold path to each output port group, with each pin's arrival,
+# slew, load and net, for tracing against the top's own reading
+report_checks -path_delay min -to [all_outputs] -group_path_count 3 -format full_clock_expanded \
+  -fields {slew cap input_pins nets} -digits 3 > [file rootname $result].ports_hold.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > [file rootname $result].setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > [file rootname $result].hold.rpt
 
