@@ -19,9 +19,12 @@ VIEW_CORNERS    := slow typ fast
 HANDOFF_SOURCES  = $(addprefix $(BUILD)/$(1)/,final.odb final.def final.gds final.v scan_chains.txt)
 HANDOFF_SCRIPTS  = $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/$(1)/setup.tcl \
                    scripts/handoff_spef.tcl
+# The committed views: abstract, timing views and constraints
 VIEW_FILES       = $(1).lef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib) \
-                   $(foreach mode,$(MODES),$(1)_$(mode).sdc) $(1).v
-HANDOFF_FILES    = $(1).gds $(1)_max.spef $(1)_min.spef $(1)_scan_chains.txt $(call VIEW_FILES,$(1))
+                   $(foreach mode,$(MODES),$(1)_$(mode).sdc)
+# The whole hand-off, which the netlist, layout and parasitics join; those
+# stay out of the repository and are listed with their checksums
+HANDOFF_FILES    = $(1).v $(1).gds $(1)_max.spef $(1)_min.spef $(1)_scan_chains.txt $(call VIEW_FILES,$(1))
 # The top's views are written against the partition's hand-off views
 HANDOFF_NEEDS_dsb_top := $(addprefix $(HANDOFF)/dsb_bank/,dsb_bank.lef $(foreach corner,$(VIEW_CORNERS),dsb_bank_$(corner).lib))
 
@@ -97,8 +100,8 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).sha256)
 # ----------------------------------------------------------------------------
 # Committed views
 # ----------------------------------------------------------------------------
-# The abstract, the timing views, the constraints and the netlist are
-# committed. The layout and parasitics stay in the hand-off with their
+# The abstract, the timing views and the constraints are committed. The
+# netlist, layout and parasitics stay in the hand-off with their
 # checksums.
 views-commit: $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/,$(call VIEW_FILES,$(level))))
 	@for level in $(HANDOFF_LEVELS); do \

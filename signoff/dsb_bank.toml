@@ -84,7 +84,3 @@ built     = "build/handoff/dsb_bank/dsb_bank_*.lib"
 [[rebuilt]]
 committed = "views/dsb_bank/dsb_bank_*.sdc"
 built     = "build/handoff/dsb_bank/dsb_bank_*.sdc"
-
-[[rebuilt]]
-committed = "views/dsb_bank/dsb_bank.v"
-built     = "build/handoff/dsb_bank/dsb_bank.v"

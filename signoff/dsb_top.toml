@@ -197,7 +197,3 @@ built     = "build/handoff/dsb_top/dsb_top_*.lib"
 [[rebuilt]]
 committed = "views/dsb_top/dsb_top_*.sdc"
 built     = "build/handoff/dsb_top/dsb_top_*.sdc"
-
-[[rebuilt]]
-committed = "views/dsb_top/dsb_top.v"
-built     = "build/handoff/dsb_top/dsb_top.v"
