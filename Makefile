@@ -56,6 +56,15 @@ early-%: $(BUILD)/%/placed.def
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# Every own check that the README's table names, on the layouts that the
+# sign-off command has just read: flat timing, IR sum, EM, trunk and
+# utilization (physical-checks), reset, scan shift and MBIST on the final
+# netlists, the partition pins' boundary, the flow's correlation with
+# sign-off and of the views with flat timing, the strict antenna deck, the
+# spare cells and the flow check
+OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
+                  boundary-check correlation compare-views antenna-strict spare-report flow-check
+
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results.
 # The top's fault check reads a snapshot of both levels' extraction and
@@ -67,7 +76,7 @@ signoff: all handoff
 	  --out $(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-snapshot TOP_SIGNOFF=$(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-dsb_top
-	$(MAKE) -k physical-checks check-reset-netlist scan-shift mbist-netlist RESET_STAGE=final
+	$(MAKE) -k $(OWN_CHECKS) RESET_STAGE=final
 
 # ----------------------------------------------------------------------------
 # Continuous integration
