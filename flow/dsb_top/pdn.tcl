@@ -20,7 +20,7 @@ set die   [$block getDieArea]
 set top   [$die yMax]
 
 # ----------------------------------------------------------------------------
-# Core grid: Metal1 rails, Metal5 and TopMetal1 stripes
+# Core grid: Metal1 rails, Metal4, Metal5 and TopMetal1 stripes
 # ----------------------------------------------------------------------------
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -39,7 +39,8 @@ set core_bottom  [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set strap_offset [expr {fmod($spine_centre - $core_bottom - $::strap_pitch / 4.0 - $::strap_width / 2.0, $::strap_pitch)}]
 add_pdn_stripe -grid core -layer $::strap_layer -width $::strap_width -pitch $::strap_pitch \
   -offset $strap_offset -spacing [expr {$::strap_pitch / 2.0 - $::strap_width}] -starts_with GROUND -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

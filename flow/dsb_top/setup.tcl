@@ -77,8 +77,16 @@ set ::layer_adjustments {
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
+# The rails reach the TopMetal1 straps through Metal4 straps beneath them
+# and the Metal5 straps. Stacks from Metal1 straight up to TopMetal1, at
+# every rail under every TopMetal1 strap, took about 10 of the 34
+# horizontal tracks on Metal3 and Metal5 from each gcell edge that they
+# crossed, and left 95 tracks of global-route overflow where the merge's
+# buses cross the spine east of the centre (run T26, runs/top_route.rst).
+# Stacks to Metal4 block Metal3 alone.
 #   layer       width   pitch   offset  spacing
 set ::core_straps {
+  {Metal4       2.20    75.60   13.60   35.60}
   {Metal5       1.00    26.46   12.73   10.34}
   {TopMetal1    2.20    75.60   13.60   35.60}
 }
