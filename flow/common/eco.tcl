@@ -124,7 +124,18 @@ proc upsize_electrical_drivers {text} {
       puts "electrical: $instance $master to $stronger"
       continue
     }
-    set box [[$block findInst $instance] getBBox]
+    # A macro's buffer goes to the driving pin, since its middle is far
+    # from its pins (an SRAM's read data pin on the partition with spares:
+    # four buffers at the macro's middle left the pin's load as it was)
+    set inst [$block findInst $instance]
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $net && [$iterm isOutputSignal]} {
+          set box [$iterm getBBox]
+        }
+      }
+    }
     set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     insert_buffer -buffer_cell $::electrical_buffer -net $net -location [list $x $y] \
