@@ -121,7 +121,8 @@ trunk-check:
 # ----------------------------------------------------------------------------
 # The starting utilization is defined on the placed level, so that is what
 # is judged. Clock tree, hold repair and fill add to it later, and the final
-# figure is only reported.
+# figure is only reported. The spare cells are counted in the figure, and
+# their share may be at most half a point.
 define UTILIZATION_RUN
 if [ ! -f $(BUILD)/$(1)/placed.def ]; then \
   echo "FAIL  utilization $(1): missing $(BUILD)/$(1)/placed.def"; failed=1; \
@@ -131,6 +132,9 @@ else \
   line=$$(sed -n "s/^\(PASS\|FAIL\)  utilization *\(.*\)/\1  utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
   echo "$${line:-FAIL  utilization $(1): no figure, see $(CHECK_OUT)/utilization_$(1).log}"; \
   case "$$line" in PASS*) ;; *) failed=1 ;; esac; \
+  spares=$$(sed -n "s/^\(PASS\|FAIL\)  spare utilization *\(.*\)/\1  spare utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
+  echo "$${spares:-FAIL  spare utilization $(1): no figure, see $(CHECK_OUT)/utilization_$(1).log}"; \
+  case "$$spares" in PASS*) ;; *) failed=1 ;; esac; \
 fi;
 endef
 
@@ -139,3 +143,38 @@ check-utilization:
 	@failed=0; \
 	$(foreach block,$(BLOCKS),$(call UTILIZATION_RUN,$(block))) \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Spare cells of the routed levels
+# ----------------------------------------------------------------------------
+# Count of each type against the plan, placement status, ties, keep-outs,
+# and the distance from each lane's output registers to the nearest spare
+# of each type, on the routed database as the flow wrote it
+SPARE_OUT      := $(CHECK_OUT)/spares
+SPARE_REPORT    = env BLOCK=$(1) DEF_FILE=$(2) REPORT_FILE=$(3) FLOW_DIR=$(FLOW_DIR) \
+                  LEF_FILES="$(TECH_LEF) $($(1)_LEFS)" \
+                  timeout $(PHYS_TIMEOUT) $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) scripts/spare_report.tcl
+
+.PHONY: spare-report spare-report-bad
+
+define SPARE_RUN
+$(call SPARE_REPORT,$(1),$(BUILD)/$(1)/final.def,$(SPARE_OUT)/$(1).rpt) > $(SPARE_OUT)/$(1).log 2>&1; \
+line=$$(grep -h "^PASS  spare-report\|^FAIL  spare-report" $(SPARE_OUT)/$(1).log); \
+echo "$${line:-FAIL  spare-report $(1): no verdict, see $(SPARE_OUT)/$(1).log}"; \
+case "$$line" in PASS*) ;; *) failed=1 ;; esac;
+endef
+
+spare-report:
+	@mkdir -p $(SPARE_OUT)
+	@failed=0; $(foreach block,$(BLOCKS),$(call SPARE_RUN,$(block))) exit $$failed
+
+# A partition layout with one spare no longer FIXED must fail
+spare-report-bad:
+	@mkdir -p $(SPARE_OUT)/bad
+	@sed '0,/^\( *- spare_[^ ]* [^ ]*\) + FIXED/s//\1 + PLACED/' $(BUILD)/dsb_bank/final.def > $(SPARE_OUT)/bad/final.def
+	@grep -q "^ *- spare_[^ ]* [^ ]* + PLACED" $(SPARE_OUT)/bad/final.def \
+	  || { echo "FAIL  spare-report-bad: no spare found to unfix"; exit 1; }
+	@! $(call SPARE_REPORT,dsb_bank,$(SPARE_OUT)/bad/final.def,$(SPARE_OUT)/bad/dsb_bank.rpt) \
+	  > $(SPARE_OUT)/bad/dsb_bank.log 2>&1 \
+	  && grep -h "^FAIL  spare-report" $(SPARE_OUT)/bad/dsb_bank.log \
+	  && echo "PASS  spare-report-bad: the report fails a spare that is not FIXED"

@@ -479,6 +479,60 @@ Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2 for
 power.
 
+8.1 Spare cells
+---------------
+
+The plan gives both levels spare cells, so that a late change of about a hundred
+gates can be made in metal alone. A patch at the lanes' output registers
+(soft symbol and error) needs inverters, NAND2, NOR2, AND-OR and OR-AND
+gates, wide NAND and NOR gates for a compare against a constant, A21O as an
+OR of two terms, multiplexers and XNOR2 gates, and buffers for its longer
+nets. The mix is weighted to that patch, and to its count: about 45 cells
+for each lane, of which about 12 are A21O and 4 are NOR4. A metal-only
+change cannot add an antenna diode, so each cluster carries two spare
+diodes. Every input of a spare, the diodes' and the flops' clock and reset
+included, is tied to its cluster's one tie cell; the spares' outputs are
+left free.
+
+=============================== ================================= =================================
+Item                            ``dsb_bank``                      ``dsb_top``
+=============================== ================================= =================================
+clusters                        5 at each lane's output           5 along the spine at 0.25, 0.40,
+                                registers, 10 spread over the     0.55, 0.70 and 0.88 of the die's
+                                logic east of the macro column    width, alternately 25 um south
+                                                                  and north of the trunk's line
+lane and spine cluster (20)     4 INV, 3 NAND2, 2 NOR2, A21OI,    the lane cluster
+                                O21AI, NAND4, 2 NOR4, 3 A21O,
+                                MUX2, XNOR2, BUF
+spread cluster (18)             the lane cluster less one NOR4    none
+                                and one A21O
+scan flops                      4, in the first two clusters of   none: the legal placement of the
+                                each lane                         spine leaves no 16.8 um gap
+gates and flops                 384                               100
+tie cells, antenna diodes       20, 40                            5, 10
+area                            4,119 um2                         1,025 um2
+share of the placeable area     0.46 points of 904,557 um2        0.32 points of 322,780 um2
+kept out                        the macro column and its pin      the trunk's row band (10 um each
+                                channels                          side), the west channel's fence
+                                                                  and the spine's west end
+=============================== ================================= =================================
+
+The spares are made after scan stitching and the last incremental
+placement, on free sites of the legal placement nearest each cluster's
+centre, and placed FIXED. The gates, ties and diodes are dont_touch, so no
+repair removes or resizes them; the flops are not, which the clock tree
+builder needs, and they join no clock tree since their clock pins are tied.
+The scan stitchers skip every instance named ``spare_*``, so a spare flop
+joins no chain. The utilization check counts the spares in its figure and
+apart from it, and holds their share to at most half a point.
+
+The partition's spares are built by the flow when its settings ask for
+them, but the layouts of record do not yet carry them: with them the
+partition's clock tree reached its registers 0.07 to 0.22 ns earlier,
+its chip data inputs asked for up to 0.05 ns more hold, and the top's
+clock stage then added about 1,200 hold buffers at the spine's west end
+in place of about 500, where the west channel overflowed at global route.
+
 9. Clock structure
 ==================
 

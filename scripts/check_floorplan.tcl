@@ -182,20 +182,34 @@ if {[llength [macros]] != $::target_expected_macros} {
 # ----------------------------------------------------------------------------
 # Utilization with halos
 # ----------------------------------------------------------------------------
-set cell_area 0.0
+# Spare cells (names from the level's spare prefix) are counted in the
+# figure and apart from it, and may take at most half a point
+set max_spare_points 0.5
+set cell_area  0.0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "BLOCK" || [$master isFiller]} {
     continue
   }
-  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[info exists ::spare_prefix] && [string match "${::spare_prefix}*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+  }
 }
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set free_area [expr {$core_area - [union_area $halo_boxes]}]
 set utilization [expr {$cell_area / $free_area}]
+set spare_points [expr {100 * $spare_area / $free_area}]
 verdict utilization [expr {abs($utilization - $::target_utilization) <= $::target_tolerance}] \
-  [format "%.1f%% of %.0f um2 beside macros and halos, target %.0f%% +- %.0f" \
-    [expr {100 * $utilization}] $free_area [expr {100 * $::target_utilization}] [expr {100 * $::target_tolerance}]]
+  [format "%.1f%% of %.0f um2 beside macros and halos, target %.0f%% +- %.0f, spares included (%d cells, %.0f um2, %.2f points)" \
+    [expr {100 * $utilization}] $free_area [expr {100 * $::target_utilization}] [expr {100 * $::target_tolerance}] \
+    $spare_count $spare_area $spare_points]
+verdict "spare utilization" [expr {$spare_points <= $max_spare_points}] \
+  [format "%d spare cells take %.2f points, at most %.1f" $spare_count $spare_points $max_spare_points]
 
 # ----------------------------------------------------------------------------
 # Macro orientations and places

@@ -2,9 +2,13 @@
 # chains.tcl -- scan chains stitched by location
 # ============================================================================
 
+# Spare flops (spares.tcl) join no chain, whenever they are made
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${::spare_prefix}*" [$inst getName]]} {
+      continue
+    }
     if {[[$inst getMaster] getName] in [array get ::scan_twin]} {
       if {[$inst findITerm SCD] ne "NULL"} {
         lappend flops $inst

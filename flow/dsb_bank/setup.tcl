@@ -110,6 +110,47 @@ set ::scan_test_mode  test_mode
 set ::port_buffer     sg13g2_buf_2
 
 # ----------------------------------------------------------------------------
+# Spare cells (specification, section 8.1)
+# ----------------------------------------------------------------------------
+# Five clusters beside each lane's output registers, weighted to a patch at
+# those registers, and ten spread over the logic, about 390 gates and flops
+# in all and 0.46 points of utilization. The macro column and its pin
+# channels get none.
+# Left out of the layouts of record: with them the partition's chip_data
+# inputs needed up to 0.05 ns more hold (0.69 ns after the clock pin at the
+# fast corner), the top's clock stage then added about 1,000 hold buffers
+# at the spine's west end, where the parser drives them, and the west
+# channel overflowed at global route (trial runs B10 and T27b,
+# runs/top_route.rst). Set to 1 to build them.
+set ::spares          0
+set ::spare_prefix    spare_
+set ::spare_tie       {sg13g2_tielo L_LO}
+set ::spare_diode     sg13g2_antennanp
+set ::spare_diodes    2
+set ::spare_flop      sg13g2_sdfrbpq_1
+set ::spare_reach     60.0
+set ::spare_mixes {
+  lane   {sg13g2_inv_1 4 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+          sg13g2_nand4_1 1 sg13g2_nor4_1 2 sg13g2_a21o_1 3 sg13g2_mux2_1 1 sg13g2_xnor2_1 1
+          sg13g2_buf_1 1}
+  spread {sg13g2_inv_1 4 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+          sg13g2_nand4_1 1 sg13g2_nor4_1 1 sg13g2_a21o_1 2 sg13g2_mux2_1 1 sg13g2_xnor2_1 1
+          sg13g2_buf_1 1}
+}
+# Each lane's output registers (soft symbol and error), as regular
+# expressions on the instance names
+set ::spare_lanes {
+  {lane0  {^g_lane\\?\[0\\?\]\.u_lane\.(sym_[iq]|done_error_[iq])\\?\[}}
+  {lane1  {^g_lane\\?\[1\\?\]\.u_lane\.(sym_[iq]|done_error_[iq])\\?\[}}
+}
+set ::spare_lane_clusters   5
+set ::spare_lane_flops      2
+set ::spare_spread_clusters 10
+# Clearance of the spread clusters from the core's edges and the macro
+# column's halo
+set ::spare_edge_clearance  30.0
+
+# ----------------------------------------------------------------------------
 # Clock advance and hold
 # ----------------------------------------------------------------------------
 set ::sram_clock_advance     0.15

@@ -29,7 +29,9 @@ proc top_arrival {} {
     if {[string match u_bank* [get_full_name $pin]]} {
       continue
     }
-    if {[get_name [get_property $pin clocks]] ne "clk"} {
+    # Spare flops have their clock pins tied and carry no clock
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_name $clocks] ne "clk"} {
       continue
     }
     set total [expr {$total + [clock_arrival $pin]}]
@@ -88,7 +90,8 @@ proc leaf_groups {} {
   set groups [dict create]
   foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==true"] {
     set name [get_full_name $pin]
-    if {[string match u_bank* $name] || [get_name [get_property $pin clocks]] ne "clk"} {
+    set clocks [get_property $pin clocks]
+    if {[string match u_bank* $name] || [llength $clocks] == 0 || [get_name $clocks] ne "clk"} {
       continue
     }
     dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name

@@ -2,10 +2,14 @@
 # scan.tcl -- dsb_top own chains, stitched by location
 # ============================================================================
 
+# Spare flops (spares.tcl) join no chain, whenever they are made
 proc top_scan_flops {} {
   set twins [lmap {plain twin} [array get ::scan_twin] {set twin}]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "${::spare_prefix}*" [$inst getName]]} {
+      continue
+    }
     if {[[$inst getMaster] getName] in $twins} {
       lappend flops $inst
     }

@@ -195,6 +195,45 @@ set ::scan_sync_first {*_sync.stage1*}
 set ::scan_in_delay   sg13g2_dlygate4sd3_1
 
 # ----------------------------------------------------------------------------
+# Spare cells (specification, section 8.1)
+# ----------------------------------------------------------------------------
+# Five clusters along the spine, alternately south and north of the clock
+# trunk's row band, which none enters, and clear of the supply trunks at
+# a sixth, a half and five sixths of the die: 100 gates, 0.32 points of
+# utilization. No flop: the legal placement leaves no 16.8 um gap in the
+# spine, and made ahead of legalization the clusters displaced the spine's
+# cells and its repair took 0.44 points more (trial run T28, placed at
+# 70.0% against a bound of 70%). The spine's west end, whose input
+# parser, TAP, counters and MBIST controller hold most of the top's hold
+# buffers, gets none.
+set ::spares          1
+set ::spare_prefix    spare_
+set ::spare_tie       {sg13g2_tielo L_LO}
+set ::spare_diode     sg13g2_antennanp
+set ::spare_diodes    2
+set ::spare_flop      sg13g2_sdfrbpq_1
+# The spine's gaps are short, so a cluster reaches further than in the
+# partition
+set ::spare_reach     120.0
+set ::spare_mixes {
+  spine  {sg13g2_inv_1 4 sg13g2_nand2_1 3 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1
+          sg13g2_nand4_1 1 sg13g2_nor4_1 2 sg13g2_a21o_1 3 sg13g2_mux2_1 1 sg13g2_xnor2_1 1
+          sg13g2_buf_1 1}
+}
+#   name     fraction of the die's width   side of the trunk   flops
+set ::spare_spine_clusters {
+  {spine0    0.25                          -1                  0}
+  {spine1    0.40                           1                  0}
+  {spine2    0.55                          -1                  0}
+  {spine3    0.70                           1                  0}
+  {spine4    0.88                          -1                  0}
+}
+# Cluster centres this far from the spine's centre line, where the trunk
+# runs, and the band kept free around that line
+set ::spare_trunk_offset 25.0
+set ::spare_trunk_band   10.0
+
+# ----------------------------------------------------------------------------
 # Antennas, fill and detailed route
 # ----------------------------------------------------------------------------
 set ::antenna_diode   sg13g2_antennanp
