@@ -168,13 +168,13 @@ spare-report:
 	@mkdir -p $(SPARE_OUT)
 	@failed=0; $(foreach block,$(BLOCKS),$(call SPARE_RUN,$(block))) exit $$failed
 
-# A partition layout with one spare no longer FIXED must fail
+# A top layout with one spare no longer FIXED must fail
 spare-report-bad:
 	@mkdir -p $(SPARE_OUT)/bad
-	@sed '0,/^\( *- spare_[^ ]* [^ ]*\) + FIXED/s//\1 + PLACED/' $(BUILD)/dsb_bank/final.def > $(SPARE_OUT)/bad/final.def
+	@sed '0,/^\( *- spare_[^ ]* [^ ]*\) + FIXED/s//\1 + PLACED/' $(BUILD)/dsb_top/final.def > $(SPARE_OUT)/bad/final.def
 	@grep -q "^ *- spare_[^ ]* [^ ]* + PLACED" $(SPARE_OUT)/bad/final.def \
 	  || { echo "FAIL  spare-report-bad: no spare found to unfix"; exit 1; }
-	@! $(call SPARE_REPORT,dsb_bank,$(SPARE_OUT)/bad/final.def,$(SPARE_OUT)/bad/dsb_bank.rpt) \
-	  > $(SPARE_OUT)/bad/dsb_bank.log 2>&1 \
-	  && grep -h "^FAIL  spare-report" $(SPARE_OUT)/bad/dsb_bank.log \
+	@! $(call SPARE_REPORT,dsb_top,$(SPARE_OUT)/bad/final.def,$(SPARE_OUT)/bad/dsb_top.rpt) \
+	  > $(SPARE_OUT)/bad/dsb_top.log 2>&1 \
+	  && grep -h "^FAIL  spare-report" $(SPARE_OUT)/bad/dsb_top.log \
 	  && echo "PASS  spare-report-bad: the report fails a spare that is not FIXED"
