@@ -181,7 +181,7 @@ $(BUILD)/%/final.gds.sha: $(BUILD)/%/final.def $(FLOW_DIR)/common/merge_gds.py F
 $(BUILD)/%/final.gds: $(BUILD)/%/final.gds.sha
 	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
 	  LEF_FILES="$(abspath $(TECH_LEF) $($*_LEFS))" GDS_FILES="$(abspath $(CELL_GDS) $($*_GDS))" \
-	  DEF_FILE=$(BUILD)/$*/final.def DESIGN=$* OUT_FILE=$@ \
+	  DEF_FILE=$(BUILD)/$*/final.def DESIGN=$* OUT_FILE=$@ VIA_PREFIX=$($*_VIA_PREFIX) \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(BUILD)/$*/gds.log 2>&1 \
 	  || { tail -30 $(BUILD)/$*/gds.log; rm -f $@; exit 1; }
 

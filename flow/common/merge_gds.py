@@ -43,6 +43,17 @@ for cell in layout.each_cell():
         abstracts[cell.name] = cell.cell_index()
         cell.clear()
 
+# A level that holds a hardened block of its own renames its via cells
+# first: the block's GDS has via cells of the same names, and reading it
+# would add this level's via shapes to the block's own (the top's Metal3
+# to Metal4 via array, drawn for its Metal4 straps, changed 335 um2 of the
+# partition's Metal4 in trial run T29)
+prefix = os.environ.get("VIA_PREFIX", "")
+if prefix:
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("VIA_"):
+            layout.rename_cell(cell.cell_index(), prefix + cell.name)
+
 for path in os.environ["GDS_FILES"].split():
     layout.read(path)
 
@@ -60,6 +71,10 @@ unused = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() 
 for index in unused:
     layout.prune_cell(index, -1)
 
-layout.write(os.environ["OUT_FILE"])
+# Without timestamps the same layout gives the same file, so a rebuild can
+# be compared byte for byte and a block's sign-off holds for its rebuild
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(os.environ["OUT_FILE"], save)
 print(f"wrote {os.environ['OUT_FILE']}: {len(abstracts)} cells, {errors} without layout")
 sys.exit(1 if errors else 0)

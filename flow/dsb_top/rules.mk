@@ -31,6 +31,8 @@ repair-dsb_top: $(TOP_BUILD)/repair.odb ;
 # ----------------------------------------------------------------------------
 # The bank's GDS holds its SRAMs already
 dsb_top_GDS    := $(BUILD)/dsb_bank/final.gds
+# The top's via cells are renamed, so the partition's keep their own shapes
+dsb_top_VIA_PREFIX := dsb_top_
 $(TOP_BUILD)/final.gds.sha: $(BUILD)/dsb_bank/final.gds
 
 # ----------------------------------------------------------------------------
