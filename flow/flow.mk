@@ -139,6 +139,15 @@ $(BUILD)/%/placed.png: $(BUILD)/%/placed.def scripts/picture.tcl
 $(BUILD)/%/final.png: $(BUILD)/%/final.odb scripts/picture.tcl
 	env DEF_FILE=$(BUILD)/$*/final.def IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" $(PICTURE) scripts/picture.tcl
 
+# The spare cells marked on the routed layout, within the level's window
+# (-gui: marking needs the viewer, offscreen)
+SPARE_AREA_dsb_top  := 600 1090 1700 1260
+SPARE_AREA_dsb_bank := 0 0 1357.92 1100
+$(BUILD)/%/spares.png: $(BUILD)/%/final.odb scripts/picture.tcl
+	env DEF_FILE=$(BUILD)/$*/final.def IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" \
+	  HIGHLIGHT='spare_*' AREA="$(SPARE_AREA_$*)" \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) scripts/picture.tcl
+
 $(BUILD)/%/clock.sha: $(BUILD)/%/place.odb $$(call STAGE_INPUTS,$$*,clock) FORCE
 	@$(STAMP)
 
