@@ -7,12 +7,13 @@ Own checks on the final layouts
 ===============================
 
 The project's own scripts cover what the sign-off command does not measure.
-They were run on the layouts and sign-off results of runs B9 (partition) and
-T26 (top), built from commit ``ea30d07`` with the views of ``faa1cec``. Each was seen to fail once on
-the planted fault named in the last column, whose file lies under
-``tests/faults``; the top's sign-off configuration lists eleven of them under
-``[[fault]]``, and its fault check caught all eleven in runs T16 to T18 and
-again in T26.
+They were run on the layouts and sign-off results of runs B9r (partition,
+B9's layout again) and T29 (top), built from commit ``f2ccb53`` with the
+GDS merge of ``75ad8da`` and the views of ``7365d1f``. ``make signoff``
+runs every one of them after the sign-off command. Each was seen to fail
+once on the planted fault named in the last column, whose file lies under
+``tests/faults``; the top's sign-off configuration lists eleven of them
+under ``[[fault]]``, and its fault check caught all eleven in T29.
 
 =================== ============================================================ ======== ===================================
 Check               Result                                                       Verdict  Planted fault seen to fail
@@ -25,32 +26,37 @@ sim-mbist-fault     a planted read fault sets flag 21 alone; clean run 16       
                     (RTL; not run again in this round)
 mbist-netlist       final netlists of both levels: 2 BIST runs, 16 macros passed  PASS     mbist_netlist_expect_tied.sh
 scan-shift          final netlists: 20 chains of 635 to 1,360 flops shifted in    PASS     scan_order_short.sh
-                    2,944 cycles, tdo 0 throughout
-flow-check          both levels: constraints, endpoints, macros, supplies,        PASS     flow_check_unmatched_port.patch
+                    2,944 cycles, tdo 0 throughout; no spare in any chain
+flow-check          both levels: constraints, endpoints, macros, supplies,       PASS     flow_check_unmatched_port.patch
                     wiring, router violations and final slack, 56 items,
                     0 failing
-check-utilization   placed partition 65.0%, placed top 68.9% (62% and 66% +-4)    PASS     utilization_cells_grown.py
-ir-sum              VDD 0.868% = 1.25 x (0.591 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
-                    VSS 0.847%
-em                  worst 72.4% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
-                    VSS pin), vias read per cut, both levels at 1.25 x peak
-trunk-check         19 trunk nets, 118 routed segments, every one at least 2x     PASS     trunk_single_width.py
+check-utilization   placed partition 65.0% (no spares), placed top 69.5% with     PASS     utilization_cells_grown.py
+                    its spares (62% and 66% +-4); the top's spares 115 cells,
+                    1,025 um2, 0.32 points (at most 0.5)
+spare-report        top: 115 spare cells as planned (100 gates, 5 tie cells, 10   FAIL     spare-report-bad (make target)
+                    diodes), all FIXED and tied, none in the trunk's band or
+                    the fence; partition: no spare cell, which fails it
+ir-sum              VDD 0.874% = 1.25 x (0.596 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
+                    VSS 0.823%
+em                  worst 72.7% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
+                    VSS pin), vias read per cut, both levels at 1.25 x peak;
+                    the top's new Metal4 straps at 28.9%
+trunk-check         19 trunk nets, 94 routed segments, every one at least 2x      PASS     trunk_single_width.py
                     the minimum width and spacing
-flat-timing         every mode and corner met: setup +0.122 ns, hold +0.016 ns,   PASS     flat_timing_half_period.patch
-                    clk insertion 3.739 ns, skew 0.487 ns (func, mbist, slow)
+flat-timing         setup +0.122 ns, hold +0.092 ns (fast, func); clk insertion   FAIL     flat_timing_half_period.patch
+                    4.087 ns; skew 0.753 ns against 0.7 in func and mbist at
+                    the slow corner
 boundary-check      both corners pass: 524 of 524 pins within the model, worst   PASS     boundary-check-bad (make target)
-                    0.96 of a limit at the slow corner (boundary.rst)
+                    0.98 of a limit at the slow corner (u_bank3/cfg_step[0])
 compare-views       1,040 partition pin rows compared between the views and the   DONE     compare-views-bad (make target)
                     flat netlist at both corners, within 0.017 ns on clk, 4
                     timed in one model only (views_correlation.rst)
-antenna-strict      strict copy of the kit's antenna deck on both final GDS        PASS     antenna-strict-bad (make target)
-                    files: no violation (partition 470 s, top 541 s)
+antenna-strict      strict copy of the kit's antenna deck on both final GDS      PASS     antenna-strict-bad (make target)
+                    files: no violation (partition 379 s, top 550 s)
 correlation         the flow's routed extraction reads setup 0.000 ns above       PASS     correlation-bad (make target)
                     sign-off over the 1000 worst endpoints at both levels
-                    (correlation.rst, run C3)
-estimate-           placement and global-route estimates against the routed       DONE     none: a report, which fails only
-correlation         extraction by net span; top's long nets 1.310 over the                 where it cannot run
-                    corner's scale (correlation.rst, run C4)
+estimate-           not run again in this round; the last figures are of T26      DONE     none: a report, which fails only
+correlation         (correlation.rst, run C4)                                              where it cannot run
 =================== ============================================================ ======== ===================================
 
 Flat timing reads both levels' final netlists and the parasitics that the
@@ -59,33 +65,64 @@ constraints of each mode. Its verdict lines at the slow corner read:
 
 .. code-block:: text
 
-   PASS  flat-timing func slow_1p08V_125C: setup WNS 0.122 TNS 0.000, hold WNS
-         0.175 TNS 0.000 ns, clk insertion 3.739 ns (at most 5.1,
-         u_merge.gen_fifo[4].gen_entry[7].stored[20]$_DFF_P_/CLK), skew 0.487 ns
-         (at most 0.7, u_merge.priority_mask[3]$_DFFE_PP0P_/CLK to
-         u_merge.gen_fifo[4].gen_entry[7].stored[20]$_DFF_P_/CLK; flop spread
-         0.487 (top 0.487, partitions 0.233), between levels -0.195, SRAM
-         advance 0.130) over 24230 pins, 104 with clk stopped
-   PASS  flat-timing mbist slow_1p08V_125C: the same figures
-   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.541, hold WNS 0.173 ns,
-         skew 0.964 ns (not judged in shift)
-   PASS  flat-timing: 6 of 6 modes and corners met
+   FAIL  flat-timing func slow_1p08V_125C: setup WNS 0.122 TNS 0.000, hold WNS
+         0.281 TNS 0.000 ns, clk insertion 4.087 ns (at most 5.1,
+         u_parser.chip_data[7]$_DFF_P_/CLK), skew 0.753 ns (at most 0.7,
+         u_parser.word_valid$_DFF_PP0_/CLK to u_parser.chip_data[7]$_DFF_P_/CLK;
+         flop spread 0.753 (top 0.753, partitions 0.239), between levels
+         -0.076, SRAM advance 0.131) over 24230 pins, 104 with clk stopped;
+         failing skew
+   FAIL  flat-timing mbist slow_1p08V_125C: the same figures
+   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.941, hold WNS 0.281 ns,
+         skew 0.753 ns (not judged in shift)
+   FAIL  flat-timing: 4 of 6 modes and corners met
 
-At the fast corner setup is +1.471 ns, hold +0.016 ns (+0.015 ns in shift)
-and the skew 0.230 ns. The fast corner's worst hold ends at the top's
-``m_axis_tdata`` ports, from the output merge's registers, where the top's
-own sign-off reads no less than +0.074 ns; the cause of the difference was
-not traced, and the margin is thin. The 104 pins with clk stopped are
-behind clock gates that the mode's constants hold closed. On B5 and T16
-the same check failed on skew alone (1.059 ns), which the top's clock
-changes of run T17 removed (``runs.rst``).
+The skew miss is the parser's chip data registers, clocked last. Their
+clock gate, ``u_parser.u_chip_gate``, hangs on a leaf of the tap's tree
+(2.935 ns at the slow corner) and its own tree has five stages to the
+registers (1.15 ns), so they are reached at 4.087 ns where the parser's
+``word_valid`` is reached at 3.334 ns; the top's sign-off, whose clocks
+check holds port registers to the mean, passes. In T26 the same check read
+0.487 ns. The gated branch was not balanced, and the fix (an earlier source
+for that gate, or a balanced gated tree) is open. At the fast corner the
+skew is 0.331 ns and hold +0.092 ns (+0.087 ns in shift).
+
+Flat hold at the output ports
+-----------------------------
+
+On B9 and T26 flat timing read hold +0.016 ns at the fast corner on the
+output merge to ``m_axis_tdata`` paths, where the top's sign-off read no
+less than +0.074 ns. Both readings of ``m_axis_tdata[0]`` were laid side by
+side (``ports_hold.rpt`` of the flat run and of the views comparison, with
+each pin's arrival, slew, load and net). The data path agrees pin by pin:
+``clk`` 0.009 ns, the trunk, the output gate, ``u_merge.m_axis_tdata[0]``
+clock 1.335 ns and output 1.482 ns, ``output3916`` 1.531 ns, ``hold8444``
+1.596 ns, the port 1.598 ns, on the same parasitics. The two part at the
+required time, whose clock path is the output delay's reference register:
+the top's constraints give every port budget against the register nearest
+the mean clock arrival. The top's sign-off times the partitions by their
+views, so its mean is that of the top's 2,438 registers, and it chose
+``u_merge.push_data[7]`` (1.454 ns); flat timing also saw the partitions'
+registers, about nine times as many and later, and chose
+``u_bank1/u_bist.tap_b_capture[12]`` (1.599 ns). The required time was
+1.582 ns flat against 1.465 ns. Flat timing now reads the constraints with
+the reference taken from the top's own registers by the same rule
+(``scripts/top_reference.tcl``) and prints the register it chose. On the
+same layouts it chose sign-off's register in func and mbist at both
+corners (``push_data[7]`` fast, ``push_data[24]`` slow), and in shift a
+register of the same FIFO within 1 ps of the mean.
+
+================================= =========================== ===========================
+Reading, fast corner, B9 and T26  before                      after
+================================= =========================== ===========================
+flat, ``m_axis_tdata[0]``         +0.016 ns                   +0.133 ns
+views model, ``m_axis_tdata[0]``  +0.133 ns                   +0.133 ns
+flat worst hold, func             +0.016 ns (the ports)       +0.094 ns (u_merge FIFO
+                                                              scan data), as sign-off's
+                                                              +0.0936 ns there
+================================= =========================== ===========================
 
 The runs of sim-lanes1 and sim-mbist-fault are on the RTL, which did not
-change in this round; their figures are those of the earlier record.
-
-The boundary check and the correlation of the flow with sign-off are
-recorded in ``boundary.rst`` and ``correlation.rst``. The flow check read
-56 items on both levels with none failing; scan shift, MBIST and the reset
-check ran on the final netlists of B9 and T26. The strict antenna deck ran
-on B9's GDS and on T26's, which a rebuild at commit ``782f16d`` gave again
-byte for byte.
+change in this round; their figures are those of the earlier record. The
+correlation of the flow with sign-off is recorded in ``correlation.rst``
+for run C3; this round's figures are in the table above.

@@ -63,6 +63,18 @@ T25    83936e4   dsb_top  global route       not kept   not kept not kept  faile
 T25a   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       below
 T25b   none      dsb_top  global route       -0.071     -0.071   +0.093    failed     n/r   6.53       below
 T26    faa1cec   dsb_top  SIGNOFF PASS       +0.302     0        +0.074    95 tracks  0     6.53       below
+T27a   none      dsb_top  global route       not kept   not kept not kept  0          n/r   6.53       top_route.rst
+B10    none      dsb_bank sign-off, probe    +0.105     0        n/r       not kept   0     1.49       top_route.rst
+T27b   none      dsb_top  global route       not kept   not kept not kept  77 gcells  n/r   6.53       top_route.rst
+T27c   none      dsb_top  flow, final report -0.720     -1.285   +0.084    72 gcells  n/r   6.53       top_route.rst
+T27d   none      dsb_top  global route       not kept   not kept not kept  105 gcells n/r   6.53       top_route.rst
+T27e   none      dsb_top  global route       not kept   not kept not kept  76 gcells  n/r   6.53       top_route.rst
+T27    none      dsb_top  flow, final report +0.352     0        +0.080    0          n/r   6.53       top_route.rst
+T28    none      dsb_top  flow, final report +0.425     0        +0.075    0          n/r   6.53       top_route.rst
+T28a   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
+T28b   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
+B9r    75ad8da   dsb_bank SIGNOFF PASS       +0.105     0        +0.097    4 tracks   0     1.49       below
+T29    75ad8da   dsb_top  SIGNOFF PASS       +0.182     0        +0.083    0 tracks   0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -395,3 +407,28 @@ changed only a comment in the top's settings, every stage of the top ran
 again and gave a final DEF, netlist and GDS byte-identical to T26's. ``make ci`` in a clean clone of commit
 ``1d29d83``, which makes 8 threads the default, passed in 19 minutes, and
 its build gave B9's and T26's final netlists and T26's final DEF again.
+
+Runs B9r and T29 (flow of commit ``f2ccb53``, GDS merge of ``75ad8da``,
+top views committed in ``7365d1f``). The top's grid now joins the rails to
+TopMetal1 through Metal4 straps, which took the overflow of T26 off the
+spine (``top_route.rst``), and the top carries 100 spare gates in five
+clusters along the spine. The partition was built with its spares off and
+is B9 again: its DEF equals B9's byte for byte, and its GDS, now written
+without timestamps, differs only in those. B9r passed its whole sign-off
+(30 checks) with B9's figures. T29 passed its whole sign-off (32 checks,
+the eleven planted faults included): setup +0.182 ns, hold +0.083 ns,
+141.23 mW, 255,803 um2 of cells, 5,585 cells after synthesis. Its global
+route ended with no overflow by the router's count, after two H-leg nets
+gave up their double rule there as in T26 (the trunk stage redraws them),
+and the gcell grid read three gcells at 106.7% (16 of 15 tracks) on Metal2
+and Metal4 where the west channel meets the spine. Its first whole
+sign-off failed lvs gds/macros alone: the partition's copy in the top's
+GDS differed from the partition's own file by 335 um2 of Metal4, since
+both held a via cell of the same name and the top's was added to the
+partition's on reading. The top's via cells are now renamed before the
+partition's GDS is read, and T29's GDS was merged again.
+
+The trials T27a to T28b are recorded in ``top_route.rst``: the partition
+with spares (B10) moved its clock tree and its chip data inputs' hold, and
+every top built on its views took over 850 hold buffers in the clock stage
+at the spine's west end and overflowed the west channel.

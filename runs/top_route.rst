@@ -72,3 +72,91 @@ seven gcell edges in the spine, which detailed routing resolved.
 
 Not checked: metal density, the strict antenna deck, and the top's views
 against its layout.
+
+=====================================================
+Runs T27 to T29: the spine's overflow and spare cells
+=====================================================
+
+Where T26's overflow lay
+------------------------
+
+T26's global route left 95 tracks over on 93 gcells, 87 of them on Metal5
+and 6 on Metal3, all horizontal, in vertical stripes across the spine from
+x = 1,404 to 1,750 um (``dsb_top_congestion_t26.png``). Each stripe lay
+under a TopMetal1 strap (offset 13.6 um, pitch 75.6 um, VDD and VSS 37.8 um
+apart: straps at 1,374, 1,412, 1,450, 1,488, 1,526, 1,563 and 1,601 um),
+and the gcells over capacity there had 24 horizontal tracks against 28 to
+30 elsewhere in the spine. The core grid joined the Metal1 rails straight
+to those straps, so every rail under every strap carried a via stack with
+pads on Metal2 to Metal5, and each stack took a horizontal track or two on
+Metal3 and on Metal5 at its rail. East of the centre the output merge's
+buses cross the spine, and there those lost tracks were the ones short. The
+spine's usage, read from the gcell grid after T26's global route:
+
+.. code-block:: text
+
+   Global-route usage of spine: 385 x 17 gcells from (2.40, 1115.12) to (2778.24, 1232.30) um
+   layer      direction   capacity     usage    worst     full  over
+   Metal3     horizontal    112035     72829   105.9%      493        6  (1404.0, 1137.6) 18 of 17
+   Metal5     horizontal    112035     83614   105.9%      870       87  (957.6, 1152.0) 18 of 17
+   93 gcells over capacity
+
+The rails now join Metal4 straps laid under the TopMetal1 straps (2.2 um,
+same pitch), which join the Metal5 straps, which join TopMetal1: the stacks
+from the rails stop at Metal4 and block Metal3 alone. Judged at global
+route on the partition of B9 (trial T27a), no gcell is over capacity:
+
+.. code-block:: text
+
+   Metal3     horizontal    112035     70973   100.0%      393        0  (28.8, 1231.2) 17 of 17
+   Metal5     horizontal    112035     79974   100.0%      429        0  (28.8, 1231.2) 17 of 17
+   0 gcells over capacity
+
+T27 carried that grid through the whole flow on B9: no overflow, and the
+flow's final report read setup +0.352 ns and hold +0.080 ns; it was not
+signed off. The route stage now writes ``groute.usage.rpt`` and
+``groute.spine_usage.rpt`` from the gcell grid after the repairs' last
+global route.
+
+Spare cells
+-----------
+
+The partition's spares (run B10, 384 gates and flops, 0.46 points) passed
+every check of a whole partition sign-off but one: an SRAM read data pin
+drove 67.05 fF against 64 on sign-off's reading. The routed repair had put
+four buffers at the macro's middle, each legalized far from the pin; the
+buffer of a macro now goes to its driving pin, and the flow's routed
+reading then met the limit with one. At the top, B10's views were the
+trouble. With the spares the partition's clock tree reached its registers
+0.07 ns (latest) to 0.22 ns (earliest) sooner (slow view: 1.567 against
+1.633 ns, and 1.156 against 1.376 ns) and its chip data inputs asked for
+up to 0.05 ns more hold (0.69 ns after the clock pin at the fast corner,
+on 32 pins of each partition), so the top's balance stopped one buffer
+sooner and the clock stage's hold repair put about 1,000 to 1,400 buffers
+at the spine's west end, where the parser drives the chip data (T26 and
+T27: 755 and 494). The west channel then overflowed at global route by 70
+to 105 gcells, on Metal2, Metal4 and TopMetal1 between y = 396 and 446 um,
+where the input stream's nets climb to the spine. The trials, each on
+B10's views:
+
+====== ====================================================== ============= ==================
+Trial  Change                                                 Hold buffers  Over capacity
+====== ====================================================== ============= ==================
+T27b   spares at both levels                                  1,087         77 gcells
+T27c   the TAP's flops first in their chain                   869           72 gcells; final
+                                                                            setup -0.720 ns on
+                                                                            the merge's read path
+T27d   hold margin 0.05 and 0.07 ns in the clock stage        948, 967      105 gcells
+T27e   test clock multiplexers on the port buffer             886           76 gcells
+T28a   top clusters clear of the spine's west end             1,382         not kept
+T28b   partition spares made ahead of legalization            1,182         not kept
+====== ====================================================== ============= ==================
+
+None of them is kept. The partition's spares stay out of the layouts of
+record (``set ::spares 0`` in its settings) until the top's balance or its
+boundary takes the partition's hold at the chip data inputs; the top's are
+in. Made ahead of legalization, with two flops, the top's clusters pushed
+its placed utilization to 70.0% against the bound of 70% (T28, 0.44 points
+of repair more than T27); on free sites of the legal placement, without
+flops, which find no 16.8 um gap in the spine, they take 0.32 points and
+T29 placed at 69.5%.
