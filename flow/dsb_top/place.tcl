@@ -27,6 +27,41 @@ remove_idle_ties
 # A repeater beside every switching partition pin, before any repair
 add_boundary_repeaters
 
+# Each clock gate goes to the middle of the registers that it clocks, so
+# that its own tree starts where they are. Left where its enable pulled
+# it, the parser's chip data gate stood in the west channel 600 um from
+# 26 of its 32 registers, on a leaf of the tap's tree of its own, and its
+# five-stage tree clocked them last: 0.753 ns of flat skew (run T29).
+proc centre_clock_gates {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::clock_gate_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {$sink ne $inst && [$iterm isInputSignal]} {
+        set box [$sink getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation $x $y
+    puts "clock gate [$inst getName]: to the median of its [llength $xs] registers"
+  }
+}
+centre_clock_gates
+
 detailed_placement
 estimate_parasitics -placement
 

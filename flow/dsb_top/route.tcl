@@ -36,6 +36,11 @@ global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $::report_dir/groute.congestion.rpt
 estimate_parasitics -global_routing
+# Where it found none, the report is written empty, as the congestion map
+# reads it
+if {![file exists $::report_dir/groute.congestion.rpt]} {
+  close [open $::report_dir/groute.congestion.rpt w]
+}
 
 # Usage of every gcell after global route, and of the spine's, between the
 # banks' facing edges, on its own.
