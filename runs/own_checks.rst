@@ -8,12 +8,12 @@ Own checks on the final layouts
 
 The project's own scripts cover what the sign-off command does not measure.
 They were run on the layouts and sign-off results of runs B9r (partition,
-B9's layout again) and T29 (top), built from commit ``f2ccb53`` with the
-GDS merge of ``75ad8da`` and the views of ``7365d1f``. ``make signoff``
+B9's layout again, GDS merge of ``75ad8da``) and T30 (top), built from
+commit ``9e4f648`` with the views of ``06a4656``. ``make signoff``
 runs every one of them after the sign-off command. Each was seen to fail
 once on the planted fault named in the last column, whose file lies under
 ``tests/faults``; the top's sign-off configuration lists eleven of them
-under ``[[fault]]``, and its fault check caught all eleven in T29.
+under ``[[fault]]``, and its fault check caught all eleven in T29 and T30.
 
 =================== ============================================================ ======== ===================================
 Check               Result                                                       Verdict  Planted fault seen to fail
@@ -27,32 +27,32 @@ sim-mbist-fault     a planted read fault sets flag 21 alone; clean run 16       
 mbist-netlist       final netlists of both levels: 2 BIST runs, 16 macros passed  PASS     mbist_netlist_expect_tied.sh
 scan-shift          final netlists: 20 chains of 635 to 1,360 flops shifted in    PASS     scan_order_short.sh
                     2,944 cycles, tdo 0 throughout; no spare in any chain
-flow-check          both levels: constraints, endpoints, macros, supplies,       PASS     flow_check_unmatched_port.patch
+flow-check          both levels: constraints, endpoints, macros, supplies,        PASS     flow_check_unmatched_port.patch
                     wiring, router violations and final slack, 56 items,
                     0 failing
-check-utilization   placed partition 65.0% (no spares), placed top 69.5% with     PASS     utilization_cells_grown.py
+check-utilization   placed partition 65.0% (no spares), placed top 69.3% with     PASS     utilization_cells_grown.py
                     its spares (62% and 66% +-4); the top's spares 115 cells,
                     1,025 um2, 0.32 points (at most 0.5)
 spare-report        top: 115 spare cells as planned (100 gates, 5 tie cells, 10   FAIL     spare-report-bad (make target)
                     diodes), all FIXED and tied, none in the trunk's band or
                     the fence; partition: no spare cell, which fails it
-ir-sum              VDD 0.874% = 1.25 x (0.596 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
-                    VSS 0.823%
+ir-sum              VDD 0.861% = 1.25 x (0.585 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
+                    VSS 0.820%
 em                  worst 72.7% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
                     VSS pin), vias read per cut, both levels at 1.25 x peak;
-                    the top's new Metal4 straps at 28.9%
+                    the top's new Metal4 straps at 28.8%
 trunk-check         19 trunk nets, 94 routed segments, every one at least 2x      PASS     trunk_single_width.py
                     the minimum width and spacing
-flat-timing         setup +0.122 ns, hold +0.092 ns (fast, func); clk insertion   FAIL     flat_timing_half_period.patch
-                    4.087 ns; skew 0.753 ns against 0.7 in func and mbist at
-                    the slow corner
-boundary-check      both corners pass: 524 of 524 pins within the model, worst   PASS     boundary-check-bad (make target)
-                    0.98 of a limit at the slow corner (u_bank3/cfg_step[0])
+flat-timing         every mode and corner met: setup +0.122 ns, hold +0.097 ns    PASS     flat_timing_half_period.patch
+                    (fast, func), clk insertion 3.718 ns, skew 0.461 ns (func,
+                    mbist, slow)
+boundary-check      both corners pass: 524 of 524 pins within the model, worst    PASS     boundary-check-bad (make target)
+                    0.95 of a limit at the slow corner (u_bank3/cfg_step[0])
 compare-views       1,040 partition pin rows compared between the views and the   DONE     compare-views-bad (make target)
                     flat netlist at both corners, within 0.017 ns on clk, 4
                     timed in one model only (views_correlation.rst)
-antenna-strict      strict copy of the kit's antenna deck on both final GDS      PASS     antenna-strict-bad (make target)
-                    files: no violation (partition 379 s, top 550 s)
+antenna-strict      strict copy of the kit's antenna deck on both final GDS       PASS     antenna-strict-bad (make target)
+                    files: no violation (partition 494 s, top 662 s)
 correlation         the flow's routed extraction reads setup 0.000 ns above       PASS     correlation-bad (make target)
                     sign-off over the 1000 worst endpoints at both levels
 estimate-           not run again in this round; the last figures are of T26      DONE     none: a report, which fails only
@@ -65,27 +65,23 @@ constraints of each mode. Its verdict lines at the slow corner read:
 
 .. code-block:: text
 
-   FAIL  flat-timing func slow_1p08V_125C: setup WNS 0.122 TNS 0.000, hold WNS
-         0.281 TNS 0.000 ns, clk insertion 4.087 ns (at most 5.1,
-         u_parser.chip_data[7]$_DFF_P_/CLK), skew 0.753 ns (at most 0.7,
-         u_parser.word_valid$_DFF_PP0_/CLK to u_parser.chip_data[7]$_DFF_P_/CLK;
-         flop spread 0.753 (top 0.753, partitions 0.239), between levels
-         -0.076, SRAM advance 0.131) over 24230 pins, 104 with clk stopped;
-         failing skew
-   FAIL  flat-timing mbist slow_1p08V_125C: the same figures
-   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.941, hold WNS 0.281 ns,
-         skew 0.753 ns (not judged in shift)
-   FAIL  flat-timing: 4 of 6 modes and corners met
+   PASS  flat-timing func slow_1p08V_125C: setup WNS 0.122 TNS 0.000, hold WNS
+         0.281 TNS 0.000 ns, clk insertion 3.718 ns (at most 5.1,
+         u_bank1/g_lane[1].u_scheduler.g_queue[10].tail_entry[10]$_DFF_PP0_/CLK),
+         skew 0.461 ns (at most 0.7, u_counters.increment[5]$_DFF_PP0_/CLK to
+         that register)
+   PASS  flat-timing mbist slow_1p08V_125C: the same figures
+   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.992, hold WNS 0.207 ns,
+         skew 0.724 ns (not judged in shift)
+   PASS  flat-timing: 6 of 6 modes and corners met
 
-The skew miss is the parser's chip data registers, clocked last. Their
-clock gate, ``u_parser.u_chip_gate``, hangs on a leaf of the tap's tree
-(2.935 ns at the slow corner) and its own tree has five stages to the
-registers (1.15 ns), so they are reached at 4.087 ns where the parser's
-``word_valid`` is reached at 3.334 ns; the top's sign-off, whose clocks
-check holds port registers to the mean, passes. In T26 the same check read
-0.487 ns. The gated branch was not balanced, and the fix (an earlier source
-for that gate, or a balanced gated tree) is open. At the fast corner the
-skew is 0.331 ns and hold +0.092 ns (+0.087 ns in shift).
+At the fast corner setup is +1.494 ns, hold +0.097 ns (+0.070 ns in shift)
+and the skew 0.221 ns. On T29 the same check failed skew, 0.753 ns, on the
+parser's chip data registers: their clock gate stood in the west channel,
+600 um from most of them, on a leaf of the tap's tree with a five-stage
+tree of its own. Each clock gate is now placed at the middle of its
+registers (``top_route.rst``, T30). The 104 pins with clk stopped are
+behind clock gates that the mode's constants hold closed.
 
 Flat hold at the output ports
 -----------------------------

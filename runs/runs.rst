@@ -75,6 +75,8 @@ T28a   none      dsb_top  clock tree         not kept   not kept not kept  not k
 T28b   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
 B9r    75ad8da   dsb_bank SIGNOFF PASS       +0.105     0        +0.097    4 tracks   0     1.49       below
 T29    75ad8da   dsb_top  SIGNOFF PASS       +0.182     0        +0.083    0 tracks   0     6.53       below
+T30a   none      dsb_top  flow, final report +0.346     0        +0.096    0          n/r   6.53       top_route.rst
+T30    9e4f648   dsb_top  SIGNOFF PASS       +0.351     0        +0.067    0 tracks   0     6.53       below
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -432,3 +434,12 @@ The trials T27a to T28b are recorded in ``top_route.rst``: the partition
 with spares (B10) moved its clock tree and its chip data inputs' hold, and
 every top built on its views took over 850 hold buffers in the clock stage
 at the spine's west end and overflowed the west channel.
+
+Run T30 (commit ``9e4f648``, views committed in ``06a4656``) places each
+clock gate at the middle of its registers, since T29's own checks failed
+flat skew on the parser's chip data gate (``top_route.rst``). Its flow
+gave the same final DEF as trial T30a. T30 passed its whole sign-off
+(32 checks, the eleven planted faults included) with B9r as its partition:
+setup +0.351 ns, hold +0.067 ns, 141.16 mW, 253,200 um2 of cells. Its
+global route ended with no gcell over capacity. The own checks on B9r and
+T30 are in ``own_checks.rst``.

@@ -18,16 +18,16 @@ dsb_bank,wire_length_um,1.93713e+06
 dsb_top,bench_idle_latency_cycles,27
 dsb_top,bench_mbist_macros_passed,16
 dsb_top,bench_symbols_per_period,128
-dsb_top,cell_area_um2,255803
+dsb_top,cell_area_um2,253201
 dsb_top,core_area_um2,6.49497e+06
 dsb_top,die_area_um2,6.52722e+06
 dsb_top,excepted_endpoints,646
 dsb_top,exceptions,15
-dsb_top,hold_slack_ns,0.083228
+dsb_top,hold_slack_ns,0.066817
 dsb_top,max_delays_ns,97.6294
 dsb_top,period_ns,7.6294
-dsb_top,power_mw,141.23
-dsb_top,setup_slack_ns,0.182293
+dsb_top,power_mw,141.164
+dsb_top,setup_slack_ns,0.350635
 dsb_top,synth_cells,5585
 dsb_top,timed_endpoints,19819
-dsb_top,wire_length_um,1.16904e+06
+dsb_top,wire_length_um,1.15234e+06

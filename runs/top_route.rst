@@ -160,3 +160,35 @@ its placed utilization to 70.0% against the bound of 70% (T28, 0.44 points
 of repair more than T27); on free sites of the legal placement, without
 flops, which find no 16.8 um gap in the spine, they take 0.32 points and
 T29 placed at 69.5%.
+
+Flat skew and the clock gates (T30)
+-----------------------------------
+
+T29's flat skew read 0.753 ns against 0.7 at the slow corner: the parser's
+chip data registers were clocked last (4.087 ns). Their clock gate,
+``u_parser.u_chip_gate``, stood in the west channel at y = 472 um, where
+its enable pulled it, while 26 of its 32 registers lay at the spine's west
+end 600 um above; it hung on a leaf of the tap's tree of its own (2.935 ns)
+and drove a five-stage tree (1.15 ns). In T26 the same gate stood at
+y = 1,062 um. Each clock gate now goes to the median of its registers
+before the first legal placement. On B9's views (trial T30a, then T30 from
+the committed flow, which gave the same final DEF) the flat skew is
+0.461 ns, no gcell is over capacity after global route, and the flow's
+final report reads setup +0.346 ns and hold +0.096 ns.
+
+The first global route of T30, like T26's and T29's, stayed at 4 tracks
+over on 4 edges until the router let the two H legs' nets give up their
+double rule (the trunk stage draws them at double width again); it then
+ended with no overflow, and the gcell grid after the repairs' last global
+route reads none over capacity:
+
+.. code-block:: text
+
+   Global-route usage of spine: 385 x 17 gcells from (2.40, 1115.12) to (2778.24, 1232.30) um
+   layer      direction   capacity     usage    worst     full  over
+   Metal2     vertical       98226     43392   100.0%      752        0  (36.0, 1224.0) 15 of 15
+   Metal3     horizontal    112035     71660   100.0%      405        0  (28.8, 1231.2) 17 of 17
+   Metal4     vertical      113594     47217   100.0%      748        0  (36.0, 1224.0) 17 of 17
+   Metal5     horizontal    112035     80669   100.0%      541        0  (28.8, 1231.2) 17 of 17
+   TopMetal1  vertical       13090      7585   100.0%     1697        0  (7.2, 1116.0) 2 of 2
+   0 gcells over capacity

@@ -8,45 +8,46 @@ sends one 8-bit soft symbol per user and symbol to the decoder. It is built in
 IHP SG13G2 at 131.072 MHz as four hardened `dsb_bank` partitions, each with
 two lanes and four two-port SRAMs, under the `dsb_top` level.
 
-![dsb_top layout, run T29](runs/dsb_top_layout.png)
+![dsb_top layout, run T30](runs/dsb_top_layout.png)
 
 The table below holds the targets against the measured results of the
-current layouts: the partition of run B9r (B9's layout, rebuilt) and the
-top of run T29, whose flow is that of commit `f2ccb53` with the GDS merge
-of `75ad8da` and the hand-off views committed in `7365d1f`. Both passed the
+current layouts: the partition of run B9r (B9's layout, rebuilt, with the
+GDS merge of `75ad8da`) and the top of run T30, built from commit `9e4f648`
+with the hand-off views committed in `06a4656`. Both passed the
 whole sign-off command with their figures recorded in `runs/signoff.csv`,
 and the own checks ran on the same layouts. [runs/runs.rst](runs/runs.rst)
 lists every run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off command, every mode | SIGNOFF PASS | partition PASS, top PASS | B9r, T29 |
-| Setup slack, slow corner | at least 0 ns | partition +0.105 ns, top +0.182 ns | B9r, T29 |
-| Hold slack, slow and fast corners | at least 0 ns | partition +0.097 ns, top +0.083 ns | B9r, T29 |
+| Sign-off command, every mode | SIGNOFF PASS | partition PASS, top PASS | B9r, T30 |
+| Setup slack, slow corner | at least 0 ns | partition +0.105 ns, top +0.351 ns | B9r, T30 |
+| Hold slack, slow and fast corners | at least 0 ns | partition +0.097 ns, top +0.067 ns | B9r, T30 |
 | Throughput | 128 symbols per period | 128 | testbench, workload run |
 | Idle latency | at most 50 cycles | 27 cycles | testbench, latency run |
 | Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
-| Flat setup and hold across the hierarchy | at least 0 ns | setup +0.122 ns, hold +0.092 ns, every mode and corner | B9r and T29, `make flat-timing` |
-| Clock insertion delay, flat | at most 5.1 ns | 4.087 ns | B9r and T29, `make flat-timing` |
-| Clock skew, flat | at most 0.7 ns | **0.753 ns at the slow corner (missed)**, 0.331 ns at the fast one | B9r and T29, `make flat-timing` |
-| Partition pins against the partition's input and output model | within the model | 524 of 524 pins at both corners, worst 0.98 of a limit | B9r and T29, `make boundary-check` |
-| Static IR drop per rail at 1.25x peak | at most 2% | 0.874% (1.25 x (0.596% top + 0.103% partition)) | B9r and T29, `make ir-sum` |
-| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.7% of that, with the partitions' supply pins read | B9r and T29, `make em` |
-| Clock trunks | double width and spacing | 19 trunk nets, 94 segments, all at 2x or more | T29, `make trunk-check` |
-| Placed utilization with halos | 62% partition, 66% top | 65.0%, 69.5% (spares included) | B9r and T29, `make check-utilization` |
-| Spare cells | about 400 in the partition, about 100 in the top, at most 0.5 points each | **partition none (open)**; top 100 gates, 5 tie cells, 10 diodes, 0.32 points | T29, `make spare-report` |
-| Top global route | no overflow | none by the router's count; the gcell grid reads 3 gcells at 106.7% where the west channel meets the spine | T29, `groute.usage.rpt` |
-| Instances after synthesis | about 28,000 and 17,000 | 27,109 per partition, 5,585 top | B9r, T29 |
-| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1; partition 1357.92 x 1100.00 um | B9r, T29 |
-| DRC and LVS | clean, no waiver | clean at both levels | B9r, T29 |
-| Power, workload at 1.0x | | 141.2 mW (34.35 mW per partition) | B9r, T29 |
+| Flat setup and hold across the hierarchy | at least 0 ns | setup +0.122 ns, hold +0.070 ns, every mode and corner | B9r and T30, `make flat-timing` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.718 ns | B9r and T30, `make flat-timing` |
+| Clock skew, flat | at most 0.7 ns | 0.461 ns at the slow corner, 0.221 ns at the fast one | B9r and T30, `make flat-timing` |
+| Partition pins against the partition's input and output model | within the model | 524 of 524 pins at both corners, worst 0.95 of a limit | B9r and T30, `make boundary-check` |
+| Static IR drop per rail at 1.25x peak | at most 2% | 0.861% (1.25 x (0.585% top + 0.103% partition)) | B9r and T30, `make ir-sum` |
+| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.7% of that, with the partitions' supply pins read | B9r and T30, `make em` |
+| Clock trunks | double width and spacing | 19 trunk nets, all segments at 2x or more | T30, `make trunk-check` |
+| Placed utilization with halos | 62% partition, 66% top | 65.0%, 69.3% (spares included) | B9r and T30, `make check-utilization` |
+| Spare cells | about 400 in the partition, about 100 in the top, at most 0.5 points each | **partition none (open)**; top 100 gates, 5 tie cells, 10 diodes, 0.32 points | T30, `make spare-report` |
+| Top global route | no overflow | none: no gcell over capacity after the last global route (worst 100.0% in the spine) | T30, `groute.usage.rpt` |
+| Instances after synthesis | about 28,000 and 17,000 | 27,109 per partition, 5,585 top | B9r, T30 |
+| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1; partition 1357.92 x 1100.00 um | B9r, T30 |
+| DRC and LVS | clean, no waiver | clean at both levels | B9r, T30 |
+| Power, workload at 1.0x | | 141.2 mW (34.35 mW per partition) | B9r, T30 |
 
 
 ## Status
 
-**Both levels pass the sign-off command (runs B9r and T29); two own
-checks fail: flat skew and the partition's spare cells.** Release 1.2 is
-not made. Closed in this round, on these layouts:
+**Both levels pass the sign-off command (runs B9r and T30), and every own
+check passes on the same layouts but the spare report, since the
+partition carries no spare cells yet.** Release 1.2 is not made. Closed in
+this round, on these layouts:
 
 - The top's global route overflow. T26's 95 tracks lay under the TopMetal1
   straps east of the spine's centre, where the via stacks from every rail
@@ -71,6 +72,10 @@ not made. Closed in this round, on these layouts:
 - The top's GDS renames its via cells before the partition's GDS is read,
   which had changed the partition's Metal4 in the top's copy (lvs failed on
   T29's first run), and GDS files are written without timestamps.
+- Each of the top's clock gates is placed at the middle of its registers:
+  on T29 the parser's chip data gate stood 600 um from most of its
+  registers and flat skew failed (0.753 ns against 0.7); on T30 it reads
+  0.461 ns.
 
 Open:
 
@@ -82,13 +87,10 @@ Open:
   in its clock stage at the spine's west end and overflowed the west
   channel (trials T27b to T28b, `runs/top_route.rst`). The top carries no
   spare flop: its legal placement leaves no gap wide enough.
-- Flat skew: 0.753 ns against 0.7 ns at the slow corner in func and mbist,
-  on the parser's chip data registers, whose clock gate hangs on a leaf of
-  the tap's tree with a five-stage tree of its own (T26: 0.487 ns).
-- The top's global route ends without overflow only after the router lets
-  the two H legs' nets give up their double rule (as in T26; the trunk
-  stage redraws them at double width), and the gcell grid reads three
-  gcells just over capacity at the west channel's north end.
+- The top's first global route ends without overflow only after the
+  router lets the two H legs' nets give up their double rule (as in T26;
+  the trunk stage redraws them at double width).
+- Top hold is +0.067 ns at sign-off (T26: +0.074 ns).
 - Release 1.2: no release run, and the integration notes' hand-off figures
   are still those of B6 and T18; the power integrity tables were not
   regenerated on these layouts.
@@ -108,7 +110,7 @@ eleven own checks under the top's fault check; the strict antenna deck
 extraction with sign-off (run C3). Not covered: metal fill and density,
 which the block leaves to the chip, ATPG, and DRC and LVS of the merged
 layout as a whole. The RTL was frozen at commit `eec321f`, with one later
-change (specification, section 8). Both levels of B9r and T29 were built
+change (specification, section 8). Both levels of B9r and T30 were built
 with `make all THREADS=8`, the default. Release 1.1 (run R2,
 [doc/release_notes.rst](doc/release_notes.rst)) holds the layouts of B6
 and T18.
