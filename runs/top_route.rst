@@ -180,7 +180,8 @@ The first global route of T30, like T26's and T29's, stayed at 4 tracks
 over on 4 edges until the router let the two H legs' nets give up their
 double rule (the trunk stage draws them at double width again); it then
 ended with no overflow, and the gcell grid after the repairs' last global
-route reads none over capacity:
+route reads none over capacity (``dsb_top_congestion_t30.png`` draws no
+congested gcell):
 
 .. code-block:: text
 

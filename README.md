@@ -127,7 +127,7 @@ current, runs the own RTL checks and the sign-off command's function checks
 through detailed routing at both levels with its own check and equivalence
 with the RTL, the sign-off command's early constraint checks, the floorplan
 and utilization checks, and scan shift and MBIST on the final netlists. It
-takes about 20 minutes on this machine (19 minutes for commit `1d29d83` in a clean clone, whose build gave the final files of runs B9 and T26 byte for byte). `make` builds every level from the committed files
+takes about 20 minutes on this machine (17 minutes for commit `d58530b` in a clean clone, whose build gave the final DEF files of runs B9r and T30 and T30's GDS byte for byte). `make` builds every level from the committed files
 into `build/`, and `make signoff` builds them and runs the whole sign-off of
 the partition, then of the top, then every own check on their results; it
 ends in failure while the two own checks above fail.
