@@ -116,13 +116,12 @@ set ::port_buffer     sg13g2_buf_2
 # those registers, and ten spread over the logic, about 390 gates and flops
 # in all and 0.46 points of utilization. The macro column and its pin
 # channels get none.
-# Left out of the layouts of record: with them the partition's chip_data
-# inputs needed up to 0.05 ns more hold (0.69 ns after the clock pin at the
-# fast corner), the top's clock stage then added about 1,000 hold buffers
-# at the spine's west end, where the parser drives them, and the west
-# channel overflowed at global route (trial runs B10 and T27b,
-# runs/top_route.rst). Set to 1 to build them.
-set ::spares          0
+# They are made at the route stage, after the last incremental placement
+# (route.tcl): made at the place stage, they moved the tree's buffers, the
+# partition's chip_data inputs needed up to 0.05 ns more hold, and the top
+# then overflowed its west channel with hold buffers (trial runs B10 and
+# T27b, runs/top_route.rst).
+set ::spares          1
 set ::spare_prefix    spare_
 set ::spare_tie       {sg13g2_tielo L_LO}
 set ::spare_diode     sg13g2_antennanp
