@@ -136,3 +136,71 @@ proc balance_leaves {tolerance} {
   estimate_parasitics -placement
   puts [format "balance: %d leaf buffers toward %.3f ns" $added $target]
 }
+
+# Nets of the tree below a net, through buffers and clock gates
+proc tree_below {net} {
+  set nets    [list $net]
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] || [$master findMTerm Q] ne "NULL" || [$master getType] eq "BLOCK"} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        set output_net [$output getNet]
+        if {[$output isOutputSignal] && $output_net ne "NULL" && $output_net ni $nets} {
+          lappend nets $output_net
+          lappend pending $output_net
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The TAP's registers, behind the test clock mux, against the top's other
+# registers in the shift mode, where both take clk: buffers go ahead of
+# the mux's clk input, one at a time, while its registers come early by
+# more than half a buffer's delay. Registers that come late need an
+# earlier trunk buffer (::test_clock_source), which is reported.
+proc balance_test_clock {mux_pin test_net} {
+  set_mode shift
+  set test_pins {}
+  foreach net [tree_below $test_net] {
+    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "is_register_clock==true"] {
+      lappend test_pins [get_full_name $pin]
+    }
+  }
+  if {[llength $test_pins] == 0} {
+    error "balance: no register behind the test clock mux"
+  }
+  set others {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock==true"] {
+    set name [get_full_name $pin]
+    set clocks [get_property $pin clocks]
+    if {[string match u_bank* $name] || $name in $test_pins || [llength $clocks] == 0 || [get_name $clocks] ne "clk"} {
+      continue
+    }
+    lappend others $name
+  }
+  set trunk_names [lmap inst $::trunk_cells {$inst getName}]
+  unset_dont_touch $trunk_names
+  for {set step 0} {$step < 40} {incr step} {
+    set late [expr {[mean_arrival $test_pins] - [mean_arrival $others]}]
+    puts [format "balance: %d test clock registers %+.3f ns against %d others in shift" \
+      [llength $test_pins] $late [llength $others]]
+    if {$late > -0.06} {
+      break
+    }
+    insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $mux_pin] -buffer_name clock_balance_test
+    estimate_parasitics -placement
+  }
+  set_dont_touch $trunk_names
+  if {$late > 0.06} {
+    puts [format "balance: test clock registers %.3f ns late; an earlier trunk buffer would feed the mux" $late]
+  }
+  set_mode func
+}

@@ -143,7 +143,7 @@ foreach iterm [$clock_net getITerms] {
 
 set trunk_group [$block findGroup west_trunk]
 foreach inst $::trunk_cells {
-  if {[string match clk_trunk_west* [$inst getName]]} {
+  if {[string match clk_trunk_west* [$inst getName]] || [$inst getName] eq "clk_port"} {
     $trunk_group addInst $inst
   }
 }
@@ -164,11 +164,41 @@ foreach trunk_net [concat [list $clock_net] $::trunk_nets] {
 }
 
 # ----------------------------------------------------------------------------
+# Test clock of the TAP
+# ----------------------------------------------------------------------------
+# In the test modes the TAP's registers take clk through the test clock mux,
+# a tree of their own and the data register's clock gate: about 0.7 ns at
+# the fast corner. Fed from a leaf of the tap's tree, they came that much
+# after the other registers, and the scan and capture paths between them
+# took about 500 of the clock stage's 1,100 hold buffers at the spine's west
+# end (trial run T31a, runs/top_route.rst). The mux takes clk from an early
+# trunk buffer near the TAP instead, and delay buffers ahead of it, set once
+# the tree is built (balance_test_clock), bring its registers to the other
+# registers' mean arrival in the shift mode.
+set test_mux [$block findInst $::test_clock_mux]
+if {$test_mux eq "NULL"} {
+  error "clock: no test clock mux $::test_clock_mux"
+}
+set test_pin ""
+foreach iterm [$test_mux getITerms] {
+  if {[$iterm getNet] eq $tap_net} {
+    set test_pin $iterm
+  }
+}
+if {$test_pin eq ""} {
+  error "clock: $::test_clock_mux takes no clk"
+}
+$test_pin disconnect
+$test_pin connect [$block findNet ${::test_clock_source}_out]
+set test_pin_name "[$test_mux getName]/[[$test_pin getMTerm] getName]"
+set test_net [[$test_mux findITerm X] getNet]
+
+# ----------------------------------------------------------------------------
 # Leaf trees below the tap, the test clock mux and the clock gates
 # ----------------------------------------------------------------------------
 # Nets behind gates and the mux get a tree only if listed
-set tree_nets [list $tap_net]
-set pending   [list $tap_net]
+set tree_nets [list $tap_net $test_net]
+set pending   [list $tap_net $test_net]
 while {[llength $pending] > 0} {
   set pending_net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -186,13 +216,16 @@ while {[llength $pending] > 0} {
     }
   }
 }
-# Each clock gate goes to the middle of the pins that it drives, so that
-# the root of its tree is near them: a gate of the output merge drove its
-# root buffer's 185 fF wire across the spine (run T16)
+# Each clock gate, and the test clock mux, goes to the middle of the pins
+# that it drives, so that the root of its tree is near them: a gate of the
+# output merge drove its root buffer's 185 fF wire across the spine (run
+# T16), and the placer left the mux at the die's south-west corner, 1,000
+# um from the TAP, whose tree then ran up the west channel (trial T31b)
 set gates_moved 0
 foreach tree_net $tree_nets {
   set driver [$tree_net getFirstOutput]
-  if {$driver eq "NULL" || ![string match $::clock_gate_pattern [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || (![string match $::clock_gate_pattern [[[$driver getInst] getMaster] getName]]
+                            && [$driver getInst] ne $test_mux)} {
     continue
   }
   set xs {}
@@ -214,7 +247,7 @@ foreach tree_net $tree_nets {
   incr gates_moved
 }
 detailed_placement
-puts "clock: $gates_moved clock gates moved to the middle of their loads"
+puts "clock: $gates_moved clock gates and muxes moved to the middle of their loads"
 
 clock_tree_synthesis -clk_nets [lmap tree_net $tree_nets {$tree_net getName}] \
   -root_buf $::clock_root_buffer -buf_list $::clock_buffers \
@@ -252,6 +285,7 @@ report_clock_latency -clock clk > $::report_dir/clock.latency.before.rpt
 # once the early leaves have been brought to the mean.
 balance_leaves $::leaf_tolerance
 balance_top_tree $tap_net $centre_net $banks
+balance_test_clock $test_pin_name $test_net
 
 # ----------------------------------------------------------------------------
 # Timing repair

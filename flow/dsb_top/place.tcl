@@ -71,6 +71,34 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own. repair_design also builds
 # the scan_en tree, which fans out to every flop.
 buffer_ports -inputs -outputs
+# The west edge's port buffers are repeaters, and stay in the channel's
+# fence beside their pins
+proc fence_west_port_buffers {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup west_trunk]
+  set west  [[$block getDieArea] xMin]
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set box [$bterm getBBox]
+    if {[$box xMin] > $west} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || ![string match *buf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      $group addInst $inst
+      incr added
+    }
+  }
+  puts "place: $added port buffers of the west edge in the channel's fence"
+}
+fence_west_port_buffers
 repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin 0.0
 detailed_placement

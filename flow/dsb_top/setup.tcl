@@ -29,7 +29,13 @@ set ::min_spine       60.0
 # Spine height at RTL freeze (specification, section 8)
 set ::frozen_spine    117.18
 set ::min_row_width   10.0
-set ::fence_start     500.0
+# The fence keeps the west channel to wires and repeaters, as the plan
+# has it, from the core's south edge to 60 um short of the spine. Open
+# below 500 um, where the input stream's pins are, its rows took the
+# parser's input registers, clock gates and their hold buffers, and global
+# route overflowed there (trials T31b and T31e, runs/top_route.rst). The
+# west edge's port buffers join the fence, beside their pins.
+set ::fence_start     0.0
 set ::fence_clearance 60.0
 
 # Every bank's pin edge faces the spine.
@@ -124,6 +130,10 @@ set ::balance_step    0.12
 # timing of runs B5 and T15 put the top's median 0.28 ns after the banks'
 set ::balance_routed_drift 0.30
 set ::leaf_tolerance  0.15
+# The TAP's test clock mux, and the trunk buffer nearest the TAP, which
+# feeds its clk input (clock.tcl)
+set ::test_clock_mux    u_tap_clock_mux.u_mux
+set ::test_clock_source clk_trunk_spine1
 # Every scan data pin is a hold end. At 0.18 ns the repairs before routing
 # added over 3,000 buffers and global route overflowed, so the routed
 # repair pads the rest.
