@@ -170,7 +170,7 @@ foreach trunk_net [concat [list $clock_net] $::trunk_nets] {
 # a tree of their own and the data register's clock gate: about 0.7 ns at
 # the fast corner. Fed from a leaf of the tap's tree, they came that much
 # after the other registers, and the scan and capture paths between them
-# took about 500 of the clock stage's 1,100 hold buffers at the spine's west
+# took about 600 of the clock stage's 1,123 hold buffers at the spine's west
 # end (trial run T31a, runs/top_route.rst). The mux takes clk from an early
 # trunk buffer near the TAP instead, and delay buffers ahead of it, set once
 # the tree is built (balance_test_clock), bring its registers to the other
