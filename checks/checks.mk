@@ -122,12 +122,14 @@ trunk-check:
 # The starting utilization is defined on the placed level, so that is what
 # is judged. Clock tree, hold repair and fill add to it later, and the final
 # figure is only reported. The spare cells are counted in the figure, and
-# their share may be at most half a point.
+# their share may be at most half a point: those made after placement are
+# read from the routed layout.
 define UTILIZATION_RUN
 if [ ! -f $(BUILD)/$(1)/placed.def ]; then \
   echo "FAIL  utilization $(1): missing $(BUILD)/$(1)/placed.def"; failed=1; \
 else \
-  env BLOCK=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $($(1)_LEFS)" \
+  env BLOCK=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def SPARE_DEF_FILE=$(BUILD)/$(1)/final.def \
+    FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $($(1)_LEFS)" \
     timeout $(PHYS_TIMEOUT) $(CHECK) > $(CHECK_OUT)/utilization_$(1).log 2>&1; \
   line=$$(sed -n "s/^\(PASS\|FAIL\)  utilization *\(.*\)/\1  utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
   echo "$${line:-FAIL  utilization $(1): no figure, see $(CHECK_OUT)/utilization_$(1).log}"; \

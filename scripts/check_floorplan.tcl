@@ -200,6 +200,41 @@ foreach inst [$block getInsts] {
     incr spare_count
   }
 }
+# Spares made after placement (the partition's, at the route stage) are
+# read from the routed DEF named by SPARE_DEF_FILE and added to the placed
+# figure; a spare that the placed DEF holds already is counted once.
+if {[info exists ::env(SPARE_DEF_FILE)] && [info exists ::spare_prefix]} {
+  if {![file readable $::env(SPARE_DEF_FILE)]} {
+    verdict utilization 0 "no routed layout $::env(SPARE_DEF_FILE) to count the spares from"
+    exit 1
+  }
+  set stream [open $::env(SPARE_DEF_FILE)]
+  set in_components 0
+  set late_count 0
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      break
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      if {![string match "${::spare_prefix}*" $name] || [$block findInst $name] ne "NULL"} {
+        continue
+      }
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        verdict utilization 0 "spare $name of unknown master $master_name in $::env(SPARE_DEF_FILE)"
+        exit 1
+      }
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      set cell_area  [expr {$cell_area + $area}]
+      set spare_area [expr {$spare_area + $area}]
+      incr spare_count
+      incr late_count
+    }
+  }
+  close $stream
+  puts "utilization: $late_count spares made after placement, from $::env(SPARE_DEF_FILE)"
+}
 set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
 set free_area [expr {$core_area - [union_area $halo_boxes]}]
 set utilization [expr {$cell_area / $free_area}]
