@@ -475,6 +475,14 @@ spine: (311,945 - 44,000) / 2,775.84 + 2 x 10, in whole rows   117.18 um
 die, 6.53 mm2 at 1.18:1                                        2,780.64 x 2,347.38 um
 ============================================================== ========================
 
+The plan's plain channels carry wires and repeaters only. The west
+channel's rows are fenced for the clock trunk and the west edge's port
+buffers from the core's south edge to 60 um short of the spine, so the
+input stream's registers, clock gates and hold buffers sit at the spine's
+west end. Left open below 500 um, beside the input pins, those rows took
+them, and global route overflowed there (trials T31b and T31e). The
+utilization figure still counts the fenced rows in its area.
+
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
 and TopMetal1. The top routes signals up to TopMetal1 and keeps TopMetal2 for
 power.
@@ -517,21 +525,22 @@ kept out                        the macro column and its pin      the trunk's ro
                                                                   and the spine's west end
 =============================== ================================= =================================
 
-The spares are made after scan stitching and the last incremental
-placement, on free sites of the legal placement nearest each cluster's
-centre, and placed FIXED. The gates, ties and diodes are dont_touch, so no
-repair removes or resizes them; the flops are not, which the clock tree
-builder needs, and they join no clock tree since their clock pins are tied.
-The scan stitchers skip every instance named ``spare_*``, so a spare flop
-joins no chain. The utilization check counts the spares in its figure and
-apart from it, and holds their share to at most half a point.
-
-The partition's spares are built by the flow when its settings ask for
-them, but the layouts of record do not yet carry them: with them the
-partition's clock tree reached its registers 0.07 to 0.22 ns earlier,
-its chip data inputs asked for up to 0.05 ns more hold, and the top's
-clock stage then added about 1,200 hold buffers at the spine's west end
-in place of about 500, where the west channel overflowed at global route.
+The spares are made after scan stitching, on free sites of the legal
+placement nearest each cluster's centre, and placed FIXED, so that later
+legalizations keep them where they are. The partition makes them at the
+route stage, after the global-route repairs' legalization, which is its
+last incremental placement before detailed routing; its clock tree and
+timing views are therefore those of the same layout without them. The
+top makes them after its first legal placement, ahead of its clock tree:
+at the route stage no free site was left within 120 um of the westmost
+spine cluster (trials T31a and T31c, runs/top_route.rst). The gates, ties
+and diodes are dont_touch, so no repair removes or resizes them; the flops
+are not, which the clock tree builder needs, and they join no clock tree
+since their clock pins are tied. The scan stitchers skip every instance
+named ``spare_*``, so a spare flop joins no chain. The utilization check
+counts the spares in its figure and apart from it, and holds their share
+to at most half a point; the partition's, made after placement, are read
+from the routed layout.
 
 9. Clock structure
 ==================
@@ -542,7 +551,13 @@ an H whose four ends reach the bank clock pins at the middle of each bank's
 spine edge. The trunk from the corner to each partition is routed at double
 width and double spacing, because it carries long-life current at 125 C. The
 top's own registers hang off the trunk through leaf trees balanced against the
-partitions' insertion delay.
+partitions' insertion delay. In test mode the TAP's registers take clk
+through the test clock mux, which stands at the middle of those registers
+and takes clk from the trunk buffer nearest the TAP, with delay buffers
+ahead of it that bring them to the mean arrival of the top's other
+registers in shift mode. Fed from a leaf of the top's tree, they came 0.4
+to 0.7 ns after the other registers, and the scan and capture paths
+between them took about 600 hold buffers.
 
 The clock budgets at the slow corner (1.08 V, 125 C) are given below.
 
