@@ -17,13 +17,86 @@ set_dont_use $::dont_use
 # Global placement
 # ----------------------------------------------------------------------------
 set_layer_adjustments
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
 global_placement -timing_driven -routability_driven -density $::place_density
+
+# Tie cells by area: the pins of each tie net within one square of the
+# grid below take a tie cell of their own at their centre. One tie cell
+# drove the RESET_B pins of all 2,216 registers without a reset, the
+# timing-driven placement buffered that net like a signal, and a branch of
+# 1,200 um broke the slew limit at sign-off (run T31). The tie nets are
+# dont_touch through the first placement, and split after it.
+proc split_tie_nets {square} {
+  set block [ord::get_db_block]
+  set size  [ord::microns_to_dbu $square]
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} {
+      continue
+    }
+    set net [$output getNet]
+    $net setDoNotTouch 0
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $output} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      set key [list [expr {[$box xMin] / $size}] [expr {[$box yMin] / $size}]]
+      dict lappend groups $key $iterm
+    }
+    if {[dict size $groups] < 2} {
+      continue
+    }
+    set first 1
+    dict for {key iterms} $groups {
+      if {$first} {
+        set first 0
+        continue
+      }
+      set xs [lmap iterm $iterms {[[$iterm getInst] getBBox] xMin}]
+      set ys [lmap iterm $iterms {[[$iterm getInst] getBBox] yMin}]
+      set tie [odb::dbInst_create $block $master tie_split_$added]
+      set tie_net [odb::dbNet_create $block tie_split_net_$added]
+      [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $tie_net
+      }
+      $tie setLocation [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}] [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+      $tie setPlacementStatus PLACED
+      incr added
+    }
+  }
+  global_connect
+  puts "ties: $added tie cells added, one for each square of $square um"
+}
+split_tie_nets $::tie_square
 
 # ----------------------------------------------------------------------------
 # Scan chains 16 to 19 through the top's own flops
 # ----------------------------------------------------------------------------
 stitch_top_chains $::scan_first $::scan_count $::scan_columns $::build_dir/scan_chains.txt
 remove_idle_ties
+
 # A repeater beside every switching partition pin, before any repair
 add_boundary_repeaters
 

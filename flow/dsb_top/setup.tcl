@@ -130,6 +130,9 @@ set ::balance_step    0.12
 # timing of runs B5 and T15 put the top's median 0.28 ns after the banks'
 set ::balance_routed_drift 0.30
 set ::leaf_tolerance  0.15
+# Side of the squares that share one tie cell (place.tcl)
+set ::tie_square      100.0
+
 # The TAP's test clock mux, and the trunk buffer nearest the TAP, which
 # feeds its clk input (clock.tcl)
 set ::test_clock_mux    u_tap_clock_mux.u_mux
