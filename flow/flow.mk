@@ -145,7 +145,7 @@ SPARE_AREA_dsb_top  := 600 1090 1700 1260
 SPARE_AREA_dsb_bank := 0 0 1357.92 1100
 $(BUILD)/%/spares.png: $(BUILD)/%/final.odb scripts/picture.tcl
 	env DEF_FILE=$(BUILD)/$*/final.def IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $($*_LEFS)" \
-	  HIGHLIGHT='spare_*' AREA="$(SPARE_AREA_$*)" \
+	  HIGHLIGHT='spare_*' AREA="$(SPARE_AREA_$*)" CELLS_ONLY=1 IMAGE_WIDTH=1000 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) scripts/picture.tcl
 
 $(BUILD)/%/clock.sha: $(BUILD)/%/place.odb $$(call STAGE_INPUTS,$$*,clock) FORCE
