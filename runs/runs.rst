@@ -77,6 +77,17 @@ B9r    75ad8da   dsb_bank SIGNOFF PASS       +0.105     0        +0.097    4 tra
 T29    75ad8da   dsb_top  SIGNOFF PASS       +0.182     0        +0.083    0 tracks   0     6.53       below
 T30a   none      dsb_top  flow, final report +0.346     0        +0.096    0          n/r   6.53       top_route.rst
 T30    9e4f648   dsb_top  SIGNOFF PASS       +0.351     0        +0.067    0 tracks   0     6.53       below
+T31a   none      dsb_top  global route       not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
+T31b   none      dsb_top  flow, final report +0.194     0        +0.080    27 gcells  n/r   6.53       top_route.rst
+T31c   none      dsb_top  global route       not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
+T31d   none      dsb_top  global route       not kept   not kept not kept  8 gcells   n/r   6.53       top_route.rst
+T31e   none      dsb_top  global route       not kept   not kept not kept  22 gcells  n/r   6.53       top_route.rst
+T31f   none      dsb_top  global route       not kept   not kept not kept  failed     n/r   6.53       top_route.rst
+T31g   none      dsb_top  global route       not kept   not kept not kept  27 gcells  n/r   6.53       top_route.rst
+T31h   none      dsb_top  clock tree         not kept   not kept not kept  not kept   n/r   6.53       top_route.rst
+T31i   none      dsb_top  flow, final report +0.485     0        +0.078    0          0     6.53       top_route.rst
+T31j   none      dsb_top  global route       not kept   not kept not kept  7 gcells   n/r   6.53       top_route.rst
+T31    893c335   dsb_top  sign-off, stopped  +0.485     0        +0.078    0          n/r   6.53       top_route.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left

@@ -193,3 +193,127 @@ congested gcell):
    Metal5     horizontal    112035     80669   100.0%      541        0  (28.8, 1231.2) 17 of 17
    TopMetal1  vertical       13090      7585   100.0%     1697        0  (7.2, 1116.0) 2 of 2
    0 gcells over capacity
+
+Partition spares and the TAP's test clock (T31)
+-----------------------------------------------
+
+The partition now makes its spares at the route stage, after the
+global-route repairs' legalization (run B11). Its flow up to the clock
+tree is that of B9r: the clock stage's DEF is byte for byte B9r's. Its
+views differ from B9r's by at most +0.010 ns of hold at a pin at the fast
+corner and +0.031 ns at the slow one, and by -0.002 to +0.001 ns of
+insertion delay; two chip data pins need 0.1 to 0.25 ns less hold and up
+to 0.42 ns more setup.
+
+On those views the top, built as T30, still took 1,123 hold buffers at its
+clock stage (trial T31a, 167 endpoints, the worst -0.605 ns at
+``u_tap.dr_shift[14]/SCD`` in the shift mode). So the partition's hold was
+not the cause. Counted by the pin that each chain of hold buffers ends on,
+343 served the TAP's scan data pins, 175 the TAP's data pins, 149 the
+parser's data pins and 34 its scan data pins. In test mode the TAP's 103
+registers take clk through the test clock mux, a tree of their own and
+the data register's clock gate. The mux hung on a leaf of the tap's tree
+(1.224 ns at the fast corner), so the TAP's registers were clocked at
+1.928 ns, against 1.247 ns for the scan flop ahead of ``dr_shift[14]``.
+Every chain link and capture path between them needed 0.6 ns of delay. T30
+had the same structure, with 478 hold buffers; which branch came out
+late, and by how much, followed the placement.
+
+The trials below were each built from synthesis at 8 threads on B11's
+views. The hold buffers are those of the clock stage's repair, and the
+over-capacity count is that of the gcell grid after the route stage's
+last global route (``groute.usage.rpt``).
+
+====== ====================================================== ============= ===========================
+Trial  Change                                                 Hold buffers  Over capacity
+====== ====================================================== ============= ===========================
+T31a   T30's flow, the top's spares at the route stage        1,123         not reached: no free site
+                                                                            within 120 um of the
+                                                                            spine's west cluster
+T31b   the mux fed from ``clk_trunk_spine2``, buffers ahead   373           27 gcells, west channel
+       of it to the other registers' mean arrival in shift                  (y = 425 to 440 and
+                                                                            1,087 to 1,116 um)
+T31c   T31b, the top's spares at the route stage              416           not reached: no free site,
+                                                                            as T31a
+T31d   T31b, the mux at the middle of its registers, fed      247           8 gcells, the west
+       from ``clk_trunk_spine1``                                            channel's mouth
+T31e   T31d, the fence 20 um short of the spine               316           22 gcells (y = 432 um)
+T31f   T31d, the fence up to the spine's halo                 762           global route failed
+T31g   T31d, a west channel of 37.44 um (east margin 2.56)    256           27 gcells
+T31h   T31g, the fence 20 um short of the spine               743           stopped
+T31i   T31d, the fence from the core's south edge, the west   79            0
+       edge's port buffers inside it
+T31j   T31i, a west channel of 37.44 um                       95            7 gcells, 6 in the spine
+====== ====================================================== ============= ===========================
+
+In T31b the placer had left the mux at the die's south-west corner
+(9, 136 um), 1,000 um from the TAP, so its tree climbed the west channel;
+from T31d on it goes to the middle of its registers before the tree, with
+the clock gates. Its delay step leaves the TAP's registers within half a
+buffer of the others' mean arrival in shift (T31i: +0.012 ns).
+
+The remaining overflow lay in the west channel below 500 um, beside the
+input stream's pins, or at the channel's mouth below the spine. The rows
+there were open to logic, and the placer put the parser's input
+registers, their clock gates and their hold buffers in a 20 um strip that
+the input nets, the clock trunk and the parser's clock trees also cross.
+The plan gives the channel wires and repeaters only. T31i fences it from
+the core's south edge to 60 um short of the spine, with the west edge's
+port buffers inside the fence beside their pins: the input registers sit
+at the spine's west end, the long input wires give their hold, and the
+clock stage added 79 hold buffers. A wider channel (T31g, T31j) did not
+cure the overflow, and T31j moved some of it into the spine.
+
+T31i gave no gcell over capacity after the route stage's last global
+route, the flow's final report read setup +0.485 ns and hold +0.078 ns,
+and detailed routing ended with no violation. T31 is T31i rebuilt from
+the committed flow (commit ``893c335``), with the same result. In T31i
+the router counted 15 Metal4 tracks in each gcell, against 17 in T30's
+grid:
+
+.. code-block:: text
+
+   Global-route usage of spine: 385 x 17 gcells from (2.40, 1115.12) to (2778.24, 1232.30) um
+   layer      direction   capacity     usage    worst     full  over
+   Metal2     vertical       98226     43595   100.0%      752        0  (36.0, 1224.0) 15 of 15
+   Metal3     horizontal    112035     72686   100.0%      391        0  (28.8, 1231.2) 17 of 17
+   Metal4     vertical       98226     41551   100.0%      723        0  (36.0, 1224.0) 15 of 15
+   Metal5     horizontal    112035     81903   100.0%      416        0  (28.8, 1231.2) 17 of 17
+   TopMetal1  vertical       13090      7585   100.0%     1697        0  (7.2, 1116.0) 2 of 2
+   0 gcells over capacity
+
+The top's spares stay after its first legal placement, ahead of the tree
+(T31a and T31c found no free site at the route stage). With them in, the
+partition's spare report and the utilization check pass at both levels.
+
+Tie cells (T32)
+---------------
+
+T31's whole sign-off stopped on the electrical check: nine pins over the
+slow corner's slew limit of 2.507 ns, the worst at
+``u_reset_sync.stage1/D`` (2.658 ns) and eight ``RESET_B`` pins of the
+parser and the configuration decoder (2.573 ns). All of them hung on one
+constant net. Synthesis gave one ``sg13g2_tiehi`` to every constant-one
+pin, 2,216 of them (mostly the ``RESET_B`` pins of registers without a
+reset), and the timing-driven global placement buffered that net like a
+signal: a tree of 385 buffers and inverters over 2,219 pins on T31, with
+one branch from the spine's west end (x = 47 um) to the reset
+synchronizer at x = 1,264 um. The flow's own slew report reads constant nets as never switching, so
+it showed nothing; sign-off reads every pin.
+
+The tie nets are now dont_touch through the first global placement, and
+then split: the pins of a tie net within one 100 um square take a tie
+cell of their own at their centre (63 cells). T32, from commit
+``4451af2`` with views in ``ff587e8``, passed the electrical check (28 of
+28 items) and gave:
+
+========================================== ============ ============
+Figure                                     T31          T32
+========================================== ============ ============
+hold buffers at the clock stage            79           131
+gcells over capacity after global route    0            0
+flow's final setup, slow corner            +0.485 ns    +0.480 ns
+flow's final hold                          +0.078 ns    +0.084 ns
+sign-off electrical check                  FAIL, 9 pins PASS
+placed utilization                         69.5%        69.1%
+========================================== ============ ============
