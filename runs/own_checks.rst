@@ -7,13 +7,13 @@ Own checks on the final layouts
 ===============================
 
 The project's own scripts cover what the sign-off command does not measure.
-They were run on the layouts and sign-off results of runs B9r (partition,
-B9's layout again, GDS merge of ``75ad8da``) and T30 (top), built from
-commit ``9e4f648`` with the views of ``06a4656``. ``make signoff``
-runs every one of them after the sign-off command. Each was seen to fail
+They were run on the layouts and sign-off results of runs B11 (partition)
+and T32 (top), release 1.2, in the release run R3 from a clean clone of
+commit ``ded300f``. ``make signoff`` runs every one of them after the
+sign-off command. Each was seen to fail
 once on the planted fault named in the last column, whose file lies under
 ``tests/faults``; the top's sign-off configuration lists eleven of them
-under ``[[fault]]``, and its fault check caught all eleven in T29 and T30.
+under ``[[fault]]``, and its fault check caught all eleven in T32.
 
 =================== ============================================================ ======== ===================================
 Check               Result                                                       Verdict  Planted fault seen to fail
@@ -30,29 +30,29 @@ scan-shift          final netlists: 20 chains of 635 to 1,360 flops shifted in  
 flow-check          both levels: constraints, endpoints, macros, supplies,        PASS     flow_check_unmatched_port.patch
                     wiring, router violations and final slack, 56 items,
                     0 failing
-check-utilization   placed partition 65.0% (no spares), placed top 69.3% with     PASS     utilization_cells_grown.py
-                    its spares (62% and 66% +-4); the top's spares 115 cells,
-                    1,025 um2, 0.32 points (at most 0.5)
-spare-report        top: 115 spare cells as planned (100 gates, 5 tie cells, 10   FAIL     spare-report-bad (make target)
-                    diodes), all FIXED and tied, none in the trunk's band or
-                    the fence; partition: no spare cell, which fails it
-ir-sum              VDD 0.861% = 1.25 x (0.585 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
-                    VSS 0.820%
-em                  worst 72.7% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
-                    VSS pin), vias read per cut, both levels at 1.25 x peak;
-                    the top's new Metal4 straps at 28.8%
-trunk-check         19 trunk nets, 94 routed segments, every one at least 2x      PASS     trunk_single_width.py
+check-utilization   placed partition 65.4%, placed top 69.1% (62% and 66% +-4),    PASS     utilization_cells_grown.py
+                    spares included: the partition's 444 cells (4,119 um2, 0.46
+                    points), made after placement and read from the routed
+                    layout, and the top's 115 cells (1,025 um2, 0.32 points)
+spare-report        partition: 444 spare cells as planned (380 gates, 4 flops,    PASS     spare-report-bad (make target)
+                    20 tie cells, 40 diodes); top: 115 (100 gates, 5 tie cells,
+                    10 diodes); all FIXED and tied, none in a kept-out area
+ir-sum              VDD 0.902% = 1.25 x (0.619 top + 0.103 partition) of 1.2 V;   PASS     ir_drop_raised.py
+                    VSS 0.850%
+em                  worst 72.8% of the allowed current (TopMetal1 on a partition  PASS     em_narrow_strap.py
+                    VSS pin), vias read per cut, both levels at 1.25 x peak
+trunk-check         19 trunk nets, 70 routed segments, every one at least 2x      PASS     trunk_single_width.py
                     the minimum width and spacing
-flat-timing         every mode and corner met: setup +0.122 ns, hold +0.097 ns    PASS     flat_timing_half_period.patch
-                    (fast, func), clk insertion 3.718 ns, skew 0.461 ns (func,
+flat-timing         every mode and corner met: setup +0.105 ns, hold +0.075 ns    PASS     flat_timing_half_period.patch
+                    (fast), clk insertion 3.697 ns, skew 0.406 ns (func,
                     mbist, slow)
 boundary-check      both corners pass: 524 of 524 pins within the model, worst    PASS     boundary-check-bad (make target)
-                    0.95 of a limit at the slow corner (u_bank3/cfg_step[0])
+                    0.83 of a limit at the slow corner (u_bank3/cfg_mode[0])
 compare-views       1,040 partition pin rows compared between the views and the   DONE     compare-views-bad (make target)
                     flat netlist at both corners, within 0.017 ns on clk, 4
                     timed in one model only (views_correlation.rst)
 antenna-strict      strict copy of the kit's antenna deck on both final GDS       PASS     antenna-strict-bad (make target)
-                    files: no violation (partition 494 s, top 662 s)
+                    files: no violation (partition 524 s, top 713 s)
 correlation         the flow's routed extraction reads setup 0.000 ns above       PASS     correlation-bad (make target)
                     sign-off over the 1000 worst endpoints at both levels
 estimate-           not run again in this round; the last figures are of T26      DONE     none: a report, which fails only
@@ -65,23 +65,25 @@ constraints of each mode. Its verdict lines at the slow corner read:
 
 .. code-block:: text
 
-   PASS  flat-timing func slow_1p08V_125C: setup WNS 0.122 TNS 0.000, hold WNS
-         0.281 TNS 0.000 ns, clk insertion 3.718 ns (at most 5.1,
-         u_bank1/g_lane[1].u_scheduler.g_queue[10].tail_entry[10]$_DFF_PP0_/CLK),
-         skew 0.461 ns (at most 0.7, u_counters.increment[5]$_DFF_PP0_/CLK to
-         that register)
+   PASS  flat-timing func slow_1p08V_125C: setup WNS 0.105 TNS 0.000, hold WNS
+         0.246 TNS 0.000 ns, clk insertion 3.697 ns (at most 5.1,
+         u_bank2/g_lane[1].u_scheduler.g_queue[10].tail_entry[10]$_DFF_PP0_/CLK),
+         skew 0.406 ns (at most 0.7, u_parser.chip_index[2]$_DFF_PP1_/CLK to
+         that register; flop spread 0.406 (top 0.384, partitions 0.238),
+         between levels -0.134, SRAM advance 0.125)
    PASS  flat-timing mbist slow_1p08V_125C: the same figures
-   PASS  flat-timing shift slow_1p08V_125C: setup WNS 10.992, hold WNS 0.207 ns,
-         skew 0.724 ns (not judged in shift)
+   PASS  flat-timing shift slow_1p08V_125C: setup WNS 11.536, hold WNS 0.246 ns,
+         skew 0.867 ns (not judged in shift)
    PASS  flat-timing: 6 of 6 modes and corners met
 
-At the fast corner setup is +1.494 ns, hold +0.097 ns (+0.070 ns in shift)
-and the skew 0.221 ns. On T29 the same check failed skew, 0.753 ns, on the
-parser's chip data registers: their clock gate stood in the west channel,
-600 um from most of them, on a leaf of the tap's tree with a five-stage
-tree of its own. Each clock gate is now placed at the middle of its
-registers (``top_route.rst``, T30). The 104 pins with clk stopped are
-behind clock gates that the mode's constants hold closed.
+At the fast corner setup is +1.522 ns, hold +0.075 ns and the skew
+0.201 ns; flat timing took the clk budgets against
+``u_merge.gen_fifo[7].gen_entry[7].stored[26]`` (1.443 ns, the mean of the
+top's 2,438 registers). The shift skew rose from 0.724 ns on T30 to
+0.867 ns: the TAP's registers are now clocked at the top's mean arrival in
+shift, earlier than before, and ``u_tap.ir_shift`` is the earliest pin
+against the partitions' latest. The 104 pins with clk stopped are behind
+clock gates that the mode's constants hold closed.
 
 Flat hold at the output ports
 -----------------------------
@@ -120,5 +122,6 @@ flat worst hold, func             +0.016 ns (the ports)       +0.094 ns (u_merge
 
 The runs of sim-lanes1 and sim-mbist-fault are on the RTL, which did not
 change in this round; their figures are those of the earlier record. The
+table of flat hold at the output ports below was read on B9 and T26. The
 correlation of the flow with sign-off is recorded in ``correlation.rst``
 for run C3; this round's figures are in the table above.

@@ -88,6 +88,10 @@ T31h   none      dsb_top  clock tree         not kept   not kept not kept  not k
 T31i   none      dsb_top  flow, final report +0.485     0        +0.078    0          0     6.53       top_route.rst
 T31j   none      dsb_top  global route       not kept   not kept not kept  7 gcells   n/r   6.53       top_route.rst
 T31    893c335   dsb_top  sign-off, stopped  +0.485     0        +0.078    0          n/r   6.53       top_route.rst
+B11    ded300f   dsb_bank SIGNOFF PASS       +0.106     0        +0.075    0          0     1.49       below
+T32    ded300f   dsb_top  SIGNOFF PASS       +0.484     0        +0.084    0 tracks   0     6.53       below
+R3     ded300f   dsb_bank release, PASS      +0.106     0        +0.075    0          0     1.49       release_notes
+R3     ded300f   dsb_top  release, PASS      +0.484     0        +0.084    0 tracks   0     6.53       release_notes
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -454,3 +458,20 @@ gave the same final DEF as trial T30a. T30 passed its whole sign-off
 setup +0.351 ns, hold +0.067 ns, 141.16 mW, 253,200 um2 of cells. Its
 global route ended with no gcell over capacity. The own checks on B9r and
 T30 are in ``own_checks.rst``.
+
+Runs B11 and T32 make up release 1.2 and were built and signed off in the
+release run R3, from a clean clone of commit ``ded300f`` (flow of
+``4451af2``, views of ``ff587e8``). The partition makes its spares at the
+route stage (B11): its clock stage's DEF equals B9r's byte for byte, and
+its views differ from B9r's by at most 0.031 ns of hold at a pin. B11
+passed its whole sign-off (30 checks): setup +0.106 ns, hold +0.075 ns,
+34.35 mW, 27,109 cells after synthesis, with 444 spare cells. The top
+(T32) balances the TAP's test clock in shift, fences the west channel to
+wires and repeaters, and splits its tie nets by area (trials T31a to T31j,
+T31 and T32 in ``top_route.rst``). T32 passed its whole sign-off (32
+checks, the eleven planted faults included): setup +0.484 ns, hold
++0.084 ns, 141.26 mW, 243,797 um2 of cells, 5,577 cells after synthesis.
+Its global route ended with no gcell over capacity. Trial T31, the same
+top without the tie split, had passed its partition's sign-off in an
+earlier clone and stopped at the top's electrical check. The own checks
+on B11 and T32 are in ``own_checks.rst``.
