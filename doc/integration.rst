@@ -18,8 +18,9 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them (runs B6 and T18 of the run table). The views that ``make`` builds from the repository are listed
-below.
+them: the partition of run B11 and the top of run T32, which make up
+release 1.2 (Bluethroat-DSB release notes). The views that ``make`` builds
+from the repository are listed below.
 
 ======================= ====================================================== ===============================
 View                    File                                                   Content
@@ -152,33 +153,35 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T18. Sign-off times the top with the
+The figures below were read on run T32. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together (runs B6 and T18), over
+of both levels' netlists and parasitics together (runs B11 and T32), over
 every register and SRAM clock pin. The flat check ran at the slow and fast
 corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, port registers           3.414     2.186        1.507                   T18
-clk port skew                              0.132     0.078        0.043        0.5        T18
-mean tck arrival, TAP registers            1.537     0.982        0.658                   T18
-tck port skew                              0.895     0.590        0.401        1.5        T18
-latest clk arrival, flat, func and mbist   3.864     not measured 1.757        5.1        T18
-clk skew, flat, func and mbist             0.432     not measured 0.239        0.7        T18
-latest clk arrival, flat, shift            4.339     not measured 1.918        not judged T18
-clk skew, flat, shift                      1.006     not measured 0.455        not judged T18
+mean clk arrival, port registers           3.280     2.098        1.443                   T32
+clk port skew                              0.143     0.096        0.058        0.5        T32
+mean tck arrival, TAP registers            1.636     1.042        0.699                   T32
+tck port skew                              0.799     0.530        0.353        1.5        T32
+latest clk arrival, flat, func and mbist   3.697     not measured 1.645        5.1        T32
+clk skew, flat, func and mbist             0.406     not measured 0.201        0.7        T32
+latest clk arrival, flat, shift            3.697     not measured 1.645        not judged T32
+clk skew, flat, shift                      0.867     not measured 0.421        not judged T32
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 80.37 ps at the typical
-corner (limit 150 ps, run T18). The flat skew of 0.432 ns in func and mbist
-splits as the specification budgets it (section 9): flop spread 0.432 ns,
-between the levels -0.158 ns, and the SRAM clock pins taken 0.183 ns before
-the flops. In shift mode the TAP's registers, clocked through the test clock
-mux, arrive last; that mode has no skew limit.
+The clock transition at the registers is at most 78.03 ps at the typical
+corner (limit 150 ps, run T32). The flat skew of 0.406 ns in func and mbist
+splits as the specification budgets it (section 9): flop spread 0.406 ns,
+between the levels -0.134 ns, and the SRAM clock pins taken 0.125 ns before
+the flops. In shift mode the TAP's registers are clocked through the test
+clock mux, whose delay brings them to the mean arrival of the top's other
+registers; the flat shift skew of 0.867 ns spans the TAP and the
+partitions' latest registers, and that mode has no skew limit.
 
 6. Supply taps
 ==============
@@ -189,32 +192,32 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 141.1 mW from 1.2 V (run T18).
+run at the typical corner, 141.3 mW from 1.2 V (run T32).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  443.53             18.44        T18
-VDD   south  1370.32            19.90        T18
-VDD   south  2297.11            19.79        T18
-VDD   north  443.53             19.10        T18
-VDD   north  1370.32            20.45        T18
-VDD   north  2297.11            19.91        T18
-VSS   south  483.53             21.84        T18
-VSS   south  1410.32            18.63        T18
-VSS   south  2337.11            18.00        T18
-VSS   north  483.53             25.04        T18
-VSS   north  1410.32            16.38        T18
-VSS   north  2337.11            17.70        T18
+VDD   south  443.53             18.43        T32
+VDD   south  1370.32            19.86        T32
+VDD   south  2297.11            19.78        T32
+VDD   north  443.53             19.16        T32
+VDD   north  1370.32            20.49        T32
+VDD   north  2297.11            19.99        T32
+VSS   south  483.53             21.76        T32
+VSS   south  1410.32            18.56        T32
+VSS   south  2337.11            17.93        T32
+VSS   north  483.53             25.24        T32
+VSS   north  1410.32            16.46        T32
+VSS   north  2337.11            17.78        T32
 ===== ====== ================== ============ ========
 
-Each rail carries 117.6 mA in all. The partitions draw 137.1 mW of the
-141.1 mW, 34.3 mW each (run B6). The activity comes from a simulation
+Each rail carries 117.7 mA in all. The partitions draw 137.4 mW of the
+141.3 mW, 34.35 mW each (run B11). The activity comes from a simulation
 without cell delays, and glitch power is not included. The supply budgets
 of the specification hold at 1.25 times this power, where the largest tap
-current becomes 31.3 mA.
+current becomes 31.6 mA.
 
-The static IR drop at the workload power is given below (runs B6 and T18).
+The static IR drop at the workload power is given below (runs B11 and T32).
 The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
 the top and 1% for the partitions. It holds from the taps inward, so drop in
 the chip grid up to the taps belongs to the chip's own budget.
@@ -222,14 +225,14 @@ the chip grid up to the taps belongs to the chip's own budget.
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.631%        0.073%              0.879% (10.6 mV)      B6, T18
-VSS    0.613%        0.076%              0.862% (10.3 mV)      B6, T18
+VDD    0.619%        0.103%              0.902% (10.8 mV)      B11, T32
+VSS    0.602%        0.079%              0.850% (10.2 mV)      B11, T32
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
 against the kit's DC limits at 1.25 times the power, and came to at most
-72.2% of the allowed current (70% of the limit derated to 55%) on runs B6
-and T18, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+72.8% of the allowed current (70% of the limit derated to 55%) on runs B11
+and T32, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
 power integrity, section 4).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
@@ -363,7 +366,7 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (run T18). Top chain ``4b + c`` runs
+The 20 chains are listed below (runs B11 and T32). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
 top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 54.4 us at 25 MHz.
@@ -371,14 +374,16 @@ top's own flops. A full load of the longest chain takes 1,360 clk cycles,
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,360 each   B6
-16, 18       top                                        635 each     T18
-17, 19       top                                        636 each     T18
+0 to 15      chain ``c`` of partition ``b``             1,360 each   B11
+16, 18       top                                        635 each     T32
+17, 19       top                                        636 each     T32
 ============ ========================================== ============ ========
 
-All 24,302 flops are on a chain. Walking-one, walking-zero and random
-patterns were shifted through every chain of the final netlists, with
-``tdo`` at 0 throughout (runs B6 and T18). The shift mode times shift and capture
+All 24,302 functional flops are on a chain. The 16 spare scan flops, four
+in each partition (section 11), are on none, and their clock and reset
+pins are tied. Walking-one, walking-zero and random patterns were shifted
+through every chain of the final netlists, with ``tdo`` at 0 throughout
+(runs B11 and T32). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -405,7 +410,7 @@ Step  Action
 
 A run takes 10,240 clk cycles of March C- and 20 more to drain and release
 the partitions. ``s_axis_tready`` was low for 10,260 cycles in simulation of
-the final netlists (runs B6 and T18), which is 78.3 us at 131.072 MHz or about
+the final netlists (runs B11 and T32), which is 78.3 us at 131.072 MHz or about
 1,570 TCK cycles at 20 MHz. The start and the done flag each cross a
 two-stage synchronizer. At the end of a run every user returns to its reset
 state and the chip index restarts at 0, because March C- leaves zeros in the
@@ -428,24 +433,48 @@ Macro  Function                       Instance in ``u_bank<b>``          Words
 For example, fail flags ``0x00200000`` set flag 21 alone, which points to
 port B of the previous-window history of ``u_bank2``.
 
-11. Known limits of this release
+11. Spare cells
+===============
+
+Both levels carry spare cells for changes in metal alone. Every spare is
+named ``spare_<cluster>_<cell>_<index>``, placed FIXED, and has its inputs
+tied to its cluster's ``sg13g2_tielo``; its output is free. Each cluster
+also holds two ``sg13g2_antennanp`` diodes, tied the same way, since a
+metal-only change cannot add a diode. The spares are given below (runs B11
+and T32, ``make spare-report``).
+
+============================ ==================================== ====================================
+Item                         ``dsb_bank`` (each of four)          ``dsb_top``
+============================ ==================================== ====================================
+clusters                     5 at each lane's output registers,   5 along the spine, 25 um south and
+                             10 spread over the logic             north of the trunk's line
+gates                        380: 80 INV, 60 NAND2, 40 NOR2,      100: 20 INV, 15 NAND2, 10 NOR2,
+                             20 A21OI, 20 O21AI, 20 NAND4, 30     5 A21OI, 5 O21AI, 5 NAND4, 10
+                             NOR4, 50 A21O, 20 MUX2, 20 XNOR2,    NOR4, 15 A21O, 5 MUX2, 5 XNOR2,
+                             20 BUF                               5 BUF
+scan flops                   4 ``sg13g2_sdfrbpq_1``, on no chain  none
+tie cells, diodes            20, 40                               5, 10
+share of the placeable area  0.46 points                          0.32 points
+============================ ==================================== ====================================
+
+Release 1.3 uses 48 of each partition's spares (Bluethroat-DSB release
+notes).
+
+12. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B9 and T26), and
-flat timing across the hierarchy and the boundary check pass. The items
-below are open or not covered.
+Both levels pass the sign-off command in every mode (runs B11 and T32,
+release 1.2), and flat timing across the hierarchy and the boundary check
+pass. The items below are open or not covered.
 
 =============================== ===============================================================
 Item                            State
 =============================== ===============================================================
 partition input model           met: every input is timed behind ``sg13g2_buf_4`` fed 2.5 ns,
                                 and the top drives each switching partition pin through an
-                                ``sg13g2_buf_8`` 2 um outside it (run T26, 524 of 524 pins
-                                within the model); a top that reuses the partition needs
-                                the same repeaters
-figures of this document        clock arrivals, supply taps, power and scan chains were read
-                                on runs B6 and T18 and not again on B9 and T26, unless a
-                                table names those runs
+                                ``sg13g2_buf_8`` 2 um outside it (run T32, 524 of 524 pins
+                                within the model, the worst at 0.83 of its limit); a top that
+                                reuses the partition needs the same repeaters
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
 hand-off views                  the views are held to a rebuild by the sign-off command
@@ -456,4 +485,6 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
                                 budgets from a script of the sign-off command, so it reads
                                 only where that command is installed
 IDCODE                          the manufacturer field is 0 (section 10.1)
+spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
+                                along the spine (section 11)
 =============================== ===============================================================

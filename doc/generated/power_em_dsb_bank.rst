@@ -1,36 +1,36 @@
 .. Made by scripts/power_tables.py from build/signoff/dsb_bank/ir and build/checks/power/dsb_bank.shapes.tsv
 
-The worst segment of every layer of dsb_bank is given below for run B6, at 1.25 times peak power. 303,670 wire segments, 2,128 segments on macro supply pins and 18,871 vias were judged. The 46,311 segments that join a cell's pin to its rail, of at most 0.0400 mA were left out.
+The worst segment of every layer of dsb_bank is given below for run B11, at 1.25 times peak power. 303,372 wire segments, 2,128 segments on macro supply pins and 18,862 vias were judged. The 45,186 segments that join a cell's pin to its rail, of at most 0.0447 mA were left out.
 
 ==== ========= ==================== ================================================= ========== ============ ============ =========
 Rail Layer     Shape                Worst at (um)                                     Width (um) Current (mA) Allowed (mA) Share (%)
 ==== ========= ==================== ================================================= ========== ============ ============ =========
-VDD  Metal1    grid                 (735.90, 714.42)                                  0.44       0.0539       0.169        31.8
-VDD  Via1      grid                 (283.00, 699.30)                                  5 cuts     0.0574       0.770        7.5
+VDD  Metal1    grid                 (736.27, 699.30)                                  0.44       0.0619       0.169        36.5
+VDD  Via1      grid                 (207.40, 691.74)                                  5 cuts     0.0631       0.770        8.2
 VDD  Metal2    no supply shape
-VDD  Via2      grid                 (283.00, 699.30)                                  5 cuts     0.0574       0.770        7.5
+VDD  Via2      grid                 (207.40, 691.74)                                  5 cuts     0.0631       0.770        8.2
 VDD  Metal3    no supply shape
-VDD  Via3      grid                 (283.00, 699.30)                                  5 cuts     0.0574       0.770        7.5
+VDD  Via3      grid                 (207.40, 691.74)                                  5 cuts     0.0631       0.770        8.2
 VDD  Metal4    512x32 SRAM pin VDD! (365.43, 122.20) in g_lane[1].u_lane_taps.u_macro 2.81       0.1268       2.164        5.9
-VDD  Via4      grid                 (283.00, 699.30)                                  5 cuts     0.0574       0.770        7.5
+VDD  Via4      grid                 (207.40, 691.74)                                  5 cuts     0.0631       0.770        8.2
 VDD  Metal5    grid                 (511.59, 202.20)                                  2.00       0.1202       1.540        7.8
 VDD  TopVia1   grid                 (585.40, 202.56)                                  2 cuts     0.1968       1.078        18.3
-VDD  TopMetal1 grid                 (509.80, 20.00)                                   2.20       0.0000       12.705       0.0
-VDD  TopMetal1 pin stripe, bound    stripe at x = 358.60                              2.20       3.4728       12.705       27.3
+VDD  TopMetal1 grid                 (358.60, 20.00)                                   2.20       0.0000       12.705       0.0
+VDD  TopMetal1 pin stripe, bound    stripe at x = 358.60                              2.20       3.4398       12.705       27.1
 VDD  TopVia2   no supply shape
 VDD  TopMetal2 no supply shape
-VSS  Metal1    grid                 (843.98, 219.24)                                  0.44       0.0544       0.169        32.1
-VSS  Via1      grid                 (245.20, 695.52)                                  5 cuts     0.0601       0.770        7.8
+VSS  Metal1    grid                 (698.51, 695.52)                                  0.44       0.0628       0.169        37.1
+VSS  Via1      grid                 (245.20, 695.52)                                  5 cuts     0.0614       0.770        8.0
 VSS  Metal2    no supply shape
-VSS  Via2      grid                 (245.20, 695.52)                                  5 cuts     0.0601       0.770        7.8
+VSS  Via2      grid                 (245.20, 695.52)                                  5 cuts     0.0614       0.770        8.0
 VSS  Metal3    no supply shape
-VSS  Via3      grid                 (245.20, 695.52)                                  5 cuts     0.0601       0.770        7.8
-VSS  Metal4    512x32 SRAM pin VSS! (319.08, 839.61) in g_lane[0].u_lane_taps.u_macro 2.81       0.1062       2.164        4.9
-VSS  Via4      grid                 (245.20, 695.52)                                  5 cuts     0.0601       0.770        7.8
-VSS  Metal5    grid                 (24.32, 837.71)                                   2.00       0.0839       1.540        5.5
+VSS  Via3      grid                 (245.20, 695.52)                                  5 cuts     0.0614       0.770        8.0
+VSS  Metal4    512x32 SRAM pin VSS! (319.08, 115.90) in g_lane[1].u_lane_taps.u_macro 2.81       0.1062       2.164        4.9
+VSS  Via4      grid                 (245.20, 695.52)                                  5 cuts     0.0614       0.770        8.0
+VSS  Metal5    grid                 (24.32, 114.00)                                   2.00       0.0839       1.540        5.5
 VSS  TopVia1   grid                 (472.00, 838.07)                                  2 cuts     0.1115       1.078        10.3
-VSS  TopMetal1 grid                 (472.00, 1090.00)                                 2.20       0.0000       12.705       0.0
-VSS  TopMetal1 pin stripe, bound    stripe at x = 245.20                              2.20       3.1786       12.705       25.0
+VSS  TopMetal1 grid                 (320.80, 1090.00)                                 2.20       0.0000       12.705       0.0
+VSS  TopMetal1 pin stripe, bound    stripe at x = 245.20                              2.20       3.1314       12.705       24.6
 VSS  TopVia2   no supply shape
 VSS  TopMetal2 no supply shape
 ==== ========= ==================== ================================================= ========== ============ ============ =========

@@ -5,10 +5,10 @@ The static drop of each rail at each level and their sum are given below, at pea
 ==== ======== === ======== ========= ===================================== ============= =========
 Rail Level    Run Drop (%) Drop (mV) Worst at (um)                         At 1.25 x (%) Limit (%)
 ==== ======== === ======== ========= ===================================== ============= =========
-VDD  dsb_bank B6  0.073    0.87      clkbuf_6_1__f_clk (241.4, 698.8)      0.091         1.00
-VDD  dsb_top  T18 0.631    7.57      clock_leaf_delay3211 (1154.5, 1172.1) 0.788         1.00
-VDD  sum          0.704    8.44                                            0.879         2.00
-VSS  dsb_bank B6  0.076    0.91      load_slew7483 (223.5, 695.8)          0.095         1.00
-VSS  dsb_top  T18 0.613    7.36      _04308_ (819.4, 1175.3)               0.766         1.00
-VSS  sum          0.689    8.27                                            0.862         2.00
+VDD  dsb_bank B11 0.103    1.24      _30337_ (397.4, 283.1)                0.129         1.00
+VDD  dsb_top  T32 0.619    7.42      clkbuf_0_clk_tap_out (1301.0, 1172.3) 0.773         1.00
+VDD  sum          0.722    8.66                                            0.902         2.00
+VSS  dsb_bank B11 0.079    0.94      _26226_ (128.3, 287.5)                0.098         1.00
+VSS  dsb_top  T32 0.602    7.22      _03435_ (644.0, 1168.4)               0.752         1.00
+VSS  sum          0.680    8.16                                            0.850         2.00
 ==== ======== === ======== ========= ===================================== ============= =========
