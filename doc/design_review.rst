@@ -93,29 +93,34 @@ S6   A release synchronizer on trst_n makes the TAP  medium   trst_n resets the 
 
 The plan for spare cells (release 1.2) and for the first metal-only ECO
 (release 1.3) was reviewed by working cases on the layouts of runs B9 and
-T26. The ECO's items are open until release 1.3 is made. The spare cells'
-items were run on T30, whose top carries its spares; the partition's
-spares are not in the layouts of record (``runs/top_route.rst``), so
-their part of each item stays open.
+T26. The spare cells' items were run on release 1.2 (runs B11 and T32,
+release run R3), whose partition and top both carry their spares. The
+ECO's items were run on the ECO layout ECO1, made by the ECO stage on
+release 1.2's rebuilt databases; release 1.3 is not made, so they stay
+open until its release run.
 
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status
 ==== =============================================== ======== =============================================== ======================================== ==============
-E1   The ECO's cone is larger than the spares        high     Patch cut by hand at the register inputs, about the spare report (count by type,         top: passed
-     planned: 16 registers per lane change, and               90 cells per partition; spares weighted to      distance from each lane's output         (T30);
-     their fan-in holds types absent from the first           those types, about half within 100 um of the    registers); the ECO's frozen and equiv   partition and
-     mix.                                                     lanes' output stages                            items                                    ECO: open
-E2   Antenna repair adds diodes, which a metal-only  high     Two spare antenna diodes beside each cluster;   the ECO's frozen base_layers item, the   top: 10 diodes
-     change cannot.                                           the ECO routes with layer changes and spare     antenna check and the strict antenna     placed (T30);
-                                                              diodes only                                     deck on the ECO's layout                 ECO: open
-E3   Spare flops would be stitched into the scan     medium   Spares made after stitching and the last        scan shift through every chain on the    passed (T30;
-     chains and never shift.                                  incremental placement, FIXED, and skipped by    final netlists                           no spare flop
-                                                              the stitchers by name                                                                    in its layouts)
-E4   Spares use up the partition's utilization       medium   At most half a point at each level, few spare   the utilization check, whose figure      top: passed,
-     margin.                                                  flops, one shared tie cell a cluster, none in   counts the spares and holds their share  0.32 points
-                                                              the pin channels or on the trunk                to half a point                          (T30);
-                                                                                                                                                       partition:
+E1   The ECO's cone is larger than the spares        high     Patch cut by hand at the register inputs, about the spare report (count by type,         spares: passed
+     planned: 16 registers per lane change, and               90 cells per partition; spares weighted to      distance from each lane's output         (R3); patch: 48
+     their fan-in holds types absent from the first           those types, about half within 100 um of the    registers); the ECO's frozen and equiv   spares, frozen
+     mix.                                                     lanes' output stages                            items                                    and equiv
+                                                                                                                                                       passed (ECO1)
+E2   Antenna repair adds diodes, which a metal-only  high     Two spare antenna diodes beside each cluster;   the ECO's frozen base_layers item, the   diodes placed
+     change cannot.                                           the ECO routes with layer changes and spare     antenna check and the strict antenna     (R3); ECO1:
+                                                              diodes only                                     deck on the ECO's layout                 router's layer
+                                                                                                                                                       changes only,
+                                                                                                                                                       no new cell
+E3   Spare flops would be stitched into the scan     medium   Spares made after stitching and the last        scan shift through every chain on the    passed (R3: 20
+     chains and never shift.                                  incremental placement, FIXED, and skipped by    final netlists                           chains, no
+                                                              the stitchers by name                                                                    spare flop in
+                                                                                                                                                       any)
+E4   Spares use up the partition's utilization       medium   At most half a point at each level, few spare   the utilization check, whose figure      passed (R3):
+     margin.                                                  flops, one shared tie cell a cluster, none in   counts the spares and holds their share  0.46 and 0.32
+                                                              the pin channels or on the trunk                to half a point                          points
+E5   A fresh synthesis would leave the multipliers   medium   The ECO's synthesized netlist is release 1.2's  equiv and rtl in the ECO's sign-off      equiv and rtl
+     unproved.                                                with the same hand-cut patch                                                             passed (ECO1);
+                                                                                                                                                       release 1.3
                                                                                                                                                        open
-E5   A fresh synthesis would leave the multipliers   medium   The ECO's synthesized netlist is release 1.2's  equiv and rtl in the ECO's sign-off      open
-     unproved.                                                with the same hand-cut patch                                                             (release 1.3)
 ==== =============================================== ======== =============================================== ======================================== ==============

@@ -1,10 +1,165 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB releases 1.1 and 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===============================
 Bluethroat-DSB release notes
 ===============================
+
+Release 1.2
+===========
+
+1. Release run
+--------------
+
+Release 1.2 (run R3) was made from a clean clone of ``main`` at commit
+``ded300f``, on this machine with the build folder empty. Its layouts are
+the partition of run B11 and the top of run T32, which carry spare cells at
+both levels. The steps were:
+
+1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``: both levels from the
+   committed files to GDS, views and hand-off, the whole sign-off of the
+   partition, the short run of extraction and drop that the top's fault
+   check reads, the whole sign-off of the top, each writing its figures to
+   ``runs/signoff.csv``, and then every own check on the same layouts.
+2. ``signoff run signoff/dsb_bank.toml --release`` and
+   ``signoff run signoff/dsb_top.toml --release``, each into a folder of its
+   own, which hold the figures to those just recorded.
+
+The whole run took 87 minutes.
+
+The final DEF and GDS files of both levels built in the clone are the same,
+byte for byte, as those built from the same commit in a working tree at
+the same thread count.
+
+2. Verdicts
+-----------
+
+- ``make signoff``: the partition SIGNOFF PASS (30 checks), the top SIGNOFF
+  PASS (32 checks, the fault check catching all eleven planted faults).
+- ``signoff run signoff/dsb_bank.toml --release``: SIGNOFF PASS, 31 checks
+  passed, DRC in 512 s, its figures held to those just recorded (the record
+  check, 18 of 18 items).
+- ``signoff run signoff/dsb_top.toml --release``: SIGNOFF PASS, 33 checks
+  passed (the fault check ran all eleven planted faults), DRC in 800 s, its
+  figures held to those just recorded (18 of 18 items).
+- Flat timing: PASS in all six modes and corners.
+- Boundary check: PASS at both corners, 524 of 524 pins within the model.
+- Correlation of the flow with sign-off: PASS at both levels, 0.000 ns.
+- Scan shift, MBIST and reset on the final netlists: PASS.
+- Strict antenna deck: PASS at both levels (partition 524 s, top 713 s).
+- IR sum, electromigration, the trunk rule and utilization: PASS
+  (partition 65.4%, top 69.1%, spares included).
+- Spare report: PASS at both levels. Flow check: PASS, 56 items.
+- The views against flat timing (``make compare-views``): done at both
+  corners, 1,040 pin rows.
+
+The short excerpts of both release reports are ``runs/release_dsb_bank.txt``
+and ``runs/release_dsb_top.txt``.
+
+3. Figures against the targets
+------------------------------
+
+Every figure below comes from the release run (sign-off command or own
+check, as named).
+
+================================== ================================== ======================================= ===========================
+Target                             Limit                              Release run                             Source
+================================== ================================== ======================================= ===========================
+sign-off, every mode               SIGNOFF PASS                       both PASS with --release                sign-off command
+setup slack, slow corner           at least 0 ns                      partition +0.106 ns, top +0.484 ns      sign-off command
+hold slack, slow and fast          at least 0 ns                      partition +0.075 ns, top +0.084 ns      sign-off command
+clock period                       7.6294 ns (131.072 MHz)            met in func and mbist                   sign-off command
+throughput                         128 symbols per symbol period      128                                     testbench, workload
+idle latency                       at most 50 cycles                  27 cycles                               testbench
+memory BIST                        16 macros pass                     16, RTL and final netlists              testbench, mbist-netlist
+flat setup and hold                at least 0 ns                      +0.105 ns, +0.075 ns                    flat-timing
+clock insertion delay, flat        at most 5.1 ns                     3.697 ns                                flat-timing
+clock skew, flat                   at most 0.7 ns                     0.406 ns (slow), 0.201 ns (fast)        flat-timing
+static IR drop per rail            at most 2% at 1.25 x peak          0.902% (VDD), 0.850% (VSS)              ir-sum
+supply current                     70% of the LEF limit at 55%        72.8%                                   em
+clock trunks                       double width and spacing           every segment of 19 nets                trunk-check
+instances                          about 28,000 and 17,000            27,109 per partition, 5,577 top         sign-off command
+partition outline                  1357.92 x 1100.00 um               1357.92 x 1100.00 um                    sign-off command, goal
+top outline                        2780.64 x 2347.38 um               2780.64 x 2347.38 um, 6.53 mm2          sign-off command, goal
+placed utilization                 62% and 66%, each +-4              65.4%, 69.1%, spares included           check-utilization
+spare cells                        about 400 and 100, at most 0.5     partition 384 gates and flops,          spare-report,
+                                   points each                        0.46 points; top 100 gates,             check-utilization
+                                                                      0.32 points
+top global route                   no overflow                        no gcell over capacity                  route stage's usage report
+DRC and LVS                        clean, no waiver                   clean at both levels                    sign-off command
+power, workload at 1.0 x           none                               141.26 mW (34.35 mW per partition)      sign-off command
+flow against sign-off              0.05 ns over the worst 1,000       0.000 ns at both levels                 correlation
+partition input model              top within the model               524 of 524 pins, worst 0.83 of a limit  boundary-check
+================================== ================================== ======================================= ===========================
+
+4. Changes since release 1.1, and what is open
+----------------------------------------------
+
+- Spare cells at both levels, for changes in metal alone (specification,
+  section 8.1; integration notes, section 11). Each partition holds 380
+  gates, 4 scan flops, 20 tie cells and 40 antenna diodes in 15 clusters,
+  made at the route stage after the last incremental placement; the top
+  holds 100 gates, 5 tie cells and 10 diodes in five clusters along the
+  spine, made after its first legal placement. All are FIXED, kept by the
+  repairs and skipped by the scan stitchers.
+- The top's global route leaves no overflow. The rails reach TopMetal1
+  through Metal4 straps, the west channel is fenced to the clock trunk and
+  the west edge's port buffers, and the TAP's test clock is balanced in
+  shift, which took the hold buffers at the spine's west end from about
+  1,100 to 131 (``runs/top_route.rst``).
+- Each of the top's clock gates is placed at the middle of its registers,
+  and tie nets are split by area after the first placement.
+- Flat timing takes its port budgets against the top's own registers, as
+  sign-off does; the fast-corner hold on ``m_axis_tdata`` now agrees
+  (``runs/own_checks.rst``).
+- views/ holds no netlist, and ``make signoff`` runs every own check.
+- Open: the top has no spare flop, since its legal placement leaves no gap
+  wide enough along the spine. The first global route of the top ends
+  without overflow only once the router lets the two H legs' nets give up
+  their double rule, which the trunk stage draws again. Top utilization is
+  69.1% against 66% +- 4.
+- Not covered, as in release 1.1: metal fill and the density checks, DRC
+  and LVS of the merged layout as a whole, ATPG patterns and fault
+  coverage, the typical corner and the mbist and shift modes in the views'
+  comparison with flat timing, and hold in the correlation check.
+
+5. Views and their checksums
+----------------------------
+
+``make handoff`` wrote the files below for each level into
+``build/handoff/LEVEL``, with these SHA-256 checksums in
+``build/handoff/LEVEL/LEVEL.sha256``. The LEF, Liberty and SDC files are
+also committed under ``views/``, and the sign-off command's rebuilt check
+held them equal to the rebuilt ones at both levels (7 of 7 items each).
+The netlists, GDS and SPEF files stay out of the repository.
+
+.. code-block:: text
+
+   dfe9438feda21795d045fe8df42b6f2491784f28cd9137509043165280d525f2  dsb_bank.gds
+   9d63c4c59099000202308842c3a1e937666ec3beae9fccfcb1d8134aa8fb8fde  dsb_bank_max.spef
+   2a94d4f53c694b59c93a587ba89490349303f7d328f602a1efe3f2c5c2286a0e  dsb_bank_min.spef
+   0df38be698ca1e9d77b1f9fa8b9e120e3a8c918414273ff80e712f952cffa257  dsb_bank_scan_chains.txt
+   2b19079ee08a6635c8068d4eb640c8548c02f9c5cf4cfa49ae4fbfccfdcf2f5f  dsb_bank.lef
+   86ff8c0b688b5242c436a65ab077466b903b162e035149378bbfe25a14a15a87  dsb_bank_slow.lib
+   4b4b2983267b53268436c6ee9d71bb3224a0e42c05481b59688aeb8dd333abdc  dsb_bank_typ.lib
+   d049bb2ec9088b566a638a72a898d5f7385cf0a915d6958b041f586b528d36a4  dsb_bank_fast.lib
+   4706565a98ae3bdd566f3b4683a25c75bbf3e75e582ab9f8253f0915f50bcb68  dsb_bank_func.sdc
+   0ab5fe4a6b49ceb774c3b56b2fc2125afdaffe91320e40e729733ca27a1a6e9c  dsb_bank_mbist.sdc
+   d36a84a633e015cb0c82eafca9c1071b3c867ef9db6dc77dd1b42195345e765c  dsb_bank_shift.sdc
+   450303fd892a27b4a1952771f17d2cfcd84468284971b6313fda39be99507705  dsb_bank.v
+   fe8afbc3caab7901451985acb05507a72873753eb058533a83a283a31d326426  dsb_top.gds
+   900450b5bd33fc42dec515558e0e7d4c4b48525b776956094c05082f636f500b  dsb_top_max.spef
+   e66587b0cf55f95cc139acca77a4bf9b79aa474ae96af491f91bfd9f4fb2d962  dsb_top_min.spef
+   9cc7504f8a236c832691186863cbdbbba1e895a5361ad8ddfa00cb369e3d4663  dsb_top_scan_chains.txt
+   3fc17155008c3a11e068c3d64931aa46cd15068893d160e8ccc5a512da575777  dsb_top.lef
+   185a381e47d7d34b4d2774c08d92f9c46fbfa9fa9a952fd9df7021f5a7a34b95  dsb_top_slow.lib
+   757b8677cd0f9d2324141098f118b05571c746dbce6ce7c53d5bb369f1667620  dsb_top_typ.lib
+   cf9d13c4afe15d76a1379f295718c5996ef4dee3d4251da063b9307f8a9a6afb  dsb_top_fast.lib
+   bbb5da3bed9a2b8da499dfdae9e22d75b532150fadfed4c73afafe556d676ca7  dsb_top_func.sdc
+   dda8cd33b31e71c1c64147aa47ae79805757f18de255d8318b6b59e1a73f6dd8  dsb_top_mbist.sdc
+   34949b06fa80c1a56bd7d29e73482aa7b95645b81d80557d164c91f72fa15457  dsb_top_shift.sdc
+   c85c9cdffdfc51c98d261138ef4075b35d5b03ce04bd37d7ab337b519fb21b19  dsb_top.v
 
 Release 1.1
 ===========
