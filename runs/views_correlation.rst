@@ -128,3 +128,26 @@ better than flat timing is gone, so that cause was the extraction behind
 the views. The 32 ``bist_fail`` outputs on tck still read 1.82 ns (slow) and
 0.85 ns (fast) later in the views, on the pessimistic side, and the views
 still have no hold check at ``rst_n``.
+
+7. Runs B11 and T32
+===================
+
+``make compare-views`` on the hand-off of release 1.2 (runs B11 and T32,
+release run R3 from commit ``ded300f``), flat figure less the Liberty
+figure, in ns, as the mean and the largest difference over the pins
+captured on clk:
+
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             -0.001/+0.008   -0.001/+0.004
+Input hold slack              +0.001/-0.006   +0.001/-0.003
+Output late arrival           -0.002/+0.017   -0.002/-0.002
+Output early arrival          -0.001/-0.002   -0.001/-0.001
+============================  ==============  ==============
+
+The views and flat timing agree within 0.017 ns on every partition pin
+captured on clk, with the spares in the partition. The 32 ``bist_fail``
+outputs on tck read 1.63 ns (slow) and 0.71 ns (fast) later in the
+views, on the pessimistic side, and the views still have no hold check at
+``rst_n``.
