@@ -1,0 +1,98 @@
+# ============================================================================
+# layout.mk -- soft clamp ECO on the release 1.2 databases
+# ============================================================================
+# The patch is made twice from eco/soft_clamp.tcl: on the partition's
+# synthesized netlist with new cells, which the equivalence checks take as
+# the ECO's synthesized netlist, and on the routed partition with spare
+# cells only. The top's layout does not change; its ECO merges the patched
+# partition and reads its views.
+
+ECO_BANK       := $(BUILD)/dsb_bank_eco
+ECO_TOP        := $(BUILD)/dsb_top_eco
+ECO_SYNTH      := $(BUILD)/eco/dsb_bank_synth.v
+ECO_ENV         = BUILD_DIR=$(BUILD)/dsb_bank FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) THREADS=$(THREADS) \
+                  NETLIST=$(BUILD)/dsb_bank/synth.v SDC_FILES=$(BUILD)/dsb_bank/func.sdc MODES="$(MODES)"
+
+.PHONY: eco-layout eco-netlist eco-views
+
+# ----------------------------------------------------------------------------
+# Patched synthesized netlist
+# ----------------------------------------------------------------------------
+$(BUILD)/eco/netlist.sha: $(BUILD)/dsb_bank/synth.v $(ECO_DIR)/soft_clamp.tcl $(ECO_DIR)/netlist.tcl FORCE
+	@$(STAMP)
+
+$(ECO_SYNTH): $(BUILD)/eco/netlist.sha
+	env $(ECO_ENV) OUT_NETLIST=$@ $(PNR_CMD) $(ECO_DIR)/netlist.tcl > $(BUILD)/eco/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/netlist.log; exit 1; }
+
+eco-netlist: $(ECO_SYNTH)
+
+# ----------------------------------------------------------------------------
+# Metal-only patch of the routed partition
+# ----------------------------------------------------------------------------
+$(ECO_BANK)/metal.sha: $(BUILD)/dsb_bank/final.odb $(ECO_DIR)/soft_clamp.tcl $(ECO_DIR)/metal.tcl \
+                       $(call STAGE_INPUTS,dsb_bank,detail) FORCE
+	@$(STAMP)
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/metal.sha
+	env $(ECO_ENV) ECO_BUILD=$(ECO_BANK) $(PNR_CMD) $(ECO_DIR)/metal.tcl > $(ECO_BANK)/metal.log 2>&1 \
+	  || { tail -30 $(ECO_BANK)/metal.log; exit 1; }
+
+$(ECO_BANK)/final.def $(ECO_BANK)/final.v: $(ECO_BANK)/final.odb ;
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.def $(FLOW_DIR)/common/merge_gds.py
+	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
+	  LEF_FILES="$(abspath $(TECH_LEF) $(dsb_bank_LEFS))" GDS_FILES="$(abspath $(CELL_GDS) $(dsb_bank_GDS))" \
+	  DEF_FILE=$(ECO_BANK)/final.def DESIGN=dsb_bank OUT_FILE=$@ \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(ECO_BANK)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_BANK)/gds.log; rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views of the patched partition, one session per corner
+# ----------------------------------------------------------------------------
+ECO_VIEWS      := $(ECO_BANK)/views
+
+$(ECO_VIEWS)/dsb_bank_%.lib: $(ECO_BANK)/final.odb $(BANK_VIEWS)/views.sdc
+	mkdir -p $(ECO_VIEWS)
+	env BUILD_DIR=$(ECO_BANK) FLOW_DIR=$(FLOW_DIR) SDC_FILES=$(BANK_VIEWS)/views.sdc \
+	  VIEW_DIR=$(ECO_VIEWS) CORNER=$* BLOCK=dsb_bank STAGE=final \
+	  $(PNR_CMD) $(FLOW_DIR)/common/views.tcl > $(ECO_VIEWS)/$*.log 2>&1 || { tail -30 $(ECO_VIEWS)/$*.log; exit 1; }
+
+$(ECO_VIEWS)/dsb_bank.lef: $(ECO_VIEWS)/dsb_bank_slow.lib
+
+eco-views: $(ECO_VIEWS)/dsb_bank_slow.lib $(ECO_VIEWS)/dsb_bank_typ.lib \
+           $(ECO_VIEWS)/dsb_bank_fast.lib $(ECO_VIEWS)/dsb_bank.lef
+
+# ----------------------------------------------------------------------------
+# Top with the patched partition
+# ----------------------------------------------------------------------------
+$(ECO_TOP)/final.gds: $(BUILD)/dsb_top/final.def $(ECO_BANK)/final.gds $(FLOW_DIR)/common/merge_gds.py
+	mkdir -p $(ECO_TOP)
+	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
+	  LEF_FILES="$(abspath $(TECH_LEF) $(dsb_top_LEFS))" GDS_FILES="$(abspath $(CELL_GDS) $(ECO_BANK)/final.gds)" \
+	  DEF_FILE=$(BUILD)/dsb_top/final.def DESIGN=dsb_top OUT_FILE=$@ VIA_PREFIX=$(dsb_top_VIA_PREFIX) \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(ECO_TOP)/gds.log 2>&1 \
+	  || { tail -30 $(ECO_TOP)/gds.log; rm -f $@; exit 1; }
+
+eco-layout: $(ECO_SYNTH) $(ECO_BANK)/final.gds eco-views $(ECO_TOP)/final.gds
+
+# ----------------------------------------------------------------------------
+# Base layers of the patched partition against release 1.2
+# ----------------------------------------------------------------------------
+# A copy of the patched GDS with one cell moved must fail the comparison
+ECO_CHECKS     := $(BUILD)/checks/eco
+BASE_LAYERS     = python3 scripts/base_layers.py --reference $(BUILD)/dsb_bank/final.gds \
+                  --top dsb_bank --map $(PLATFORM)/sg13g2.map
+
+.PHONY: eco-base-layers eco-base-layers-bad
+
+eco-base-layers: $(ECO_BANK)/final.gds
+	@mkdir -p $(ECO_CHECKS)
+	@$(BASE_LAYERS) --layout $< --report $(ECO_CHECKS)/base_layers.rpt
+
+eco-base-layers-bad: $(ECO_BANK)/final.gds
+	@mkdir -p $(ECO_CHECKS)/bad
+	@python3 tests/faults/gds_cell_moved.py $< dsb_bank $(ECO_CHECKS)/bad/final.gds
+	@! $(BASE_LAYERS) --layout $(ECO_CHECKS)/bad/final.gds --report $(ECO_CHECKS)/bad/base_layers.rpt \
+	  || { echo "FAIL  eco-base-layers-bad: a moved cell passed"; exit 1; }
+	@echo "PASS  eco-base-layers-bad: the moved cell fails the comparison"
