@@ -1,0 +1,119 @@
+.. ===========================================================================
+.. README.rst -- soft-symbol clamp ECO of release 1.3
+.. ===========================================================================
+
+==========================================
+Bluethroat-DSB soft-symbol clamp ECO (1.3)
+==========================================
+
+1. Change
+=========
+
+The decoder maps soft symbols symmetrically, so release 1.3 clamps the soft
+symbol to -127 .. +127 (``s_I = sat8s(acc_I >>> 14)``, likewise for Q) in
+place of the full signed 8-bit range. Only ``SOFT_MIN`` in
+``rtl/dsb_symbol_decision.sv`` changes, and that module is placed in both
+lanes of every partition. The decision and the error still take the clamped
+symbol, so the error range becomes -191 to +191. No register is added or
+removed, and the top's logic is unchanged. This folder holds the function
+part of the change as a patch against the frozen release.
+
+The files that ``soft_clamp.patch`` changes are listed below.
+
+================================  ==============================================
+File                              Change
+================================  ==============================================
+``rtl/dsb_symbol_decision.sv``    ``SOFT_MIN`` is ``-SOFT_MAX``
+``model/dsb_model.py``            ``saturate_soft`` clamps to +-127, and each
+                                  job keeps its scaled values for reports
+``model/test_model.py``           clamp arithmetic, errors of 63 and 191
+``model/gen_cases.py``            case ``soft_clamp`` and its report,
+                                  ``early_start`` rails at +-127
+``tests/cases/early_start``       expected symbols regenerated
+``tests/cases/soft_clamp``        directed case
+``tb/dsb_tb.sv``                  -128 check on ``m_axis`` and on the
+                                  ``sym`` port of each partition, and the
+                                  soft-symbol range of each run
+``designs/dsb_*.json``            ``soft_clamp`` added to the bench's cases
+================================  ==============================================
+
+2. Checks
+=========
+
+``eco.mk`` is included from the ``Makefile`` after ``verify/verify.mk`` and
+takes its simulator commands from ``tools/tools.mk``. Every target starts
+from ``rtl``, ``model``, ``tb``, ``tests``, ``designs`` and ``verify`` as
+committed at HEAD, copied to ``build/eco/src`` and patched there with no
+offset or fuzz allowed. The targets are listed below.
+
+=======================  =======================================================
+Target                   Passes when
+=======================  =======================================================
+``eco-source``           the patch applies cleanly to the fresh copy
+``eco-model-test``       the model's unit tests pass on the copy
+``eco-cases-check``      the generator, run into an empty tree, gives exactly
+                         the patched cases
+``eco-sim``              the bench's 12 cases pass at two lanes, with
+                         ``soft_clamp`` reaching -127 on I and Q, and
+                         ``single_lane`` and the BIST fault pass as
+                         ``sim-lanes1`` and ``sim-mbist-fault`` judge them
+``eco-sim-unpatched``    the frozen RTL fails ``soft_clamp`` on -128 or a
+                         mismatch (``ECO_UNPATCHED_RTL`` names another RTL
+                         folder)
+``eco-check``            all four checks above, one after another
+=======================  =======================================================
+
+A run that does not start, ends with no verdict or misses a tool fails. With
+``ECO_UNPATCHED_RTL=build/eco/src/rtl`` the last check must fail, because
+the patched RTL passes the case. On this tree ``make -f Makefile -f
+eco/eco.mk eco-check`` passed in 26 s, and the run against the patched RTL
+failed with the verdict below.
+
+.. code-block:: text
+
+   eco-sim-unpatched (build/eco/src/rtl) FAIL: the bench passed, so the case
+   does not tell the two bounds apart
+
+3. Directed case
+================
+
+Case ``soft_clamp`` turns a full-scale window over right after the taps have
+learned it, in every lane of every bank. Each training user is chosen by its
+pilot points, so that the clamped symbol is judged against +64 as well as
+-64. Four short runs after a reset then place the scaled tracking value at
+-127, -128 and -129. The generator asserts the values below and prints them.
+
+==========  =====  ================  ==================  ================
+Phase       Part   Lowest scaled     Soft -127 in jobs   Errors at -127
+==========  =====  ================  ==================  ================
+training    I      -7010             73, all 8 lanes     63, 191
+training    Q      -6341             59, all 8 lanes     63, 191
+tracking    I      -2017             80, all 8 lanes     63
+tracking    Q      -2017             72, all 8 lanes     63
+==========  =====  ================  ==================  ================
+
+4. Weaknesses
+=============
+
+The following points are open or are not covered by these checks:
+
+- An error of 191 needs a reference of +64 against a symbol of -127, which
+  only a pilot point gives. In tracking the decision takes the sign of the
+  symbol, so a clamped symbol always leaves 63 there.
+- ``doc/specification.rst`` still gives ``sat8`` (section 2.3) and an error
+  range of -191 to +192 (section 2.1), and the release notes have no entry
+  for 1.3. The patch does not touch ``doc/``.
+- The partition check reads ``dut.u_bank0`` to ``dut.u_bank3`` by
+  hierarchical name. The RTL and the final netlists both carry these
+  instances and their ``sym`` ports, but the patched bench is not run on the
+  netlists here.
+- The -128 check counts every cycle in which a word is valid, so a word held
+  by back-pressure is counted more than once.
+- ``eco-source`` copies HEAD with ``git archive``, so it needs a checkout
+  and ignores uncommitted edits, while the patch is read from the working
+  tree.
+- ``flow/flow.mk`` has a pattern rule ``eco-%`` for placement ECOs. The
+  targets above are explicit and take precedence, but a mistyped one falls
+  through to that rule.
+- The metal-only implementation of the change (spare cells, routed netlists
+  and their equivalence) is outside this patch.
