@@ -14,6 +14,7 @@ include checks/boundary.mk
 include checks/correlation.mk
 include checks/power.mk
 include doc/doc.mk
+include eco/eco.mk
 include eco/layout.mk
 
 BLOCKS         := dsb_bank dsb_top

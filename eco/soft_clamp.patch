@@ -320,7 +320,7 @@ index 9bf96e8..ea4f749 100644
  
    function automatic logic signed [SAMPLE_BITS-1:0] saturate_soft(
 diff --git a/tb/dsb_tb.sv b/tb/dsb_tb.sv
-index 3f4230d..f5de017 100644
+index 3f4230d..c1671aa 100644
 --- a/tb/dsb_tb.sv
 +++ b/tb/dsb_tb.sv
 @@ -345,10 +345,56 @@ module dsb_tb;
@@ -380,7 +380,21 @@ index 3f4230d..f5de017 100644
    // idle latency from the accepted last chip word to the taken symbol word
    function automatic void record_latency(logic [31:0] word);
      int latency;
-@@ -954,6 +1000,7 @@ module dsb_tb;
+@@ -834,8 +880,12 @@ module dsb_tb;
+ 
+   task automatic load_case();
+     string folder;
++    string case_root;
+     int count;
+-    folder = {"tests/cases/", test_name, "/"};
++    // A patched copy of the project reads its own cases
++    if (!$value$plusargs("cases=%s", case_root))
++      case_root = "tests/cases/";
++    folder = {case_root, test_name, "/"};
+     if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})) begin
+       note_error($sformatf("case %s has no stimulus or expected file", test_name));
+       finish_run();
+@@ -954,6 +1004,7 @@ module dsb_tb;
      run_stimulus();
      drain(EXPECTED_DEPTH);
      wait (!jtag_busy);
