@@ -31,9 +31,9 @@ File                              Change
                                   ``early_start`` rails at +-127
 ``tests/cases/early_start``       expected symbols regenerated
 ``tests/cases/soft_clamp``        directed case
-``tb/dsb_tb.sv``                  -128 check on ``m_axis`` and on the
-                                  ``sym`` port of each partition, and the
-                                  soft-symbol range of each run
+``tb/dsb_tb.sv``                  -128 check on ``m_axis``, the
+                                  soft-symbol range of each run, and the
+                                  case folder from ``+cases``
 ``designs/dsb_*.json``            ``soft_clamp`` added to the bench's cases
 ================================  ==============================================
 
@@ -103,10 +103,9 @@ The following points are open or are not covered by these checks:
 - ``doc/specification.rst`` still gives ``sat8`` (section 2.3) and an error
   range of -191 to +192 (section 2.1), and the release notes have no entry
   for 1.3. The patch does not touch ``doc/``.
-- The partition check reads ``dut.u_bank0`` to ``dut.u_bank3`` by
-  hierarchical name. The RTL and the final netlists both carry these
-  instances and their ``sym`` ports, but the patched bench is not run on the
-  netlists here.
+- The -128 check reads ``m_axis`` only. Sign-off allows no bench to reach
+  inside the design, so the partitions' ``sym`` ports are not probed; a
+  -128 that the output merge dropped would go unseen.
 - The -128 check counts every cycle in which a word is valid, so a word held
   by back-pressure is counted more than once.
 - ``eco-source`` copies HEAD with ``git archive``, so it needs a checkout

@@ -92,12 +92,11 @@ def check_unpatched(args):
         raise Verdict(f"no bench verdict, last line '{last_line(lines)}'")
     errors = [line for line in lines if line.startswith("ERROR")]
     top = sum(1 for line in errors if "of -128 on m_axis" in line)
-    bank = sum(1 for line in errors if "of -128 on the sym port" in line)
     mismatch = sum(1 for line in errors if ": mismatch user" in line)
-    if top + bank + mismatch == 0:
+    if top + mismatch == 0:
         raise Verdict(f"failed for another reason: {errors[0] if errors else last_line(lines)}")
     low_i, _, low_q, _ = soft_range(lines)
-    return (f"failed as it must: -128 {top} times on m_axis and {bank} times at the partitions, "
+    return (f"failed as it must: -128 {top} times on m_axis, "
             f"{mismatch} mismatches, soft symbols from I {low_i} and Q {low_q}")
 
 

@@ -320,10 +320,10 @@ index 9bf96e8..ea4f749 100644
  
    function automatic logic signed [SAMPLE_BITS-1:0] saturate_soft(
 diff --git a/tb/dsb_tb.sv b/tb/dsb_tb.sv
-index 3f4230d..c1671aa 100644
+index 3f4230d..00cae9f 100644
 --- a/tb/dsb_tb.sv
 +++ b/tb/dsb_tb.sv
-@@ -345,10 +345,56 @@ module dsb_tb;
+@@ -345,10 +345,48 @@ module dsb_tb;
          if (paced[m_axis_tdata[22:16]])
            record_pace(m_axis_tdata);
          check_symbol(m_axis_tdata);
@@ -336,7 +336,7 @@ index 3f4230d..c1671aa 100644
 +  // Soft-symbol range
 +  // --------------------------------------------------------------------------
 +  // The decoder maps soft symbols symmetrically, so -128 is checked on every
-+  // valid word at the top and at each partition, whether or not it is taken.
++  // valid output word, whether or not it is taken.
 +  localparam logic [7:0] SOFT_FORBIDDEN = 8'h80;
 +
 +  int soft_low_i  = 0;
@@ -366,21 +366,13 @@ index 3f4230d..c1671aa 100644
 +    if (rst_n && !test_mode && !unreset) begin
 +      if (m_axis_tvalid)
 +        check_soft("m_axis", m_axis_tdata[7:0], m_axis_tdata[15:8]);
-+      if (dut.u_bank0.sym_valid === 1'b1)
-+        check_soft("the sym port of u_bank0", dut.u_bank0.sym_i, dut.u_bank0.sym_q);
-+      if (dut.u_bank1.sym_valid === 1'b1)
-+        check_soft("the sym port of u_bank1", dut.u_bank1.sym_i, dut.u_bank1.sym_q);
-+      if (dut.u_bank2.sym_valid === 1'b1)
-+        check_soft("the sym port of u_bank2", dut.u_bank2.sym_i, dut.u_bank2.sym_q);
-+      if (dut.u_bank3.sym_valid === 1'b1)
-+        check_soft("the sym port of u_bank3", dut.u_bank3.sym_i, dut.u_bank3.sym_q);
 +    end
 +  end
 +
    // idle latency from the accepted last chip word to the taken symbol word
    function automatic void record_latency(logic [31:0] word);
      int latency;
-@@ -834,8 +880,12 @@ module dsb_tb;
+@@ -834,8 +872,12 @@ module dsb_tb;
  
    task automatic load_case();
      string folder;
@@ -394,7 +386,7 @@ index 3f4230d..c1671aa 100644
      if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})) begin
        note_error($sformatf("case %s has no stimulus or expected file", test_name));
        finish_run();
-@@ -954,6 +1004,7 @@ module dsb_tb;
+@@ -954,6 +996,7 @@ module dsb_tb;
      run_stimulus();
      drain(EXPECTED_DEPTH);
      wait (!jtag_busy);
