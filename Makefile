@@ -26,8 +26,9 @@ SIGNOFF_FLAGS  ?=
 
 # The placed layouts are kept as DEF for the utilization check, whose
 # planted fault the top's sign-off runs
+# The soft clamp ECO follows, on release 1.2's databases (eco/).
 all: final-dsb_bank views-dsb_bank final-dsb_top views-dsb_top \
-     $(foreach block,$(BLOCKS),$(BUILD)/$(block)/placed.def)
+     $(foreach block,$(BLOCKS),$(BUILD)/$(block)/placed.def) eco-layout
 
 # ----------------------------------------------------------------------------
 # Reference model and generated cases
@@ -67,8 +68,13 @@ signoff-%:
 OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
                   boundary-check correlation compare-views antenna-strict spare-report flow-check
 
+# Own checks of the soft clamp ECO: the patched copy's function checks,
+# the patch's proof, and the partition's base layers against release 1.2
+ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad
+
 # The whole hand-off from the committed files: every level to GDS and views,
-# the sign-off command at each level, then the own checks on their results.
+# the sign-off command at each level, then the own checks on their results,
+# then the same for the soft clamp ECO.
 # The top's fault check reads a snapshot of both levels' extraction and
 # drop, which a copy of the project would not hold, so a short run of those
 # two checks on the top comes first.
@@ -79,6 +85,9 @@ signoff: all handoff
 	$(MAKE) signoff-snapshot TOP_SIGNOFF=$(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-dsb_top
 	$(MAKE) -k $(OWN_CHECKS) RESET_STAGE=final
+	$(MAKE) signoff-dsb_bank_eco
+	$(MAKE) signoff-dsb_top_eco
+	$(MAKE) -k $(ECO_CHECKS_ALL)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -86,6 +95,7 @@ signoff: all handoff
 # RTL checks first, then the flow at full size through detailed routing,
 # then the checks that read its layouts and netlists.
 ci: model-test cases-check check-reset sim-lanes1 sim-mbist-fault \
-    $(foreach block,$(BLOCKS),function-$(block)) ci-flow \
+    $(foreach block,$(BLOCKS),function-$(block)) \
+    eco-check $(foreach block,$(BLOCKS),function-$(block)_eco) ci-flow \
     $(foreach block,$(BLOCKS),early-$(block)) check-floorplan check-utilization \
-    scan-shift mbist-netlist
+    scan-shift mbist-netlist eco-layout eco-equiv eco-base-layers eco-base-layers-bad

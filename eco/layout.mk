@@ -66,11 +66,16 @@ eco-views: $(ECO_VIEWS)/dsb_bank_slow.lib $(ECO_VIEWS)/dsb_bank_typ.lib \
 # ----------------------------------------------------------------------------
 # Top with the patched partition
 # ----------------------------------------------------------------------------
-$(ECO_TOP)/final.gds: $(BUILD)/dsb_top/final.def $(ECO_BANK)/final.gds $(FLOW_DIR)/common/merge_gds.py
+# The top's database is release 1.2's, copied so that the ECO's sign-off
+# compares it with its start
+$(ECO_TOP)/final.def: $(BUILD)/dsb_top/final.def
 	mkdir -p $(ECO_TOP)
+	cp $< $@
+
+$(ECO_TOP)/final.gds: $(ECO_TOP)/final.def $(ECO_BANK)/final.gds $(FLOW_DIR)/common/merge_gds.py
 	env LYT_FILE=$(PLATFORM)/sg13g2.lyt MAP_FILE=$(PLATFORM)/sg13g2.map \
 	  LEF_FILES="$(abspath $(TECH_LEF) $(dsb_top_LEFS))" GDS_FILES="$(abspath $(CELL_GDS) $(ECO_BANK)/final.gds)" \
-	  DEF_FILE=$(BUILD)/dsb_top/final.def DESIGN=dsb_top OUT_FILE=$@ VIA_PREFIX=$(dsb_top_VIA_PREFIX) \
+	  DEF_FILE=$(ECO_TOP)/final.def DESIGN=dsb_top OUT_FILE=$@ VIA_PREFIX=$(dsb_top_VIA_PREFIX) \
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/common/merge_gds.py > $(ECO_TOP)/gds.log 2>&1 \
 	  || { tail -30 $(ECO_TOP)/gds.log; rm -f $@; exit 1; }
 
@@ -96,3 +101,15 @@ eco-base-layers-bad: $(ECO_BANK)/final.gds
 	@! $(BASE_LAYERS) --layout $(ECO_CHECKS)/bad/final.gds --report $(ECO_CHECKS)/bad/base_layers.rpt \
 	  || { echo "FAIL  eco-base-layers-bad: a moved cell passed"; exit 1; }
 	@echo "PASS  eco-base-layers-bad: the moved cell fails the comparison"
+
+# ----------------------------------------------------------------------------
+# Sign-off of the ECO at both levels
+# ----------------------------------------------------------------------------
+# The design descriptions read the patched copy from the project's root
+$(BUILD)/eco/%.json: eco-source scripts/eco_design.py
+	python3 scripts/eco_design.py $(BUILD)/eco/src/designs/$*.json $(BUILD)/eco/src $@
+
+signoff-dsb_bank_eco: eco-layout $(BUILD)/eco/dsb_bank.json
+signoff-dsb_top_eco: eco-layout $(BUILD)/eco/dsb_top.json
+function-dsb_bank_eco: $(BUILD)/eco/dsb_bank.json
+function-dsb_top_eco: $(BUILD)/eco/dsb_top.json
