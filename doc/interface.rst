@@ -80,13 +80,15 @@ Bits    Field        Content
 2.3 Soft-symbol word
 --------------------
 
-Each ``m_axis`` word carries one soft symbol.
+Each ``m_axis`` word carries one soft symbol. From release 1.3 the value
+-128 (``8'h80``) never appears in either field; release 1.2 and earlier
+may send it on a full-scale input.
 
 ======= ============ ===================================================
 Bits    Field        Content
 ======= ============ ===================================================
-7:0     I            soft symbol I
-15:8    Q            soft symbol Q
+7:0     I            soft symbol I, -127 to +127 (two's complement)
+15:8    Q            soft symbol Q, -127 to +127 (two's complement)
 22:16   user         user ID
 23      pilot        1 when the job's error used the pilot point
 31:24   end          chip index of the window's last chip

@@ -46,9 +46,9 @@ Quantity            Bits    Scale             Notes
 sample I, Q         8       1.0 = 128         from the chip word
 tap I, Q            16      1.0 = 16384       saturating
 accumulator I, Q    30      1.0 = 2^21        exact, never overflows
-soft symbol I, Q    8       1.0 = 128         saturating
+soft symbol I, Q    8       1.0 = 128         range -127 to +127
 pilot, decision     8       +-64              QPSK points
-error I, Q          9       1.0 = 128         range -191 to +192
+error I, Q          9       1.0 = 128         range -191 to +191
 update term I, Q    17      1.0 = 16384       before the step shift
 =================== ======= ================= ================================
 
@@ -84,14 +84,16 @@ the tap memory and used in the apply step of the same job. After tap 31:
 
 .. code-block:: text
 
-   s_I = sat8(acc_I >>> 14)              s_Q = sat8(acc_Q >>> 14)
+   s_I = sat8s(acc_I >>> 14)             s_Q = sat8s(acc_Q >>> 14)
    d_I = (s_I < 0) ? -64 : +64           d_Q = (s_Q < 0) ? -64 : +64
    r   = pilot point while training, else d
    e_I = r_I - s_I                       e_Q = r_Q - s_Q
 
 The job emits the soft symbol ``s`` and leaves ``e`` and ``L = E`` for the
-user's next job. ``sat16`` and ``sat8`` clamp to the signed range of their
-width.
+user's next job. ``sat16`` clamps to the signed range of its width, and
+``sat8s`` to -127 .. +127, so that the decoder's symmetric soft-input
+mapping never sees -128. The decision and the error take the clamped
+``s``.
 
 2.4 Fresh taps
 --------------
@@ -615,3 +617,19 @@ first stage of a synchronizer. The TAP's TDO register, which takes the falling
 edge of TCK, is clocked from the rising edge of clk in test mode, so every
 flop shifts on one edge and no chain needs a lockup latch
 (``sg13g2_dllrq_1``).
+
+12. Change record
+=================
+
+The releases of the block and what each changed in this specification are
+listed below.
+
+======= ======================================================================
+Release Change
+======= ======================================================================
+1.2     Spare cells at both levels (section 8.1).
+1.3     Soft symbols clamp to -127 .. +127 (``sat8s``) in place of
+        -128 .. +127 (``sat8``), and the error range becomes -191 to +191
+        (section 2.3). The change is a metal-only ECO on release 1.2: no
+        register is added or removed, and the top's logic is unchanged.
+======= ======================================================================
