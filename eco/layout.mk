@@ -113,3 +113,14 @@ signoff-dsb_bank_eco: eco-layout $(BUILD)/eco/dsb_bank.json
 signoff-dsb_top_eco: eco-layout $(BUILD)/eco/dsb_top.json
 function-dsb_bank_eco: $(BUILD)/eco/dsb_bank.json
 function-dsb_top_eco: $(BUILD)/eco/dsb_top.json
+
+# ----------------------------------------------------------------------------
+# Physical checks on the ECO's sign-off results
+# ----------------------------------------------------------------------------
+# Flat timing, IR sum, EM, trunk and utilization, read from the ECO's own
+# sign-off folders at both levels
+.PHONY: eco-physical-checks
+
+eco-physical-checks:
+	$(MAKE) -k physical-checks TOP_SIGNOFF=$(BUILD)/signoff/dsb_top_eco \
+	  BANK_SIGNOFF=$(BUILD)/signoff/dsb_bank_eco CHECK_OUT=$(ECO_CHECKS)
