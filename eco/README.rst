@@ -15,8 +15,9 @@ place of the full signed 8-bit range. Only ``SOFT_MIN`` in
 ``rtl/dsb_symbol_decision.sv`` changes, and that module is placed in both
 lanes of every partition. The decision and the error still take the clamped
 symbol, so the error range becomes -191 to +191. No register is added or
-removed, and the top's logic is unchanged. This folder holds the function
-part of the change as a patch against the frozen release.
+removed, and the top's logic is unchanged. This folder holds the change
+against the frozen release 1.2: the function part as a patch, and the
+layout part as a patch script that rewires spare cells.
 
 The files that ``soft_clamp.patch`` changes are listed below.
 
@@ -65,9 +66,9 @@ Target                   Passes when
 
 A run that does not start, ends with no verdict or misses a tool fails. With
 ``ECO_UNPATCHED_RTL=build/eco/src/rtl`` the last check must fail, because
-the patched RTL passes the case. On this tree ``make -f Makefile -f
-eco/eco.mk eco-check`` passed in 26 s, and the run against the patched RTL
-failed with the verdict below.
+the patched RTL passes the case. On this tree ``make eco-check`` passed
+in 30 s, and the run against the patched RTL failed with the verdict
+below.
 
 .. code-block:: text
 
@@ -92,7 +93,41 @@ tracking    I      -2017             80, all 8 lanes     63
 tracking    Q      -2017             72, all 8 lanes     63
 ==========  =====  ================  ==================  ================
 
-4. Weaknesses
+4. Layout
+=========
+
+The patch is cut by hand at the D inputs of each lane's soft symbol and
+error registers (``soft_clamp.tcl``), because the synthesized error logic
+reads accumulator bits directly and a patch on the soft nets alone would be
+wrong. With c = (soft == -128), read at the soft symbol registers, the
+cells below serve each component of each lane, 48 cells in a partition.
+
+==================================  ===================  =======
+Function                            Cells                Count
+==================================  ===================  =======
+c from the eight soft bits          2 NOR4, NAND4, INV   4
+soft bit 0 and error bit 0, or c    A21O                 1
+error bits 1 to 5, or c             A21O                 5
+error bit 6, and not c              INV, NOR2            2
+==================================  ===================  =======
+
+``netlist.tcl`` applies the patch with new cells to release 1.2's
+synthesized netlist, which the equivalence checker proves equal to the
+patched RTL (``make eco-equiv``) and which the ECO's sign-off takes as its
+synthesized netlist, so its own equivalence check stays structural.
+``metal.tcl`` applies the same patch to the rebuilt, routed release 1.2
+partition with the nearest free spare of each type, reroutes the touched
+nets incrementally, and writes ``build/dsb_bank_eco``. It fails on any
+cell added, removed, moved or resized, on an antenna violation, on negative
+slack in any mode and corner, and on a slew or capacitance miss.
+``layout.mk`` merges the patched partition's GDS into the top, whose own
+layout is release 1.2's, writes the partition's views, and compares every
+layer below Metal1 of the patched GDS with release 1.2's
+(``make eco-base-layers``; a copy with one cell moved must fail,
+``make eco-base-layers-bad``). The ECO's sign-off configurations are
+``signoff/dsb_bank_eco.toml`` and ``signoff/dsb_top_eco.toml``.
+
+5. Weaknesses
 =============
 
 The following points are open or are not covered by these checks:
@@ -100,9 +135,6 @@ The following points are open or are not covered by these checks:
 - An error of 191 needs a reference of +64 against a symbol of -127, which
   only a pilot point gives. In tracking the decision takes the sign of the
   symbol, so a clamped symbol always leaves 63 there.
-- ``doc/specification.rst`` still gives ``sat8`` (section 2.3) and an error
-  range of -191 to +192 (section 2.1), and the release notes have no entry
-  for 1.3. The patch does not touch ``doc/``.
 - The -128 check reads ``m_axis`` only. Sign-off allows no bench to reach
   inside the design, so the partitions' ``sym`` ports are not probed; a
   -128 that the output merge dropped would go unseen.
@@ -114,5 +146,6 @@ The following points are open or are not covered by these checks:
 - ``flow/flow.mk`` has a pattern rule ``eco-%`` for placement ECOs. The
   targets above are explicit and take precedence, but a mistyped one falls
   through to that rule.
-- The metal-only implementation of the change (spare cells, routed netlists
-  and their equivalence) is outside this patch.
+- The spares are taken nearest first, one gate at a time, so the last
+  component of a lane can take spares far from its registers (up to 314 um
+  on the layout of ECO1).
