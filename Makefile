@@ -69,9 +69,11 @@ OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
                   boundary-check correlation compare-views antenna-strict spare-report flow-check
 
 # Own checks of the soft clamp ECO: the patched copy's function checks,
-# the patch's proof, the partition's base layers against release 1.2, and
-# the physical checks on the ECO's sign-off results
-ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks
+# the patch's proof, the partition's base layers against release 1.2, the
+# physical checks on the ECO's sign-off results, and scan shift, MBIST and
+# reset on its final netlists
+ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks \
+                  eco-netlist-checks
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results,

@@ -124,3 +124,17 @@ function-dsb_top_eco: $(BUILD)/eco/dsb_top.json
 eco-physical-checks:
 	$(MAKE) -k physical-checks TOP_SIGNOFF=$(BUILD)/signoff/dsb_top_eco \
 	  BANK_SIGNOFF=$(BUILD)/signoff/dsb_bank_eco CHECK_OUT=$(ECO_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Scan shift, MBIST and reset on the ECO's final netlists
+# ----------------------------------------------------------------------------
+# The patched partition beside the top's own netlist, which is release 1.2's
+ECO_NETLISTS   := $(BUILD)/eco/netlists
+
+.PHONY: eco-netlist-checks
+
+eco-netlist-checks: $(ECO_BANK)/final.v
+	mkdir -p $(ECO_NETLISTS)/dsb_bank $(ECO_NETLISTS)/dsb_top
+	cp $(ECO_BANK)/final.v $(ECO_NETLISTS)/dsb_bank/final.v
+	cp $(BUILD)/dsb_top/final.v $(ECO_NETLISTS)/dsb_top/final.v
+	$(MAKE) -k check-reset-netlist scan-shift mbist-netlist NETLIST_DIR=$(ECO_NETLISTS) RESET_STAGE=final
