@@ -70,10 +70,10 @@ OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
 
 # Own checks of the soft clamp ECO: the patched copy's function checks,
 # the patch's proof, the partition's base layers against release 1.2, the
-# physical checks on the ECO's sign-off results, and scan shift, MBIST and
-# reset on its final netlists
+# physical checks on the ECO's sign-off results, scan shift, MBIST and
+# reset on its final netlists, and the strict antenna deck on its GDS
 ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks \
-                  eco-netlist-checks
+                  eco-netlist-checks eco-antenna-strict
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results,

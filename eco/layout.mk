@@ -138,3 +138,11 @@ eco-netlist-checks: $(ECO_BANK)/final.v
 	cp $(ECO_BANK)/final.v $(ECO_NETLISTS)/dsb_bank/final.v
 	cp $(BUILD)/dsb_top/final.v $(ECO_NETLISTS)/dsb_top/final.v
 	$(MAKE) -k check-reset-netlist scan-shift mbist-netlist NETLIST_DIR=$(ECO_NETLISTS) RESET_STAGE=final
+
+# ----------------------------------------------------------------------------
+# Strict antenna deck on the patched partition's GDS
+# ----------------------------------------------------------------------------
+.PHONY: eco-antenna-strict
+
+eco-antenna-strict: $(ECO_BANK)/final.gds
+	$(MAKE) antenna-strict-dsb_bank ANTENNA_GDS_dsb_bank=$(ECO_BANK)/final.gds ANTENNA_OUT=$(ECO_CHECKS)/antenna
