@@ -92,6 +92,8 @@ B11    ded300f   dsb_bank SIGNOFF PASS       +0.106     0        +0.075    0    
 T32    ded300f   dsb_top  SIGNOFF PASS       +0.484     0        +0.084    0 tracks   0     6.53       below
 R3     ded300f   dsb_bank release, PASS      +0.106     0        +0.075    0          0     1.49       release_notes
 R3     ded300f   dsb_top  release, PASS      +0.484     0        +0.084    0 tracks   0     6.53       release_notes
+ECO1   1cc8a9e   dsb_bank SIGNOFF PASS       +0.106     0        +0.075    0          0     1.49       eco.rst
+ECO1   1cc8a9e   dsb_top  SIGNOFF PASS       +0.484     0        +0.084    0 tracks   0     6.53       eco.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -475,3 +477,8 @@ Its global route ended with no gcell over capacity. Trial T31, the same
 top without the tie split, had passed its partition's sign-off in an
 earlier clone and stopped at the top's electrical check. The own checks
 on B11 and T32 are in ``own_checks.rst``.
+
+Run ECO1 is the soft clamp ECO on release 1.2's rebuilt databases, made
+with spare cells only (``eco.rst``). Both of its configurations passed
+their whole sign-off, from a working tree whose flow, ECO and sign-off
+files equal those of commit ``1cc8a9e``.

@@ -31,3 +31,35 @@ dsb_top,setup_slack_ns,0.484254
 dsb_top,synth_cells,5577
 dsb_top,timed_endpoints,19819
 dsb_top,wire_length_um,1.12717e+06
+dsb_bank_eco,bench_idle_latency_cycles,27
+dsb_bank_eco,bench_mbist_macros_passed,16
+dsb_bank_eco,bench_symbols_per_period,128
+dsb_bank_eco,cell_area_um2,622045
+dsb_bank_eco,core_area_um2,1.46274e+06
+dsb_bank_eco,die_area_um2,1.49371e+06
+dsb_bank_eco,excepted_endpoints,10
+dsb_bank_eco,exceptions,9
+dsb_bank_eco,hold_slack_ns,0.074867
+dsb_bank_eco,max_delays_ns,47.6294
+dsb_bank_eco,period_ns,7.6294
+dsb_bank_eco,power_mw,34.3642
+dsb_bank_eco,setup_slack_ns,0.106319
+dsb_bank_eco,synth_cells,27157
+dsb_bank_eco,timed_endpoints,49051
+dsb_bank_eco,wire_length_um,1.94547e+06
+dsb_top_eco,bench_idle_latency_cycles,27
+dsb_top_eco,bench_mbist_macros_passed,16
+dsb_top_eco,bench_symbols_per_period,128
+dsb_top_eco,cell_area_um2,243797
+dsb_top_eco,core_area_um2,6.49497e+06
+dsb_top_eco,die_area_um2,6.52722e+06
+dsb_top_eco,excepted_endpoints,702
+dsb_top_eco,exceptions,15
+dsb_top_eco,hold_slack_ns,0.084116
+dsb_top_eco,max_delays_ns,97.6294
+dsb_top_eco,period_ns,7.6294
+dsb_top_eco,power_mw,141.314
+dsb_top_eco,setup_slack_ns,0.484254
+dsb_top_eco,synth_cells,5577
+dsb_top_eco,timed_endpoints,19819
+dsb_top_eco,wire_length_um,1.12717e+06
