@@ -96,8 +96,8 @@ The plan for spare cells (release 1.2) and for the first metal-only ECO
 T26. The spare cells' items were run on release 1.2 (runs B11 and T32,
 release run R3), whose partition and top both carry their spares. The
 ECO's items were run on the ECO layout ECO1, made by the ECO stage on
-release 1.2's rebuilt databases; release 1.3 is not made, so they stay
-open until its release run.
+release 1.2's rebuilt databases, whose two sign-off configurations
+passed; release 1.3 is not made, so its release run is still to come.
 
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status

@@ -88,15 +88,25 @@ Open:
 ### Release 1.3: soft symbol clamp ECO
 
 Release 1.3 clamps soft symbols to -127 .. +127 by a metal-only ECO on
-release 1.2 (specification, sections 2.3 and 12; [eco/README.rst](eco/README.rst)).
-The RTL, model, cases and bench change as a patch in `eco/` that make
-applies to a copy, and the patched copy passes the bench with a directed
-case that the frozen RTL fails. The patch is cut by hand at the lanes'
-output registers (48 cells a partition), proved equal to the patched RTL
-by the equivalence checker on release 1.2's synthesized netlist, and made
-on the rebuilt routed partition with spare cells only (run ECO1,
-[runs/eco.rst](runs/eco.rst)). Release 1.3 itself is not made: no release
-run, and no release notes entry.
+release 1.2 (specification, sections 2.3 and 12;
+[eco/README.rst](eco/README.rst)). The RTL, model, cases and bench change
+as a patch in `eco/` that make applies to a copy, and the patched copy
+passes the bench with a directed case that the frozen RTL fails. The patch
+is cut by hand at the lanes' output registers (48 cells a partition),
+proved equal to the patched RTL on release 1.2's synthesized netlist, and
+made on the rebuilt routed partition with spare cells only. On that
+layout (run ECO1, [runs/eco.rst](runs/eco.rst)) both ECO configurations
+pass the whole sign-off command: no cell added, removed, moved or resized,
+the base layers, ports, pins and outline of release 1.2 kept, 120 nets
+rerouted, setup +0.106 and +0.484 ns, hold +0.075 and +0.084 ns. Flat
+timing, the physical, scan, MBIST and reset checks and the strict antenna
+deck pass on it, and every layer below Metal1 of its GDS equals release
+1.2's.
+
+Open for release 1.3: no release run from a clean checkout with
+`--release` on the ECO configurations, no release notes entry, and the
+integration notes not yet updated for it; the boundary, correlation and
+views checks were not run on ECO1.
 
 Closed before: the specification, interface, review table and integration
 notes; the reference model, RTL and testbench (mutants answered in
@@ -121,14 +131,20 @@ The test command, which continuous integration runs through `.ci/run`, is:
 
 It runs the model's unit tests, checks that the generated test cases are
 current, runs the own RTL checks and the sign-off command's function checks
-(lock, design, bench, coverage and mutants), then the flow at full size
-through detailed routing at both levels with its own check and equivalence
-with the RTL, the sign-off command's early constraint checks, the floorplan
-and utilization checks, and scan shift and MBIST on the final netlists. It
-takes about 20 minutes on this machine (17 minutes for commit `d58530b` in a clean clone, whose build gave the final DEF files of runs B9r and T30 and T30's GDS byte for byte). `make` builds every level from the committed files
-into `build/`, and `make signoff` builds them and runs the whole sign-off of
-the partition, then of the top, then every own check on their results; it
-ends in failure while the two own checks above fail.
+(lock, design, bench, coverage and mutants), the same on the soft clamp
+ECO's patched copy with its directed case against the frozen RTL, then the
+flow at full size through detailed routing at both levels with its own
+check and equivalence with the RTL, the sign-off command's early constraint
+checks, the floorplan and utilization checks, scan shift and MBIST on the
+final netlists, and the ECO stage on the rebuilt release 1.2 partition with
+its equivalence proof and its base-layer comparison. It takes about 45
+minutes on this machine (43 minutes for commit `1cc8a9e` in a clean
+clone, whose build gave the final DEF files of runs B11 and T32, T32's GDS
+and the ECO's partition DEF byte for byte). `make` builds every level from the
+committed files into `build/` and then the ECO, and `make signoff` builds
+them and runs the whole sign-off of the partition, then of the top, then
+every own check on their results, then the same for the ECO's two
+configurations.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the IHP SG13G2 kit in `$PDK_ROOT`. The tools that run synthesis, placement and
@@ -147,5 +163,6 @@ in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, clock, routing and ECO scripts by level |
 | `tools/` | tool commands, the synthesis script and tool notes |
+| `eco/` | the soft clamp ECO: the patch of RTL, model, cases and bench, the patch script for the netlist and the routed layout, and their make rules |
 | `signoff/` | sign-off configurations, locked limits and the list of open items |
 | `runs/` | table of runs, run records, layout pictures and sign-off figures |
