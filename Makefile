@@ -71,9 +71,13 @@ OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
 # Own checks of the soft clamp ECO: the patched copy's function checks,
 # the patch's proof, the partition's base layers against release 1.2, the
 # physical checks on the ECO's sign-off results, scan shift, MBIST and
-# reset on its final netlists, and the strict antenna deck on its GDS
+# reset on its final netlists, the partition pins' boundary, the flow's
+# correlation with sign-off, release 1.3's hand-off and its views against
+# flat timing, the strict antenna deck on its GDS, the spares that it
+# wires and leaves, and the flow check of the patched partition
 ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks \
-                  eco-netlist-checks eco-antenna-strict
+                  eco-netlist-checks eco-boundary-check eco-correlation eco-handoff eco-compare-views \
+                  eco-antenna-strict eco-spare-report eco-spare-report-bad eco-flow-check
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results,

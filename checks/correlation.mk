@@ -11,7 +11,9 @@ CORRELATION_CORNER  := slow_1p08V_125C
 CORRELATION_LONG_UM ?= 300
 CORRELATION_LIMIT   ?= 0.05
 CORRELATION_JUDGED  ?= flow
-CORRELATION_SIGNOFF  = $(PHYS_SIGNOFF)/$(1)
+# The ECO's sign-off folders carry a suffix to the level's name
+CORRELATION_SUFFIX  ?=
+CORRELATION_SIGNOFF  = $(PHYS_SIGNOFF)/$(1)$(CORRELATION_SUFFIX)
 
 .PHONY: correlation correlation-bad
 

@@ -8,7 +8,7 @@ HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_LEVELS  := dsb_bank dsb_top
 HANDOFF_THREADS ?= 4
 HANDOFF_CMD      = $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS)
-COMMITTED_VIEWS := views
+COMMITTED_VIEWS ?= views
 VIEW_CORNERS    := slow typ fast
 
 .PHONY: handoff views-commit compare-views compare-views-bad
@@ -16,7 +16,13 @@ VIEW_CORNERS    := slow typ fast
 # ----------------------------------------------------------------------------
 # Contents of a level's hand-off
 # ----------------------------------------------------------------------------
-HANDOFF_SOURCES  = $(addprefix $(BUILD)/$(1)/,final.odb final.def final.gds final.v scan_chains.txt)
+# Each level's results come from its build folder; the ECO's hand-off names
+# its own folders and the script that wrote its netlist
+HANDOFF_BUILD_dsb_bank  ?= $(BUILD)/dsb_bank
+HANDOFF_BUILD_dsb_top   ?= $(BUILD)/dsb_top
+HANDOFF_WRITER_dsb_bank ?= $(FLOW_DIR)/dsb_bank/final.tcl
+HANDOFF_WRITER_dsb_top  ?= $(FLOW_DIR)/dsb_top/final.tcl
+HANDOFF_SOURCES  = $(addprefix $(HANDOFF_BUILD_$(1))/,final.odb final.def final.gds final.v scan_chains.txt)
 HANDOFF_SCRIPTS  = $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/load.tcl $(FLOW_DIR)/common/extract.tcl $(FLOW_DIR)/$(1)/setup.tcl \
                    scripts/handoff_spef.tcl
 # The committed views: abstract, timing views and constraints
@@ -52,7 +58,7 @@ $(HANDOFF)/$(1)/work/views.sdc: $(call MODE_SDC_FILES,$(1),func)
 
 # Timing views, one session per corner, and the abstract with the slow one
 $(HANDOFF)/$(1)/$(1)_%.lib: $(HANDOFF)/$(1)/work/inputs.sha $(HANDOFF)/$(1)/work/views.sdc
-	env BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) SDC_FILES=$(HANDOFF)/$(1)/work/views.sdc \
+	env BUILD_DIR=$(HANDOFF_BUILD_$(1)) FLOW_DIR=$(FLOW_DIR) SDC_FILES=$(HANDOFF)/$(1)/work/views.sdc \
 	  VIEW_DIR=$(HANDOFF)/$(1)/work CORNER=$$* BLOCK=$(1) STAGE=final BANK_VIEWS=$(HANDOFF)/dsb_bank \
 	  $(HANDOFF_CMD) $(FLOW_DIR)/common/views.tcl > $(HANDOFF)/$(1)/work/$$*.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/$(1)/work/$$*.log; echo "FAIL  handoff $(1): $$* view not written"; exit 1; }
@@ -68,7 +74,7 @@ $(HANDOFF)/$(1)/$(1)_%.sdc: $(SDC_DIR)/$(1)_%.sdc $(SDC_DIR)/$(1).sdc
 
 # Parasitics at maximum and minimum RC
 $(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef &: $(HANDOFF)/$(1)/work/inputs.sha
-	env BUILD_DIR=$(BUILD)/$(1) FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BANK_VIEWS=$(HANDOFF)/dsb_bank \
+	env BUILD_DIR=$(HANDOFF_BUILD_$(1)) FLOW_DIR=$(FLOW_DIR) BLOCK=$(1) BANK_VIEWS=$(HANDOFF)/dsb_bank \
 	  WORK_DIR=$(HANDOFF)/$(1)/work SPEF_BASE=$(HANDOFF)/$(1)/$(1) \
 	  $(HANDOFF_CMD) scripts/handoff_spef.tcl > $(HANDOFF)/$(1)/work/spef.log 2>&1 \
 	  || { tail -30 $(HANDOFF)/$(1)/work/spef.log; echo "FAIL  handoff $(1): parasitics not written"; exit 1; }
@@ -76,13 +82,13 @@ $(HANDOFF)/$(1)/$(1)_max.spef $(HANDOFF)/$(1)/$(1)_min.spef &: $(HANDOFF)/$(1)/w
 # Layout and scan chains as the flow wrote them, and the netlist with a
 # line naming the stage that wrote it
 $(HANDOFF)/$(1)/$(1).gds: $(HANDOFF)/$(1)/work/inputs.sha
-	cp $(BUILD)/$(1)/final.gds $$@
+	cp $(HANDOFF_BUILD_$(1))/final.gds $$@
 
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1)/work/inputs.sha
-	$(call WITH_HEAD,// $$(@F) $(call VIEW_HEAD,$(FLOW_DIR)/$(1)/final.tcl),$(BUILD)/$(1)/final.v,$$@)
+	$(call WITH_HEAD,// $$(@F) $(call VIEW_HEAD,$(HANDOFF_WRITER_$(1))),$(HANDOFF_BUILD_$(1))/final.v,$$@)
 
 $(HANDOFF)/$(1)/$(1)_scan_chains.txt: $(HANDOFF)/$(1)/work/inputs.sha
-	cp $(BUILD)/$(1)/scan_chains.txt $$@
+	cp $(HANDOFF_BUILD_$(1))/scan_chains.txt $$@
 
 $(HANDOFF)/$(1)/$(1).sha256: $(addprefix $(HANDOFF)/$(1)/,$(call HANDOFF_FILES,$(1)))
 	cd $(HANDOFF)/$(1) && sha256sum $(call HANDOFF_FILES,$(1)) > $(1).sha256

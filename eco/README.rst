@@ -127,7 +127,55 @@ layer below Metal1 of the patched GDS with release 1.2's
 ``make eco-base-layers-bad``). The ECO's sign-off configurations are
 ``signoff/dsb_bank_eco.toml`` and ``signoff/dsb_top_eco.toml``.
 
-5. Weaknesses
+5. Own checks and hand-off
+==========================
+
+``make signoff`` signs off both ECO configurations after the base, then
+runs the own checks below on the ECO's results (``ECO_CHECKS_ALL`` in the
+``Makefile``). Each reads what the ECO left and builds nothing; a missing
+file fails it. Results go to ``build/checks/eco`` and
+``build/handoff_eco``.
+
+==========================  ===================================================
+Target                      Passes when
+==========================  ===================================================
+``eco-check``               the patched copy's function checks pass (section 2)
+``eco-equiv``               the patched synthesized netlist is equivalent to
+                            the patched RTL
+``eco-base-layers``         no layer below Metal1 of the patched partition's
+                            GDS differs from release 1.2's, and
+                            ``eco-base-layers-bad`` fails a moved cell
+``eco-physical-checks``     flat timing, IR sum, EM, trunk and utilization
+                            pass on the ECO's sign-off folders
+``eco-netlist-checks``      reset, scan shift and MBIST pass on the patched
+                            partition's final netlist beside the top's
+``eco-boundary-check``      the partition pins stay within their budget model
+                            at both corners, on the ECO's sign-off folders
+``eco-correlation``         the flow's extraction of both ECO layouts reads
+                            setup no more than 0.05 ns above sign-off's
+``eco-handoff``             release 1.3's hand-off is written and its
+                            checksums match: the patched partition's netlist,
+                            GDS, parasitics and views, and the top's with the
+                            merged GDS; ``make eco-views-commit`` copies its
+                            views to ``eco/views``
+``eco-compare-views``       the top is timed with the patched partition's
+                            views and flat, on the hand-off, at both corners
+``eco-antenna-strict``      the strict antenna deck passes on the patched GDS
+``eco-spare-report``        every spare that the patch names drives a net,
+                            every other spare stays tied and free, and the
+                            count left of each type is reported;
+                            ``eco-spare-report-bad`` fails a list with one
+                            wired spare left out
+``eco-flow-check``          the flow check passes on the patched partition:
+                            constraints and endpoints in each mode, macros,
+                            supplies, wiring, the metal stage's router
+                            violations and its timing by scene
+==========================  ===================================================
+
+The top's own database is release 1.2's, so its flow check and spare
+report are those of ``make signoff``'s base run and are not repeated.
+
+6. Weaknesses
 =============
 
 The following points are open or are not covered by these checks:

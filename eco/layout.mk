@@ -146,3 +146,92 @@ eco-netlist-checks: $(ECO_BANK)/final.v
 
 eco-antenna-strict: $(ECO_BANK)/final.gds
 	$(MAKE) antenna-strict-dsb_bank ANTENNA_GDS_dsb_bank=$(ECO_BANK)/final.gds ANTENNA_OUT=$(ECO_CHECKS)/antenna
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.3
+# ----------------------------------------------------------------------------
+# The partition's results are the ECO's; the top's database, netlist and
+# both levels' scan chains are release 1.2's, copied beside them, and the
+# top's GDS is the ECO's merge. The views are written as release 1.2's
+# were, one session a corner, and eco-views-commit keeps them in eco/views.
+ECO_HANDOFF    := $(BUILD)/handoff_eco
+ECO_HANDOFF_VARS = HANDOFF=$(ECO_HANDOFF) HANDOFF_BUILD_dsb_bank=$(ECO_BANK) HANDOFF_BUILD_dsb_top=$(ECO_TOP) \
+                   HANDOFF_WRITER_dsb_bank=$(ECO_DIR)/metal.tcl
+
+.PHONY: eco-handoff eco-views-commit
+
+# Build files are read here but never named as prerequisites, so that a
+# check never starts the flow; a missing file fails the copy.
+eco-handoff:
+	mkdir -p $(ECO_TOP)
+	for file in final.odb final.v scan_chains.txt; do \
+	  cp $(BUILD)/dsb_top/$$file $(ECO_TOP)/$$file || exit 1; \
+	done
+	cp $(BUILD)/dsb_bank/scan_chains.txt $(ECO_BANK)/scan_chains.txt
+	$(MAKE) handoff $(ECO_HANDOFF_VARS)
+
+eco-views-commit:
+	$(MAKE) views-commit $(ECO_HANDOFF_VARS) COMMITTED_VIEWS=$(ECO_DIR)/views
+
+# ----------------------------------------------------------------------------
+# Own checks that read the ECO's sign-off results and hand-off
+# ----------------------------------------------------------------------------
+# The partition pins' boundary and the flow's correlation with sign-off,
+# from the ECO's sign-off folders; the patched partition's views against
+# flat timing, from the ECO's hand-off
+ECO_SIGNOFF_VARS = TOP_SIGNOFF=$(BUILD)/signoff/dsb_top_eco BANK_SIGNOFF=$(BUILD)/signoff/dsb_bank_eco \
+                   CHECK_OUT=$(ECO_CHECKS)
+
+.PHONY: eco-boundary-check eco-correlation eco-compare-views
+
+eco-boundary-check:
+	$(MAKE) boundary-check $(ECO_SIGNOFF_VARS)
+
+eco-correlation:
+	$(MAKE) correlation $(ECO_SIGNOFF_VARS) CORRELATION_SUFFIX=_eco
+
+eco-compare-views:
+	$(MAKE) compare-views $(ECO_HANDOFF_VARS)
+
+# ----------------------------------------------------------------------------
+# Spare cells after the ECO
+# ----------------------------------------------------------------------------
+# The patch's spares must drive their nets and every other spare must stay
+# tied and free. A list with one wired spare left out must fail.
+.PHONY: eco-spare-report eco-spare-report-bad
+
+eco-spare-report:
+	@mkdir -p $(ECO_CHECKS)/spares
+	@env USED_FILE=$(ECO_BANK)/spares_used.txt \
+	  $(call SPARE_REPORT,dsb_bank,$(ECO_BANK)/final.def,$(ECO_CHECKS)/spares/dsb_bank.rpt) > $(ECO_CHECKS)/spares/dsb_bank.log 2>&1; \
+	line=$$(grep -h "^PASS  spare-report\|^FAIL  spare-report" $(ECO_CHECKS)/spares/dsb_bank.log); \
+	echo "$${line:-FAIL  spare-report dsb_bank_eco: no verdict, see $(ECO_CHECKS)/spares/dsb_bank.log}"; \
+	case "$$line" in PASS*) ;; *) exit 1 ;; esac
+
+eco-spare-report-bad:
+	@mkdir -p $(ECO_CHECKS)/spares/bad
+	@sed 1d $(ECO_BANK)/spares_used.txt > $(ECO_CHECKS)/spares/bad/spares_used.txt
+	@! env USED_FILE=$(ECO_CHECKS)/spares/bad/spares_used.txt \
+	  $(call SPARE_REPORT,dsb_bank,$(ECO_BANK)/final.def,$(ECO_CHECKS)/spares/bad/dsb_bank.rpt) > $(ECO_CHECKS)/spares/bad/dsb_bank.log 2>&1 \
+	  && grep -q "drives a net but the ECO does not wire it" $(ECO_CHECKS)/spares/bad/dsb_bank.log \
+	  && echo "PASS  eco-spare-report-bad: a wired spare left off the list fails the report" \
+	  || { echo "FAIL  eco-spare-report-bad: a wired spare left off the list passed"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Flow check of the patched partition
+# ----------------------------------------------------------------------------
+# Constraints, endpoints, macros, supplies and wiring of the ECO database in
+# each mode, the metal stage's router violations and its scene table. The
+# top's database is release 1.2's, which flow-check reads.
+.PHONY: eco-flow-check
+
+eco-flow-check:
+	mkdir -p $(ECO_BANK)/reports
+	for mode in $(MODES); do \
+	  cp $(BUILD)/dsb_bank/$$mode.sdc $(ECO_BANK)/$$mode.sdc || exit 1; \
+	  env BLOCK=dsb_bank MODE=$$mode MODES="$(MODES)" BUILD_DIR=$(ECO_BANK) FLOW_DIR=$(FLOW_DIR) \
+	    WIRING_CHECK="$(WIRING_CHECK)" $(PNR_CMD) scripts/flow_check.tcl \
+	    > $(ECO_BANK)/reports/flow_check.$$mode.log 2>&1; \
+	done
+	python3 scripts/flow_check.py --build $(BUILD) --pending $(PENDING) \
+	  --routed-stages metal:eco --timing-stage eco dsb_bank_eco

@@ -11,8 +11,11 @@ import sys
 CORNER_NAMES = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ("func", "mbist", "shift")
 TIMING_CORNERS = ("slow", "fast")
-# Stages that may run the detailed router, in flow order
-ROUTED_STAGES = ("detail", "repair", "final")
+# Stages that may run the detailed router, in flow order, each as the stem
+# of its log and of its router report; and the stage whose scene table
+# gives the final timing. A metal-only ECO names its own.
+ROUTED_STAGES = "detail,repair,final"
+TIMING_STAGE = "final"
 
 # Reader warnings on an object that is missing, or a command left with nothing
 UNMATCHED = re.compile(r"\[WARNING STA-\d+\].*(not found|does nothing|matches nothing|no objects)")
@@ -63,7 +66,7 @@ def read_text(path):
 # ----------------------------------------------------------------------------
 # Checks of one block
 # ----------------------------------------------------------------------------
-def check_block(verdict, build, block):
+def check_block(verdict, build, block, routed_stages, timing_stage):
     reports = build / block / "reports"
 
     # Constraints and endpoints, one session a mode
@@ -105,16 +108,16 @@ def check_block(verdict, build, block):
 
     # Router violations of the last stage that routed, from its log and report
     routed = None
-    for stage in ROUTED_STAGES:
-        counts = re.findall(r"Number of violations = (\d+)", read_text(build / block / f"{stage}.log") or "")
+    for log_stem, report_stem in routed_stages:
+        counts = re.findall(r"Number of violations = (\d+)", read_text(build / block / f"{log_stem}.log") or "")
         if counts:
-            routed = (stage, int(counts[-1]))
+            routed = (log_stem, report_stem, int(counts[-1]))
     if routed is None:
-        verdict.missing(f"{block}:route/drc", build / block / "detail.log")
+        verdict.missing(f"{block}:route/drc", build / block / f"{routed_stages[0][0]}.log")
     else:
-        stage, count = routed
-        verdict.item(f"{block}:route/drc", count, f"last router pass in {stage}.log")
-        drc_path = reports / f"{stage}.drc.rpt"
+        log_stem, report_stem, count = routed
+        verdict.item(f"{block}:route/drc", count, f"last router pass in {log_stem}.log")
+        drc_path = reports / f"{report_stem}.drc.rpt"
         text = read_text(drc_path)
         if text is None:
             verdict.missing(f"{block}:route/drc_report", drc_path)
@@ -125,7 +128,7 @@ def check_block(verdict, build, block):
             verdict.item(f"{block}:route/drc_report", entries, drc_path.name)
 
     # Final timing, scene by scene
-    scenes_path = reports / "final.scenes.rpt"
+    scenes_path = reports / f"{timing_stage}.scenes.rpt"
     text = read_text(scenes_path)
     rows = re.findall(r"^(\w+)_(slow|typ|fast)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s*$",
                       text or "", re.M)
@@ -145,12 +148,19 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--routed-stages", default=ROUTED_STAGES,
+                        help="stages that route, in order, each LOG or LOG:REPORT")
+    parser.add_argument("--timing-stage", default=TIMING_STAGE)
     parser.add_argument("blocks", nargs="+")
     arguments = parser.parse_args()
 
+    routed_stages = []
+    for entry in arguments.routed_stages.split(","):
+        log_stem, _, report_stem = entry.partition(":")
+        routed_stages.append((log_stem, report_stem or log_stem))
     verdict = Verdict(read_pending(pathlib.Path(arguments.pending)))
     for block in arguments.blocks:
-        check_block(verdict, pathlib.Path(arguments.build), block)
+        check_block(verdict, pathlib.Path(arguments.build), block, routed_stages, arguments.timing_stage)
     print(f"flow check: {verdict.failures} failing items")
     return 1 if verdict.failures else 0
 

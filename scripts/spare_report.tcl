@@ -9,6 +9,11 @@
 # trunk. Fails on a missing or extra spare, one not FIXED, an input not
 # tied to a spare tie cell, a spare in a kept-out area, or too few spares
 # near the lanes.
+#
+# After a metal-only ECO, USED_FILE names the spares that the patch wires,
+# one a line. Each of those must drive a net and may leave its ties; every
+# other spare must stay tied with its output free, and the report counts
+# what is left of each type for the next change.
 
 set level  $::env(BLOCK)
 set report $::env(REPORT_FILE)
@@ -29,6 +34,24 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set failures {}
 set lines {}
+
+# Spares that an ECO wires
+set wired {}
+if {[info exists ::env(USED_FILE)] && $::env(USED_FILE) ne ""} {
+  if {![file readable $::env(USED_FILE)]} {
+    give_up "missing $::env(USED_FILE)"
+  }
+  set stream [open $::env(USED_FILE)]
+  foreach name [split [read $stream] "\n"] {
+    if {[string trim $name] ne ""} {
+      dict set wired [string trim $name] 1
+    }
+  }
+  close $stream
+  if {[dict size $wired] == 0} {
+    give_up "no spare named in $::env(USED_FILE)"
+  }
+}
 
 proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
@@ -102,16 +125,28 @@ foreach inst [$block getInsts] {
           }
         }
       }
-      if {!$tied} {
+      if {!$tied && ![dict exists $wired [$inst getName]]} {
         lappend failures "[$inst getName]/[[$iterm getMTerm] getName] is not tied to a spare tie cell"
       }
     } elseif {$master ne $tie_master} {
       if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
         incr free_outputs
+        if {[dict exists $wired [$inst getName]]} {
+          lappend failures "[$inst getName] is wired by the ECO but its output drives nothing"
+        }
       } else {
         dict set used [$inst getName] 1
+        if {[dict size $wired] && ![dict exists $wired [$inst getName]]} {
+          lappend failures "[$inst getName] drives a net but the ECO does not wire it"
+        }
       }
     }
+  }
+}
+dict for {name flag} $wired {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend failures "$name, wired by the ECO, is not in the layout"
   }
 }
 if {[llength $spares] == 0} {
@@ -135,6 +170,22 @@ foreach master [lsort [dict keys [dict merge $planned $found]]] {
 lappend lines [format "%-20s %8d %8d" total $total_planned $total_found]
 set gates [expr {$total_found - [dict get $found $tie_master] - [dict get $found $::spare_diode]}]
 lappend lines "" "$gates gates and flops, [dict get $found $tie_master] tie cells, [dict get $found $::spare_diode] antenna diodes; [dict size $used] with a used output, $free_outputs free outputs"
+
+# What an ECO wired and what is left of each type
+if {[dict size $wired]} {
+  set taken {}
+  dict for {name flag} $wired {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      dict incr taken [[$inst getMaster] getName]
+    }
+  }
+  lappend lines "" "Wired by the ECO ($::env(USED_FILE)) and left free" "" [format "%-20s %8s %8s" master wired left]
+  foreach master [lsort [dict keys $found]] {
+    set took [expr {[dict exists $taken $master] ? [dict get $taken $master] : 0}]
+    lappend lines [format "%-20s %8d %8d" $master $took [expr {[dict get $found $master] - $took}]]
+  }
+}
 
 # Logic spares: gates and flops, by master
 set logic {}
@@ -296,4 +347,8 @@ if {[llength $failures]} {
   puts "FAIL  spare-report $level: [llength $failures] faults, see $report"
   exit 1
 }
-puts "PASS  spare-report $level: $total_found spare cells as planned ($gates gates and flops), see $report"
+if {[dict size $wired]} {
+  puts "PASS  spare-report $level: $total_found spare cells as planned ($gates gates and flops), [dict size $wired] wired by the ECO, see $report"
+} else {
+  puts "PASS  spare-report $level: $total_found spare cells as planned ($gates gates and flops), see $report"
+}
