@@ -72,16 +72,17 @@ OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
 # the patch's proof, the partition's base layers against release 1.2, the
 # physical checks on the ECO's sign-off results, scan shift, MBIST and
 # reset on its final netlists, the partition pins' boundary, the flow's
-# correlation with sign-off, release 1.3's hand-off and its views against
-# flat timing, the strict antenna deck on its GDS, the spares that it
-# wires and leaves, and the flow check of the patched partition
+# correlation with sign-off, release 1.3's views against flat timing, the
+# strict antenna deck on its GDS, the spares that it wires and leaves, and
+# the flow check of the patched partition
 ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks \
-                  eco-netlist-checks eco-boundary-check eco-correlation eco-handoff eco-compare-views \
+                  eco-netlist-checks eco-boundary-check eco-correlation eco-compare-views \
                   eco-antenna-strict eco-spare-report eco-spare-report-bad eco-flow-check
 
 # The whole hand-off from the committed files: every level to GDS and views,
 # the sign-off command at each level, then the own checks on their results,
-# then the same for the soft clamp ECO.
+# then the same for the soft clamp ECO, whose hand-off comes ahead of its
+# sign-off, which holds the committed views in eco/views to it.
 # The top's fault check reads a snapshot of both levels' extraction and
 # drop, which a copy of the project would not hold, so a short run of those
 # two checks on the top comes first.
@@ -92,6 +93,7 @@ signoff: all handoff
 	$(MAKE) signoff-snapshot TOP_SIGNOFF=$(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-dsb_top
 	$(MAKE) -k $(OWN_CHECKS) RESET_STAGE=final
+	$(MAKE) eco-handoff
 	$(MAKE) signoff-dsb_bank_eco
 	$(MAKE) signoff-dsb_top_eco
 	$(MAKE) -k $(ECO_CHECKS_ALL)

@@ -38,6 +38,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Spares used: the patch's 48 cells, all spare gates of the partition
+# (2 NOR4, NAND4, 2 INV, 6 A21O and NOR2 for each component of each lane).
+# The sign-off command has no figure for them; make eco-spare-report
+# counts them against the stage's list and fails on any other spare wired.
+#
 # The patch's 48 output nets, the register inputs that it reads and the
 # spares' tie nets: 113 nets that the stage reroutes, and neighbours that
 # the router moves
@@ -103,3 +108,18 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan, and the chains are stitched by location, each behind an AND of its scan_in with test_mode"
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views of release 1.3
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "eco/views/dsb_bank/dsb_bank.lef"
+built     = "build/handoff_eco/dsb_bank/dsb_bank.lef"
+
+[[rebuilt]]
+committed = "eco/views/dsb_bank/dsb_bank_*.lib"
+built     = "build/handoff_eco/dsb_bank/dsb_bank_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/dsb_bank/dsb_bank_*.sdc"
+built     = "build/handoff_eco/dsb_bank/dsb_bank_*.sdc"

@@ -124,3 +124,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# ----------------------------------------------------------------------------
+# Committed hand-off views of release 1.3
+# ----------------------------------------------------------------------------
+[[rebuilt]]
+committed = "eco/views/dsb_top/dsb_top.lef"
+built     = "build/handoff_eco/dsb_top/dsb_top.lef"
+
+[[rebuilt]]
+committed = "eco/views/dsb_top/dsb_top_*.lib"
+built     = "build/handoff_eco/dsb_top/dsb_top_*.lib"
+
+[[rebuilt]]
+committed = "eco/views/dsb_top/dsb_top_*.sdc"
+built     = "build/handoff_eco/dsb_top/dsb_top_*.sdc"
