@@ -1,10 +1,195 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB releases 1.2, 1.1 and 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.3, 1.2, 1.1 and 1.0
 .. ===========================================================================
 
 ===============================
 Bluethroat-DSB release notes
 ===============================
+
+Release 1.3
+===========
+
+1. Release run
+--------------
+
+Release 1.3 (run R4) was made from a clean clone of ``main`` at commit
+``692e1f7``, on this machine with the build folder empty. It is release
+1.2 with the soft symbol clamp made in metal alone: the partition is run
+B11 patched by the ECO stage (run ECO1), and the top is run T32 with the
+patched partition merged in. The steps were:
+
+1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (98 minutes): both
+   levels of release 1.2 from the committed files to GDS, views and
+   hand-off, their whole sign-off and every own check on them, as for
+   release 1.2; then the ECO on the rebuilt, routed partition, the hand-off
+   of release 1.3, the whole sign-off of both ECO configurations, each
+   writing its figures to ``runs/signoff.csv``, and every own check of the
+   ECO.
+2. ``signoff run signoff/dsb_bank_eco.toml --release`` and
+   ``signoff run signoff/dsb_top_eco.toml --release``, each into a folder
+   of its own, which hold the figures to those just recorded.
+
+The final DEF and GDS files of both release 1.2 levels built in the clone
+are the same, byte for byte, as release run R3's, and the patched
+partition's DEF and GDS and the top's merged GDS are the same as those of
+run ECO1. The figures recorded for release 1.2's configurations equal
+R3's.
+
+2. Verdicts
+-----------
+
+- ``make signoff``, release 1.2's layouts: the partition SIGNOFF PASS (30
+  checks), the top SIGNOFF PASS (32 checks, all eleven planted faults
+  caught), and every own check passed, as in release run R3.
+- ``make signoff``, the ECO: ``dsb_bank_eco`` SIGNOFF PASS (31 checks),
+  ``dsb_top_eco`` SIGNOFF PASS (32 checks).
+- ``signoff run signoff/dsb_bank_eco.toml --release``: SIGNOFF PASS, 32
+  checks passed, DRC in 443 s, its figures held to those just recorded
+  (18 of 18 items).
+- ``signoff run signoff/dsb_top_eco.toml --release``: SIGNOFF PASS, 33
+  checks passed, DRC in 892 s, its figures held to those just recorded
+  (18 of 18 items). Its configuration lists no planted fault, so the fault
+  check is not applicable there; release 1.2's top caught all eleven in
+  the same run.
+- [frozen] against release 1.2: the partition kept its base layers, ports,
+  pins and outline (4 of 4 items); the top its ports, netlist and clock
+  tree (3 of 3). Both configurations' goals passed: in the partition no
+  cell added, removed, resized or moved and 120 nets rerouted (at most
+  130); in the top no cell added, removed or resized.
+- The committed views in ``eco/views`` equal the rebuilt ones at both
+  levels (the rebuilt check, 7 of 7 items each).
+- The patched copy's function checks (``make eco-check``): the model's
+  30 tests, the 13 cases regenerated exactly, the bench's 12 cases at two
+  lanes with ``soft_clamp`` reaching -127 on I and Q, the single lane and
+  the BIST fault; the frozen RTL fails ``soft_clamp`` with -128 252 times
+  on ``m_axis`` and 198 mismatches.
+- The patch's proof (``make eco-equiv``): release 1.2's synthesized
+  partition with the patch is EQUIVALENT to the patched RTL.
+- Base layers: every layer below Metal1 of the patched partition's GDS
+  equals release 1.2's (10 layers), and a copy with one cell moved fails.
+- Flat timing: PASS in all six modes and corners. IR sum, EM, trunk and
+  utilization: PASS. Reset, scan shift and MBIST on the final netlists:
+  PASS. Boundary: PASS at both corners, 524 of 524 pins. Correlation:
+  PASS at both levels, 0.000 ns. Strict antenna deck on the patched
+  partition: PASS (414 s). Spare report: PASS, 48 spares wired, and a list
+  with one left out fails. Flow check of the patched partition: PASS.
+- The views against flat timing (``make eco-compare-views``): done at both
+  corners, 1,040 pin rows, within 0.017 ns on every pin captured on clk.
+
+The short excerpts of both release reports are
+``runs/release_dsb_bank_eco.txt`` and ``runs/release_dsb_top_eco.txt``.
+
+3. Cells, nets and layers that changed
+--------------------------------------
+
+- Cells: none added, removed, moved or resized at either level. In each
+  partition 48 spare gates are wired: 24 A21O, 8 NOR4, 8 INV, 4 NAND4 and
+  4 NOR2, 12 for each component of each lane, at the D inputs of the
+  lanes' soft symbol and error registers (``eco/README.rst``, section 4).
+  No spare flop, tie cell or antenna diode is used.
+- Nets: 120 of the partition's nets are rerouted: the patch's 48 output
+  nets, the register inputs that it reads, the spares' tie nets and
+  neighbours that the router moved. The top's wiring is unchanged.
+- Layers: only metal and via layers change in the partition's GDS; every
+  layer below Metal1 equals release 1.2's. The top's own shapes are
+  unchanged, and its GDS differs only in the merged partition.
+- The partition's abstract (LEF) is unchanged. Its timing views change by
+  the rerouted nets' parasitics; the top's views change through the
+  partition's.
+
+4. Figures against the targets
+------------------------------
+
+Every figure below comes from release run R4 (sign-off command or own
+check, as named). Those of release 1.2's own configurations are R3's.
+
+================================== ================================== ======================================= ===========================
+Target                             Limit                              Release run                             Source
+================================== ================================== ======================================= ===========================
+sign-off, every mode               SIGNOFF PASS                       both ECO configurations PASS with       sign-off command
+                                                                      --release
+soft symbol range                  -127 .. +127, never -128           -127 .. +127 on I and Q in              testbench, soft_clamp
+                                                                      ``soft_clamp``; -128 never on m_axis
+cells added or removed             none outside the spares            0 and 0 at both levels                  sign-off command, frozen
+cells resized or moved             none                               0 and 0                                 sign-off command, frozen
+base layers, ports, pins, outline  release 1.2's                      kept                                    sign-off command, frozen
+spares used                        the patch's 48 gates               48, every other spare tied and free     eco-spare-report
+nets rerouted                      at most 130                        120                                     sign-off command, goal
+setup slack, slow corner           at least 0 ns                      partition +0.106 ns, top +0.484 ns      sign-off command
+hold slack, slow and fast          at least 0 ns                      partition +0.075 ns, top +0.084 ns      sign-off command
+clock period                       7.6294 ns (131.072 MHz)            met in func and mbist                   sign-off command
+throughput                         128 symbols per symbol period      128                                     testbench, workload
+idle latency                       at most 50 cycles                  27 cycles                               testbench
+memory BIST                        16 macros pass                     16, RTL and final netlists              testbench, mbist-netlist
+flat setup and hold                at least 0 ns                      +0.105 ns, +0.075 ns                    flat-timing
+clock insertion delay, flat        at most 5.1 ns                     3.699 ns                                flat-timing
+clock skew, flat                   at most 0.7 ns                     0.408 ns (slow)                         flat-timing
+static IR drop per rail            at most 2% at 1.25 x peak          0.903% (VDD), 0.851% (VSS)              ir-sum
+supply current                     70% of the LEF limit at 55%        72.8%                                   em
+clock trunks                       double width and spacing           every segment of 19 nets                trunk-check
+instances                          about 28,000 and 17,000            27,157 per partition (27,109 and the    sign-off command
+                                                                      patch's 48), 5,577 top
+placed utilization                 62% and 66%, each +-4              65.4%, 69.1%, spares included           check-utilization
+DRC and LVS                        clean, no waiver                   clean at both levels                    sign-off command
+power, workload at 1.0 x           none                               141.31 mW (34.36 mW per partition)      sign-off command
+flow against sign-off              0.05 ns over the worst 1,000       0.000 ns at both levels                 correlation
+partition input model              top within the model               524 of 524 pins, worst 0.83 of a limit  boundary-check
+================================== ================================== ======================================= ===========================
+
+5. What is open
+---------------
+
+- The patch's last gates in lane 1 stand up to 314 um from the registers
+  that they feed, since the stage takes spares nearest first, one gate at
+  a time. Those paths keep more than 3 ns of setup slack.
+- The bench checks -128 at ``m_axis`` only, since sign-off allows no bench
+  to reach inside the design; an error of 191 is reached only against a
+  pilot point, so tracking reaches 63 only (``eco/README.rst``, section 6).
+- The SPEF files carry the time at which they were written on their
+  ``*DATE`` line, so their checksums change with every rebuild. With that
+  line left out, release 1.2's SPEF files from run R4 equal R3's.
+- Release 1.2's open items stand: no spare flop at the top, the H legs'
+  double rule dropped in the first global route and redrawn by the trunk
+  stage, and thin margins (top utilization 69.1%, hold +0.075 and
+  +0.084 ns). Not covered, as before: metal fill and density, DRC and LVS
+  of the merged layout as a whole, and ATPG.
+
+6. Views and their checksums
+----------------------------
+
+``make eco-handoff`` wrote the files below for each level into
+``build/handoff_eco/LEVEL``, with these SHA-256 checksums in
+``build/handoff_eco/LEVEL/LEVEL.sha256``. The LEF, Liberty and SDC files
+are also committed under ``eco/views``. The partition's LEF and SDC files,
+the top's netlist, LEF, SDC files and scan chains, and the partition's
+scan chains are the same as release 1.2's.
+
+.. code-block:: text
+
+   f91ae0430201d45867375d636c837291f996275c58fbb7f69a3c649ec52e1d12  dsb_bank.v
+   5bb191391220f885d5085867f0a9c69c5751b3e34745fa6b71e1ba8edb478f23  dsb_bank.gds
+   a2e5e95f5098a0dd847481627ceeebb2308ce83c3646626112b316ba8cd18a4d  dsb_bank_max.spef
+   3c6e140600ed2355174326415f1518541632a507a86c979c9cd1cceb79a91411  dsb_bank_min.spef
+   0df38be698ca1e9d77b1f9fa8b9e120e3a8c918414273ff80e712f952cffa257  dsb_bank_scan_chains.txt
+   2b19079ee08a6635c8068d4eb640c8548c02f9c5cf4cfa49ae4fbfccfdcf2f5f  dsb_bank.lef
+   4e7e75c1a2882d35c0d9dbbd8d7361e69fd58bc0464db4ed27b85fdeccd92e73  dsb_bank_slow.lib
+   676eb4fcd99a0fe531e07ba9fcdf82b93c4ac97cfbb71618bb7db9c44cfe8937  dsb_bank_typ.lib
+   6c15f7231e1848443f0f13feb64e0b6520db187de7d882e116e647d7e7e84c30  dsb_bank_fast.lib
+   4706565a98ae3bdd566f3b4683a25c75bbf3e75e582ab9f8253f0915f50bcb68  dsb_bank_func.sdc
+   0ab5fe4a6b49ceb774c3b56b2fc2125afdaffe91320e40e729733ca27a1a6e9c  dsb_bank_mbist.sdc
+   d36a84a633e015cb0c82eafca9c1071b3c867ef9db6dc77dd1b42195345e765c  dsb_bank_shift.sdc
+   c85c9cdffdfc51c98d261138ef4075b35d5b03ce04bd37d7ab337b519fb21b19  dsb_top.v
+   83facb56f30788da684a275b59f96abdeebaf7386bf1e90c95111d382a955c0c  dsb_top.gds
+   061899f8e0b2a19d4ab27a76506d30aba707bf3c85416e3d816d0ad6621d2274  dsb_top_max.spef
+   5cfc103aae96fe47dcdcb55e232cd4d6d9e762cc57eb692d7749bc99a9ed7c53  dsb_top_min.spef
+   9cc7504f8a236c832691186863cbdbbba1e895a5361ad8ddfa00cb369e3d4663  dsb_top_scan_chains.txt
+   3fc17155008c3a11e068c3d64931aa46cd15068893d160e8ccc5a512da575777  dsb_top.lef
+   41396fdf93e707c4483b29e24c44f3972076a33d3a773581b5e6f82f68b30713  dsb_top_slow.lib
+   31cb27cc622c607d9aafd57cb7dbd7b3ebe55115a87705f58e12db96e8a1ea31  dsb_top_typ.lib
+   1906c9d4b7221559c77e7b16931902e41f3cd625b8b8ef897149ae73e2a19511  dsb_top_fast.lib
+   bbb5da3bed9a2b8da499dfdae9e22d75b532150fadfed4c73afafe556d676ca7  dsb_top_func.sdc
+   dda8cd33b31e71c1c64147aa47ae79805757f18de255d8318b6b59e1a73f6dd8  dsb_top_mbist.sdc
+   34949b06fa80c1a56bd7d29e73482aa7b95645b81d80557d164c91f72fa15457  dsb_top_shift.sdc
 
 Release 1.2
 ===========

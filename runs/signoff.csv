@@ -15,22 +15,6 @@ dsb_bank,setup_slack_ns,0.105836
 dsb_bank,synth_cells,27109
 dsb_bank,timed_endpoints,49051
 dsb_bank,wire_length_um,1.93954e+06
-dsb_top,bench_idle_latency_cycles,27
-dsb_top,bench_mbist_macros_passed,16
-dsb_top,bench_symbols_per_period,128
-dsb_top,cell_area_um2,243797
-dsb_top,core_area_um2,6.49497e+06
-dsb_top,die_area_um2,6.52722e+06
-dsb_top,excepted_endpoints,702
-dsb_top,exceptions,15
-dsb_top,hold_slack_ns,0.084116
-dsb_top,max_delays_ns,97.6294
-dsb_top,period_ns,7.6294
-dsb_top,power_mw,141.26
-dsb_top,setup_slack_ns,0.484254
-dsb_top,synth_cells,5577
-dsb_top,timed_endpoints,19819
-dsb_top,wire_length_um,1.12717e+06
 dsb_bank_eco,bench_idle_latency_cycles,27
 dsb_bank_eco,bench_mbist_macros_passed,16
 dsb_bank_eco,bench_symbols_per_period,128
@@ -47,6 +31,22 @@ dsb_bank_eco,setup_slack_ns,0.106319
 dsb_bank_eco,synth_cells,27157
 dsb_bank_eco,timed_endpoints,49051
 dsb_bank_eco,wire_length_um,1.94547e+06
+dsb_top,bench_idle_latency_cycles,27
+dsb_top,bench_mbist_macros_passed,16
+dsb_top,bench_symbols_per_period,128
+dsb_top,cell_area_um2,243797
+dsb_top,core_area_um2,6.49497e+06
+dsb_top,die_area_um2,6.52722e+06
+dsb_top,excepted_endpoints,702
+dsb_top,exceptions,15
+dsb_top,hold_slack_ns,0.084116
+dsb_top,max_delays_ns,97.6294
+dsb_top,period_ns,7.6294
+dsb_top,power_mw,141.26
+dsb_top,setup_slack_ns,0.484254
+dsb_top,synth_cells,5577
+dsb_top,timed_endpoints,19819
+dsb_top,wire_length_um,1.12717e+06
 dsb_top_eco,bench_idle_latency_cycles,27
 dsb_top_eco,bench_mbist_macros_passed,16
 dsb_top_eco,bench_symbols_per_period,128
