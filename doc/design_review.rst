@@ -96,8 +96,9 @@ The plan for spare cells (release 1.2) and for the first metal-only ECO
 T26. The spare cells' items were run on release 1.2 (runs B11 and T32,
 release run R3), whose partition and top both carry their spares. The
 ECO's items were run on the ECO layout ECO1, made by the ECO stage on
-release 1.2's rebuilt databases, whose two sign-off configurations
-passed; release 1.3 is not made, so its release run is still to come.
+release 1.2's rebuilt databases, and again in release run R4, which made
+release 1.3 from a clean clone and passed both ECO configurations with
+``--release``.
 
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status
@@ -106,12 +107,15 @@ E1   The ECO's cone is larger than the spares        high     Patch cut by hand 
      planned: 16 registers per lane change, and               90 cells per partition; spares weighted to      distance from each lane's output         (R3); patch: 48
      their fan-in holds types absent from the first           those types, about half within 100 um of the    registers); the ECO's frozen and equiv   spares, frozen
      mix.                                                     lanes' output stages                            items                                    and equiv
-                                                                                                                                                       passed (ECO1)
+                                                                                                                                                       passed (ECO1,
+                                                                                                                                                       R4)
 E2   Antenna repair adds diodes, which a metal-only  high     Two spare antenna diodes beside each cluster;   the ECO's frozen base_layers item, the   diodes placed
-     change cannot.                                           the ECO routes with layer changes and spare     antenna check and the strict antenna     (R3); ECO1:
-                                                              diodes only                                     deck on the ECO's layout                 router's layer
-                                                                                                                                                       changes only,
-                                                                                                                                                       no new cell
+     change cannot.                                           the ECO routes with layer changes and spare     antenna check and the strict antenna     (R3); ECO1 and
+                                                              diodes only                                     deck on the ECO's layout                 R4: router's
+                                                                                                                                                       layer changes
+                                                                                                                                                       only, no new
+                                                                                                                                                       cell, strict
+                                                                                                                                                       deck clean
 E3   Spare flops would be stitched into the scan     medium   Spares made after stitching and the last        scan shift through every chain on the    passed (R3: 20
      chains and never shift.                                  incremental placement, FIXED, and skipped by    final netlists                           chains, no
                                                               the stitchers by name                                                                    spare flop in
@@ -120,7 +124,7 @@ E4   Spares use up the partition's utilization       medium   At most half a poi
      margin.                                                  flops, one shared tie cell a cluster, none in   counts the spares and holds their share  0.46 and 0.32
                                                               the pin channels or on the trunk                to half a point                          points
 E5   A fresh synthesis would leave the multipliers   medium   The ECO's synthesized netlist is release 1.2's  equiv and rtl in the ECO's sign-off      equiv and rtl
-     unproved.                                                with the same hand-cut patch                                                             passed (ECO1);
-                                                                                                                                                       release 1.3
-                                                                                                                                                       open
+     unproved.                                                with the same hand-cut patch                                                             passed (ECO1,
+                                                                                                                                                       R4 with
+                                                                                                                                                       --release)
 ==== =============================================== ======== =============================================== ======================================== ==============

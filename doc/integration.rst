@@ -19,8 +19,11 @@ given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
 them: the partition of run B11 and the top of run T32, which make up
-release 1.2 (Bluethroat-DSB release notes). The views that ``make`` builds
-from the repository are listed below.
+release 1.2 (Bluethroat-DSB release notes). Release 1.3 is release 1.2
+with the soft symbol clamp made in metal (run ECO1); section 13 gives what
+it changes for the chip, and every figure that it does not name there is
+release 1.2's. The views that ``make`` builds from the repository for
+release 1.2 are listed below.
 
 ======================= ====================================================== ===============================
 View                    File                                                   Content
@@ -457,8 +460,8 @@ tie cells, diodes            20, 40                               5, 10
 share of the placeable area  0.46 points                          0.32 points
 ============================ ==================================== ====================================
 
-Release 1.3 uses 48 of each partition's spares (Bluethroat-DSB release
-notes).
+Release 1.3 wires 48 of each partition's spare gates; section 13 gives
+what is left.
 
 12. Known limits of this release
 ================================
@@ -488,3 +491,67 @@ IDCODE                          the manufacturer field is 0 (section 10.1)
 spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
                                 along the spine (section 11)
 =============================== ===============================================================
+
+13. Release 1.3
+===============
+
+Release 1.3 clamps each soft symbol to -127 .. +127, so that ``m_axis``
+never carries -128 on either component (Bluethroat-DSB interface,
+section 2; Bluethroat-DSB specification, section 12). The change is made
+in metal alone on release 1.2 (run ECO1, made again by release run R4):
+48 spare gates of each partition are wired at its lanes' output
+registers, and 120 nets of the partition are rerouted. No cell is added,
+removed, moved or resized, and no layer below Metal1 changes, at either
+level. The top's own layout is release 1.2's; its GDS holds the patched
+partition. The ports, pins, outline, supply taps, routing layers, clock
+entry, reset sequence and test access stay as sections 2 to 10 give them.
+
+The views of release 1.3 are listed below. ``make`` builds the ECO after
+release 1.2, and ``make eco-handoff`` writes the hand-off; the LEF,
+Liberty and SDC files are committed under ``eco/views``.
+
+======================= ==================================================== ===============================
+View                    File                                                 Content
+======================= ==================================================== ===============================
+GDS                     ``build/dsb_top_eco/final.gds``                      top with the patched partitions
+                                                                             and SRAMs merged in
+LEF abstract            ``eco/views/dsb_top/dsb_top.lef``                    equal to release 1.2's
+Liberty                 ``eco/views/dsb_top/dsb_top_<corner>.lib``           slow, typ and fast corners
+netlist                 ``build/dsb_top/final.v``,                           top (release 1.2's) and
+                        ``build/dsb_bank_eco/final.v``                       patched partition
+SPEF                    ``build/handoff_eco/<level>/<level>_max.spef``,      each level at maximum and
+                        ``_min``                                             minimum RC
+SDC                     as release 1.2                                       func, mbist and shift
+scan chain order        as release 1.2                                       the ECO touches no scan flop
+======================= ==================================================== ===============================
+
+The figures that the ECO changes, or that its own targets bound, are given
+below against release 1.2 (run ECO1, release run R4).
+
+================================ ============== ============== =============
+Figure                           Release 1.2    Release 1.3    ECO target
+================================ ============== ============== =============
+soft symbol range                -128 .. +127   -127 .. +127
+error range                      -192 .. +191   -191 .. +191
+partition cells added, removed   none           0, 0           0, 0
+partition cells resized, moved   none           0, 0           0, 0
+partition spare gates wired      none           48             48, the patch
+partition nets rerouted          none           120            at most 130
+partition setup, slow corner     +0.106 ns      +0.106 ns      at least 0
+partition hold                   +0.075 ns      +0.075 ns      at least 0
+top setup, slow corner           +0.484 ns      +0.484 ns      at least 0
+top hold                         +0.084 ns      +0.084 ns      at least 0
+flat setup, hold                 +0.105, +0.075 +0.105, +0.075 at least 0
+power, workload at 1.0 x         141.26 mW      141.31 mW
+summed IR drop, VDD              0.902%         0.903%         at most 2%
+================================ ============== ============== =============
+
+Each partition's spares left for a later change in metal are 26 A21O,
+20 A21OI, 20 BUF, 72 INV, 20 MUX2, 60 NAND2, 16 NAND4, 36 NOR2, 22 NOR4,
+20 O21AI, 20 XNOR2, 4 scan flops, 20 tie cells and 40 antenna diodes
+(``make eco-spare-report``). The top's spares are all left.
+
+The known limits of section 12 hold for release 1.3 as well. In addition,
+the patch's last gates in lane 1 stand up to 314 um from the registers
+that they feed, since the spares are taken nearest first; those paths keep
+more than 3 ns of setup slack.

@@ -129,7 +129,94 @@ and 16 macros passing two BIST runs. The strict copy of the kit's antenna deck f
 violation in the patched partition's GDS (``make eco-antenna-strict``,
 581 s).
 
-Not run on ECO1: the boundary check, the correlation and views checks, and
-the spare report, whose rule that every spare input is tied fails by
-design on the 48 spares that the patch uses. Release 1.3 is not made: no release
-run from a clean checkout, and no release notes entry.
+The boundary check, the correlation and views checks, the spare report
+and the flow check were not part of ``make signoff`` for the ECO when
+ECO1 was signed off. They were added at commit ``50ee8b3`` and run on
+ECO1's layouts and sign-off folders from that commit; section 5 gives
+their results.
+
+5. Own checks added at commit 50ee8b3, on ECO1
+==============================================
+
+Each reads ECO1's results and builds nothing. The top's own database is
+release 1.2's, so its flow check and spare report are not repeated.
+
+======================================== ===================================================== ========
+Check                                    Result                                                Verdict
+======================================== ===================================================== ========
+``make eco-boundary-check``              524 of 524 partition pins within the budget model at   PASS
+                                         both corners, worst ``u_bank3/cfg_mode[0]`` at 0.83
+                                         of its limit (slow) and ``u_bank2/clk`` at 0.81
+                                         (fast), as on release 1.2
+``make eco-correlation``                 the flow's extraction reads setup 0.000 ns above       PASS
+                                         sign-off's over the 1,000 worst endpoints at both
+                                         levels (limit 0.05 ns)
+``make eco-handoff``                     both levels' hand-off written, 12 files each, with     PASS
+                                         matching checksums; the partition's abstract is
+                                         unchanged from release 1.2's
+``make eco-compare-views``               1,040 pin rows at each corner; the patched views and   done
+                                         flat timing agree within 0.017 ns on every pin
+                                         captured on clk; the 32 ``bist_fail`` outputs on tck
+                                         read 1.63 ns (slow) and 0.71 ns (fast) later in the
+                                         views, as on release 1.2
+``make eco-spare-report``                444 spares as planned; the 48 that the stage lists     PASS
+                                         drive their nets, and every other spare stays tied
+                                         with its output free
+``make eco-spare-report-bad``            the list with one wired spare left out fails the       PASS
+                                         report
+``make eco-flow-check``                  28 items of the patched partition: constraints and     PASS
+                                         endpoints in three modes, macros, supplies, wiring,
+                                         the metal stage's router violations (0) and its
+                                         timing in six scenes
+======================================== ===================================================== ========
+
+The spares left after the ECO, by type, for a later change in metal:
+
+============== ======= =======
+Cell           Wired   Left
+============== ======= =======
+A21O           24      26
+A21OI          0       20
+BUF            0       20
+INV            8       72
+MUX2           0       20
+NAND2          0       60
+NAND4          4       16
+NOR2           4       36
+NOR4           8       22
+O21AI          0       20
+XNOR2          0       20
+SDFRBPQ        0       4
+TIELO          0       20
+antenna diode  0       40
+============== ======= =======
+
+6. Release run R4
+=================
+
+Release 1.3 was made as release run R4 from a clean clone of commit
+``692e1f7`` with the build folder empty (Bluethroat-DSB release notes,
+release 1.3). ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` rebuilt
+release 1.2 and ECO1: the patched partition's DEF and GDS and the top's
+merged GDS equal ECO1's byte for byte. It wrote release 1.3's hand-off,
+held the views committed in ``eco/views`` to it, signed off both ECO
+configurations and ran every own check of the ECO. Then each ECO
+configuration ran with ``--release``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsb_bank_eco: 31 passed; not applicable: levels, faults, record
+   SIGNOFF PASS dsb_top_eco: 32 passed; not applicable: faults, record
+   SIGNOFF PASS dsb_bank_eco: 32 passed; not applicable: levels, faults
+   SIGNOFF PASS dsb_top_eco: 33 passed; not applicable: faults
+
+The first two lines are ``make signoff``'s, the last two the release
+runs' (``release_dsb_bank_eco.txt``, ``release_dsb_top_eco.txt``). The
+lock and record checks, not applicable on ECO1, and the rebuilt check,
+added to both ECO configurations at commit ``692e1f7``, passed here. Every
+own check of the ECO passed again, with the figures of sections 4 and 5:
+flat setup +0.105 ns and hold +0.075 ns, insertion 3.699 ns and skew
+0.408 ns, IR sum 0.903%, EM 72.8%, 524 of 524 pins within the budget
+model, correlation 0.000 ns, the views within 0.017 ns of flat timing,
+48 spares wired, the strict antenna deck clean in 414 s, and the patched
+partition's flow check.

@@ -94,6 +94,8 @@ R3     ded300f   dsb_bank release, PASS      +0.106     0        +0.075    0    
 R3     ded300f   dsb_top  release, PASS      +0.484     0        +0.084    0 tracks   0     6.53       release_notes
 ECO1   1cc8a9e   dsb_bank SIGNOFF PASS       +0.106     0        +0.075    0          0     1.49       eco.rst
 ECO1   1cc8a9e   dsb_top  SIGNOFF PASS       +0.484     0        +0.084    0 tracks   0     6.53       eco.rst
+R4     692e1f7   dsb_bank release, PASS      +0.106     0        +0.075    0          0     1.49       release_notes
+R4     692e1f7   dsb_top  release, PASS      +0.484     0        +0.084    0 tracks   0     6.53       release_notes
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -482,3 +484,11 @@ Run ECO1 is the soft clamp ECO on release 1.2's rebuilt databases, made
 with spare cells only (``eco.rst``). Both of its configurations passed
 their whole sign-off, from a working tree whose flow, ECO and sign-off
 files equal those of commit ``1cc8a9e``.
+
+Release run R4 made release 1.3 from a clean clone of commit ``692e1f7``
+with the build folder empty. ``make signoff`` rebuilt B11, T32 and ECO1
+byte for byte and signed off all four configurations, with every own
+check; both ECO configurations then passed with ``--release`` (partition
+32 checks, top 33). Its rows give the ECO configurations' figures
+(``dsb_bank_eco`` and ``dsb_top_eco``); release 1.2's own configurations
+gave R3's figures again. The own checks are in ``eco.rst``, section 6.
