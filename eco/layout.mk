@@ -235,3 +235,14 @@ eco-flow-check:
 	done
 	python3 scripts/flow_check.py --build $(BUILD) --pending $(PENDING) \
 	  --routed-stages metal:eco --timing-stage eco dsb_bank_eco
+
+# ----------------------------------------------------------------------------
+# Picture of the patched partition's spares
+# ----------------------------------------------------------------------------
+# Every spare in the first colour and the 48 that the patch wires in the
+# second, without the wiring; runs/dsb_bank_eco_spares.png is a copy
+$(ECO_BANK)/spares.png: $(ECO_BANK)/final.def scripts/picture.tcl
+	env DEF_FILE=$(ECO_BANK)/final.def IMAGE_FILE=$@ LEF_FILES="$(TECH_LEF) $(dsb_bank_LEFS)" \
+	  HIGHLIGHT='spare_*' HIGHLIGHT_FILE=$(ECO_BANK)/spares_used.txt AREA="$(SPARE_AREA_dsb_bank)" \
+	  CELLS_ONLY=1 IMAGE_WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -exit -no_splash -threads $(THREADS) scripts/picture.tcl

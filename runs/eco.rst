@@ -31,7 +31,11 @@ NOR2           4       40
 Of the 48 spares, 44 lie within 100 um of the register that their gate
 serves, and the mean distance is 41 um. The worst is 314 um: the spares are
 taken nearest first, one gate at a time, so the last component patched in
-lane 1 took an A21O of a spread cluster. The stage reports the lines below.
+lane 1 took an A21O of a spread cluster. ``dsb_bank_eco_spares.png``
+shows the partition's 444 spares in green and the 48 that the patch wires
+in red, without the wiring (``make build/dsb_bank_eco/spares.png`` on the
+layout of release run R4, equal to ECO1's). The stage reports the lines
+below.
 
 .. code-block:: text
 
