@@ -151,3 +151,26 @@ captured on clk, with the spares in the partition. The 32 ``bist_fail``
 outputs on tck read 1.63 ns (slow) and 0.71 ns (fast) later in the
 views, on the pessimistic side, and the views still have no hold check at
 ``rst_n``.
+
+8. Release 1.3
+==============
+
+``make eco-compare-views`` on the hand-off of release 1.3 (run ECO1,
+release run R4 from commit ``692e1f7``), the top timed with the patched
+partition's views and flat with its netlist and parasitics, flat figure
+less the Liberty figure, in ns, as the mean and the largest difference
+over the pins captured on clk:
+
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             -0.001/+0.008   -0.001/+0.004
+Input hold slack              +0.001/-0.006   +0.001/-0.003
+Output late arrival           -0.002/+0.017   -0.002/-0.002
+Output early arrival          -0.001/-0.002   -0.001/-0.001
+============================  ==============  ==============
+
+The patched views and flat timing agree within 0.017 ns on every partition
+pin captured on clk, as release 1.2's did. The 32 ``bist_fail`` outputs on
+tck read 1.63 ns (slow) and 0.71 ns (fast) later in the views, and the
+views still have no hold check at ``rst_n``.
