@@ -22,7 +22,7 @@ ECO_UNPATCHED_RTL ?= $(ECO_BUILD)/frozen/rtl
 .NOTPARALLEL: eco-check
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Shared macros
 # ----------------------------------------------------------------------------
 # A missing simulator or tool fails the check that needs it
 ECO_NEED_SIM     = test -n "$(SIM_RUN)" && command -v $(firstword $(SIM_RUN)) > /dev/null \
