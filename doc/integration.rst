@@ -553,5 +553,6 @@ Each partition's spares left for a later change in metal are 26 A21O,
 
 The known limits of section 12 hold for release 1.3 as well. In addition,
 the patch's last gates in lane 1 stand up to 314 um from the registers
-that they feed, since the spares are taken nearest first; those paths keep
-more than 3 ns of setup slack.
+that they feed, since the spares are taken nearest first. Those registers
+had more than 3 ns of setup slack before the patch, and the partition's
+worst setup slack after it is still +0.106 ns (release run R4).

@@ -141,7 +141,9 @@ partition input model              top within the model               524 of 524
 
 - The patch's last gates in lane 1 stand up to 314 um from the registers
   that they feed, since the stage takes spares nearest first, one gate at
-  a time. Those paths keep more than 3 ns of setup slack.
+  a time. Those registers had more than 3 ns of setup slack before the
+  patch, and the partition's worst setup slack after it is still
+  +0.106 ns.
 - The bench checks -128 at ``m_axis`` only, since sign-off allows no bench
   to reach inside the design; an error of 191 is reached only against a
   pilot point, so tracking reaches 63 only (``eco/README.rst``, section 6).

@@ -85,8 +85,9 @@ release 1.2 (specification, sections 2.3 and 12;
 Open:
 
 - The patch's last gates in lane 1 stand up to 314 um from their
-  registers, since the stage takes spares nearest first; those paths keep
-  more than 3 ns of setup slack.
+  registers, since the stage takes spares nearest first. Those registers
+  had more than 3 ns of setup slack before the patch, and the partition's
+  worst setup slack after it is still +0.106 ns (R4).
 - The bench checks -128 at `m_axis` only, since sign-off allows no bench
   to reach inside the design, and an error of 191 is reached only against
   a pilot point.
