@@ -14,8 +14,6 @@ include checks/boundary.mk
 include checks/correlation.mk
 include checks/power.mk
 include doc/doc.mk
-include eco/eco.mk
-include eco/layout.mk
 
 BLOCKS         := dsb_bank dsb_top
 SIGNOFF        := signoff
@@ -26,9 +24,8 @@ SIGNOFF_FLAGS  ?=
 
 # The placed layouts are kept as DEF for the utilization check, whose
 # planted fault the top's sign-off runs
-# The soft clamp ECO follows, on release 1.2's databases (eco/).
 all: final-dsb_bank views-dsb_bank final-dsb_top views-dsb_top \
-     $(foreach block,$(BLOCKS),$(BUILD)/$(block)/placed.def) eco-layout
+     $(foreach block,$(BLOCKS),$(BUILD)/$(block)/placed.def)
 
 # ----------------------------------------------------------------------------
 # Reference model and generated cases
@@ -68,21 +65,8 @@ signoff-%:
 OWN_CHECKS     := physical-checks check-reset-netlist scan-shift mbist-netlist \
                   boundary-check correlation compare-views antenna-strict spare-report flow-check
 
-# Own checks of the soft clamp ECO: the patched copy's function checks,
-# the patch's proof, the partition's base layers against release 1.2, the
-# physical checks on the ECO's sign-off results, scan shift, MBIST and
-# reset on its final netlists, the partition pins' boundary, the flow's
-# correlation with sign-off, release 1.3's views against flat timing, the
-# strict antenna deck on its GDS, the spares that it wires and leaves, and
-# the flow check of the patched partition
-ECO_CHECKS_ALL := eco-check eco-equiv eco-base-layers eco-base-layers-bad eco-physical-checks \
-                  eco-netlist-checks eco-boundary-check eco-correlation eco-compare-views \
-                  eco-antenna-strict eco-spare-report eco-spare-report-bad eco-flow-check
-
 # The whole hand-off from the committed files: every level to GDS and views,
-# the sign-off command at each level, then the own checks on their results,
-# then the same for the soft clamp ECO, whose hand-off comes ahead of its
-# sign-off, which holds the committed views in eco/views to it.
+# the sign-off command at each level, then the own checks on their results.
 # The top's fault check reads a snapshot of both levels' extraction and
 # drop, which a copy of the project would not hold, so a short run of those
 # two checks on the top comes first.
@@ -93,10 +77,6 @@ signoff: all handoff
 	$(MAKE) signoff-snapshot TOP_SIGNOFF=$(BUILD)/signoff/dsb_top.drop
 	$(MAKE) signoff-dsb_top
 	$(MAKE) -k $(OWN_CHECKS) RESET_STAGE=final
-	$(MAKE) eco-handoff
-	$(MAKE) signoff-dsb_bank_eco
-	$(MAKE) signoff-dsb_top_eco
-	$(MAKE) -k $(ECO_CHECKS_ALL)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -104,7 +84,6 @@ signoff: all handoff
 # RTL checks first, then the flow at full size through detailed routing,
 # then the checks that read its layouts and netlists.
 ci: model-test cases-check check-reset sim-lanes1 sim-mbist-fault \
-    $(foreach block,$(BLOCKS),function-$(block)) \
-    eco-check $(foreach block,$(BLOCKS),function-$(block)_eco) ci-flow \
+    $(foreach block,$(BLOCKS),function-$(block)) ci-flow \
     $(foreach block,$(BLOCKS),early-$(block)) check-floorplan check-utilization \
-    scan-shift mbist-netlist eco-layout eco-equiv eco-base-layers eco-base-layers-bad
+    scan-shift mbist-netlist

@@ -74,7 +74,8 @@
       "+test=backpressure",
       "+test=resets",
       "+test=mbist",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=soft_clamp"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,6 +7,7 @@ TAPS         = 32
 HISTORY      = 256
 TRAIN_JOBS   = 32
 COUNTER_MAX  = 65535
+SOFT_LIMIT   = 127
 
 MODE_OFF      = 0
 MODE_TRAINING = 1
@@ -26,6 +27,11 @@ def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
+
+
+# The soft symbol clamps to +-127, as the decoder maps it symmetrically
+def saturate_soft(value):
+    return max(-SOFT_LIMIT, min(SOFT_LIMIT, value))
 
 
 def decision(value):
@@ -89,6 +95,7 @@ class User:
         self.taps = [(0, 0)] * TAPS
         self.fresh = True
         self.error = (0, 0)
+        self.scaled = (0, 0)
         self.zero_error = True
         self.last_end = None
         self.train_count = 0
@@ -222,8 +229,10 @@ class Model:
             acc_i += w_i * x_i - w_q * x_q
             acc_q += w_i * x_q + w_q * x_i
 
-        soft_i = saturate(acc_i >> 14, 8)
-        soft_q = saturate(acc_q >> 14, 8)
+        scaled_i = acc_i >> 14
+        scaled_q = acc_q >> 14
+        soft_i = saturate_soft(scaled_i)
+        soft_q = saturate_soft(scaled_q)
         use_pilot = user.mode == MODE_TRAINING and user.train_count < TRAIN_JOBS
         if use_pilot:
             ref_i, ref_q = pilot_point(user.pilot)
@@ -235,6 +244,7 @@ class Model:
 
         user.taps = taps
         user.error = (ref_i - soft_i, ref_q - soft_q)
+        user.scaled = (scaled_i, scaled_q)
         user.last_end = end
         user.fresh = False
         user.zero_error = False

@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dsb_model import (Model, MODE_OFF, MODE_TRAINING, MODE_TRACKING,  # noqa: E402
-                       config_word, pilot_point, pilot_start, pilot_step,
+                       SOFT_LIMIT, config_word, pilot_point, pilot_start, pilot_step,
                        symbol_fields)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -68,6 +68,7 @@ class Case:
         self.stimulus = []
         self.expected = []
         self.windows = []
+        self.jobs = []
         self.epoch = 0
         self.cycle = 0
 
@@ -81,8 +82,11 @@ class Case:
         self.emit("chip", word)
         self.cycle += 1
         for symbol in self.model.chip(word):
+            fields = symbol_fields(symbol)
+            state = self.model.users[fields["user"]]
             self.expected.append((self.epoch, symbol))
-            self.windows.append((self.cycle, symbol_fields(symbol)["user"]))
+            self.windows.append((self.cycle, fields["user"]))
+            self.jobs.append((fields, state.mode, state.scaled, state.error))
 
     def config(self, user, mode=None, step=None, offset=None):
         self.config_raw(config_word(user, mode, step, offset))
@@ -653,7 +657,7 @@ def case_early_start():
         fields = symbol_fields(word)
         user = fields["user"]
         for name in ("i", "q"):
-            if fields[name] in (-128, 127):
+            if fields[name] in (-SOFT_LIMIT, SOFT_LIMIT):
                 rails.setdefault((user >> 6, (user >> 4) & 3), set()).add((name, fields[name]))
     for lane in range(2):
         for bank in range(4):
@@ -871,9 +875,131 @@ def case_single_lane():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Soft-symbol clamp: accumulators below -128 * 2^14 in training and tracking
+# ----------------------------------------------------------------------------
+
+# The window turns over on the job after pilot point CLAMP_POINT, which the
+# taps have just learned, so each training user's soft symbol lands on the
+# rail opposite that point and its error is taken against the next one. The
+# pairs of points below give errors of 191 and 63 on both components, then
+# a clamp on one component while the other sits at +127.
+CLAMP_POINT = 2
+CLAMP_PATTERNS = [
+    ((64, 64), (64, 64)),
+    ((64, 64), (-64, -64)),
+    ((64, -64), (64, 64)),
+    ((-64, 64), (-64, -64)),
+]
+
+# Samples a and b of two windows a, -b give a scaled value of -a * b / 8
+# (rounded down): -127, -128, -128 and -129
+CLAMP_EDGES = [(8, 127), (9, 113), (32, 32), (25, 41)]
+
+
+def pilot_points(user, count):
+    state = pilot_start(user)
+    points = []
+    for _ in range(count):
+        points.append(pilot_point(state))
+        state = pilot_step(pilot_step(state))
+    return points
+
+
+def clamp_users():
+    """A tracking user and one training user per pattern, in every lane and bank."""
+    tracking = []
+    training = []
+    for lane in range(2):
+        for bank in range(4):
+            free = [user_of(lane, bank, slot) for slot in range(16)]
+            for pattern in CLAMP_PATTERNS:
+                found = [user for user in free
+                         if tuple(pilot_points(user, CLAMP_POINT + 2)[CLAMP_POINT:]) == pattern]
+                assert found, "lane %d bank %d has no user for %s" % (lane, bank, pattern)
+                training.append(found[0])
+                free.remove(found[0])
+            tracking.append(free[0])
+    return tracking, training
+
+
+def flat_chip(sample_i, sample_q=0):
+    sample = (sample_i & 0xFF) | (sample_q & 0xFF) << 8
+    return sample | sample << 16
+
+
+def flat_window(case, word):
+    case.chips(16, lambda index: word)
+
+
+def case_soft_clamp():
+    case = Case("soft_clamp", seed=144)
+    tracking, training = clamp_users()
+
+    # full-scale turn-over after two empty windows, then the errors at work
+    for user in tracking:
+        case.config(user, mode=MODE_TRACKING, step=0, offset=0)
+    for user in training:
+        case.config(user, mode=MODE_TRAINING, step=0, offset=0)
+    for word in [0] * CLAMP_POINT + [flat_chip(127), flat_chip(-127), flat_chip(127),
+                                     flat_chip(-127), flat_chip(90, -90), 0]:
+        flat_window(case, word)
+    case.drain()
+
+    # scaled values around the bound, each from fresh taps
+    for sample_a, sample_b in CLAMP_EDGES:
+        case.idle(64)
+        case.reset()
+        for user in tracking:
+            case.config(user, mode=MODE_TRACKING, step=0, offset=0)
+        for word in (flat_chip(sample_a), flat_chip(-sample_b), flat_chip(127)):
+            flat_window(case, word)
+        case.drain()
+    case.counters()
+    case.finish()
+
+    for line in clamp_extremes(case):
+        print("  " + line)
+    return case
+
+
+def clamp_extremes(case):
+    """Lowest scaled values, clamped soft symbols and their errors by phase."""
+    phases = {}
+    for fields, mode, scaled, error in case.jobs:
+        phase = "training" if fields["pilot"] else "tracking" if mode == MODE_TRACKING else "decided"
+        for index, name in enumerate("IQ"):
+            soft = fields[name.lower()]
+            assert soft >= -SOFT_LIMIT, "soft symbol %d left the model" % soft
+            entry = phases.setdefault((phase, name), {"scaled": set(), "errors": set(),
+                                                      "clamped": [], "lanes": set()})
+            entry["scaled"].add(scaled[index])
+            entry["errors"].add(error[index])
+            if soft == -SOFT_LIMIT:
+                entry["clamped"].append(error[index])
+                entry["lanes"].add(fields["user"] >> 4)
+
+    lines = []
+    for phase, wanted in (("training", {63, 191}), ("tracking", {63})):
+        for name in "IQ":
+            entry = phases[(phase, name)]
+            clamped = sorted(set(entry["clamped"]))
+            edges = sorted(value for value in entry["scaled"] if -129 <= value <= -127)
+            lines.append("%-8s %s: scaled from %d, soft -127 in %d jobs on %d lanes with errors %s, "
+                         "errors %d to %d, scaled edges %s"
+                         % (phase, name, min(entry["scaled"]), len(entry["clamped"]), len(entry["lanes"]),
+                            " ".join(map(str, clamped)), min(entry["errors"]), max(entry["errors"]),
+                            " ".join(map(str, edges)) or "none"))
+            assert min(entry["scaled"]) < -128, "%s %s stays above -128 * 2^14" % (phase, name)
+            assert wanted <= set(clamped), "%s %s misses errors %s" % (phase, name, wanted)
+            assert len(entry["lanes"]) == 8, "%s %s misses a lane" % (phase, name)
+            assert phase != "tracking" or edges == [-129, -128, -127], "%s %s misses an edge" % (phase, name)
+    return lines
+
+
 CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  case_offset_steps, case_early_start, case_config_timing, case_backpressure,
-                 case_resets, case_mbist, case_jtag, case_single_lane]
+                 case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp]
 
 
 def main():

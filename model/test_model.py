@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from dsb_model import (Model, MODE_OFF, MODE_TRAINING, MODE_TRACKING,  # noqa: E402
                        config_word, decision, pilot_point, pilot_start, pilot_step,
-                       saturate, signed, symbol_fields, symbol_word)
+                       saturate, saturate_soft, signed, symbol_fields, symbol_word)
 
 
 def chip_word(i0, q0, i1, q1):
@@ -24,6 +24,14 @@ class Arithmetic(unittest.TestCase):
         self.assertEqual(saturate(128, 8), 127)
         self.assertEqual(saturate(-129, 8), -128)
         self.assertEqual(saturate(-128, 8), -128)
+
+    def test_soft_clamp(self):
+        self.assertEqual(saturate_soft(128), 127)
+        self.assertEqual(saturate_soft(127), 127)
+        self.assertEqual(saturate_soft(-127), -127)
+        self.assertEqual(saturate_soft(-128), -127)
+        self.assertEqual(saturate_soft(-129), -127)
+        self.assertEqual(saturate_soft(-2016), -127)
 
     def test_floor_shift(self):
         self.assertEqual(-1 >> 4, -1)
@@ -257,6 +265,20 @@ class Jobs(unittest.TestCase):
     def test_soft_saturation(self):
         model, symbols = self.run_user(1, MODE_TRACKING, 0, [chip_word(100, 0, 100, 0)] * 48)
         self.assertEqual(symbols[1]["i"], 127)
+
+    def test_negative_soft_clamp(self):
+        # e = (64, 64), then the window turns over: acc = -20,480,000 on I and Q
+        chips = [chip_word(100, 0, 100, 0)] * 16 + [chip_word(-100, 0, -100, 0)] * 16
+        model, symbols = self.run_user(1, MODE_TRACKING, 0, chips)
+        self.assertEqual((symbols[1]["i"], symbols[1]["q"]), (-127, -127))
+        self.assertEqual(model.users[1].error, (63, 63))
+
+    def test_clamped_error_against_pilot(self):
+        # user 8 takes the pilot point (64, 64) on its first two jobs
+        chips = [chip_word(100, 0, 100, 0)] * 16 + [chip_word(-100, 0, -100, 0)] * 16
+        model, symbols = self.run_user(8, MODE_TRAINING, 0, chips)
+        self.assertEqual((symbols[1]["i"], symbols[1]["q"], symbols[1]["pilot"]), (-127, -127, 1))
+        self.assertEqual(model.users[8].error, (191, 191))
 
     def test_negative_shift_rounds_down(self):
         # e = (64, 64), x' = (-1, 0), mu = 15: g = -64 >>> 15 = -1

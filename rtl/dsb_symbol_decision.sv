@@ -19,7 +19,9 @@ module dsb_symbol_decision
   localparam int SCALED_BITS = ACC_BITS - SOFT_SHIFT;
 
   localparam logic signed [SCALED_BITS-1:0] SOFT_MAX = SCALED_BITS'((1 << (SAMPLE_BITS - 1)) - 1);
-  localparam logic signed [SCALED_BITS-1:0] SOFT_MIN = -SCALED_BITS'(1 << (SAMPLE_BITS - 1));
+  // The lower bound is -127, not -128, because the decoder maps soft symbols
+  // symmetrically. The error then stays within -191 to +191.
+  localparam logic signed [SCALED_BITS-1:0] SOFT_MIN = -SOFT_MAX;
   localparam logic signed [ERROR_BITS-1:0]  LEVEL    = ERROR_BITS'(QPSK_LEVEL);
 
   function automatic logic signed [SAMPLE_BITS-1:0] saturate_soft(

@@ -345,7 +345,45 @@ module dsb_tb;
         if (paced[m_axis_tdata[22:16]])
           record_pace(m_axis_tdata);
         check_symbol(m_axis_tdata);
+        record_soft(m_axis_tdata);
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Soft-symbol range
+  // --------------------------------------------------------------------------
+  // The decoder maps soft symbols symmetrically, so -128 is checked on every
+  // valid output word, whether or not it is taken.
+  localparam logic [7:0] SOFT_FORBIDDEN = 8'h80;
+
+  int soft_low_i  = 0;
+  int soft_low_q  = 0;
+  int soft_high_i = 0;
+  int soft_high_q = 0;
+
+  function automatic void check_soft(string where, logic [7:0] soft_i, logic [7:0] soft_q);
+    if (soft_i === SOFT_FORBIDDEN)
+      note_error($sformatf("soft symbol I of -128 on %s", where));
+    if (soft_q === SOFT_FORBIDDEN)
+      note_error($sformatf("soft symbol Q of -128 on %s", where));
+  endfunction
+
+  function automatic void record_soft(logic [31:0] word);
+    int soft_i;
+    int soft_q;
+    soft_i = int'($signed(word[7:0]));
+    soft_q = int'($signed(word[15:8]));
+    soft_low_i  = soft_i < soft_low_i ? soft_i : soft_low_i;
+    soft_low_q  = soft_q < soft_low_q ? soft_q : soft_low_q;
+    soft_high_i = soft_i > soft_high_i ? soft_i : soft_high_i;
+    soft_high_q = soft_q > soft_high_q ? soft_q : soft_high_q;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && !test_mode && !unreset) begin
+      if (m_axis_tvalid)
+        check_soft("m_axis", m_axis_tdata[7:0], m_axis_tdata[15:8]);
     end
   end
 
@@ -834,8 +872,12 @@ module dsb_tb;
 
   task automatic load_case();
     string folder;
+    string case_root;
     int count;
-    folder = {"tests/cases/", test_name, "/"};
+    // A patched copy of the project reads its own cases
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases/";
+    folder = {case_root, test_name, "/"};
     if (!file_exists({folder, "stimulus.hex"}) || !file_exists({folder, "expected.hex"})) begin
       note_error($sformatf("case %s has no stimulus or expected file", test_name));
       finish_run();
@@ -954,6 +996,7 @@ module dsb_tb;
     run_stimulus();
     drain(EXPECTED_DEPTH);
     wait (!jtag_busy);
+    $display("soft symbols: I %0d to %0d, Q %0d to %0d", soft_low_i, soft_high_i, soft_low_q, soft_high_q);
     if (worst_latency >= 0)
       $display("FIGURE idle_latency_cycles %0d", worst_latency);
     $display("run %s: %0d symbols matched, %0d skipped, %0d cycles", test_name, matched_total,
