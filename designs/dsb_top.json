@@ -66,15 +66,15 @@
     "plusargs": [
       "+test=workload",
       "+test=training",
-      "+test=latency",
+      "+test=latency,latency_close",
       "+test=late_chip",
       "+test=offset_steps",
       "+test=early_start",
       "+test=config_timing",
-      "+test=backpressure",
-      "+test=resets",
+      "+test=backpressure,history_burst",
+      "+test=resets,mbist_reset",
       "+test=mbist",
-      "+test=jtag",
+      "+test=jtag,tap_update",
       "+test=soft_clamp"
     ]
   },

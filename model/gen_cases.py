@@ -46,6 +46,16 @@ KIND = {
     "pace_add":        0x13,
     "pace_clear":      0x14,
     "cold_bist":       0x15,
+    "measure_group":   0x16,
+    "score_start":     0x17,
+    "score_steady":    0x18,
+    "score_check":     0x19,
+    "bist_reset":      0x1A,
+    "counters_hold":   0x1B,
+    "counters_parked": 0x1C,
+    "tap_wait":        0x1D,
+    "tap_go":          0x1E,
+    "bist_parked":     0x1F,
     "end":             0xFF,
 }
 
@@ -71,6 +81,7 @@ class Case:
         self.jobs = []
         self.epoch = 0
         self.cycle = 0
+        self.scored = False
 
     def emit(self, kind, data=0):
         self.stimulus.append((KIND[kind], data & 0xFFFFFFFF))
@@ -82,6 +93,9 @@ class Case:
         self.emit("chip", word)
         self.cycle += 1
         for symbol in self.model.chip(word):
+            # the model can't time drops, so the bench's scoreboard checks a scored case
+            if self.scored:
+                continue
             fields = symbol_fields(symbol)
             state = self.model.users[fields["user"]]
             self.expected.append((self.epoch, symbol))
@@ -151,6 +165,25 @@ class Case:
         self.model.bist()
         self.epoch += 1
         self.reset()
+
+    def bist_reset(self, delay, cycles):
+        """Memory BIST, then rst_n for cycles, delay cycles after s_axis_tready rises."""
+        self.emit("bist_reset", delay | cycles << 8)
+        self.model.bist()
+        self.model.reset()
+        self.epoch += 1
+
+    def counters_hold(self):
+        """COUNTERS read before and after rst_n, without a new Update-IR."""
+        self.emit("counters_hold")
+        self.model.reset()
+        self.epoch += 1
+
+    def bist_parked(self):
+        """A run started with tck stopped in Update-DR, abandoned by rst_n."""
+        self.emit("bist_parked")
+        self.model.reset()
+        self.epoch += 1
 
     def counters(self):
         self.emit("counters", self.model.window_drops << 16 | self.model.cfg_drops)
@@ -997,9 +1030,199 @@ def clamp_extremes(case):
     return lines
 
 
+# ----------------------------------------------------------------------------
+# History after a catch-up burst, checked by the bench's scoreboard
+# ----------------------------------------------------------------------------
+
+BURST_GAP = 8292
+BURST_IDLE = 2200
+SCORE_SETTLE = 1800
+
+
+def scored_tail(case):
+    """Chips on the grid until the backlog settles, then the steady windows."""
+    case.chips(64)
+    case.emit("score_steady")
+    case.chips(64)
+    case.idle(SCORE_SETTLE)
+    case.emit("score_check", case.model.cfg_drops)
+
+
+def case_history_burst(lanes=2):
+    case = Case("history_burst" if lanes == 2 else "history_burst_lanes1", lanes=lanes, seed=155)
+    case.scored = True
+
+    # lane 0 of bank 0: a long gap after chip 47, then chips 48 to 302 one a cycle
+    for user in range(16):
+        case.config(user, mode=MODE_TRACKING, step=4, offset=user)
+    case.emit("score_start")
+    case.chips(47)
+    case.slot(length=BURST_GAP)
+    for _ in range(255):
+        case.slot(length=1)
+    scored_tail(case)
+
+    # every user, bursts of 200 chips one a cycle
+    case.reset()
+    for user in range(64 * lanes):
+        case.config(user, mode=MODE_TRACKING, step=6, offset=user % 16)
+    case.emit("score_start")
+    for _ in range(3):
+        case.idle(BURST_IDLE)
+        for _ in range(200):
+            case.slot(length=1)
+    scored_tail(case)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Latency of windows whose last chip follows the one before closely
+# ----------------------------------------------------------------------------
+
+# chip period, and configuration words that delay chip E - 1 within it
+CLOSE_SPACINGS = [(PERIOD, words) for words in range(26, 32)] + [(40, words) for words in range(36, 40)]
+
+
+def close_windows(case, fillers):
+    """One window for each spacing, its chip E then 1 to 6 cycles after chip E - 1."""
+    for length, count in CLOSE_SPACINGS:
+        while case.model.chip_count % 16 != 14:
+            case.slot(length=length)
+        case.slot(pre=[fillers[index % len(fillers)] for index in range(count)], length=length)
+        case.slot(length=length)
+
+
+def filler_words(users):
+    """Words that write nothing, and mode 0 again to users that are off."""
+    return [config_word(user) if index % 2 else config_word(user, mode=MODE_OFF)
+            for index, user in enumerate(users)]
+
+
+def case_latency_close(lanes=2):
+    case = Case("latency_close" if lanes == 2 else "latency_close_lanes1", lanes=lanes, seed=188)
+
+    # one user, every other lane idle
+    case.config(0, mode=MODE_TRACKING, step=4, offset=0)
+    case.emit("measure_group", 1)
+    case.emit("measure_add", 0)
+    close_windows(case, filler_words(range(16, 64 * lanes)))
+    case.chips(2)
+    case.drain()
+
+    # one user in every lane, all finishing on the same chip
+    case.reset()
+    case.emit("measure_clear")
+    case.emit("measure_group", 2)
+    for user in range(0, 64 * lanes, 16):
+        case.config(user, mode=MODE_TRACKING, step=4, offset=0)
+        case.emit("measure_add", user)
+    close_windows(case, filler_words([user for user in range(64 * lanes) if user % 16]))
+    case.chips(2)
+    case.counters()
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# rst_n just after a BIST run, and the COUNTERS snapshot across rst_n
+# ----------------------------------------------------------------------------
+
+BIST_USERS = list(range(3, 128, 11))
+
+
+def symbol_drops(case):
+    """m_axis_tready low long enough for a lane's output FIFO to overflow."""
+    case.emit("ready_low", 600)
+    case.chips(48)
+    case.drain()
+
+
+def light_traffic(case):
+    configure_all(case, BIST_USERS, MODE_TRACKING, lambda u: 8, spread_offset)
+    case.chips(24)
+
+
+def case_mbist_reset():
+    case = Case("mbist_reset", seed=166)
+    light_traffic(case)
+
+    # the gap sets the tck phase at the end of the first run, one where
+    # release 1.3 loses done
+    case.idle(160)
+    for delay, cycles in ((0, 1), (3, 3)):
+        case.bist_reset(delay, cycles)
+        light_traffic(case)
+
+    # symbol drops for the hold register to keep across rst_n
+    case.idle(64)
+    case.drain()
+    configure_all(case, range(16), MODE_TRACKING, lambda u: 8, lambda u: u)
+    case.chips(8)
+    case.emit("lenient", 1)
+    symbol_drops(case)
+    case.emit("lenient", 0)
+    case.counters()
+    case.counters_hold()
+    light_traffic(case)
+    case.counters()
+    case.finish()
+    return case
+
+
+def case_mbist_reset_sweep():
+    """Every delay from 0 to 15 cycles, after a reference run without rst_n."""
+    case = Case("mbist_reset_sweep", seed=177)
+    light_traffic(case)
+    case.idle(200)
+    case.bist()
+    for delay in range(16):
+        case.bist_reset(delay, 1 + delay % 3)
+    light_traffic(case)
+    case.counters()
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# TAP updates with tck stopped after the falling edge in Update-IR and Update-DR
+# ----------------------------------------------------------------------------
+
+def case_tap_update():
+    case = Case("tap_update", seed=199)
+    configure_all(case, range(16), MODE_TRACKING, lambda u: 8, lambda u: u)
+    case.chips(20)
+
+    # symbol drops before Update-IR selecting COUNTERS, and again while tck
+    # is stopped after it
+    case.emit("counters_parked")
+    case.emit("tap_wait", 1 << 16)
+    case.emit("lenient", 1)
+    symbol_drops(case)
+    case.emit("tap_go")
+    case.emit("tap_wait", 2 << 16 | 200)
+    symbol_drops(case)
+    case.emit("lenient", 0)
+    case.emit("tap_go")
+    case.counters()
+
+    # a BIST run started by Update-DR with tck stopped
+    case.idle(64)
+    case.drain()
+    case.bist_parked()
+    configure_all(case, range(16), MODE_TRACKING, lambda u: 8, lambda u: u)
+    case.chips(24)
+    case.counters()
+    case.finish()
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  case_offset_steps, case_early_start, case_config_timing, case_backpressure,
-                 case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp]
+                 case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp,
+                 case_history_burst, lambda: case_history_burst(lanes=1),
+                 case_latency_close, lambda: case_latency_close(lanes=1),
+                 case_mbist_reset, case_mbist_reset_sweep, case_tap_update]
 
 
 def main():
@@ -1007,7 +1230,7 @@ def main():
     for builder in CASE_BUILDERS:
         case = builder()
         entries, symbols = case.write()
-        print("%-14s %6d stimulus entries %6d expected symbols" % (case.name, entries, symbols))
+        print("%-20s %6d stimulus entries %6d expected symbols" % (case.name, entries, symbols))
         total += entries + symbols
     print("total %d lines" % total)
 

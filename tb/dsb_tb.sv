@@ -31,6 +31,16 @@ module dsb_tb;
   localparam logic [7:0] KIND_PACE_ADD        = 8'h13;
   localparam logic [7:0] KIND_PACE_CLEAR      = 8'h14;
   localparam logic [7:0] KIND_COLD_BIST       = 8'h15;
+  localparam logic [7:0] KIND_MEASURE_GROUP   = 8'h16;
+  localparam logic [7:0] KIND_SCORE_START     = 8'h17;
+  localparam logic [7:0] KIND_SCORE_STEADY    = 8'h18;
+  localparam logic [7:0] KIND_SCORE_CHECK     = 8'h19;
+  localparam logic [7:0] KIND_BIST_RESET      = 8'h1A;
+  localparam logic [7:0] KIND_COUNTERS_HOLD   = 8'h1B;
+  localparam logic [7:0] KIND_COUNTERS_PARKED = 8'h1C;
+  localparam logic [7:0] KIND_TAP_WAIT        = 8'h1D;
+  localparam logic [7:0] KIND_TAP_GO          = 8'h1E;
+  localparam logic [7:0] KIND_BIST_PARKED     = 8'h1F;
   localparam logic [7:0] KIND_END             = 8'hFF;
 
   localparam int STIMULUS_DEPTH  = 16384;
@@ -45,6 +55,9 @@ module dsb_tb;
   localparam int LOST_PER_RESET  = 3;
   localparam int JOB_CYCLES      = 32;
   localparam int COLD_WAIT       = 2 * BIST_CYCLES + 200;
+  localparam int STATUS_WAIT     = 3000;
+  localparam int START_LIMIT     = 400;
+  localparam int CHIP_LOG_DEPTH  = 4096;
   localparam real TCK_HALF_NS    = 25.0;
   localparam real WATCHDOG_NS    = 4.0e6;
 
@@ -115,10 +128,21 @@ module dsb_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // tck starts off the clk grid so the ratio stays non-integer in phase too
+  // tck starts off the clk grid so the ratio stays non-integer in phase too.
+  // A stopped tck stays low and restarts on its own grid.
+  bit tck_stopped = 1'b0;
+
+  // steps of a TAP sequence that waits for the stimulus
+  int tap_phase = 0;
+  bit tap_go    = 1'b0;
+
   initial begin
     #3.3;
-    forever #(TCK_HALF_NS) tck = ~tck;
+    forever begin
+      #(TCK_HALF_NS);
+      if (tck || !tck_stopped)
+        tck = ~tck;
+    end
   end
 
   initial begin
@@ -277,7 +301,6 @@ module dsb_tb;
   int          chip_counter   = 0;
   longint      accept_cycle [256];
   bit          measured [USERS];
-  int          worst_latency  = -1;
   int          output_count   = 0;
   bit          held_valid     = 1'b0;
   logic [31:0] held_data      = '0;
@@ -304,8 +327,12 @@ module dsb_tb;
     if (input_taken && !s_axis_tuser) begin
       accept_cycle[chip_counter % 256] = cycle;
       if (trace && !finished) $display("chip %0d accepted at cycle %0d", chip_counter, cycle);
+      if (scoring)
+        log_chip(s_axis_tdata);
       chip_counter++;
     end
+    if (input_taken && s_axis_tuser)
+      take_config(s_axis_tdata);
 
     // BIST holds s_axis_tready low
     if (rst_n && !s_axis_tready) begin
@@ -344,7 +371,10 @@ module dsb_tb;
           record_latency(m_axis_tdata);
         if (paced[m_axis_tdata[22:16]])
           record_pace(m_axis_tdata);
-        check_symbol(m_axis_tdata);
+        if (scoring)
+          score_symbol(m_axis_tdata);
+        else
+          check_symbol(m_axis_tdata);
         record_soft(m_axis_tdata);
       end
     end
@@ -387,14 +417,36 @@ module dsb_tb;
     end
   end
 
-  // idle latency from the accepted last chip word to the taken symbol word
+  // Idle latency from the accepted last chip word to the taken symbol word.
+  // Each group of measured users prints its own figure. Group 1 holds
+  // windows whose last chip follows the one before within a few cycles, and
+  // group 2 the same with every lane finishing at once, which is reported
+  // and not judged.
+  localparam int LATENCY_GROUPS = 3;
+  localparam string LATENCY_FIGURES [LATENCY_GROUPS] = '{
+    "idle_latency_cycles",
+    "idle_latency_close_chips_cycles",
+    "idle_latency_close_chips_all_lanes_cycles"
+  };
+
+  int latency_group = 0;
+  int user_latency_group [USERS];
+  int worst_latency [LATENCY_GROUPS];
+
   function automatic void record_latency(logic [31:0] word);
     int latency;
+    int group;
+    int spacing;
+    group = user_latency_group[word[22:16]];
     latency = int'(cycle - accept_cycle[word[31:24]]);
-    if (latency > worst_latency)
-      worst_latency = latency;
-    if (latency > LATENCY_LIMIT)
+    spacing = int'(accept_cycle[word[31:24]] - accept_cycle[8'(word[31:24] - 8'd1)]);
+    if (latency > worst_latency[group])
+      worst_latency[group] = latency;
+    if (group == 0 && latency > LATENCY_LIMIT)
       note_error($sformatf("idle latency %0d cycles for %s", latency, describe(word)));
+    if (group == 1 && latency > LATENCY_LIMIT)
+      note_error($sformatf("idle latency %0d cycles for %s, its last chip %0d cycles after the one before",
+                           latency, describe(word), spacing));
   endfunction
 
   // Windows of one lane that end on one chip are all pending once the first
@@ -422,6 +474,218 @@ module dsb_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Scoreboard of timed windows
+  // --------------------------------------------------------------------------
+  // Which windows a backlog drops depends on timing, which the model leaves
+  // out. A scored case therefore checks every symbol against section 2.3 of
+  // the specification, computed here from the chips as they were accepted,
+  // and counts the windows that gave no symbol. The users' settings must not
+  // change during scored traffic, and only tracking users are followed.
+  localparam int MODE_TRACKING = 2;
+
+  logic [31:0] chip_log [CHIP_LOG_DEPTH];
+  int user_mode [USERS];
+  int user_step [USERS];
+  int user_offset [USERS];
+
+  bit scoring       = 1'b0;
+  int steady_from   = -1;
+  int score_checked = 0;
+  int score_tap_i [USERS][32];
+  int score_tap_q [USERS][32];
+  int score_error_i [USERS];
+  int score_error_q [USERS];
+  int score_last [USERS];
+  int score_symbols [USERS];
+  bit score_diverged [USERS];
+  bit score_seen [USERS][CHIP_LOG_DEPTH / 16];
+
+  function automatic void clear_configs();
+    user_mode = '{default: 0};
+    user_step = '{default: 0};
+    user_offset = '{default: 0};
+  endfunction
+
+  function automatic void take_config(logic [31:0] word);
+    int user;
+    user = int'(word[6:0]);
+    if (user >= 64 * lanes)
+      return;
+    if (scoring && chip_counter > 0)
+      note_error($sformatf("configuration word %08h during scored traffic", word));
+    if (word[18])
+      user_mode[user] = int'(word[9:8]);
+    if (word[19])
+      user_step[user] = int'(word[13:10]);
+    if (word[20])
+      user_offset[user] = int'(word[17:14]);
+  endfunction
+
+  function automatic void log_chip(logic [31:0] word);
+    if (chip_counter < CHIP_LOG_DEPTH)
+      chip_log[chip_counter] = word;
+    else if (chip_counter == CHIP_LOG_DEPTH)
+      note_error($sformatf("scored traffic longer than %0d chips", CHIP_LOG_DEPTH));
+  endfunction
+
+  function automatic void score_start();
+    if (chip_counter != 0)
+      note_error("scoreboard started after the first chip");
+    scoring = 1'b1;
+    steady_from = -1;
+    score_checked = 0;
+    score_last = '{default: -1};
+    score_symbols = '{default: 0};
+    score_diverged = '{default: 1'b0};
+    for (int user = 0; user < USERS; user++)
+      score_seen[user] = '{default: 1'b0};
+  endfunction
+
+  // sample I and Q of tap k of the window ending at chip window_end
+  function automatic void tap_sample(input int window_end, input int tap,
+                                     output int sample_i, output int sample_q);
+    logic [31:0] word;
+    word = chip_log[window_end - 15 + tap / 2];
+    if (tap % 2 == 0) begin
+      sample_i = int'($signed(word[7:0]));
+      sample_q = int'($signed(word[15:8]));
+    end else begin
+      sample_i = int'($signed(word[23:16]));
+      sample_q = int'($signed(word[31:24]));
+    end
+  endfunction
+
+  function automatic int clamp(int value, int low, int high);
+    return value < low ? low : value > high ? high : value;
+  endfunction
+
+  function automatic void score_symbol(logic [31:0] word);
+    int user;
+    int latest;
+    int window_end;
+    int last;
+    int error_i;
+    int error_q;
+    int sample_i;
+    int sample_q;
+    int previous_i;
+    int previous_q;
+    int tap_i;
+    int tap_q;
+    int acc_i;
+    int acc_q;
+    int soft_i;
+    int soft_q;
+    user = int'(word[22:16]);
+    latest = chip_counter - 1;
+    if (user_mode[user] != MODE_TRACKING) begin
+      note_error($sformatf("scored symbol %s from a user that is not tracking", describe(word)));
+      return;
+    end
+
+    // the latest chip with this end index
+    window_end = latest - ((latest - int'(word[31:24])) & 255);
+    last = score_last[user];
+    if (window_end < 15 || ((window_end - user_offset[user]) & 15) != 15 || window_end <= last
+        || window_end >= CHIP_LOG_DEPTH) begin
+      note_error($sformatf("scored symbol %s for no due window (last window %0d, latest chip %0d)",
+                           describe(word), last, latest));
+      return;
+    end
+    score_symbols[user]++;
+    score_seen[user][window_end / 16] = 1'b1;
+    if (score_diverged[user])
+      return;
+
+    // the error applies only right after the window it came from
+    error_i = 0;
+    error_q = 0;
+    if (last >= 0 && last == window_end - 16) begin
+      error_i = score_error_i[user];
+      error_q = score_error_q[user];
+    end
+    acc_i = 0;
+    acc_q = 0;
+    for (int tap = 0; tap < 32; tap++) begin
+      tap_i = last < 0 ? 0 : score_tap_i[user][tap];
+      tap_q = last < 0 ? 0 : score_tap_q[user][tap];
+      if (error_i != 0 || error_q != 0) begin
+        tap_sample(last, tap, previous_i, previous_q);
+        tap_i = clamp(tap_i + ((error_i * previous_i + error_q * previous_q) >>> user_step[user]),
+                      -32768, 32767);
+        tap_q = clamp(tap_q + ((error_q * previous_i - error_i * previous_q) >>> user_step[user]),
+                      -32768, 32767);
+      end
+      score_tap_i[user][tap] = tap_i;
+      score_tap_q[user][tap] = tap_q;
+      tap_sample(window_end, tap, sample_i, sample_q);
+      acc_i += tap_i * sample_i - tap_q * sample_q;
+      acc_q += tap_i * sample_q + tap_q * sample_i;
+    end
+    soft_i = clamp(acc_i >>> 14, -127, 127);
+    soft_q = clamp(acc_q >>> 14, -127, 127);
+    score_error_i[user] = (soft_i < 0 ? -64 : 64) - soft_i;
+    score_error_q[user] = (soft_q < 0 ? -64 : 64) - soft_q;
+    score_last[user] = window_end;
+    score_checked++;
+
+    if (word[23])
+      note_error($sformatf("scored symbol %s with the pilot flag", describe(word)));
+    if (soft_i != int'($signed(word[7:0])) || soft_q != int'($signed(word[15:8]))) begin
+      note_error($sformatf("user %0d window %0d (end index %0d, last window %0d): expected I %0d Q %0d, seen I %0d Q %0d",
+                           user, window_end, word[31:24], last, soft_i, soft_q, $signed(word[7:0]),
+                           $signed(word[15:8])));
+      score_diverged[user] = 1'b1;
+    end
+  endfunction
+
+  // Every window of a followed user has given a symbol or is counted in
+  // window_drops, and from the steady mark on every window gives one
+  task automatic score_check(input logic [15:0] expected_cfg_drops);
+    logic [48:0] value;
+    int latest;
+    int first;
+    int windows;
+    int silent;
+    int steady_missing;
+    latest = chip_counter - 1;
+    silent = 0;
+    steady_missing = 0;
+    for (int user = 0; user < 64 * lanes; user++) begin
+      if (user_mode[user] != MODE_TRACKING)
+        continue;
+      first = 15 + user_offset[user];
+      windows = latest >= first ? (latest - first) / 16 + 1 : 0;
+      silent += windows - score_symbols[user];
+      if (steady_from < 0)
+        continue;
+      for (int window_end = first; window_end <= latest; window_end += 16)
+        if (window_end >= steady_from && !score_seen[user][window_end / 16]) begin
+          steady_missing++;
+          if (steady_missing <= 4)
+            note_error($sformatf("user %0d gave no symbol for window %0d after the steady mark at chip %0d",
+                                 user, window_end, steady_from));
+        end
+    end
+    claim_tap();
+    read_counters(value);
+    release_tap();
+    $display("scoreboard: %0d symbols checked, %0d windows gave none, %0d chips; counters: cfg_drops %0d window_drops %0d symbol_drops %0d",
+             score_checked, silent, latest + 1, value[16:1], value[32:17], value[48:33]);
+    if (steady_from < 0)
+      note_error("scored traffic has no steady mark");
+    if (score_checked == 0)
+      note_error("no scored symbol");
+    if (int'(value[32:17]) != silent)
+      note_error($sformatf("window_drops %0d, but %0d windows gave no symbol", value[32:17], silent));
+    if (value[48:33] != 16'h0)
+      note_error($sformatf("symbol_drops %0d with m_axis_tready high", value[48:33]));
+    if (value[16:1] != expected_cfg_drops)
+      note_error($sformatf("cfg_drops %0d, expected %0d", value[16:1], expected_cfg_drops));
+    scoring = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
   // s_axis driver, changing inputs on the falling clock edge
   // --------------------------------------------------------------------------
   task automatic send_word(input bit is_config, input logic [31:0] word);
@@ -444,6 +708,7 @@ module dsb_tb;
     chip_counter = 0;
     skipped_total = 0;
     window_skipped = 0;
+    clear_configs();
     fork
       begin
         repeat (cycles) @(negedge clk);
@@ -542,7 +807,8 @@ module dsb_tb;
     tap_move(1'b0);
   endtask
 
-  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+  // shift, then Exit1 and the Update state
+  task automatic tap_shift_update(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
     bit sampled;
     data_out = '0;
     for (int index = 0; index < bits; index++) begin
@@ -550,7 +816,19 @@ module dsb_tb;
       data_out[index] = sampled;
     end
     tap_move(1'b1);
+  endtask
+
+  task automatic tap_shift(input int bits, input logic [63:0] data_in, output logic [63:0] data_out);
+    tap_shift_update(bits, data_in, data_out);
     tap_move(1'b0);
+  endtask
+
+  // tck stops low after the falling edge in the current state, with TMS
+  // already low for Run-Test/Idle on the first rising edge after the restart
+  task automatic stop_tck();
+    @(negedge tck);
+    tms = 1'b0;
+    tck_stopped = 1'b1;
   endtask
 
   task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
@@ -743,6 +1021,130 @@ module dsb_tb;
     $display("FIGURE mbist_macros_passed %0d", status[0] ? macros_passed(status[32:1]) : 0);
     advance_epoch();
     chip_counter = 0;
+    clear_configs();
+  endtask
+
+  // A run, then rst_n a few cycles after s_axis_tready rises at its end.
+  // The TAP must still read that run's done flag and fail flags.
+  task automatic bist_then_reset(input int delay, input int cycles);
+    logic [63:0] data_out;
+    logic [32:0] status;
+    int waited;
+    claim_tap();
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    bist_window = 1'b1;
+    tap_dr(1, 64'h1, data_out);
+    for (waited = 0; waited < START_LIMIT && s_axis_tready; waited++)
+      @(negedge clk);
+    if (s_axis_tready)
+      note_error("no BIST run started");
+    for (waited = 0; waited < BIST_CYCLES + BIST_PIPELINE + START_LIMIT && !s_axis_tready; waited++)
+      @(negedge clk);
+    repeat (delay) @(negedge clk);
+    bist_window = 1'b0;
+    pulse_reset(cycles);
+    repeat (cycles + STATUS_WAIT) @(negedge clk);
+    select(IR_MBIST_STATUS);
+    status_read(status);
+    release_tap();
+    $display("mbist: rst_n %0d cycles after the run for %0d cycles, done %0d, fail flags %08h",
+             delay, cycles, status[0], status[32:1]);
+    if (!status[0])
+      note_error($sformatf("MBIST_STATUS done lost to rst_n %0d cycles after the run", delay));
+    else if (status[32:1] != 32'h0)
+      note_error($sformatf("MBIST fail flags %08h", status[32:1]));
+  endtask
+
+  // MBIST_CTRL loads on the falling edge of tck in Update-DR, so a run
+  // starts while tck stays stopped after that edge. The run is then
+  // abandoned by rst_n to save its length.
+  task automatic bist_stopped_tck();
+    logic [63:0] data_out;
+    int waited;
+    claim_tap();
+    select(IR_MBIST_CTRL);
+    tap_dr(1, 64'h0, data_out);
+    bist_window = 1'b1;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift_update(1, 64'h1, data_out);
+    stop_tck();
+    for (waited = 0; waited < START_LIMIT && s_axis_tready; waited++)
+      @(negedge clk);
+    if (s_axis_tready)
+      note_error($sformatf("no BIST run within %0d cycles of Update-DR with tck stopped", START_LIMIT));
+    else
+      $display("jtag: BIST run started %0d cycles after tck stopped in Update-DR", waited);
+    tck_stopped = 1'b0;
+    tap_idle(4);
+    bist_window = 1'b0;
+    pulse_reset(8);
+    repeat (8 + RELEASE_WATCH) @(negedge clk);
+    release_tap();
+  endtask
+
+  // The COUNTERS snapshot taken before rst_n reads the same after it, and
+  // the next Update-IR that selects COUNTERS reads the cleared counters
+  task automatic counters_hold();
+    logic [63:0] data_out;
+    logic [48:0] earlier;
+    logic [48:0] later;
+    claim_tap();
+    read_counters(earlier);
+    if (earlier[48:1] == 48'h0)
+      note_error("COUNTERS all zero before rst_n, so the hold register is not tested");
+    pulse_reset(8);
+    repeat (8 + RELEASE_WATCH) @(negedge clk);
+    tap_dr(49, 64'h0, data_out);
+    $display("jtag: COUNTERS %013h before rst_n, %013h after it", earlier, data_out[48:0]);
+    if (data_out[48:0] !== earlier)
+      note_error($sformatf("COUNTERS read %013h after rst_n, expected the snapshot %013h taken before it",
+                           data_out[48:0], earlier));
+    read_counters(later);
+    if (later[48:1] != 48'h0)
+      note_error($sformatf("COUNTERS %013h after rst_n and a new Update-IR, expected cleared counters", later));
+    release_tap();
+  endtask
+
+  // Update-IR selecting COUNTERS takes the snapshot on its falling tck
+  // edge. The stimulus adds symbol drops before that Update-IR and again
+  // while tck is stopped after its falling edge, so the snapshot must lie
+  // strictly between the hold register's earlier value and the final count.
+  task automatic counters_stopped_tck();
+    logic [63:0] data_out;
+    logic [48:0] earlier;
+    logic [48:0] held;
+    logic [48:0] later;
+    claim_tap();
+    read_counters(earlier);
+    tap_phase = 1;
+    wait (tap_go);
+    tap_go = 1'b0;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_shift_update(4, {60'b0, IR_COUNTERS}, data_out);
+    if (data_out[3:0] !== 4'b0001)
+      note_error($sformatf("instruction register captured %04b, expected 0001", data_out[3:0]));
+    stop_tck();
+    tap_phase = 2;
+    wait (tap_go);
+    tap_go = 1'b0;
+    tck_stopped = 1'b0;
+    tap_phase = 0;
+    tap_idle(8);
+    tap_dr(49, 64'h0, data_out);
+    held = data_out[48:0];
+    read_counters(later);
+    release_tap();
+    $display("jtag: symbol_drops %0d before, %0d from the Update-IR with tck stopped, %0d after",
+             earlier[48:33], held[48:33], later[48:33]);
+    if (!held[0] || held[32:1] !== later[32:1] || held[48:33] <= earlier[48:33] || held[48:33] >= later[48:33])
+      note_error($sformatf("COUNTERS snapshot %013h from an Update-IR with tck stopped, expected symbol_drops above %0d and below %0d",
+                           held, earlier[48:33], later[48:33]));
   endtask
 
   // A run from power-up with only trst_n given. The flags start as the
@@ -896,9 +1298,20 @@ module dsb_tb;
       count++;
     end
     $display("case %s: %0d expected symbols", test_name, count);
-    if (count == 0)
+    // a scored case checks its symbols without an expected file
+    if (count == 0 && !has_entry(KIND_SCORE_START))
       note_error("no expected symbols loaded");
   endtask
+
+  function automatic bit has_entry(logic [7:0] kind);
+    foreach (stimulus[index]) begin
+      if (stimulus[index][39:32] == kind)
+        return 1'b1;
+      if (stimulus[index][39:32] == KIND_END)
+        break;
+    end
+    return 1'b0;
+  endfunction
 
   task automatic run_stimulus();
     logic [7:0]  kind;
@@ -913,7 +1326,11 @@ module dsb_tb;
         KIND_IDLE:          repeat (data) @(negedge clk);
         KIND_RESET:         pulse_reset(int'(data));
         KIND_BIST:          run_bist(data[2:0]);
-        KIND_MEASURE_ADD:   measured[data[6:0]] = 1'b1;
+        KIND_MEASURE_ADD: begin
+          measured[data[6:0]] = 1'b1;
+          user_latency_group[data[6:0]] = latency_group;
+        end
+        KIND_MEASURE_GROUP: latency_group = int'(data);
         KIND_MEASURE_CLEAR: measured = '{default: 1'b0};
         KIND_COUNTERS:      check_counters(data);
         KIND_READY_LOW:     hold_output(int'(data));
@@ -945,6 +1362,18 @@ module dsb_tb;
             note_error("power-up BIST entry after the first rst_n");
           cold_bist();
         end
+        KIND_SCORE_START:   score_start();
+        KIND_SCORE_STEADY:  steady_from = chip_counter;
+        KIND_SCORE_CHECK:   score_check(data[15:0]);
+        KIND_BIST_RESET:    bist_then_reset(int'(data[7:0]), int'(data[15:8]));
+        KIND_COUNTERS_HOLD: counters_hold();
+        KIND_COUNTERS_PARKED: fork counters_stopped_tck(); join_none
+        KIND_TAP_WAIT: begin
+          wait (tap_phase == int'(data[31:16]));
+          repeat (data[15:0]) @(negedge clk);
+        end
+        KIND_TAP_GO:        tap_go = 1'b1;
+        KIND_BIST_PARKED:   bist_stopped_tck();
         KIND_END:           return;
         default:            note_error($sformatf("unknown stimulus entry %010h", stimulus[index]));
       endcase
@@ -962,45 +1391,107 @@ module dsb_tb;
       note_error($sformatf("training error does not shrink: early %0d late %0d", early, late));
   endtask
 
+  // bench state back to its start for the next case of a run
+  function automatic void clear_case();
+    epoch = 0;
+    leniency = 0;
+    skipped_total = 0;
+    window_skipped = 0;
+    matched_total = 0;
+    training_early = 0;
+    training_late = 0;
+    early_count = 0;
+    late_count = 0;
+    received_count = '{default: 0};
+    measured = '{default: 1'b0};
+    latency_group = 0;
+    user_latency_group = '{default: 0};
+    worst_latency = '{default: -1};
+    paced = '{default: 1'b0};
+    pace_count = '{default: 0};
+    chip_counter = 0;
+    scoring = 1'b0;
+    clear_configs();
+    bist_window = 1'b0;
+    tck_stopped = 1'b0;
+    tap_phase = 0;
+    tap_go = 1'b0;
+    soft_low_i = 0;
+    soft_low_q = 0;
+    soft_high_i = 0;
+    soft_high_q = 0;
+    foreach (expect_queue[user])
+      expect_queue[user].delete();
+  endfunction
+
+  task automatic report_case();
+    $display("soft symbols: I %0d to %0d, Q %0d to %0d", soft_low_i, soft_high_i, soft_low_q, soft_high_q);
+    foreach (worst_latency[group])
+      if (worst_latency[group] >= 0)
+        $display("FIGURE %s %0d", LATENCY_FIGURES[group], worst_latency[group]);
+    $display("run %s: %0d symbols matched, %0d skipped, %0d cycles", test_name, matched_total,
+             skipped_total, cycle);
+  endtask
+
+  // A run takes one case, or several separated by commas
+  // (+test=latency,latency_close), each from both resets. The sign-off
+  // command allows twelve runs, so new cases share a run with an older one.
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+    string tests;
+    string names [$];
+    int start;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
     if (!$value$plusargs("lanes=%d", lanes))
       lanes = 2;
     trace = $test$plusargs("trace");
     $timeformat(-9, 1, " ns", 0);
-    measured = '{default: 1'b0};
-    paced = '{default: 1'b0};
-    pace_count = '{default: 0};
-    received_count = '{default: 0};
-    load_case();
-    unreset = stimulus[0][39:32] == KIND_COLD_BIST;
+    start = 0;
+    for (int index = 0; index <= tests.len(); index++)
+      if (index == tests.len() || tests.getc(index) == ",") begin
+        names.push_back(tests.substr(start, index - 1));
+        start = index + 1;
+      end
 
-    // Both resets fall after time zero, so that flops which start in a random
-    // state see an asserting edge before the first clock edge. A case that
-    // starts with a power-up BIST run keeps rst_n high until it asks for it.
-    #1;
-    if (!unreset)
-      rst_n = 1'b0;
-    trst_n = 1'b0;
+    foreach (names[number]) begin
+      test_name = names[number];
+      clear_case();
+      load_case();
 
-    // power-up: TAP reset with TMS high, then rst_n
-    #19;
-    trst_n = 1'b1;
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    claim_tap();
-    tap_move(1'b0);
-    release_tap();
+      if (number == 0) begin
+        // Both resets fall after time zero, so that flops which start in a random
+        // state see an asserting edge before the first clock edge. A case that
+        // starts with a power-up BIST run keeps rst_n high until it asks for it.
+        unreset = stimulus[0][39:32] == KIND_COLD_BIST;
+        #1;
+        if (!unreset)
+          rst_n = 1'b0;
+        trst_n = 1'b0;
+        #19;
+      end else begin
+        if (stimulus[0][39:32] == KIND_COLD_BIST)
+          note_error($sformatf("case %s needs a power-up BIST run, so it must come first", test_name));
+        @(negedge clk);
+        tms = 1'b1;
+        unreset = 1'b0;
+        rst_n = 1'b0;
+        trst_n = 1'b0;
+        #20;
+      end
 
-    run_stimulus();
-    drain(EXPECTED_DEPTH);
-    wait (!jtag_busy);
-    $display("soft symbols: I %0d to %0d, Q %0d to %0d", soft_low_i, soft_high_i, soft_low_q, soft_high_q);
-    if (worst_latency >= 0)
-      $display("FIGURE idle_latency_cycles %0d", worst_latency);
-    $display("run %s: %0d symbols matched, %0d skipped, %0d cycles", test_name, matched_total,
-             skipped_total, cycle);
+      // power-up: TAP reset with TMS high, then rst_n
+      trst_n = 1'b1;
+      repeat (4) @(negedge clk);
+      rst_n = 1'b1;
+      claim_tap();
+      tap_move(1'b0);
+      release_tap();
+
+      run_stimulus();
+      drain(EXPECTED_DEPTH);
+      wait (!jtag_busy);
+      report_case();
+    end
     finish_run();
   end
 

@@ -62,9 +62,33 @@ def check_scan(args):
     return own_verdict(read(args.log[0]), args.status[0], "SCAN")
 
 
-def check_lanes1(args):
+def check_bench(args):
     lines = read(args.log[0])
-    bench_passed(lines, args.status[0], "single-lane run")
+    bench_passed(lines, args.status[0], "run")
+    runs = [line for line in lines if line.startswith("run ")]
+    return runs[-1] if runs else "BENCH PASS"
+
+
+def check_lanes1(args):
+    """The single-lane case, then every further case, all judged before the verdict."""
+    problems = []
+    for path, status in zip(args.log[1:], args.status[1:]):
+        try:
+            bench_passed(read(path), status, f"single-lane {path}")
+        except Verdict as verdict:
+            problems.append(str(verdict))
+    try:
+        summary = check_single_lane(read(args.log[0]), args.status[0])
+    except Verdict as verdict:
+        problems.insert(0, str(verdict))
+    if problems:
+        raise Verdict("; ".join(problems))
+    more = f", {len(args.log) - 1} more cases passed" if len(args.log) > 1 else ""
+    return summary + more
+
+
+def check_single_lane(lines, status):
+    bench_passed(lines, status, "single-lane run")
     users = set()
     for line in lines:
         match = re.match(r"^symbol ([0-9a-fA-F]{8}) at cycle", line)
@@ -114,7 +138,54 @@ def check_mbist_fault(args):
     return f"planted fault flagged alone as bit {args.flag} in {len(flags)} runs, clean run 16 macros"
 
 
+RESET_RUN = re.compile(r"^mbist: rst_n (\d+) cycles after the run for \d+ cycles, done (\d), fail flags ([0-9a-fA-F]{8})$")
+RESET_RUNS = 16
+
+
+def reset_runs(lines, what):
+    runs = [match.groups() for match in map(RESET_RUN.match, lines) if match]
+    if len(runs) != RESET_RUNS:
+        raise Verdict(f"{what}: {len(runs)} runs with rst_n after the end, expected {RESET_RUNS}")
+    return [(int(delay), int(done), int(flags, 16)) for delay, done, flags in runs]
+
+
+def check_mbist_reset(args):
+    """Both runs are judged, so that a lost done flag and lost fail flags show together."""
+    problems = []
+    try:
+        lines = read(args.log[0])
+        check_mbist_clean(lines, args.status[0], "run without fault")
+        reset_runs(lines, "run without fault")
+    except Verdict as verdict:
+        problems.append(str(verdict))
+    expected = 1 << args.flag
+    try:
+        lines = read(args.log[1])
+        if args.status[1] not in (0, 1):
+            raise Verdict(f"run with fault: simulator exit {args.status[1]}")
+        reference = [int(match.group(1), 16) for match in
+                     (re.match(r"^mbist: done 1 .*fail flags ([0-9a-fA-F]{8})", line) for line in lines) if match]
+        if reference != [expected]:
+            raise Verdict(f"run with fault: reference run flags {[f'{value:08x}' for value in reference]}, "
+                          f"expected {expected:08x}")
+        runs = reset_runs(lines, "run with fault")
+        lost_done = [delay for delay, done, flags in runs if not done]
+        lost_flags = [(delay, flags) for delay, done, flags in runs if done and flags != expected]
+        if lost_done or lost_flags:
+            found = ", ".join(sorted({f"{flags:08x}" for _, flags in lost_flags}))
+            raise Verdict(f"run with fault: done lost with rst_n {lost_done} cycles after the run, fail flags "
+                          f"{found or 'right'} in place of {expected:08x} with rst_n "
+                          f"{[delay for delay, _ in lost_flags]} cycles after it")
+    except Verdict as verdict:
+        problems.append(str(verdict))
+    if problems:
+        raise Verdict("; ".join(problems))
+    return f"done and fail flags {expected:08x} kept across rst_n 0 to 15 cycles after the run, clean runs pass"
+
+
 CHECKS = {
+    "bench": check_bench,
+    "mbist-reset": check_mbist_reset,
     "reset": check_reset,
     "lanes1": check_lanes1,
     "mbist-fault": check_mbist_fault,

@@ -25,7 +25,12 @@ CHAIN_ORDER      = $(BUILD)/$(1)/scan_chains.txt
 # The fault in mbist_fault.sv: bank 2, macro 2, port B
 MBIST_FAULT_FLAG := 21
 
-.PHONY: check-reset check-reset-netlist sim-lanes1 sim-mbist-fault mbist-netlist scan-shift
+# Bench cases for sim-tests, in the simulator on the RTL of RTL_DIR
+SIM_TESTS       ?= history_burst latency_close mbist_reset tap_update
+# Cases of one lane per bank beside single_lane
+LANES1_TESTS    := history_burst_lanes1 latency_close_lanes1
+
+.PHONY: check-reset check-reset-netlist sim-lanes1 sim-mbist-fault sim-mbist-reset sim-tests mbist-netlist scan-shift
 
 # Both netlists of a stage, or a failed check that names the missing one
 # $(1) stage, $(2) check name, $(3) stage variable
@@ -36,7 +41,9 @@ NEED_NETLISTS    = for netlist in $(NETLIST_DIR)/dsb_bank/$(1).v $(NETLIST_DIR)/
 # ----------------------------------------------------------------------------
 # File lists and models
 # ----------------------------------------------------------------------------
-$(VERIFY_BUILD)/rtl.f: $(RTL_FILES) $(VERIFY_DIR)/kit_cells.sv $(VERIFY_DIR)/verify.mk
+# The RTL lists are written afresh each time, as RTL_DIR may change between
+# runs (for example RTL_DIR=../main/rtl).
+$(VERIFY_BUILD)/rtl.f: $(RTL_FILES) $(VERIFY_DIR)/kit_cells.sv $(VERIFY_DIR)/verify.mk FORCE
 	mkdir -p $(VERIFY_BUILD)
 	printf '%s\n' $(VERIFY_DIR)/kit_cells.sv $(SRAM_MODELS) $(RTL_FILES) > $@
 
@@ -70,7 +77,7 @@ check-reset-netlist: $(VERIFY_BUILD)/gate_$(RESET_STAGE).f $(VERIFY_DIR)/reset_t
 # ----------------------------------------------------------------------------
 LANES1_RTL      := $(VERIFY_BUILD)/lanes1
 
-$(LANES1_RTL)/rtl.f: $(RTL_FILES) $(VERIFY_DIR)/kit_cells.sv $(VERIFY_DIR)/verify.mk
+$(LANES1_RTL)/rtl.f: $(RTL_FILES) $(VERIFY_DIR)/kit_cells.sv $(VERIFY_DIR)/verify.mk FORCE
 	rm -rf $(LANES1_RTL)
 	mkdir -p $(LANES1_RTL)
 	cp $(RTL_FILES) $(LANES1_RTL)/
@@ -82,7 +89,13 @@ $(LANES1_RTL)/rtl.f: $(RTL_FILES) $(VERIFY_DIR)/kit_cells.sv $(VERIFY_DIR)/verif
 sim-lanes1: $(LANES1_RTL)/rtl.f $(BENCH)
 	@$(SIM_CHECK) $(call SIM_FILELIST,$<) $(BENCH) $(call SIM_TOPS,dsb_tb) +test=single_lane +lanes=1 +trace \
 	  > $(VERIFY_BUILD)/sim_lanes1.log 2>&1; \
-	$(JUDGE) lanes1 --name $@ --log $(VERIFY_BUILD)/sim_lanes1.log --status $$?
+	judged="--log $(VERIFY_BUILD)/sim_lanes1.log --status $$?"; \
+	for test in $(LANES1_TESTS); do \
+	  $(SIM_CHECK) $(call SIM_FILELIST,$<) $(BENCH) $(call SIM_TOPS,dsb_tb) +test=$$test +lanes=1 \
+	    > $(VERIFY_BUILD)/sim_$$test.log 2>&1; \
+	  judged="$$judged --log $(VERIFY_BUILD)/sim_$$test.log --status $$?"; \
+	done; \
+	$(JUDGE) lanes1 --name $@ $$judged
 
 # ----------------------------------------------------------------------------
 # Memory BIST
@@ -95,11 +108,34 @@ sim-mbist-fault: $(VERIFY_BUILD)/rtl.f $(BENCH) $(VERIFY_DIR)/mbist_fault.sv
 	$(JUDGE) mbist-fault --name $@ --flag $(MBIST_FAULT_FLAG) \
 	  --log $(VERIFY_BUILD)/mbist_clean.log --status $$clean --log $(VERIFY_BUILD)/mbist_fault.log --status $$fault
 
+# rst_n 0 to 15 cycles after a run, clean and with the fault: every run
+# must read done and the flags of a run without rst_n
+sim-mbist-reset: $(VERIFY_BUILD)/rtl.f $(BENCH) $(VERIFY_DIR)/mbist_fault.sv
+	@$(SIM_CHECK) $(call SIM_FILELIST,$<) $(BENCH) $(call SIM_TOPS,dsb_tb) +test=mbist_reset_sweep \
+	  > $(VERIFY_BUILD)/mbist_reset_clean.log 2>&1; clean=$$?; \
+	$(SIM_CHECK) $(call SIM_FILELIST,$<) $(BENCH) $(VERIFY_DIR)/mbist_fault.sv \
+	  $(call SIM_TOPS,dsb_tb dsb_mbist_fault) +test=mbist_reset_sweep > $(VERIFY_BUILD)/mbist_reset_fault.log 2>&1; fault=$$?; \
+	$(JUDGE) mbist-reset --name $@ --flag $(MBIST_FAULT_FLAG) \
+	  --log $(VERIFY_BUILD)/mbist_reset_clean.log --status $$clean --log $(VERIFY_BUILD)/mbist_reset_fault.log --status $$fault
+
 mbist-netlist: $(VERIFY_BUILD)/gate_$(MBIST_STAGE).f $(BENCH) $(VERIFY_DIR)/power_up.sv
 	@$(call NEED_NETLISTS,$(MBIST_STAGE),$@,MBIST_STAGE)
 	@$(SIM_CHECK) $(SIM_NO_TIMING) $(call SIM_FILELIST,$<) $(BENCH) $(VERIFY_DIR)/power_up.sv \
 	  $(call SIM_TOPS,dsb_tb dsb_power_up) +test=mbist > $(VERIFY_BUILD)/mbist_$(MBIST_STAGE).log 2>&1; \
 	$(JUDGE) mbist-netlist --name "$@ ($(MBIST_STAGE))" --log $(VERIFY_BUILD)/mbist_$(MBIST_STAGE).log --status $$?
+
+# ----------------------------------------------------------------------------
+# Bench cases in the simulator
+# ----------------------------------------------------------------------------
+# For example: make sim-tests RTL_DIR=../main/rtl SIM_TESTS="history_burst tap_update"
+sim-tests: $(VERIFY_BUILD)/rtl.f $(BENCH)
+	@failed=0; \
+	for test in $(SIM_TESTS); do \
+	  $(SIM_CHECK) $(call SIM_FILELIST,$<) $(BENCH) $(call SIM_TOPS,dsb_tb) +test=$$test \
+	    > $(VERIFY_BUILD)/test_$$test.log 2>&1; status=$$?; \
+	  $(JUDGE) bench --name "$@ $$test" --log $(VERIFY_BUILD)/test_$$test.log --status $$status || failed=1; \
+	done; \
+	exit $$failed
 
 # ----------------------------------------------------------------------------
 # Netlists of earlier layout stages
