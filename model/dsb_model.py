@@ -185,8 +185,10 @@ class Model:
         if "offset" in pending and pending["offset"] != user.offset:
             user.next_end += pending["offset"] - user.offset
             user.offset = pending["offset"]
+            # a step that passes over a window position leaves zero error
             if user.next_end < now + 2:
                 user.next_end += 16
+                user.zero_error = True
         if user.restart:
             user.fresh = True
             user.zero_error = True

@@ -7,6 +7,7 @@ module dsb_counters
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               snapshot_rst_n,
   input  logic               scan_en,
 
   input  logic               cfg_drop,
@@ -69,22 +70,24 @@ module dsb_counters
   // Snapshot handshake
   // ---------------------------------------------------------------------------
   // The request toggles for every snapshot, and the acknowledgement follows
-  // it once the hold register has been loaded.
+  // it once the hold register has been loaded. The handshake is test logic,
+  // reset by trst_n alone, so rst_n never changes a snapshot that the TAP
+  // reads as ready.
   logic request_sync;
   logic snapshot;
   logic hold_clk;
 
   dsb_sync u_request_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (snapshot_rst_n),
     .async_in (request),
     .sync_out (request_sync)
   );
 
   assign snapshot = request_sync ^ acknowledge;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge snapshot_rst_n) begin
+    if (!snapshot_rst_n) begin
       acknowledge <= 1'b0;
     end else begin
       acknowledge <= request_sync;
@@ -93,13 +96,13 @@ module dsb_counters
 
   dsb_clock_gate u_hold_gate (
     .clk       (clk),
-    .enable    (snapshot | ~rst_n),
+    .enable    (snapshot | ~snapshot_rst_n),
     .scan_en   (scan_en),
     .gated_clk (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge hold_clk or negedge snapshot_rst_n) begin
+    if (!snapshot_rst_n) begin
       hold <= '0;
     end else begin
       hold <= count;

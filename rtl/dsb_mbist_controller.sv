@@ -7,9 +7,11 @@ module dsb_mbist_controller
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      result_rst_n,
   input  logic                      scan_en,
 
   input  logic                      start,
+  input  logic [31:0]               flags,
 
   output logic                      bist_en,
   output logic                      bist_port,
@@ -21,7 +23,8 @@ module dsb_mbist_controller
   output logic                      bist_expect,
 
   output logic                      busy,
-  output logic                      done
+  output logic                      done,
+  output logic [31:0]               fail
 );
 
   // ---------------------------------------------------------------------------
@@ -73,22 +76,22 @@ module dsb_mbist_controller
   run_state_t state;
   logic [3:0] tail;
   logic       launch;
+  logic       finish;
   logic       march_end;
 
   assign launch = (state == IDLE) & start_edge;
+  assign finish = (state == RELEASE) & (tail == 4'(RELEASE_CYCLES - 1));
   assign busy   = state != IDLE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       tail  <= '0;
-      done  <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (start_edge) begin
             state <= MARCH;
-            done  <= 1'b0;
           end
         end
         MARCH: begin
@@ -106,15 +109,42 @@ module dsb_mbist_controller
         end
         RELEASE: begin
           tail <= tail + 1'b1;
-          if (tail == 4'(RELEASE_CYCLES - 1)) begin
+          if (finish) begin
             state <= IDLE;
-            done  <= 1'b1;
           end
         end
         default: begin
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Run result
+  // ---------------------------------------------------------------------------
+  // Test logic, reset by trst_n alone, so an rst_n after the run cannot clear
+  // the result before the TAP has copied it. The bank flags are still at the
+  // end of the run, because the drain covers their compare pipelines.
+  logic result_clk;
+
+  dsb_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (launch | finish | ~result_rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge result_rst_n) begin
+    if (!result_rst_n) begin
+      done <= 1'b0;
+      fail <= '0;
+    end else if (launch) begin
+      done <= 1'b0;
+      fail <= '0;
+    end else begin
+      done <= 1'b1;
+      fail <= flags;
     end
   end
 

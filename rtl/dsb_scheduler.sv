@@ -23,6 +23,8 @@ module dsb_scheduler
   input  logic [SLOTS-1:0]          shadow_restart,
   input  logic [SLOTS-1:0]          gap,
   output logic [SLOTS-1:0]          take,
+  output logic [SLOTS-1:0]          gap_set,
+  output logic [SLOTS-1:0]          restart_set,
 
   // Selected job, one cycle ahead of the job registers
   output logic [3:0]                select_slot,
@@ -80,13 +82,13 @@ module dsb_scheduler
 
   queue_t [SLOTS-1:0] queue;
   logic   [SLOTS-1:0] in_lane;
-  logic   [SLOTS-1:0] drop_pending;
   logic               early_pending;
   logic   [3:0]       early_slot;
 
   logic   [SLOTS-1:0] pending;
   logic   [SLOTS-1:0] pop;
   logic   [SLOTS-1:0] push;
+  logic   [SLOTS-1:0] lost;
   logic   [SLOTS-1:0] drop_set;
 
   // ---------------------------------------------------------------------------
@@ -97,19 +99,19 @@ module dsb_scheduler
   logic       any_event;
   logic [4:1] event_history;
   logic [4:1] start_history;
-  logic [4:1] arrival_history;
+  logic       arrived;
 
-  assign any_event = chip_valid | job_start | done_valid | clear;
+  assign any_event = chip_valid | job_start | done_valid | clear | (|lost);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_history   <= '0;
-      start_history   <= '0;
-      arrival_history <= '0;
+      event_history <= '0;
+      start_history <= '0;
+      arrived       <= 1'b0;
     end else begin
-      event_history   <= {event_history[3:1], any_event};
-      start_history   <= {start_history[3:1], job_start | clear};
-      arrival_history <= {arrival_history[3:1], chip_valid};
+      event_history <= {event_history[3:1], any_event};
+      start_history <= {start_history[3:1], job_start | clear | (|lost)};
+      arrived       <= chip_valid;
     end
   end
 
@@ -117,12 +119,32 @@ module dsb_scheduler
   // Selection stage 1: eligibility, age and early candidates
   // ---------------------------------------------------------------------------
   logic [7:0]             latest_next;
+  logic [SLOTS-1:0]       stage1_valid;
+  logic [SLOTS-1:0][7:0]  stage1_age;
   candidate_t [SLOTS-1:0] stage1_candidate;
   logic [SLOTS-1:0]       stage1_early;
   logic                   stage1_pending;
   logic                   stage1_clk;
+  logic [SLOTS-1:0]       ends_next;
+  logic [SLOTS-1:0]       ends_after;
+  logic [SLOTS-1:0][7:0]  head_age;
 
   assign latest_next = history_latest + 8'd1;
+
+  // Early candidates: windows that end with the next chip, or else those
+  // that end one chip later, chosen ahead so that they can start as soon as
+  // the chip before their last one arrives. A next end index lies 1 to 31
+  // chips after the latest chip, so five bits tell them apart here, and the
+  // start compares all eight.
+  logic [4:0] after_next;
+
+  assign after_next = latest_next[4:0] + 5'd1;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_ends
+    assign head_age[slot]   = history_latest - queue[slot].head.end_index;
+    assign ends_next[slot]  = shadow_on[slot] & ~in_lane[slot] & (next_end[slot][4:0] == latest_next[4:0]);
+    assign ends_after[slot] = shadow_on[slot] & ~in_lane[slot] & (next_end[slot][4:0] == after_next);
+  end
 
   // Gates over registers with a reset also open while the reset is low,
   // because a simulation that starts with the reset already low sees no
@@ -136,18 +158,23 @@ module dsb_scheduler
 
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_candidate <= '0;
+      stage1_valid     <= '0;
+      stage1_age       <= '0;
       stage1_early     <= '0;
       stage1_pending   <= 1'b0;
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
-        stage1_candidate[slot].valid <= pending[slot] & ~in_lane[slot];
-        stage1_candidate[slot].age   <= history_latest - queue[slot].head.end_index;
-        stage1_candidate[slot].slot  <= 4'(slot);
-        stage1_early[slot]           <= shadow_on[slot] & ~in_lane[slot] & (next_end[slot] == latest_next);
+        stage1_valid[slot] <= pending[slot] & ~in_lane[slot];
+        stage1_age[slot]   <= head_age[slot] & {pending[slot], 7'h7F};
       end
+      stage1_early   <= (|ends_next) ? ends_next : ends_after;
       stage1_pending <= |pending;
     end
+  end
+
+  // The slot numbers are constants, so only validity and age are held
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
+    assign stage1_candidate[slot] = '{valid: stage1_valid[slot], age: stage1_age[slot], slot: 4'(slot)};
   end
 
   // ---------------------------------------------------------------------------
@@ -282,26 +309,35 @@ module dsb_scheduler
   // Job start
   // ---------------------------------------------------------------------------
   // A queued job stays valid across a chip arrival, which only adds younger
-  // jobs. An early candidate waits until the pipeline has seen the last
-  // arrival, or the window could be started and queued both.
+  // jobs. An early candidate may have been chosen before the last arrival, so
+  // it starts only while its window still ends with the next chip, its user
+  // is on and no job is pending, and not in the cycle after an arrival, when
+  // the job registers do not yet hold what that chip loaded. In an arrival
+  // cycle the window is the one completing, and its push is suppressed
+  // below. Once its last chip has arrived and queued it as the only pending
+  // job, the candidate starts from the queue without waiting for the
+  // pipeline.
   logic start_hold;
-  logic early_hold;
+  logic early_due;
+  logic early_caught;
 
-  assign start_hold = clear | (|start_history);
-  assign early_hold = chip_valid | (|arrival_history);
-  assign job_start  = job_ready & job_valid & ~start_hold & ~(job_early & early_hold);
+  assign start_hold   = clear | (|start_history);
+  assign early_due    = (job_end == latest_next) & shadow_on[job_slot] & ~(|pending) & ~arrived;
+  assign early_caught = (job_end == history_latest) & (pending == SLOTS'(1) << job_slot);
+  assign job_start    = job_ready & job_valid & ~start_hold & (~job_early | early_due | early_caught);
 
   // ---------------------------------------------------------------------------
   // Early-started window
   // ---------------------------------------------------------------------------
-  // The window completes with the very next chip, which must not queue it
+  // The window completes with the very next chip, which must not queue it.
+  // A job started in that chip's own arrival cycle leaves nothing pending.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_pending <= 1'b0;
       early_slot    <= 4'd0;
     end else if (clear | chip_valid) begin
       early_pending <= 1'b0;
-    end else if (job_start & job_early) begin
+    end else if (job_start & job_early & ~early_caught) begin
       early_pending <= 1'b1;
       early_slot    <= job_slot;
     end
@@ -310,8 +346,16 @@ module dsb_scheduler
   // ---------------------------------------------------------------------------
   // Pending jobs per user
   // ---------------------------------------------------------------------------
+  // A head whose window ended 128 chips ago is dropped before the history can
+  // lose its chips. A dropped window leaves zero error, and any restart of
+  // training that it carried, to the user's next window.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_queue
+    logic       start_hit;
+    logic       early_hit;
     logic       suppress;
+    logic       crowded;
+    logic       emptied;
+    logic       aged;
     logic [1:0] count;
     logic [1:0] count_after_pop;
     logic       head_load;
@@ -319,26 +363,48 @@ module dsb_scheduler
     logic       head_clk;
     logic       tail_clk;
     window_t    arriving;
+    window_t    moved;
     window_t    head_entry;
     window_t    tail_entry;
 
-    assign pop[slot]  = job_start & ~job_early & (job_slot == 4'(slot));
-    assign take[slot] = push[slot] | (job_start & job_early & (job_slot == 4'(slot)));
+    assign start_hit  = job_start & (job_slot == 4'(slot));
+    assign early_hit  = start_hit & job_early & ~early_caught;
+    assign pop[slot]  = start_hit & (~job_early | early_caught);
+    assign take[slot] = push[slot] | early_hit;
 
-    assign suppress        = early_pending & (early_slot == 4'(slot));
-    assign count_after_pop = count - 2'(pop[slot]);
+    // Stage 1 holds the head's age one cycle late, with bit 7 clear while
+    // the queue was empty. A head that a start or a drop replaced in the
+    // previous cycle is not judged by its predecessor's age.
+    assign aged       = stage1_age[slot][7] & ~start_history[1];
+    assign lost[slot] = pending[slot] & aged & ~start_hit & ~clear;
+
+    assign suppress        = (early_pending & (early_slot == 4'(slot))) | early_hit;
+    assign count_after_pop = count - 2'(pop[slot] | lost[slot]);
+    assign emptied         = lost[slot] & (count_after_pop == 2'd0);
 
     // A job that starts in the arrival cycle frees its place first
+    assign crowded        = window_complete[slot] & shadow_on[slot] & ~suppress & (count_after_pop == 2'd2);
     assign push[slot]     = window_complete[slot] & shadow_on[slot] & ~suppress & (count_after_pop != 2'd2);
-    assign drop_set[slot] = window_complete[slot] & shadow_on[slot] & ~suppress & (count_after_pop == 2'd2);
+    assign drop_set[slot] = crowded | lost[slot];
+
+    assign gap_set[slot]     = crowded | (emptied & ~push[slot]);
+    assign restart_set[slot] = emptied & head_entry.restart & ~push[slot];
 
     assign arriving = '{
       end_index: next_end[slot],
       training:  shadow_training[slot],
       step:      shadow_step[slot],
-      restart:   shadow_restart[slot],
-      gap:       gap[slot]
+      restart:   shadow_restart[slot] | (emptied & head_entry.restart),
+      gap:       gap[slot] | emptied
     };
+
+    always_comb begin
+      moved = tail_entry;
+      if (lost[slot]) begin
+        moved.restart = tail_entry.restart | head_entry.restart;
+        moved.gap     = 1'b1;
+      end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -351,7 +417,7 @@ module dsb_scheduler
     end
 
     // Entries hold no state of their own once the count is cleared
-    assign head_load = pop[slot] | (push[slot] & (count_after_pop == 2'd0));
+    assign head_load = pop[slot] | lost[slot] | (push[slot] & (count_after_pop == 2'd0));
     assign tail_load = push[slot] & (count_after_pop == 2'd1);
 
     dsb_clock_gate u_head_gate (
@@ -371,8 +437,8 @@ module dsb_scheduler
     always_ff @(posedge head_clk or negedge rst_n) begin
       if (!rst_n) begin
         head_entry <= '0;
-      end else if (pop[slot] & (count_after_pop != 2'd0)) begin
-        head_entry <= tail_entry;
+      end else if ((pop[slot] | lost[slot]) & (count_after_pop != 2'd0)) begin
+        head_entry <= moved;
       end else begin
         head_entry <= arriving;
       end
@@ -422,15 +488,15 @@ module dsb_scheduler
   // ---------------------------------------------------------------------------
   // Dropped windows
   // ---------------------------------------------------------------------------
-  // Drops of one arrival are sent one per cycle, lowest slot first, well
-  // inside the 32 cycles before the next chip.
-  logic [SLOTS-1:0] drop_lowest;
-  logic             drop_enable;
-  logic             drop_clk;
+  // Drops are owed per lane and sent one per cycle. A burst of chips can drop
+  // the head and the tail of one user a few cycles apart, so a count is kept
+  // rather than one flag per user.
+  logic [5:0] drops_owed;
+  logic       drop_enable;
+  logic       drop_clk;
 
-  assign drop_lowest = drop_pending & (~drop_pending + SLOTS'(1));
-  assign drop_enable = clear | (|drop_pending) | (|drop_set);
-  assign drop        = |drop_pending;
+  assign drop        = drops_owed != 6'd0;
+  assign drop_enable = clear | drop | (|drop_set);
 
   dsb_clock_gate u_drop_gate (
     .clk       (clk),
@@ -441,11 +507,11 @@ module dsb_scheduler
 
   always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
-      drop_pending <= '0;
+      drops_owed <= '0;
     end else if (clear) begin
-      drop_pending <= '0;
+      drops_owed <= '0;
     end else begin
-      drop_pending <= (drop_pending & ~drop_lowest) | drop_set;
+      drops_owed <= drops_owed + 6'($countones(drop_set)) - 6'(drop);
     end
   end
 

@@ -4,7 +4,7 @@
 
 module dsb_tap (
   input  logic        tck,
-  input  logic        tdo_clk,
+  input  logic        falling_clk,
   input  logic        trst_n,
   input  logic        data_rst_n,
   input  logic        scan_en,
@@ -99,7 +99,10 @@ module dsb_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update-IR and Update-DR take the falling edge of TCK, as IEEE 1149.1
+  // asks, so a host may stop TCK low in either state. falling_clk is the
+  // inverted tck outside test mode and clk in test mode.
+  always_ff @(posedge falling_clk or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -149,13 +152,14 @@ module dsb_tap (
   // ---------------------------------------------------------------------------
   // The request toggles at every Update-IR that selects COUNTERS, and the
   // hold register is ready once the acknowledgement has caught up with it.
+  logic start_seen;
   logic start_rise;
   logic counters_ready;
 
-  assign start_rise     = (state == UPDATE_DR) & select_control & dr_shift[0] & ~mbist_start;
+  assign start_rise     = mbist_start & ~start_seen;
   assign counters_ready = acknowledge_sync == counter_request;
 
-  always_ff @(posedge tck or negedge data_rst_n) begin
+  always_ff @(posedge falling_clk or negedge data_rst_n) begin
     if (!data_rst_n) begin
       mbist_start     <= 1'b0;
       counter_request <= 1'b0;
@@ -174,9 +178,9 @@ module dsb_tap (
   // ---------------------------------------------------------------------------
   // MBIST status copy
   // ---------------------------------------------------------------------------
-  // The copy loads once on the rising edge of the synchronized done flag,
-  // while the fail flags are known to be still. A later rst_n clears the
-  // flags before done falls here, and must not reach the copy. The gate also
+  // The copy loads once on the rising edge of the synchronized done flag.
+  // The clk side holds done and the fail flags until the next run starts or
+  // trst_n, so they are still while the copy loads. The gate also
   // opens in reset, because two-state simulation sees no reset edge at time
   // zero and would otherwise never load the reset value.
   logic        done_seen;
@@ -187,11 +191,15 @@ module dsb_tap (
 
   assign copy_load = done_sync & ~done_seen;
 
+  // start_seen follows the start bit on the rising edge, so the copy clears
+  // on the first rising edge after the start bit rises
   always_ff @(posedge tck or negedge data_rst_n) begin
     if (!data_rst_n) begin
-      done_seen <= 1'b0;
+      done_seen  <= 1'b0;
+      start_seen <= 1'b0;
     end else begin
-      done_seen <= done_sync;
+      done_seen  <= done_sync;
+      start_seen <= mbist_start;
     end
   end
 
@@ -274,11 +282,10 @@ module dsb_tap (
   // Test data output
   // ---------------------------------------------------------------------------
   // Forced low in test mode, where the TAP shifts on the 40 ns clock and the
-  // output budget would leave no valid window. tdo_clk is the inverted tck
-  // outside test mode.
+  // output budget would leave no valid window
   logic tdo_register;
 
-  always_ff @(posedge tdo_clk or negedge trst_n) begin
+  always_ff @(posedge falling_clk or negedge trst_n) begin
     if (!trst_n) begin
       tdo_register <= 1'b0;
     end else if (state == SHIFT_DR) begin

@@ -42,9 +42,10 @@ module dsb_top
   logic core_rst_n;
   logic tap_clk;
   logic tck_inverted;
-  logic tdo_clk;
+  logic tap_falling_clk;
   logic tap_trst_n;
   logic tap_data_rst_n;
+  logic test_rst_n;
 
   dsb_reset_sync u_reset_sync (
     .clk       (clk),
@@ -60,19 +61,20 @@ module dsb_top
     .clk_out        (tap_clk)
   );
 
-  // TDO changes on the falling edge of TCK. In test mode its register takes
-  // the rising edge of clk like every other flop, so the chain through the
-  // TAP needs no lockup latch and scan_en keeps its whole shift period.
+  // TDO and the update registers change on the falling edge of TCK. In test
+  // mode they take the rising edge of clk like every other flop, so the chain
+  // through the TAP needs no lockup latch and scan_en keeps its whole shift
+  // period.
   dsb_clock_inverter u_tck_inverter (
     .clk          (tck),
     .clk_inverted (tck_inverted)
   );
 
-  dsb_clock_mux u_tdo_clock_mux (
+  dsb_clock_mux u_tap_falling_mux (
     .functional_clk (tck_inverted),
     .test_clk       (clk),
     .test_mode      (test_mode),
-    .clk_out        (tdo_clk)
+    .clk_out        (tap_falling_clk)
   );
 
   // The controller takes trst_n with no release synchronizer, because TMS is
@@ -84,6 +86,15 @@ module dsb_top
     .rst_n_in  (trst_n),
     .test_mode (test_mode),
     .rst_n_out (tap_data_rst_n)
+  );
+
+  // The BIST result and the counter snapshot are test logic on clk, reset by
+  // trst_n and not by rst_n
+  dsb_reset_sync u_test_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (trst_n),
+    .test_mode (test_mode),
+    .rst_n_out (test_rst_n)
   );
 
   // ---------------------------------------------------------------------------
@@ -142,6 +153,7 @@ module dsb_top
   // ---------------------------------------------------------------------------
   logic                      mbist_start;
   logic                      mbist_done;
+  logic [31:0]               mbist_fail;
   logic                      bist_en;
   logic                      bist_port;
   logic                      bist_write;
@@ -153,20 +165,23 @@ module dsb_top
   logic [BANKS-1:0][7:0]     bist_fail;
 
   dsb_mbist_controller u_mbist (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .start       (mbist_start),
-    .bist_en     (bist_en),
-    .bist_port   (bist_port),
-    .bist_write  (bist_write),
-    .bist_read   (bist_read),
-    .bist_addr   (bist_addr),
-    .bist_data   (bist_data),
-    .bist_check  (bist_check),
-    .bist_expect (bist_expect),
-    .busy        (bist_busy),
-    .done        (mbist_done)
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .result_rst_n (test_rst_n),
+    .scan_en      (scan_en),
+    .start        (mbist_start),
+    .flags        (bist_fail),
+    .bist_en      (bist_en),
+    .bist_port    (bist_port),
+    .bist_write   (bist_write),
+    .bist_read    (bist_read),
+    .bist_addr    (bist_addr),
+    .bist_data    (bist_data),
+    .bist_check   (bist_check),
+    .bist_expect  (bist_expect),
+    .busy         (bist_busy),
+    .done         (mbist_done),
+    .fail         (mbist_fail)
   );
 
   // ---------------------------------------------------------------------------
@@ -363,15 +378,16 @@ module dsb_top
   logic [47:0] counter_hold;
 
   dsb_counters u_counters (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .scan_en     (scan_en),
-    .cfg_drop    (cfg_drop),
-    .window_drop (window_drop),
-    .symbol_drop (symbol_drop),
-    .request     (counter_request),
-    .acknowledge (counter_acknowledge),
-    .hold        (counter_hold)
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .snapshot_rst_n (test_rst_n),
+    .scan_en        (scan_en),
+    .cfg_drop       (cfg_drop),
+    .window_drop    (window_drop),
+    .symbol_drop    (symbol_drop),
+    .request        (counter_request),
+    .acknowledge    (counter_acknowledge),
+    .hold           (counter_hold)
   );
 
   // ---------------------------------------------------------------------------
@@ -379,7 +395,7 @@ module dsb_top
   // ---------------------------------------------------------------------------
   dsb_tap u_tap (
     .tck                 (tap_clk),
-    .tdo_clk             (tdo_clk),
+    .falling_clk         (tap_falling_clk),
     .trst_n              (tap_trst_n),
     .data_rst_n          (tap_data_rst_n),
     .scan_en             (scan_en),
@@ -389,7 +405,7 @@ module dsb_top
     .tdo                 (tdo),
     .mbist_start         (mbist_start),
     .mbist_done          (mbist_done),
-    .mbist_fail          (bist_fail),
+    .mbist_fail          (mbist_fail),
     .counter_request     (counter_request),
     .counter_acknowledge (counter_acknowledge),
     .counter_hold        (counter_hold)

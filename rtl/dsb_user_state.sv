@@ -35,6 +35,8 @@ module dsb_user_state
   output logic [SLOTS-1:0]              shadow_restart,
   output logic [SLOTS-1:0]              gap,
   input  logic [SLOTS-1:0]              take,
+  input  logic [SLOTS-1:0]              gap_set,
+  input  logic [SLOTS-1:0]              restart_set,
 
   // Selected job, one cycle ahead of the job registers
   input  logic [3:0]                    select_slot,
@@ -150,6 +152,7 @@ module dsb_user_state
     logic       shadow_training_flag;
     logic [3:0] shadow_step_value;
     logic [7:0] end_index;
+    logic       step_passes;
 
     assign cfg_hit    = cfg_valid & (cfg_slot == 4'(slot));
     assign start_hit  = job_start & (job_slot == 4'(slot));
@@ -170,7 +173,7 @@ module dsb_user_state
 
     dsb_clock_gate u_config_gate (
       .clk       (clk),
-      .enable    (clear | cfg_hit | chip_valid | take[slot] | ~rst_n),
+      .enable    (clear | cfg_hit | chip_valid | take[slot] | gap_set[slot] | restart_set[slot] | ~rst_n),
       .scan_en   (scan_en),
       .gated_clk (config_clk)
     );
@@ -204,8 +207,9 @@ module dsb_user_state
           live_offset <= cfg_offset;
         end
         live_restart <= (mode_write & (cfg_mode == MODE_TRAINING)) | (live_restart & ~chip_valid);
-        restart_flag <= (chip_valid & live_restart) | (restart_flag & ~take[slot]);
-        gap_flag     <= (window_complete[slot] & ~shadow_on[slot]) | (gap_flag & ~take[slot]);
+        restart_flag <= (chip_valid & live_restart) | restart_set[slot] | (restart_flag & ~take[slot]);
+        gap_flag     <= (window_complete[slot] & ~shadow_on[slot]) | (chip_valid & step_passes)
+                      | gap_set[slot] | (gap_flag & ~take[slot]);
       end
     end
 
@@ -238,7 +242,8 @@ module dsb_user_state
     assign stepped_high  = checked_high + {{3{nibble_down}}, nibble_up | nibble_down};
     assign stepped_end   = {stepped_high, live_offset - 4'd1};
     assign too_close     = signed'(stepped_end - chip_ahead) < 8'sd0;
-    assign following_end = (offset_change & too_close) ? {stepped_high + 4'd1, stepped_end[3:0]} : stepped_end;
+    assign step_passes   = offset_change & too_close;
+    assign following_end = step_passes ? {stepped_high + 4'd1, stepped_end[3:0]} : stepped_end;
 
     dsb_clock_gate u_window_gate (
       .clk       (clk),
@@ -338,6 +343,7 @@ module dsb_user_state
     assign last_end[slot] = last_window;
     assign error_i[slot]  = held_error_i;
     assign error_q[slot]  = held_error_q;
+
   end
 
 endmodule

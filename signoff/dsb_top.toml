@@ -77,9 +77,9 @@ reason = "one-bit controls between clk and tck through two-stage synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_bank*.bist_fail"]
+from   = ["u_mbist.fail"]
 to     = ["u_tap.fail_copy"]
-reason = "fail flags held at the end of a run, copied when the synchronized done rises"
+reason = "fail flags held from the end of a run until the next run or trst_n, rst_n aside, copied when the synchronized done rises"
 
 [[crossing]]
 scheme = "qualified"
