@@ -93,11 +93,12 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # trst_n reaches clk only at the clear pins of the test logic's release
-# synchronizer. Its port budget belongs to tck, and the synchronizer takes
-# care of the release, so it is not timed against clk. In shift mode
+# synchronizer. Its port budget belongs to tck, so the bound is one TCK
+# period rather than the clk period of the other crossings. In shift mode
 # test_mode holds every trst_n path inactive.
 if {$test_clock eq "tck"} {
-  set_false_path -from [get_ports trst_n] -to [get_clocks clk]
+  set_max_delay 50.0 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk]
+  set_false_path -hold -from [get_ports trst_n] -to [get_clocks clk]
 }
 
 # ----------------------------------------------------------------------------
