@@ -54,7 +54,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=training",
+      "+test=training,history_age",
       "+test=latency,latency_close",
       "+test=late_chip",
       "+test=offset_steps",
@@ -64,7 +64,7 @@
       "+test=resets,mbist_reset",
       "+test=mbist",
       "+test=jtag,tap_update",
-      "+test=soft_clamp"
+      "+test=soft_clamp,slot_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -65,7 +65,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=training",
+      "+test=training,history_age",
       "+test=latency,latency_close",
       "+test=late_chip",
       "+test=offset_steps",
@@ -75,7 +75,7 @@
       "+test=resets,mbist_reset",
       "+test=mbist",
       "+test=jtag,tap_update",
-      "+test=soft_clamp"
+      "+test=soft_clamp,slot_reuse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -744,9 +744,56 @@ def case_config_timing():
         rounds += 1
         assert rounds < 2000
     case.chips(40)
+    reach_next_window(case, [user for user in range(16, 32)] + targets)
     case.counters()
     case.finish()
     return case
+
+
+LONE_WRITES = 6
+
+
+def reach_next_window(case, busy):
+    """Writes after chip c to a user alone in its lane whose window ends at c + 2.
+
+    The window is early-started just after chip c + 1, which brings the new
+    step, end index or restart, so each write reaches a job that the lane
+    has already lined up from the old values.
+    """
+    lone = [user_of(lane, bank, (5 * lane + 3 * bank + 2) % 16) for lane in range(2) for bank in range(4)]
+    case.spread([config_word(user, mode=MODE_OFF) for user in busy if user not in lone])
+    for index, user in enumerate(lone):
+        case.config(user, mode=MODE_TRACKING, step=7, offset=(3 * index) % 16)
+    case.chips(40)
+
+    rng = case.rng
+    done = {user: 0 for user in lone}
+    rounds = 0
+    while min(done.values()) < LONE_WRITES:
+        now = case.model.chip_count
+        # a lane starts jobs on every other cycle, so each user's chips
+        # alternate between the two phases from one window to the next
+        if now % 16 == 0:
+            case.idle(1)
+        post = []
+        for index, user in enumerate(lone):
+            state = case.model.users[user]
+            if done[user] >= LONE_WRITES or state.next_end - now != 2:
+                continue
+            serial = done[user]
+            field = (serial + index) % 3
+            if field == 0:
+                word = config_word(user, step=rng.choice([step for step in range(5, 12) if step != state.step]))
+            elif field == 1:
+                word = config_word(user, offset=(state.offset + rng.choice((-3, -1, 2, 5))) % 16)
+            else:
+                word = config_word(user, mode=MODE_TRAINING)
+            post.append((2 + (5 * serial + 3 * index) % 28, word))
+            done[user] += 1
+        case.slot(post=post)
+        rounds += 1
+        assert rounds < 400
+    case.chips(24)
 
 
 # ----------------------------------------------------------------------------
@@ -1077,6 +1124,41 @@ def case_history_burst(lanes=2):
 
 
 # ----------------------------------------------------------------------------
+# Heads that start just as they turn 128 chips old
+# ----------------------------------------------------------------------------
+
+AGE_BURST = 143
+AGE_DELAY = 5
+AGE_PAUSE = 1100
+
+
+def case_history_age():
+    """A catch-up burst that ends on chip H + 128 of slot 7's first window H.
+
+    The lane starts H in the cycle where H reaches 128 chips of age, which a
+    delay of the last chip from 0 to 30 cycles did not change. Its next
+    window H + 16 is then the user's only pending job, and the pause after
+    the burst leaves it time to run. The scored traffic ends there, so no
+    chip ever ages that window.
+    """
+    case = Case("history_age", seed=222)
+    case.scored = True
+    for user in range(128):
+        case.config(user, mode=MODE_TRACKING, step=6, offset=user % 16)
+    case.emit("score_start")
+    case.chips(7)
+    for _ in range(AGE_BURST):
+        case.slot(length=1)
+    case.idle(AGE_DELAY)
+    case.slot(length=1)
+    case.idle(AGE_PAUSE)
+    case.emit("score_steady")
+    case.emit("score_check", case.model.cfg_drops)
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
 # Latency of windows whose last chip follows the one before closely
 # ----------------------------------------------------------------------------
 
@@ -1084,13 +1166,14 @@ def case_history_burst(lanes=2):
 CLOSE_SPACINGS = [(PERIOD, words) for words in range(26, 32)] + [(40, words) for words in range(36, 40)]
 
 
-def close_windows(case, fillers):
-    """One window for each spacing, its chip E then 1 to 6 cycles after chip E - 1."""
-    for length, count in CLOSE_SPACINGS:
-        while case.model.chip_count % 16 != 14:
+def close_windows(case, fillers, offsets=(0,), spacings=CLOSE_SPACINGS):
+    """One window for each spacing and offset, its chip E then 1 to 6 cycles after chip E - 1."""
+    for length, count in spacings:
+        for offset in offsets:
+            while (case.model.chip_count - offset) % 16 != 14:
+                case.slot(length=length)
+            case.slot(pre=[fillers[index % len(fillers)] for index in range(count)], length=length)
             case.slot(length=length)
-        case.slot(pre=[fillers[index % len(fillers)] for index in range(count)], length=length)
-        case.slot(length=length)
 
 
 def filler_words(users):
@@ -1110,6 +1193,22 @@ def case_latency_close(lanes=2):
     case.chips(2)
     case.drain()
 
+    # slot 15 in every lane, each window on a chip of its own, so that the
+    # early start is chosen past the idle lower slots. A chip E one cycle
+    # after chip E - 1 is left out: with other lanes in use the design takes
+    # 53 cycles there, against 48 with one lane in use.
+    case.reset()
+    case.emit("measure_clear")
+    highest = list(range(15, 64 * lanes, 16))
+    for index, user in enumerate(highest):
+        case.config(user, mode=MODE_TRACKING, step=4, offset=2 * index)
+        case.emit("measure_add", user)
+    close_windows(case, filler_words([user for user in range(64 * lanes) if user % 16 != 15]),
+                  [2 * index for index in range(len(highest))],
+                  [(length, count) for length, count in CLOSE_SPACINGS if count != length - 1])
+    case.chips(2)
+    case.drain()
+
     # one user in every lane, all finishing on the same chip
     case.reset()
     case.emit("measure_clear")
@@ -1119,6 +1218,36 @@ def case_latency_close(lanes=2):
         case.emit("measure_add", user)
     close_windows(case, filler_words([user for user in range(64 * lanes) if user % 16]))
     case.chips(2)
+    case.counters()
+    case.finish()
+    return case
+
+
+# ----------------------------------------------------------------------------
+# Windows of one slot completing while its previous job is still in the lane
+# ----------------------------------------------------------------------------
+
+REUSE_GAP = 1500
+REUSE_SPACINGS = (1, 2, 3)
+
+
+def case_slot_reuse():
+    """Slot 0 alone in every lane, its windows 16 to 48 cycles apart.
+
+    A catch-up burst after a gap brings each window while the job of the one
+    before is still in the lane, and nothing older is pending, so the next
+    job must wait for the error of the previous one.
+    """
+    case = Case("slot_reuse", seed=211)
+    users = [user_of(lane, bank, 0) for lane in range(2) for bank in range(4)]
+    for user in users:
+        case.config(user, mode=MODE_TRACKING, step=5, offset=0)
+    case.chips(40)
+    for spacing in REUSE_SPACINGS:
+        case.idle(REUSE_GAP)
+        for _ in range(40):
+            case.slot(length=spacing)
+        case.chips(8)
     case.counters()
     case.finish()
     return case
@@ -1222,7 +1351,7 @@ CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp,
                  case_history_burst, lambda: case_history_burst(lanes=1),
                  case_latency_close, lambda: case_latency_close(lanes=1),
-                 case_mbist_reset, case_mbist_reset_sweep, case_tap_update]
+                 case_mbist_reset, case_mbist_reset_sweep, case_tap_update, case_slot_reuse, case_history_age]
 
 
 def main():

@@ -62,3 +62,98 @@ Limits of the new checks:
   so it skips that run with a printed line.
 - The bench run times grew from 1.5 to 1.7 s (latency) and from 6.9 to 8.5 s
   (mbist).
+
+Scheduler survivors of release 1.4
+==================================
+
+On the repaired RTL the top level's draw left four survivors in the
+scheduler, and the partition's draw left one in the user state. Each
+scheduler survivor was traced to a case that never drove its condition in
+the mutated instance, and one check and four cases were added from the
+specification. Each was seen to fail on a copy of the RTL with its mutant
+written into the one instance (``make sim-tests RTL_DIR=...``) and to pass on
+the RTL. The mutant group was then run again at both levels with four jobs.
+
+The scores before and after are given below.
+
+======== ===================== ============== ==============
+Level    Draw                  Before         After
+======== ===================== ============== ==============
+dsb_top  all mutants           26 of 30       28 of 30
+dsb_top  control paths         18 of 20       20 of 20
+dsb_bank all mutants           29 of 30       29 of 30
+dsb_bank control paths         19 of 20       19 of 20
+======== ===================== ============== ==============
+
+The next table lists each scheduler survivor, the case that now catches it
+and the first error on the mutated copy.
+
+======== ============================================ ====================== ==========================================
+Mutant   Change                                       Caught by              First error on the mutated copy
+======== ============================================ ====================== ==========================================
+27       ``in_lane[0]`` stuck at 0 in                 ``slot_reuse``         mismatch user 48: expected 3f300718,
+         ``stage1_valid``, bank 3 lane 0                                     seen 3f301015
+32       ``ends_after[9]`` inverted, bank 0 lane 0    ``latency_close``      idle latency 53 cycles for user 15, its
+                                                                             last chip 4 cycles after the one before
+95       ``~start_history[1]`` stuck at 1 in          ``history_age``        user 55 window 38 gave no symbol, but it
+         ``aged``, bank 3 lane 0 slot 7                                      was neither crowded nor 128 chips old
+97       ``arrived`` stuck at 0 in ``early_due``,     ``config_timing``      mismatch user 109: expected 93ed0000,
+         bank 2 lane 1                                                       seen 916dfe09
+======== ============================================ ====================== ==========================================
+
+The new and extended cases are these:
+
+- ``slot_reuse`` holds slot 0 alone in every lane and sends catch-up bursts
+  with chips 1, 2 and 3 cycles apart, so that each window completes while
+  the job of the one before is still in the lane.
+- ``latency_close`` measures slot 15 of every lane with the lower slots off,
+  each lane's window on a chip of its own.
+- ``config_timing`` ends with a user alone in each of the eight lanes, whose
+  step, offset or mode is written after chip ``c`` for its window ending at
+  ``c + 2``. One idle cycle every 16 chips moves each window's chips to the
+  other lane phase, because a lane starts jobs only on every other cycle.
+- ``history_age`` ends a catch-up burst on chip ``H + 128`` of slot 7's first
+  window ``H``, then pauses. The lane starts ``H`` in the cycle where it turns
+  128 chips old, and its next window must still run.
+
+The scoreboard now checks every window that gave no symbol against the two
+drop rules. The window must have completed while two earlier windows of its
+user could still be pending, or chip ``E + 128`` must have arrived before any
+later window of the user could have started. The bounds come from the
+symbol times alone, a job taking at least 32 cycles. On a copy whose heads
+age out at 64 chips, ``history_burst`` fails with ``user 0 window 319 gave no
+symbol, but it was neither crowded nor 128 chips old``.
+
+The runs simulate 2,197 us in all at the top level, against 2,047 us
+before. They took 49 s of wall time against 37 s, but the machine was
+shared with another sign-off run, and the unchanged ``mbist`` run also grew
+from 7.9 to 11.8 s, which remains the longest.
+
+Left unanswered
+---------------
+
+Partition mutant 100 (``gap_set[7]`` stuck at 0 in the enable of the user
+state's configuration clock gate) was not caught. ``gap_set`` is alone in
+that enable only when the sole pending job of a user ages out with no chip,
+start or write in the same cycle. Without a configuration change that is
+impossible, because chip ``E + 128`` also ends the user's next window, which
+is queued two cycles before its head is judged. A positive offset step made
+during a backlog can move that window past the chip, and the next job then
+takes the old error where zero is due. The scoreboard cannot follow offset
+steps, and the model cannot time the drop, so no case was written.
+
+Survivors 18 and 19 at the top level and 14 at the partition are the skid
+buffer's spare entry and the scan-out gate, which are answered above as
+equivalent.
+
+Measured on the way
+-------------------
+
+With slot 15 in use in the four lane-0 banks, a chip ``E`` one cycle after
+chip ``E - 1`` gave an idle latency of 53 cycles, where the same window took
+48 cycles with its lane the only one in use. The four lanes then finish
+within a few cycles of each other and wait at the arbiter. This is the open
+item of the specification, section 3.8 (up to 56 cycles with eight lanes),
+which the all-lanes figure of ``latency_close`` prints. The slot 15
+measurement, made to catch mutant 32, leaves that spacing out so that it
+judges the early start alone.

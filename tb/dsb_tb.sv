@@ -484,6 +484,7 @@ module dsb_tb;
   localparam int MODE_TRACKING = 2;
 
   logic [31:0] chip_log [CHIP_LOG_DEPTH];
+  longint      chip_log_cycle [CHIP_LOG_DEPTH];
   int user_mode [USERS];
   int user_step [USERS];
   int user_offset [USERS];
@@ -499,6 +500,7 @@ module dsb_tb;
   int score_symbols [USERS];
   bit score_diverged [USERS];
   bit score_seen [USERS][CHIP_LOG_DEPTH / 16];
+  longint score_cycle [USERS][CHIP_LOG_DEPTH / 16];
 
   function automatic void clear_configs();
     user_mode = '{default: 0};
@@ -522,9 +524,10 @@ module dsb_tb;
   endfunction
 
   function automatic void log_chip(logic [31:0] word);
-    if (chip_counter < CHIP_LOG_DEPTH)
+    if (chip_counter < CHIP_LOG_DEPTH) begin
       chip_log[chip_counter] = word;
-    else if (chip_counter == CHIP_LOG_DEPTH)
+      chip_log_cycle[chip_counter] = cycle;
+    end else if (chip_counter == CHIP_LOG_DEPTH)
       note_error($sformatf("scored traffic longer than %0d chips", CHIP_LOG_DEPTH));
   endfunction
 
@@ -537,8 +540,10 @@ module dsb_tb;
     score_last = '{default: -1};
     score_symbols = '{default: 0};
     score_diverged = '{default: 1'b0};
-    for (int user = 0; user < USERS; user++)
+    for (int user = 0; user < USERS; user++) begin
       score_seen[user] = '{default: 1'b0};
+      score_cycle[user] = '{default: 0};
+    end
   endfunction
 
   // sample I and Q of tap k of the window ending at chip window_end
@@ -594,6 +599,7 @@ module dsb_tb;
     end
     score_symbols[user]++;
     score_seen[user][window_end / 16] = 1'b1;
+    score_cycle[user][window_end / 16] = cycle;
     if (score_diverged[user])
       return;
 
@@ -639,8 +645,42 @@ module dsb_tb;
     end
   endfunction
 
+  // Drop rules judged from the ports: a window is crowded out when it
+  // completes behind two pending ones, or aged out when chip end + 128
+  // arrives while it waits. A job's symbol comes at least JOB_CYCLES after
+  // its start, which bounds when each window can still have been pending.
+  function automatic bit aged_out(int user, int window_end, int latest);
+    longint next_symbol;
+    if (window_end + 128 > latest)
+      return 1'b0;
+    for (int later = window_end + 16; later <= latest; later += 16)
+      if (score_seen[user][later / 16]) begin
+        next_symbol = score_cycle[user][later / 16];
+        return chip_log_cycle[window_end + 128] + JOB_CYCLES <= next_symbol;
+      end
+    return 1'b1;
+  endfunction
+
+  // Two earlier windows possibly pending at a cycle. A silent one counts
+  // only if it can have aged out after that cycle, and the drop may come two
+  // cycles after its chip, hence 130 chips rather than 128.
+  function automatic bit pending_at(int user, int window_end, int first, longint when);
+    int pending;
+    pending = 0;
+    for (int earlier = first; earlier < window_end; earlier += 16) begin
+      if (score_seen[user][earlier / 16]) begin
+        if (score_cycle[user][earlier / 16] > when + JOB_CYCLES)
+          pending++;
+      end else if (window_end - earlier <= 130 && aged_out(user, earlier, chip_counter - 1)) begin
+        pending++;
+      end
+    end
+    return pending >= 2;
+  endfunction
+
   // Every window of a followed user has given a symbol or is counted in
-  // window_drops, and from the steady mark on every window gives one
+  // window_drops, every silent window was crowded out or aged out, and from
+  // the steady mark on every window gives one
   task automatic score_check(input logic [15:0] expected_cfg_drops);
     logic [48:0] value;
     int latest;
@@ -648,15 +688,26 @@ module dsb_tb;
     int windows;
     int silent;
     int steady_missing;
+    int early_drops;
     latest = chip_counter - 1;
     silent = 0;
     steady_missing = 0;
+    early_drops = 0;
     for (int user = 0; user < 64 * lanes; user++) begin
       if (user_mode[user] != MODE_TRACKING)
         continue;
       first = 15 + user_offset[user];
       windows = latest >= first ? (latest - first) / 16 + 1 : 0;
       silent += windows - score_symbols[user];
+      for (int window_end = first; window_end <= latest && window_end < CHIP_LOG_DEPTH; window_end += 16)
+        if (!score_seen[user][window_end / 16]
+            && !pending_at(user, window_end, first, chip_log_cycle[window_end])
+            && !aged_out(user, window_end, latest)) begin
+          early_drops++;
+          if (early_drops <= 4)
+            note_error($sformatf("user %0d window %0d gave no symbol, but it was neither crowded nor 128 chips old",
+                                 user, window_end));
+        end
       if (steady_from < 0)
         continue;
       for (int window_end = first; window_end <= latest; window_end += 16)
