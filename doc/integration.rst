@@ -295,8 +295,10 @@ and the chip's checks will be the first over the complete layout.
 Both resets are asynchronous and active low. ``rst_n`` resets the clk domain
 and is released through a two-stage synchronizer in the top and again in
 each partition, so clk must run for its release to take effect. ``trst_n``
-resets the TAP controller and instruction register directly, and the TAP's
-data registers through a two-stage synchronizer on tck. The outcome of each
+resets the TAP controller and instruction register directly, the TAP's
+data registers through a two-stage synchronizer on tck, and the memory BIST
+result and the counter snapshot on clk through a two-stage synchronizer on
+clk. ``rst_n`` does not reach those two. The outcome of each
 reset alone is given in the Bluethroat-DSB specification, section 6.2.
 
 The sequence below is the one that the testbench applies at power-up.
@@ -344,8 +346,10 @@ other  BYPASS         1      0 on capture
 ====== ============== ====== ============================================
 
 The IDCODE holds version 1, part number ``0xD5B0`` and a manufacturer field
-of 0. After selecting COUNTERS, a host should spend at least four TCK cycles
-in Run-Test/Idle before Capture-DR.
+of 0. Update-IR and Update-DR act on the falling edge of TCK, so a host may
+stop TCK low in any state, and a start written to MBIST_CTRL takes effect
+while TCK is stopped. After selecting COUNTERS, a host should spend at least
+four TCK cycles in Run-Test/Idle before Capture-DR.
 
 10.2 Scan
 ---------
@@ -418,7 +422,12 @@ the final netlists (runs B11 and T32), which is 78.3 us at 131.072 MHz or about
 two-stage synchronizer. At the end of a run every user returns to its reset
 state and the chip index restarts at 0, because March C- leaves zeros in the
 memories. The drop counters keep their values. An ``rst_n`` during the run
-abandons it, while a ``trst_n`` does not.
+abandons it, while a ``trst_n`` does not. At the end of the run, done and
+the fail flags are held on clk until the next run starts or ``trst_n`` is
+asserted, and ``rst_n`` does not clear them, so a reset that follows the
+run leaves its result readable in step 4. ``trst_n`` clears the result, and
+a ``trst_n`` that is still asserted when a run ends loses that run's
+result.
 
 Fail flag ``8b + 2m + p`` (status bit ``8b + 2m + p + 1``) belongs to
 partition ``b``, macro ``m`` and port ``p`` (0 for A, 1 for B). The macros of
@@ -460,9 +469,6 @@ tie cells, diodes            20, 40                               5, 10
 share of the placeable area  0.46 points                          0.32 points
 ============================ ==================================== ====================================
 
-Release 1.3 wires 48 of each partition's spare gates; section 13 gives
-what is left.
-
 12. Known limits of this release
 ================================
 
@@ -490,69 +496,37 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
 IDCODE                          the manufacturer field is 0 (section 10.1)
 spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
                                 along the spine (section 11)
+idle latency, close chips       up to 56 cycles when the window's last chip follows the one
+                                before it closely and all eight lanes finish in one cycle,
+                                against 50 (Bluethroat-DSB specification, section 3.8)
 =============================== ===============================================================
 
-13. Release 1.3
+13. Release 1.4
 ===============
 
-Release 1.3 clamps each soft symbol to -127 .. +127, so that ``m_axis``
-never carries -128 on either component (Bluethroat-DSB interface,
-section 2; Bluethroat-DSB specification, section 12). The change is made
-in metal alone on release 1.2 (run ECO1, made again by release run R4):
-48 spare gates of each partition are wired at its lanes' output
-registers, and 120 nets of the partition are rerouted. No cell is added,
-removed, moved or resized, and no layer below Metal1 changes, at either
-level. The top's own layout is release 1.2's; its GDS holds the patched
-partition. The ports, pins, outline, supply taps, routing layers, clock
-entry, reset sequence and test access stay as sections 2 to 10 give them.
+Release 1.4 repairs four defects of release 1.3 in the RTL and lays both
+levels out afresh (release run R5). The soft symbol clamp of release 1.3 is
+part of that RTL. The changes that an integrator sees are given below.
 
-The views of release 1.3 are listed below. ``make`` builds the ECO after
-release 1.2, and ``make eco-handoff`` writes the hand-off; the LEF,
-Liberty and SDC files are committed under ``eco/views``.
+============================== =====================================================================
+Item                           Release 1.4
+============================== =====================================================================
+queued jobs after a catch-up   a pending job whose window ended 128 chips before the latest chip
+                               is dropped and counted in window_drops, and the user's next job
+                               uses zero error (specification, sections 3.5 and 3.7)
+BIST result and ``rst_n``      done and the fail flags stay readable after any ``rst_n`` that
+                               follows the run, until the next run or ``trst_n`` (section 10.3)
+COUNTERS and ``rst_n``         a snapshot already taken stays readable across ``rst_n``
+TAP update edge                Update-IR and Update-DR act on the falling edge of TCK, so TCK may
+                               stop low in any state (section 10.1)
+``trst_n`` timing              also reaches clk, at a two-stage synchronizer, bounded by one TCK
+                               period in the top's SDC
+idle latency                   48 cycles for close-spaced chips with one lane finishing, 56 with
+                               eight (section 12)
+============================== =====================================================================
 
-======================= ==================================================== ===============================
-View                    File                                                 Content
-======================= ==================================================== ===============================
-GDS                     ``build/dsb_top_eco/final.gds``                      top with the patched partitions
-                                                                             and SRAMs merged in
-LEF abstract            ``eco/views/dsb_top/dsb_top.lef``                    equal to release 1.2's
-Liberty                 ``eco/views/dsb_top/dsb_top_<corner>.lib``           slow, typ and fast corners
-netlist                 ``build/dsb_top/final.v``,                           top (release 1.2's) and
-                        ``build/dsb_bank_eco/final.v``                       patched partition
-SPEF                    ``build/handoff_eco/<level>/<level>_max.spef``,      each level at maximum and
-                        ``_min``                                             minimum RC
-SDC                     as release 1.2                                       func, mbist and shift
-scan chain order        as release 1.2                                       the ECO touches no scan flop
-======================= ==================================================== ===============================
-
-The figures that the ECO changes, or that its own targets bound, are given
-below against release 1.2 (run ECO1, release run R4).
-
-================================ ============== ============== =============
-Figure                           Release 1.2    Release 1.3    ECO target
-================================ ============== ============== =============
-soft symbol range                -128 .. +127   -127 .. +127
-error range                      -192 .. +191   -191 .. +191
-partition cells added, removed   none           0, 0           0, 0
-partition cells resized, moved   none           0, 0           0, 0
-partition spare gates wired      none           48             48, the patch
-partition nets rerouted          none           120            at most 130
-partition setup, slow corner     +0.106 ns      +0.106 ns      at least 0
-partition hold                   +0.075 ns      +0.075 ns      at least 0
-top setup, slow corner           +0.484 ns      +0.484 ns      at least 0
-top hold                         +0.084 ns      +0.084 ns      at least 0
-flat setup, hold                 +0.105, +0.075 +0.105, +0.075 at least 0
-power, workload at 1.0 x         141.26 mW      141.31 mW
-summed IR drop, VDD              0.902%         0.903%         at most 2%
-================================ ============== ============== =============
-
-Each partition's spares left for a later change in metal are 26 A21O,
-20 A21OI, 20 BUF, 72 INV, 20 MUX2, 60 NAND2, 16 NAND4, 36 NOR2, 22 NOR4,
-20 O21AI, 20 XNOR2, 4 scan flops, 20 tie cells and 40 antenna diodes
-(``make eco-spare-report``). The top's spares are all left.
-
-The known limits of section 12 hold for release 1.3 as well. In addition,
-the patch's last gates in lane 1 stand up to 314 um from the registers
-that they feed, since the spares are taken nearest first. Those registers
-had more than 3 ns of setup slack before the patch, and the partition's
-worst setup slack after it is still +0.106 ns (release run R4).
+The ports, pins, outline, supply taps, routing layers, clock entry, reset
+sequence and test access otherwise stay as sections 2 to 10 give them. The
+hand-off views are committed under ``views/`` and held to the rebuilt ones
+by the sign-off command. The scripts, patch and sign-off configurations of
+release 1.3's ECO stay in ``eco/`` and run at commit ``7c3849b``.

@@ -165,19 +165,27 @@ Code   Name           Bits   Content
 1111   BYPASS         1      0 on capture
 ====== ============== ====== ============================================================
 
-``MBIST_CTRL`` is a written register: Update-DR loads the shifted bit, and
-Capture-DR loads the current value. ``MBIST_STATUS`` captures the TAP's own
-copy of done and the fail flags. The copy is cleared by ``trst_n`` and by a
-rising edge of the start bit, and loads when the synchronized done flag rises.
-The start bit is cleared in Test-Logic-Reset, whether that state is reached
-through ``trst_n`` or through TMS.
+Update-IR loads the instruction, and Update-DR the written register, on the
+falling edge of TCK, so TCK may stop low in any state. ``MBIST_CTRL`` is a
+written register: Update-DR loads the shifted bit, and Capture-DR loads the
+current value. ``MBIST_STATUS`` captures the TAP's own copy of done and the
+fail flags. The copy is cleared by ``trst_n`` and by a rising edge of the
+start bit, and loads when the synchronized done flag rises. The run's done
+flag and fail flags are held on clk from the end of the run until the next
+run starts or ``trst_n`` is asserted, and ``rst_n`` does not clear them.
+Since ``trst_n`` clears the held result too, the copy does not load again
+after ``trst_n``. The start bit is cleared in Test-Logic-Reset, whether that
+state is reached through ``trst_n`` or through TMS.
 
 The counters are 16-bit, saturate at 65,535 and are cleared by ``rst_n``.
 Selecting ``COUNTERS`` in Update-IR raises a request that is synchronized into
 clk, where the counters are copied into a hold register, and the
 acknowledgement is synchronized back. Capture-DR takes the hold register with
 ready set only when the acknowledgement is seen, so a host should spend at
-least four TCK cycles in Run-Test/Idle between Update-IR and Capture-DR.
+least four TCK cycles in Run-Test/Idle between Update-IR and Capture-DR. The
+hold register and its handshake are reset by ``trst_n`` and not by ``rst_n``,
+so a snapshot stays readable across ``rst_n`` until the next Update-IR that
+selects ``COUNTERS``.
 
 5. Requests that meet
 =====================
@@ -204,9 +212,12 @@ eight lanes finishing in one cycle          The output arbiter serves the lanes 
 ``m_axis_tready`` low                       Each lane's FIFO holds eight symbols, then new symbols of that
                                             lane are dropped and counted. User state is not affected.
 chip words faster than one in 32 cycles     Jobs queue up to two per user, and further windows are dropped
-                                            and counted (specification, section 3.7).
+                                            and counted. A pending job whose window ended 128 chips before
+                                            the latest chip is dropped and counted too (specification,
+                                            sections 3.5 and 3.7).
 user ID of ``64 * LANES`` or more           The word is dropped and counted in cfg_drops.
 BIST run against traffic                    ``s_axis_tready`` is low for the whole run, jobs in the lanes
-                                            are abandoned without a symbol, and the output FIFOs drain.
+                                            are abandoned without a symbol and are not counted, and the
+                                            output FIFOs drain.
 start edge during a run                     Ignored.
 =========================================== =================================================================

@@ -149,9 +149,10 @@ offset    4      window offset in chips, 0 to 15
 A user's windows end at the chip indices ``E`` with
 ``(E - offset) mod 16 = 15``. After reset the next end index of every user is
 15. An off user emits nothing, but its window marks keep advancing. When a
-window completes while its user is off, the user's next job uses zero for
-``e``, because the window that it processed last may no longer be in the
-history.
+window completes while its user is off, a window of the user is dropped
+(section 3.5) or an offset step passes over a window position (section 3.3),
+the user's first job for a later window uses zero for ``e``, because the
+window that it processed last may no longer be in the history.
 
 3.3 When a configuration write takes effect
 -------------------------------------------
@@ -165,10 +166,11 @@ so the sender can predict it and the lane's backlog never changes it.
 A write of the offset is applied as a signed step ``new - old`` (-15 to +15)
 to the user's next end index when chip ``c + 1`` arrives, after the window
 ending at ``c + 1`` has been checked. If the stepped end index is then less
-than two chips ahead of ``c + 1``, 16 is added to it. A write of the offset
-that the user already has is no step. No window is skipped
-silently and no window is started twice, and a step never leaves the next end
-index in the past.
+than two chips ahead of ``c + 1``, 16 is added to it, which passes over one
+window position, and the user's first job for a later window then uses zero
+for ``e``. A write of the offset that the user already has is no step. No
+window is skipped silently and no window is started twice, and a step never
+leaves the next end index in the past.
 
 3.4 Restart of training
 -----------------------
@@ -187,8 +189,12 @@ is training or tracking gets a pending job. A window that ends before chip 15
 after reset or after a BIST run would reach back before the first chip
 received, so it is skipped like the window of an off user. A user can have two pending jobs.
 A window that completes while two jobs of the same user are pending is
-dropped and counted in ``window_drops``. Jobs of one user run in the order of
-their windows.
+dropped and counted in ``window_drops``. A pending job whose window ended
+128 chips or more before the latest chip received is dropped before it
+starts and counted in the same way, so that no job reads chips that the
+history may already have replaced. A restart of training that a dropped
+window carried passes to the user's next window. Jobs of one user run in the
+order of their windows.
 
 Each lane runs one job at a time, one tap per cycle, back to back. Among the
 pending jobs it takes the oldest window first, and among equal windows the
@@ -201,23 +207,39 @@ another pending job, or waits when there is none.
 
 A lane with no pending job starts early on the user whose window ends with the
 next chip (the lowest slot if there are several, and not a slot whose previous
-job is still in the lane). It runs taps 0 to 29 from the history and, if the
-awaited chip is still missing, waits before tap 30 until that chip has been
-written to the history. Taps 30 and 31 then read it from the history by its
-chip index, so a late chip, or a chip that arrives while the lane waits, can
-never be taken for the awaited one. When the awaited chip arrives, the
-early-started window is not queued again. Readiness changes only when a chip
-arrives, so an early start costs no throughput.
+job is still in the lane). The user is chosen one chip ahead, while its window
+still ends two chips later, and the job starts in the cycle after the chip
+before the window's last one reaches the bank. From that chip on, every
+configuration word that applies to the window is known (section 3.3), and
+the job takes the window's values as that chip loads them. The job starts
+only if the window still ends with the next chip, its user is still on and
+the lane still has no pending job. It may also start in the cycle in which
+the window's last chip arrives.
+
+The job runs taps 0 to 29 from the history and, if the awaited chip is still
+missing, waits before tap 30 until that chip has been written to the history.
+Taps 30 and 31 then read it from the history by its chip index, so a late
+chip, or a chip that arrives while the lane waits, can never be taken for
+the awaited one. When the awaited chip arrives, the early-started window is
+not queued again. Readiness changes only when a chip arrives, so an early
+start costs no throughput.
 
 3.7 Backlog and late chips
 --------------------------
 
 With 16 active users a lane is fully booked, and time lost to a late chip is
-never recovered, so the backlog persists. No window is lost while the
-accumulated lateness stays below one symbol period (512 cycles). Beyond that,
-windows are dropped as in section 3.5 and counted. The history holds 256
-chips, which covers every window that a backlog within the pending limit can
-still read.
+never recovered, so the backlog persists. The accumulated lateness is the
+largest amount by which the time between two chip words falls short of 32
+cycles for each chip between them. No window is lost while the accumulated
+lateness stays below one symbol period (512 cycles). Beyond that, windows are
+dropped as in section 3.5 and counted. The history holds 256 chips. A job
+starts only on a window that ended less than 128 chips before the latest
+chip. Its ``x'`` is the user's previous window, which ended at most 31 chips
+earlier, unless a window in between was dropped, completed while the user
+was off or was passed over by an offset step, and then the job uses zero for
+``e`` (sections 3.2 and 3.3). Every chip that a job's result depends on is
+therefore still in the history while the job runs, even when chips arrive
+one a cycle.
 
 3.8 Throughput and latency
 --------------------------
@@ -229,7 +251,7 @@ The idle latency is measured from the cycle in which the last chip word of a
 user's window is accepted on ``s_axis`` to the cycle in which that user's soft
 symbol is presented on ``m_axis`` with ``m_axis_tready`` high, while the
 user's lane has no other job. Its limit is 50 cycles. The budget below holds
-when all eight lanes finish in one cycle.
+for chips 32 cycles apart when all eight lanes finish in one cycle.
 
 ===================================================== ========
 Stage                                                 Cycles
@@ -245,6 +267,15 @@ m_axis output register                                1
 total                                                 26
 ===================================================== ========
 
+When the last chip follows the chip before it by less than about 30 cycles,
+for example because configuration words held that chip back, taps 0 to 29
+are still running when the last chip arrives. They cannot start earlier,
+because the window's configuration is final only once the chip before its
+last one has arrived (section 3.3). Over such spacings the latency is at
+most 48 cycles while one lane finishes at a time, and up to 56 cycles when
+all eight lanes finish in one cycle, which exceeds the limit (bench case
+``latency_close``).
+
 4. Streams
 ==========
 
@@ -256,14 +287,15 @@ total                                                 26
 ``s_axis_tlast`` is accepted and ignored. ``s_axis_tready`` is high at all
 times except during reset, during the eight cycles after ``rst_n`` is released
 (which cover the release synchronizers of the top and of the partitions) and
-during a memory BIST run. The front end must not send more than one chip
-word in 32 cycles on average.
+during a memory BIST run. Chip words may come at any spacing down to one a
+cycle; section 3.7 gives when windows are lost.
 
 4.2 Output stream
 -----------------
 
 ``m_axis`` carries one soft symbol per transfer. Each lane feeds an output
-FIFO of eight entries, and an arbiter serves the lanes round robin. When a
+FIFO of eight entries, and up to three more symbols, of any lanes, wait
+between the arbiter and ``m_axis``. An arbiter serves the lanes round robin. When a
 lane's FIFO is full, a new symbol of that lane is dropped and counted in
 ``symbol_drops``. Dropping a symbol never changes the user's state. Symbols of
 one user leave in the order of their windows, and the order between users is
@@ -326,7 +358,9 @@ controller and its instruction register directly, without a release
 synchronizer, because TMS is high while it is released and the controller
 stays in Test-Logic-Reset. A host can therefore move the TAP on the first TCK
 edge after ``trst_n`` rises. The TAP's data registers are released through a
-two-stage synchronizer on tck.
+two-stage synchronizer on tck. The memory BIST result and the counter
+snapshot on clk are test logic: ``trst_n`` resets them through a two-stage
+synchronizer on clk, and ``rst_n`` does not reach them.
 
 The outcome of each reset alone is given below. No port accepts a transfer
 while the logic behind it is in reset.
@@ -339,15 +373,18 @@ Event                               Outcome
                                     counters are cleared. ``s_axis_tready`` is low until
                                     eight cycles after release, and ``m_axis_tvalid`` is low
                                     until a symbol is ready.
-                                    The TAP is not disturbed.
+                                    The TAP is not disturbed, and a COUNTERS snapshot
+                                    already taken is kept.
 ``rst_n`` during a BIST run         The run is abandoned. The TAP's status copy keeps its last
                                     value, and a start bit still set does not start a new run.
 ``rst_n`` after a finished run      As in mid-traffic, and no run is started although the start
                                     bit is still set. The TAP still reads the finished run.
 ``trst_n`` in mid-traffic           The TAP returns to Test-Logic-Reset with IDCODE selected and
-                                    its start bit cleared. Traffic is not disturbed.
-``trst_n`` during a BIST run        The run completes. Once its done flag is synchronized, the
-                                    TAP's status copy takes done and the fail flags.
+                                    its start bit cleared. The BIST result and the COUNTERS
+                                    snapshot are cleared. Traffic is not disturbed.
+``trst_n`` during a BIST run        The run completes. If ``trst_n`` is released before the run
+                                    ends, the TAP's status copy takes done and the fail flags
+                                    once the done flag is synchronized.
 =================================== ==========================================================
 
 6.3 Modes
@@ -395,11 +432,15 @@ value and keeps a sticky fail flag for each macro and port. Flags are cleared
 at the start of a run. At the end of a run every user in every bank returns to
 its reset state (off, step 0, offset 0, next end index 15, fresh taps),
 pending jobs are emptied and the chip index restarts at 0, because March C-
-leaves zeros in the tap and history memories. The drop counters keep their
-values. The TAP
-keeps its own copy of done and the fail flags, taken when the synchronized
-done flag rises. A copy taken later could see the flags already cleared by
-``rst_n`` while done still reads high through the synchronizer.
+leaves zeros in the tap and history memories. A configuration word that has
+not taken effect when the run starts is discarded. The drop counters keep
+their values.
+
+At the end of a run the controller holds done and the banks' fail flags on
+clk until the next run starts or ``trst_n`` is asserted, and ``rst_n`` does
+not clear them. The TAP keeps its own copy of both, taken when the
+synchronized done flag rises, so it reads the finished run after any
+``rst_n``.
 
 8. Floorplan
 ============
