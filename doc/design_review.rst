@@ -128,3 +128,52 @@ E5   A fresh synthesis would leave the multipliers   medium   The ECO's synthesi
                                                                                                                                                        R4 with
                                                                                                                                                        --release)
 ==== =============================================== ======== =============================================== ======================================== ==============
+
+5. Findings of the review of the release 1.4 repairs
+=====================================================
+
+The repairs of release 1.4 change the scheduler, the user state, the BIST
+result and the TAP, so they were reviewed by working the failing inputs and
+their neighbours through the changed RTL. The bench items were run at
+commit ``09eed0c`` and again in release run R5, which laid both levels out
+afresh from the repaired RTL and signed them off.
+
+==== =============================================== ======== =============================================== ======================================== ==============
+ID   Failing case                                    Severity Fix                                             Covered by                               Status
+==== =============================================== ======== =============================================== ======================================== ==============
+F1   A catch-up burst brings 256 chips while 32      high     A pending job whose window ended 128 chips      bench run history_burst (both forms,     passed (R5);
+     queued jobs wait, so they read chips that the            earlier is dropped and counted. A dropped       two lanes and LANES = 1): every symbol   release 1.3
+     history has replaced.                                    window, or an offset step that passes over a    by section 2.3, drops counted            failed
+                                                              window position, leaves zero error
+F2   A burst drops one user's head and tail a few    medium   Drops owed per lane as a count, sent one a      bench run history_burst: window_drops    passed (R5)
+     cycles apart, and one flag per user merges               cycle                                           equals the windows that gave no symbol
+     them.
+F3   rst_n within three TCK periods of the end of a  high     Done and fail flags held on clk until the next  bench runs mbist_reset and              passed (R5);
+     BIST run clears the result before the TAP                run or trst_n, reset through a synchronizer of  sim-mbist-reset: rst_n 0 to 15 cycles    release 1.3
+     copies it.                                               trst_n on clk                                   after the run, clean and with a fault    failed
+F4   rst_n clears the COUNTERS hold register while   medium   The snapshot handshake and hold register on     bench run mbist_reset: a snapshot read   passed (R5)
+     the TAP reads it as ready.                               the same trst_n reset                           again after rst_n
+F5   Chip E one cycle after chip E - 1 leaves taps   high     The window is chosen one chip ahead and starts  bench run latency_close, one user and    48 cycles,
+     0 to 29 behind it: 52 to 53 cycles.                      once chip E - 1 has loaded its state, or from   one user per lane                        passed; eight
+                                                              the queue once chip E has queued it                                                      lanes 56,
+                                                                                                                                                       failed
+F6   An early candidate chosen before an arrival     medium   No early start in the cycle after an arrival,   bench runs offset_steps, late_chip and   passed (R5);
+     starts with job registers that do not yet hold           and the whole end index compared at the start   early_start, which failed without the    failed before
+     that chip's state.                                                                                       guard                                    the guard
+F7   Update-IR and Update-DR act on the rising edge  medium   The instruction, start bit and COUNTERS request bench run tap_update: TCK stopped low    passed (R5);
+     that leaves the state.                                   load on the falling edge of TCK                 after the falling edge                   release 1.3
+                                                                                                                                                       failed
+F8   The repairs' logic does not fit the partition's medium   The arrival-cycle values, the per-user age      the utilization check on the placed      passed (R5)
+     fixed outline: 17,000 um2 more cell area gave            flags and a second eight-bit compare per user   partition
+     66.8% placed before spares, against 66% at               were left out; stage 1 holds no constant slot
+     most with them.                                          numbers
+F9   trst_n enters clk at its new synchronizer with  low      Bounded by one TCK period                       the sign-off command's constrained       passed (R5);
+     a port budget on tck.                                                                                    check, which failed with a false path    failed with a
+                                                                                                                                                       false path
+==== =============================================== ======== =============================================== ======================================== ==============
+
+F5 stays open with eight lanes. The window's configuration is final only
+once the chip before its last one has arrived (specification, section 3.3),
+so 32 taps at one a cycle remain, and the arbiter adds up to seven cycles
+when all eight lanes finish together. No change inside the lanes' schedule
+brings that case under 50 cycles.

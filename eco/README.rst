@@ -6,6 +6,13 @@
 Bluethroat-DSB soft-symbol clamp ECO (1.3)
 ==========================================
 
+Since release 1.4 the clamp is part of the RTL, and both levels are laid
+out from it, so the files in this folder are kept for the record only. The
+make files here are no longer included by the top ``Makefile``, and no
+target of ``make`` or ``make ci`` runs them. They, the patch and the two
+sign-off configurations in ``eco/signoff`` run as described below at commit
+``7c3849b``, where the configurations still stand in ``signoff/``.
+
 1. Change
 =========
 
