@@ -148,7 +148,7 @@ F1   A catch-up burst brings 256 chips while 32      high     A pending job whos
 F2   A burst drops one user's head and tail a few    medium   Drops owed per lane as a count, sent one a      bench run history_burst: window_drops    passed (R5)
      cycles apart, and one flag per user merges               cycle                                           equals the windows that gave no symbol
      them.
-F3   rst_n within three TCK periods of the end of a  high     Done and fail flags held on clk until the next  bench runs mbist_reset and              passed (R5);
+F3   rst_n within three TCK periods of the end of a  high     Done and fail flags held on clk until the next  bench runs mbist_reset and               passed (R5);
      BIST run clears the result before the TAP                run or trst_n, reset through a synchronizer of  sim-mbist-reset: rst_n 0 to 15 cycles    release 1.3
      copies it.                                               trst_n on clk                                   after the run, clean and with a fault    failed
 F4   rst_n clears the COUNTERS hold register while   medium   The snapshot handshake and hold register on     bench run mbist_reset: a snapshot read   passed (R5)
@@ -160,8 +160,8 @@ F5   Chip E one cycle after chip E - 1 leaves taps   high     The window is chos
 F6   An early candidate chosen before an arrival     medium   No early start in the cycle after an arrival,   bench runs offset_steps, late_chip and   passed (R5);
      starts with job registers that do not yet hold           and the whole end index compared at the start   early_start, which failed without the    failed before
      that chip's state.                                                                                       guard                                    the guard
-F7   Update-IR and Update-DR act on the rising edge  medium   The instruction, start bit and COUNTERS request bench run tap_update: TCK stopped low    passed (R5);
-     that leaves the state.                                   load on the falling edge of TCK                 after the falling edge                   release 1.3
+F7   Update-IR and Update-DR act on the rising edge  medium   The instruction, start bit and COUNTERS         bench run tap_update: TCK stopped low    passed (R5);
+     that leaves the state.                                   request load on the falling edge of TCK         after the falling edge                   release 1.3
                                                                                                                                                        failed
 F8   The repairs' logic does not fit the partition's medium   The arrival-cycle values, the per-user age      the utilization check on the placed      passed (R5)
      fixed outline: 17,000 um2 more cell area gave            flags and a second eight-bit compare per user   partition

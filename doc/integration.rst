@@ -18,12 +18,10 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them: the partition of run B11 and the top of run T32, which make up
-release 1.2 (Bluethroat-DSB release notes). Release 1.3 is release 1.2
-with the soft symbol clamp made in metal (run ECO1); section 13 gives what
-it changes for the chip, and every figure that it does not name there is
-release 1.2's. The views that ``make`` builds from the repository for
-release 1.2 are listed below.
+them: the partition of run B12 and the top of run T33, which make up
+release 1.4 (Bluethroat-DSB release notes, release run R5). Section 13
+gives what release 1.4 changes for the chip. The views that ``make``
+builds from the repository for release 1.4 are listed below.
 
 ======================= ====================================================== ===============================
 View                    File                                                   Content
@@ -156,34 +154,34 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T32. Sign-off times the top with the
+The figures below were read on run T33. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together (runs B11 and T32), over
+of both levels' netlists and parasitics together (runs B12 and T33), over
 every register and SRAM clock pin. The flat check ran at the slow and fast
 corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, port registers           3.280     2.098        1.443                   T32
-clk port skew                              0.143     0.096        0.058        0.5        T32
-mean tck arrival, TAP registers            1.636     1.042        0.699                   T32
-tck port skew                              0.799     0.530        0.353        1.5        T32
-latest clk arrival, flat, func and mbist   3.697     not measured 1.645        5.1        T32
-clk skew, flat, func and mbist             0.406     not measured 0.201        0.7        T32
-latest clk arrival, flat, shift            3.697     not measured 1.645        not judged T32
-clk skew, flat, shift                      0.867     not measured 0.421        not judged T32
+mean clk arrival, port registers           3.023     1.935        1.328                   T33
+clk port skew                              0.124     0.076        0.046        0.5        T33
+mean tck arrival, TAP registers            1.632     1.033        0.689                   T33
+tck port skew                              0.410     0.262        0.176        1.5        T33
+latest clk arrival, flat, func and mbist   3.509     not measured 1.569        5.1        T33
+clk skew, flat, func and mbist             0.468     not measured 0.233        0.7        T33
+latest clk arrival, flat, shift            3.509     not measured 1.569        not judged T33
+clk skew, flat, shift                      0.913     not measured 0.442        not judged T33
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 78.03 ps at the typical
-corner (limit 150 ps, run T32). The flat skew of 0.406 ns in func and mbist
-splits as the specification budgets it (section 9): flop spread 0.406 ns,
-between the levels -0.134 ns, and the SRAM clock pins taken 0.125 ns before
-the flops. In shift mode the TAP's registers are clocked through the test
+The clock transition at the registers is at most 70.07 ps at the typical
+corner (limit 150 ps, run T33). The flat skew of 0.468 ns in func and mbist
+splits as the specification budgets it (section 9): flop spread 0.468 ns
+(0.297 ns in the top, 0.177 ns in the partitions), between the levels
+-0.227 ns, and the SRAM clock pins taken 0.133 ns before the flops. In shift mode the TAP's registers are clocked through the test
 clock mux, whose delay brings them to the mean arrival of the top's other
-registers; the flat shift skew of 0.867 ns spans the TAP and the
+registers; the flat shift skew of 0.913 ns spans the TAP and the
 partitions' latest registers, and that mode has no skew limit.
 
 6. Supply taps
@@ -195,32 +193,32 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 141.3 mW from 1.2 V (run T32).
+run at the typical corner, 141.07 mW from 1.2 V (run T33).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  443.53             18.43        T32
-VDD   south  1370.32            19.86        T32
-VDD   south  2297.11            19.78        T32
-VDD   north  443.53             19.16        T32
-VDD   north  1370.32            20.49        T32
-VDD   north  2297.11            19.99        T32
-VSS   south  483.53             21.76        T32
-VSS   south  1410.32            18.56        T32
-VSS   south  2337.11            17.93        T32
-VSS   north  483.53             25.24        T32
-VSS   north  1410.32            16.46        T32
-VSS   north  2337.11            17.78        T32
+VDD   south  433.21             18.41        T33
+VDD   south  1359.36            19.84        T33
+VDD   south  2285.51            19.75        T33
+VDD   north  433.21             19.13        T33
+VDD   north  1359.36            20.46        T33
+VDD   north  2285.51            19.97        T33
+VSS   south  493.21             21.70        T33
+VSS   south  1419.36            18.54        T33
+VSS   south  2345.51            17.91        T33
+VSS   north  493.21             25.20        T33
+VSS   north  1419.36            16.45        T33
+VSS   north  2345.51            17.76        T33
 ===== ====== ================== ============ ========
 
-Each rail carries 117.7 mA in all. The partitions draw 137.4 mW of the
-141.3 mW, 34.35 mW each (run B11). The activity comes from a simulation
+Each rail carries 117.6 mA in all. The partitions draw 137.4 mW of the
+141.07 mW, 34.34 mW each (run B12). The activity comes from a simulation
 without cell delays, and glitch power is not included. The supply budgets
 of the specification hold at 1.25 times this power, where the largest tap
-current becomes 31.6 mA.
+current becomes 31.5 mA.
 
-The static IR drop at the workload power is given below (runs B11 and T32).
+The static IR drop at the workload power is given below (runs B12 and T33).
 The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
 the top and 1% for the partitions. It holds from the taps inward, so drop in
 the chip grid up to the taps belongs to the chip's own budget.
@@ -228,14 +226,14 @@ the chip grid up to the taps belongs to the chip's own budget.
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.619%        0.103%              0.902% (10.8 mV)      B11, T32
-VSS    0.602%        0.079%              0.850% (10.2 mV)      B11, T32
+VDD    0.612%        0.090%              0.877% (10.5 mV)      B12, T33
+VSS    0.613%        0.088%              0.876% (10.5 mV)      B12, T33
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
 against the kit's DC limits at 1.25 times the power, and came to at most
-72.8% of the allowed current (70% of the limit derated to 55%) on runs B11
-and T32, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+72.7% of the allowed current (70% of the limit derated to 55%) on runs B12
+and T33, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
 power integrity, section 4).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
@@ -373,24 +371,25 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (runs B11 and T32). Top chain ``4b + c`` runs
+The 20 chains are listed below (runs B12 and T33). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
-top's own flops. A full load of the longest chain takes 1,360 clk cycles,
-54.4 us at 25 MHz.
+top's own flops. A full load of the longest chain takes 1,322 clk cycles,
+52.9 us at 25 MHz. Partition chains 0 and 2 hold 1,321 flops, and 1 and 3
+hold 1,322.
 
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,360 each   B11
-16, 18       top                                        635 each     T32
-17, 19       top                                        636 each     T32
+0 to 15      chain ``c`` of partition ``b``             1,321, 1,322 B12
+16 to 18     top                                        644 each     T33
+19           top                                        645          T33
 ============ ========================================== ============ ========
 
-All 24,302 functional flops are on a chain. The 16 spare scan flops, four
+All 23,721 functional flops are on a chain. The 16 spare scan flops, four
 in each partition (section 11), are on none, and their clock and reset
 pins are tied. Walking-one, walking-zero and random patterns were shifted
 through every chain of the final netlists, with ``tdo`` at 0 throughout
-(runs B11 and T32). The shift mode times shift and capture
+(runs B12 and T33). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -417,7 +416,7 @@ Step  Action
 
 A run takes 10,240 clk cycles of March C- and 20 more to drain and release
 the partitions. ``s_axis_tready`` was low for 10,260 cycles in simulation of
-the final netlists (runs B11 and T32), which is 78.3 us at 131.072 MHz or about
+the final netlists (runs B12 and T33), which is 78.3 us at 131.072 MHz or about
 1,570 TCK cycles at 20 MHz. The start and the done flag each cross a
 two-stage synchronizer. At the end of a run every user returns to its reset
 state and the chip index restarts at 0, because March C- leaves zeros in the
@@ -452,8 +451,8 @@ Both levels carry spare cells for changes in metal alone. Every spare is
 named ``spare_<cluster>_<cell>_<index>``, placed FIXED, and has its inputs
 tied to its cluster's ``sg13g2_tielo``; its output is free. Each cluster
 also holds two ``sg13g2_antennanp`` diodes, tied the same way, since a
-metal-only change cannot add a diode. The spares are given below (runs B11
-and T32, ``make spare-report``).
+metal-only change cannot add a diode. The spares are given below (runs B12
+and T33, ``make spare-report``).
 
 ============================ ==================================== ====================================
 Item                         ``dsb_bank`` (each of four)          ``dsb_top``
@@ -472,8 +471,8 @@ share of the placeable area  0.46 points                          0.32 points
 12. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B11 and T32,
-release 1.2), and flat timing across the hierarchy and the boundary check
+Both levels pass the sign-off command in every mode (runs B12 and T33,
+release 1.4), and flat timing across the hierarchy and the boundary check
 pass. The items below are open or not covered.
 
 =============================== ===============================================================
@@ -481,8 +480,8 @@ Item                            State
 =============================== ===============================================================
 partition input model           met: every input is timed behind ``sg13g2_buf_4`` fed 2.5 ns,
                                 and the top drives each switching partition pin through an
-                                ``sg13g2_buf_8`` 2 um outside it (run T32, 524 of 524 pins
-                                within the model, the worst at 0.83 of its limit); a top that
+                                ``sg13g2_buf_8`` 2 um outside it (run T33, 524 of 524 pins
+                                within the model, the worst at 0.84 of its limit); a top that
                                 reuses the partition needs the same repeaters
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)

@@ -1,10 +1,137 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB releases 1.3, 1.2, 1.1 and 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.4 to 1.0
 .. ===========================================================================
 
 ===============================
 Bluethroat-DSB release notes
 ===============================
+
+Release 1.4
+===========
+
+1. Release run
+--------------
+
+Release 1.4 (run R5) was made from a clean clone of ``main`` at commit
+``61b693b``, on this machine with the build folder empty. It repairs four
+defects of release 1.3 in the RTL, which also holds release 1.3's soft
+symbol clamp, and lays both levels out afresh: the partition of run B12
+and the top of run T33. The steps were:
+
+1. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` (72
+   minutes): both levels from the committed files to GDS, views and
+   hand-off, the whole sign-off of the partition and then of the top, each
+   writing its figures to ``runs/signoff.csv``, and every own check on
+   their results.
+2. ``signoff run signoff/dsb_bank.toml --release`` and
+   ``signoff run signoff/dsb_top.toml --release``, each into a folder of
+   its own, which hold the figures to those just recorded.
+
+The final DEF, GDS and netlist files of both levels built in the clone
+are the same, byte for byte, as those of the same commit built in the
+working tree, whose flow logs the run list quotes.
+
+2. What changed
+---------------
+
+The four defects and their repairs are given below, each with the bench
+case that failed on release 1.3 and passes now.
+
+================================ ============================================ ==================
+Defect                           Repair                                       Bench case
+================================ ============================================ ==================
+queued jobs read history that    a pending job whose window ended 128 chips   ``history_burst``,
+later chips replaced after a     before the latest chip is dropped and        ``history_age``
+catch-up burst                   counted; a dropped window or an offset step
+                                 that passes over a window position leaves
+                                 zero error to the user's next job
+``rst_n`` after a BIST run lost  done and the fail flags held on clk until    ``mbist_reset``,
+its result or cleared the fail   the next run or ``trst_n``; the COUNTERS     and the make
+flags                            snapshot reset by ``trst_n`` alone           target
+                                                                              ``sim-mbist-reset``
+idle latency 52 to 53 cycles     the early window chosen one chip ahead and   ``latency_close``
+with close-spaced chips          started once its configuration is final
+TAP updated on the rising edge   instruction, start bit and COUNTERS request  ``tap_update``
+leaving Update-DR and Update-IR  load on the falling edge of TCK
+================================ ============================================ ==================
+
+The partition's synthesized area is 971,188 um2 against 971,241 um2 for
+release 1.3, because stage 1 of the scheduler no longer holds constant
+slot numbers (runs/repair_1_4.rst). The top gains a synchronizer of
+``trst_n`` on clk, the 33-bit BIST result and the falling-edge TAP
+registers, and its SDC bounds ``trst_n`` into clk by one TCK period.
+
+3. Figures against the targets
+------------------------------
+
+The figures of release 1.4 are given below against release 1.3's.
+
+================================== ============================= ============================= =====================
+Figure                             Release 1.3 (R4)              Release 1.4 (R5)              Target
+================================== ============================= ============================= =====================
+sign-off, partition and top        PASS, PASS                    PASS (30), PASS (32)          SIGNOFF PASS
+setup slack, partition and top     +0.106, +0.484 ns             +0.086, +0.760 ns             at least 0
+hold slack, partition and top      +0.075, +0.084 ns             +0.062, +0.074 ns             at least 0
+flat setup, hold                   +0.105, +0.075 ns             +0.085, +0.062 ns             at least 0
+clock insertion, skew (slow)       3.699, 0.408 ns               3.509, 0.468 ns               5.1, 0.7 ns
+summed IR drop, VDD                0.903%                        0.877%                        at most 2%
+supply current (EM)                72.8%                         72.7%                         at most 100%
+placed utilization, partition      65.4%                         64.9%                         62% +- 4
+placed utilization, top            69.1%                         69.8%                         66% +- 4
+partition pins in the input model  524 of 524, worst 0.83        524 of 524, worst 0.84        all
+idle latency, chips 32 apart       27 cycles                     27 cycles                     at most 50
+idle latency, close chips          52 cycles, one lane           48 one lane, 56 eight lanes   at most 50
+power, workload at 1.0x            141.31 mW                     141.07 mW
+================================== ============================= ============================= =====================
+
+4. What is open
+---------------
+
+- The idle latency with close-spaced chips reaches 56 cycles when all
+  eight lanes finish in one cycle (specification, section 3.8). The
+  window's configuration is final only once the chip before its last one
+  has arrived, and 32 taps and the arbiter's wait remain after it.
+- Partition mutant 100 survives (runs/mutants.rst).
+- From release 1.2: no spare flop at the top, the H legs' double rule
+  given up at the top's first global route and redrawn by the trunk
+  stage, and thin hold margins. Not covered, as before: metal fill and
+  density, DRC and LVS of the merged layout as a whole, and ATPG.
+
+5. Views and their checksums
+----------------------------
+
+``make handoff`` wrote the files below for each level into
+``build/handoff/LEVEL``, with these SHA-256 checksums in
+``build/handoff/LEVEL/LEVEL.sha256``. The LEF, Liberty and SDC files are
+also committed under ``views``. The SPEF files carry the time of writing,
+so their checksums change with every rebuild.
+
+.. code-block:: text
+
+   6a491ed03353cbdf95446752f3c55c3bfb95d7440972f2ac180cf4c9aff253e4  dsb_bank.v
+   74744b9b85343441e35053d821b1eff580ff8b8a4b1ae9df85c7208c1d57c4cd  dsb_bank.gds
+   6ae3d18510b6f80bc7a41904360191e4515258928e580f5213c06b5fcc505cc1  dsb_bank_max.spef
+   8d1565f1f2ad906fd59684bc322e7aa7172dc69a297799522a3eccb4eea382ad  dsb_bank_min.spef
+   44119f2f65a8186b6b0029362b42682b719f7fcc4d31b5f0a36b63434e9258b7  dsb_bank_scan_chains.txt
+   5f049ecd931e40d5855478fa99957c7bed1bee259cca635868b37b57e82f6584  dsb_bank.lef
+   f1196ca518e3cf9b6c6066ab4585fd8518264678f1646993e8992b1dc92c2509  dsb_bank_slow.lib
+   447b9642971b50169c6c8df4b1fb9a06db16883afcade17ff01e523f187de6e4  dsb_bank_typ.lib
+   37cdd9a852799820df18b7c538d0ae2f83c0e6a0ed6497a23170da12dbc76f0a  dsb_bank_fast.lib
+   4706565a98ae3bdd566f3b4683a25c75bbf3e75e582ab9f8253f0915f50bcb68  dsb_bank_func.sdc
+   0ab5fe4a6b49ceb774c3b56b2fc2125afdaffe91320e40e729733ca27a1a6e9c  dsb_bank_mbist.sdc
+   d36a84a633e015cb0c82eafca9c1071b3c867ef9db6dc77dd1b42195345e765c  dsb_bank_shift.sdc
+   5b8ea6e02f4284204d6adfa8b74b35501a18b4611a1417b922f5f37efeece6f6  dsb_top.v
+   9bc22cb5683d2f8572bbf36ec2a765f41e4f0f89a0a482b7b5efc8723d7faddd  dsb_top.gds
+   2042ce09988efdff7eb0864aca800c0656072a9fe35b43dc75062a10c12cb8ed  dsb_top_max.spef
+   db31d6c351618674a2101a286c8675c6cd7fc2efc2dce22a89e9a1fdbfec9fdb  dsb_top_min.spef
+   cd6c1572cc38dadf3abae5f0657551f7a9004512503906981adfe31bd4a6564d  dsb_top_scan_chains.txt
+   201e57ea89b9980023fb0d94ed77dc1e398357e676312a8bf18b406f2b984a05  dsb_top.lef
+   29c18c4fd5f1f8391a68de4b58798a1dfba109fdaf7dcff71d92fd890692ab39  dsb_top_slow.lib
+   3bd0aff35a098fe17b7d4c616a00b09d353d43f8c08c1986651de56e19c690fd  dsb_top_typ.lib
+   1676e997162d7e814b8067c29f1ec501ae4ee9ff8f570f46e531cd10f8804162  dsb_top_fast.lib
+   00aab28f80f96c0ed2c1c526b962e6cd3ac9b568812214e93022f57f4abf54ce  dsb_top_func.sdc
+   1a89a3fd202166a9bfba5d2aac6a11d03de677f0d68cc556217323bcaf104515  dsb_top_mbist.sdc
+   eb60f8cf2e6dbe956878a145750cf739eca4f5eefcce17c7e011a23b1a438d60  dsb_top_shift.sdc
 
 Release 1.3
 ===========

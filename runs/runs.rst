@@ -96,6 +96,15 @@ ECO1   1cc8a9e   dsb_bank SIGNOFF PASS       +0.106     0        +0.075    0    
 ECO1   1cc8a9e   dsb_top  SIGNOFF PASS       +0.484     0        +0.084    0 tracks   0     6.53       eco.rst
 R4     692e1f7   dsb_bank release, PASS      +0.106     0        +0.075    0          0     1.49       release_notes
 R4     692e1f7   dsb_top  release, PASS      +0.484     0        +0.084    0 tracks   0     6.53       release_notes
+P2     none      dsb_bank global route,      not kept   not kept not kept  not kept   n/r   1.49       repair_1_4.rst
+                          spares failed
+P2a    none      dsb_bank placement          not kept   not kept not kept                   1.49       repair_1_4.rst
+P2b    none      dsb_bank placement          not kept   not kept not kept                   1.49       repair_1_4.rst
+P2c    09eed0c   dsb_bank placement          +0.149     0                                   1.49       repair_1_4.rst
+B12    61b693b   dsb_bank SIGNOFF PASS       +0.086     0        +0.062    0          0     1.49       below, repair_1_4.rst
+T33    61b693b   dsb_top  SIGNOFF PASS       +0.760     0        +0.074    0 tracks   0     6.53       below, repair_1_4.rst
+R5     61b693b   dsb_bank release            +0.086     0        +0.062    0          0     1.49       release_notes
+R5     61b693b   dsb_top  release            +0.760     0        +0.074    0 tracks   0     6.53       release_notes
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -492,3 +501,15 @@ check; both ECO configurations then passed with ``--release`` (partition
 32 checks, top 33). Its rows give the ECO configurations' figures
 (``dsb_bank_eco`` and ``dsb_top_eco``); release 1.2's own configurations
 gave R3's figures again. The own checks are in ``eco.rst``, section 6.
+
+Runs B12 and T33 make up release 1.4. They were built from the repaired
+RTL in the working tree and again in release run R5, from a clean clone of
+commit ``61b693b`` with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+(72 minutes). Both builds gave the same final DEF, GDS and netlist files
+byte for byte. The partition passed the sign-off command on 30 checks and
+the top on 32, the top's fault check included, and every own check of
+``make signoff`` passed on the same layouts. The top's first global route
+ended with 4 tracks over on 4 gcell edges until the router let the two H
+legs' nets give up their double rule, as in T32, and its final congestion
+report has no gcell over capacity. Trials P2 to P2c and the bench results
+of the repairs are recorded in ``repair_1_4.rst``.
