@@ -5,6 +5,6 @@ The power of each level and the current of each rail at 1.2 V are given below.
 ======== === ============= ====== =================== ========== ============= ============== ====================
 Level    Run Bench run     Cycles Mode, corner        Power (mW) Per rail (mA) At 1.25 x (mA) Solver VDD, VSS (mA)
 ======== === ============= ====== =================== ========== ============= ============== ====================
-dsb_bank B11 test=workload 5,283  func, typ_1p20V_25C 34.35      28.6256       35.7820        28.6257, 28.6257
-dsb_top  T32 test=workload 5,283  func, typ_1p20V_25C 141.26     117.7168      147.1460       117.7120, 117.7300
+dsb_bank B12 test=workload 5,283  func, typ_1p20V_25C 34.34      28.6151       35.7688        28.6150, 28.6152
+dsb_top  T33 test=workload 5,283  func, typ_1p20V_25C 141.07     117.5565      146.9456       117.5570, 117.5600
 ======== === ============= ====== =================== ========== ============= ============== ====================
