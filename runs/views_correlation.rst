@@ -174,3 +174,25 @@ The patched views and flat timing agree within 0.017 ns on every partition
 pin captured on clk, as release 1.2's did. The 32 ``bist_fail`` outputs on
 tck read 1.63 ns (slow) and 0.71 ns (fast) later in the views, and the
 views still have no hold check at ``rst_n``.
+
+9. Release 1.4
+==============
+
+``make compare-views`` in release run R5 (commit ``61b693b``), on the
+views of the partition of run B12 under the top of run T33, flat figure
+less the Liberty figure, in ns, as the mean and the largest difference
+over the pins captured on clk:
+
+============================  ==============  ==============
+Quantity                      slow, max RC    fast, min RC
+============================  ==============  ==============
+Input setup slack             +0.000/+0.030   +0.000/+0.011
+Input hold slack              -0.000/-0.024   -0.000/-0.008
+Output late arrival           -0.002/-0.002   -0.001/-0.001
+Output early arrival          -0.000/-0.001   -0.000/-0.000
+============================  ==============  ==============
+
+The views and flat timing agree within 0.030 ns on every partition pin.
+The ``bist_fail`` outputs are now captured on clk by the top's BIST result
+register, so they appear among the outputs on clk. The views still have no
+hold check at ``rst_n``, the four pins timed in one model only.

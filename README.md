@@ -36,6 +36,7 @@ results and area trials.
 | Clock insertion delay, flat | at most 5.1 ns | 3.509 ns | R5, `make physical-checks` |
 | Clock skew, flat | at most 0.7 ns | 0.468 ns at the slow corner, 0.233 ns at the fast one | R5, `make physical-checks` |
 | Partition pins against the partition's input and output model | within the model | 524 of 524 pins at both corners, worst 0.84 of a limit | R5, `make boundary-check` |
+| Partition views against flat timing | | slack within 0.030 ns at every partition pin, both corners | R5, `make compare-views` |
 | Static IR drop per rail at 1.25x peak | at most 2% | 0.877% (1.25 x (0.612% top + 0.090% partition)) | R5, `make physical-checks` |
 | Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.7% of that, with the partitions' supply pins read | R5, `make physical-checks` |
 | Clock trunks | double width and spacing | 19 trunk nets, all segments at 2x or more | R5, `make trunk-check` |
