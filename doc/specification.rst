@@ -208,13 +208,16 @@ another pending job, or waits when there is none.
 A lane with no pending job starts early on the user whose window ends with the
 next chip (the lowest slot if there are several, and not a slot whose previous
 job is still in the lane). The user is chosen one chip ahead, while its window
-still ends two chips later, and the job starts in the cycle after the chip
-before the window's last one reaches the bank. From that chip on, every
+still ends two chips later. The job starts from the second cycle after the
+chip before the window's last one reaches the bank, on the lane's next start
+cycle (a lane starts jobs every other cycle). From that chip on, every
 configuration word that applies to the window is known (section 3.3), and
 the job takes the window's values as that chip loads them. The job starts
 only if the window still ends with the next chip, its user is still on and
 the lane still has no pending job. It may also start in the cycle in which
-the window's last chip arrives.
+the window's last chip arrives. If that chip arrives first and queues the
+window as the lane's only pending job, the job starts from the queue at
+once, without waiting for the selection of section 3.5.
 
 The job runs taps 0 to 29 from the history and, if the awaited chip is still
 missing, waits before tap 30 until that chip has been written to the history.
