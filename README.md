@@ -124,7 +124,8 @@ function checks (lock, design, bench, coverage and mutants), then the flow
 at full size through detailed routing at both levels with its own check
 and equivalence with the RTL, the sign-off command's early constraint
 checks, the floorplan and utilization checks, and scan shift and MBIST on
-the final netlists. `make` builds every level from the committed files
+the final netlists. It took 26 minutes for commit `341cf56` in a clean
+clone with an empty home folder on this machine. `make` builds every level from the committed files
 into `build/`, and `make signoff` builds them and runs the whole sign-off
 of the partition, then of the top, then every own check on their results
 (72 minutes in release run R5).
