@@ -25,7 +25,9 @@ and the top of run T33. The steps were:
    their results.
 2. ``signoff run signoff/dsb_bank.toml --release`` and
    ``signoff run signoff/dsb_top.toml --release``, each into a folder of
-   its own, which hold the figures to those just recorded.
+   its own, which hold the figures to those just recorded. Both passed:
+   the partition on 31 checks and the top on 33, record included
+   (``runs/release_<level>.txt``).
 
 The final DEF, GDS and netlist files of both levels built in the clone
 are the same, byte for byte, as those of the same commit built in the

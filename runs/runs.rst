@@ -103,8 +103,8 @@ P2b    none      dsb_bank placement          not kept   not kept not kept       
 P2c    09eed0c   dsb_bank placement          +0.149     0                                   1.49       repair_1_4.rst
 B12    61b693b   dsb_bank SIGNOFF PASS       +0.086     0        +0.062    0          0     1.49       below, repair_1_4.rst
 T33    61b693b   dsb_top  SIGNOFF PASS       +0.760     0        +0.074    0 tracks   0     6.53       below, repair_1_4.rst
-R5     61b693b   dsb_bank release            +0.086     0        +0.062    0          0     1.49       release_notes
-R5     61b693b   dsb_top  release            +0.760     0        +0.074    0 tracks   0     6.53       release_notes
+R5     61b693b   dsb_bank release, PASS      +0.086     0        +0.062    0          0     1.49       release_notes
+R5     61b693b   dsb_top  release, PASS      +0.760     0        +0.074    0 tracks   0     6.53       release_notes
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left

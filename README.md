@@ -22,7 +22,7 @@ results and area trials.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off command, every mode | SIGNOFF PASS | partition PASS (30 checks), top PASS (32) | R5 |
+| Sign-off command, every mode | SIGNOFF PASS | partition PASS (30 checks), top PASS (32); with `--release`, PASS (31 and 33) | R5 |
 | Soft symbol range | -127 .. +127, never -128 | -127 .. +127 on I and Q; no -128 on `m_axis` | testbench, soft_clamp run |
 | Symbols after catch-up bursts | right by the specification, section 2.3, or dropped and counted | every symbol right, every missing window counted and legitimately dropped (release 1.3: 144 wrong) | testbench, history_burst and history_age runs |
 | BIST result after `rst_n` | done and flags kept | kept for `rst_n` 0 to 15 cycles after the run, clean and with a planted fault | testbench, mbist_reset run and `make sim-mbist-reset` |
@@ -51,8 +51,8 @@ results and area trials.
 ## Status
 
 **Release 1.4 is made (run R5): both levels pass the sign-off command
-from a clean clone of `61b693b`, and every own check of `make signoff`
-passes on their layouts.** Closed in this round:
+from a clean clone of `61b693b`, again with `--release`, and every own
+check of `make signoff` passes on their layouts.** Closed in this round:
 
 - Queued jobs after a catch-up burst read history that later chips had
   replaced. A pending job whose window ended 128 chips before the latest
