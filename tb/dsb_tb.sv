@@ -167,7 +167,12 @@ module dsb_tb;
     errors++;
   endfunction
 
+  // Worst idle latency over the run, kept with the verdict (see record_latency)
+  int run_worst_latency = -1;
+
   task automatic finish_run();
+    if (run_worst_latency >= 0)
+      $display("FIGURE idle_latency_cycles %0d", run_worst_latency);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -418,13 +423,15 @@ module dsb_tb;
   end
 
   // Idle latency from the accepted last chip word to the taken symbol word.
-  // Each group of measured users prints its own figure. Group 1 holds
-  // windows whose last chip follows the one before within a few cycles, and
-  // group 2 the same with every lane finishing at once, which is reported
-  // and not judged.
+  // Each group of measured users prints its own figure, and every group is
+  // judged against the limit. Group 0 holds windows whose chips come 32
+  // cycles apart, group 1 windows whose last chip follows the one before
+  // within a few cycles, and group 2 the same with every lane finishing at
+  // once. FIGURE idle_latency_cycles is the worst over every group and case
+  // of the run, printed once at its end.
   localparam int LATENCY_GROUPS = 3;
   localparam string LATENCY_FIGURES [LATENCY_GROUPS] = '{
-    "idle_latency_cycles",
+    "idle_latency_spaced_chips_cycles",
     "idle_latency_close_chips_cycles",
     "idle_latency_close_chips_all_lanes_cycles"
   };
@@ -442,11 +449,11 @@ module dsb_tb;
     spacing = int'(accept_cycle[word[31:24]] - accept_cycle[8'(word[31:24] - 8'd1)]);
     if (latency > worst_latency[group])
       worst_latency[group] = latency;
-    if (group == 0 && latency > LATENCY_LIMIT)
-      note_error($sformatf("idle latency %0d cycles for %s", latency, describe(word)));
-    if (group == 1 && latency > LATENCY_LIMIT)
-      note_error($sformatf("idle latency %0d cycles for %s, its last chip %0d cycles after the one before",
-                           latency, describe(word), spacing));
+    if (latency > run_worst_latency)
+      run_worst_latency = latency;
+    if (latency > LATENCY_LIMIT)
+      note_error($sformatf("idle latency %0d cycles for %s (%s), its last chip %0d cycles after the one before",
+                           latency, describe(word), LATENCY_FIGURES[group], spacing));
   endfunction
 
   // Windows of one lane that end on one chip are all pending once the first

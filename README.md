@@ -30,7 +30,7 @@ results and area trials.
 | Setup slack, slow corner | at least 0 ns | partition +0.086 ns, top +0.760 ns | R5 |
 | Hold slack, slow and fast corners | at least 0 ns | partition +0.062 ns, top +0.074 ns | R5 |
 | Throughput | 128 symbols per period | 128 | testbench, workload run |
-| Idle latency | at most 50 cycles | 27 cycles with chips 32 cycles apart; 48 with the last chip close behind the one before; **56 when eight lanes finish together, not met** | testbench, latency and latency_close runs |
+| Idle latency | at most 50 cycles | 27 cycles with chips 32 cycles apart; 48 with the last chip close behind the one before; **56 when eight lanes finish together, not met**: the bench now judges every idle case and prints the worst, 56, as `idle_latency_cycles`, so the sign-off goal fails on the RTL of release 1.4 | testbench, latency and latency_close runs |
 | Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
 | Flat setup and hold across the hierarchy | at least 0 ns | setup +0.085 ns, hold +0.062 ns, every mode and corner | R5, `make physical-checks` |
 | Clock insertion delay, flat | at most 5.1 ns | 3.509 ns | R5, `make physical-checks` |
@@ -80,7 +80,11 @@ check of `make signoff` passes on their layouts.** Closed in this round:
 Open:
 
 - Idle latency with close-spaced chips and eight lanes finishing in one
-  cycle: up to 56 cycles against 50 (latency_close run). A window's
+  cycle: up to 56 cycles against 50 (latency_close run; 53 with one lane
+  per bank). The bench judges every idle case against 50 and prints the
+  worst of each run as `idle_latency_cycles`, the figure of the sign-off
+  goal, so the sign-off command and `make sim-lanes1` fail on this RTL;
+  signoff/pending lists the miss. A window's
   configuration is final only once the chip before its last one has
   arrived, so 32 taps remain after it, and the arbiter adds up to seven
   cycles. No change to the lanes' schedule meets this case.
