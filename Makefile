@@ -83,7 +83,7 @@ signoff: all handoff
 # ----------------------------------------------------------------------------
 # RTL checks first, then the flow at full size through detailed routing,
 # then the checks that read its layouts and netlists.
-ci: model-test cases-check check-reset sim-lanes1 sim-mbist-fault sim-mbist-reset \
+ci: model-test cases-check check-reset sim-lanes1 sim-latency sim-mbist-fault sim-mbist-reset \
     $(foreach block,$(BLOCKS),function-$(block)) ci-flow \
     $(foreach block,$(BLOCKS),early-$(block)) check-floorplan check-utilization \
     scan-shift mbist-netlist

@@ -8,6 +8,7 @@ HISTORY      = 256
 TRAIN_JOBS   = 32
 COUNTER_MAX  = 65535
 SOFT_LIMIT   = 127
+CONFIG_LEAD  = 16
 
 MODE_OFF      = 0
 MODE_TRAINING = 1
@@ -176,6 +177,9 @@ class Model:
         return symbols
 
     def apply_config(self, user, now):
+        # a window's values are final CONFIG_LEAD - 1 chips ahead of its end
+        if user.next_end - now < CONFIG_LEAD - 1:
+            return
         pending = user.pending
         if "mode" in pending:
             user.mode = pending["mode"]
@@ -186,7 +190,7 @@ class Model:
             user.next_end += pending["offset"] - user.offset
             user.offset = pending["offset"]
             # a step that passes over a window position leaves zero error
-            if user.next_end < now + 2:
+            if user.next_end < now + CONFIG_LEAD - 1:
                 user.next_end += 16
                 user.zero_error = True
         if user.restart:

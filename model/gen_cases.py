@@ -14,6 +14,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from dsb_model import (Model, MODE_OFF, MODE_TRAINING, MODE_TRACKING,  # noqa: E402
                        SOFT_LIMIT, config_word, pilot_point, pilot_start, pilot_step,
                        symbol_fields)
+from latency_cases import latency_close, latency_spacing  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -1159,71 +1160,6 @@ def case_history_age():
 
 
 # ----------------------------------------------------------------------------
-# Latency of windows whose last chip follows the one before closely
-# ----------------------------------------------------------------------------
-
-# chip period, and configuration words that delay chip E - 1 within it
-CLOSE_SPACINGS = [(PERIOD, words) for words in range(26, 32)] + [(40, words) for words in range(36, 40)]
-
-
-def close_windows(case, fillers, offsets=(0,), spacings=CLOSE_SPACINGS):
-    """One window for each spacing and offset, its chip E then 1 to 6 cycles after chip E - 1."""
-    for length, count in spacings:
-        for offset in offsets:
-            while (case.model.chip_count - offset) % 16 != 14:
-                case.slot(length=length)
-            case.slot(pre=[fillers[index % len(fillers)] for index in range(count)], length=length)
-            case.slot(length=length)
-
-
-def filler_words(users):
-    """Words that write nothing, and mode 0 again to users that are off."""
-    return [config_word(user) if index % 2 else config_word(user, mode=MODE_OFF)
-            for index, user in enumerate(users)]
-
-
-def case_latency_close(lanes=2):
-    case = Case("latency_close" if lanes == 2 else "latency_close_lanes1", lanes=lanes, seed=188)
-
-    # one user, every other lane idle
-    case.config(0, mode=MODE_TRACKING, step=4, offset=0)
-    case.emit("measure_group", 1)
-    case.emit("measure_add", 0)
-    close_windows(case, filler_words(range(16, 64 * lanes)))
-    case.chips(2)
-    case.drain()
-
-    # slot 15 in every lane, each window on a chip of its own, so that the
-    # early start is chosen past the idle lower slots. A chip E one cycle
-    # after chip E - 1 is left out: with other lanes in use the design takes
-    # 53 cycles there, against 48 with one lane in use.
-    case.reset()
-    case.emit("measure_clear")
-    highest = list(range(15, 64 * lanes, 16))
-    for index, user in enumerate(highest):
-        case.config(user, mode=MODE_TRACKING, step=4, offset=2 * index)
-        case.emit("measure_add", user)
-    close_windows(case, filler_words([user for user in range(64 * lanes) if user % 16 != 15]),
-                  [2 * index for index in range(len(highest))],
-                  [(length, count) for length, count in CLOSE_SPACINGS if count != length - 1])
-    case.chips(2)
-    case.drain()
-
-    # one user in every lane, all finishing on the same chip
-    case.reset()
-    case.emit("measure_clear")
-    case.emit("measure_group", 2)
-    for user in range(0, 64 * lanes, 16):
-        case.config(user, mode=MODE_TRACKING, step=4, offset=0)
-        case.emit("measure_add", user)
-    close_windows(case, filler_words([user for user in range(64 * lanes) if user % 16]))
-    case.chips(2)
-    case.counters()
-    case.finish()
-    return case
-
-
-# ----------------------------------------------------------------------------
 # Windows of one slot completing while its previous job is still in the lane
 # ----------------------------------------------------------------------------
 
@@ -1287,7 +1223,7 @@ def case_mbist_reset():
     case.idle(64)
     case.drain()
     configure_all(case, range(16), MODE_TRACKING, lambda u: 8, lambda u: u)
-    case.chips(8)
+    case.chips(24)
     case.emit("lenient", 1)
     symbol_drops(case)
     case.emit("lenient", 0)
@@ -1350,8 +1286,11 @@ CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  case_offset_steps, case_early_start, case_config_timing, case_backpressure,
                  case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp,
                  case_history_burst, lambda: case_history_burst(lanes=1),
-                 case_latency_close, lambda: case_latency_close(lanes=1),
-                 case_mbist_reset, case_mbist_reset_sweep, case_tap_update, case_slot_reuse, case_history_age]
+                 lambda: latency_close(Case("latency_close", seed=188)),
+                 lambda: latency_close(Case("latency_close_lanes1", lanes=1, seed=188)),
+                 case_mbist_reset, case_mbist_reset_sweep, case_tap_update, case_slot_reuse, case_history_age,
+                 lambda: latency_spacing(Case("latency_spacing", seed=233)),
+                 lambda: latency_spacing(Case("latency_spacing_lanes1", lanes=1, seed=233))]
 
 
 def main():

@@ -91,7 +91,7 @@ class Windows(unittest.TestCase):
             ends += [symbol_fields(word)["end"] for word in model.chip(0x01010101)]
         self.assertEqual(ends, [15, 31, 47])
 
-    def c_plus_2_case(self, chips_before):
+    def config_lead_case(self, chips_before):
         model = Model()
         model.config(config_word(4, offset=11))
         model.config(config_word(5, offset=12))
@@ -99,19 +99,17 @@ class Windows(unittest.TestCase):
             model.chip(0)
         model.config(config_word(4, mode=MODE_TRACKING))
         model.config(config_word(5, mode=MODE_TRACKING))
-        ends = {}
-        for _ in range(44 - chips_before):
-            now = model.chip_count
-            ends[now] = [(symbol_fields(word)["user"], symbol_fields(word)["end"])
-                         for word in model.chip(0)]
+        ends = []
+        for _ in range(61 - chips_before):
+            ends += [(symbol_fields(word)["user"], symbol_fields(word)["end"]) for word in model.chip(0)]
         return ends
 
-    def test_c_plus_2_rule(self):
-        # windows of user 4 end at 26, 42 and of user 5 at 27, 43
-        ends = self.c_plus_2_case(41)
-        self.assertEqual(ends, {41: [], 42: [(4, 42)], 43: [(5, 43)]})
-        ends = self.c_plus_2_case(42)
-        self.assertEqual(ends, {42: [], 43: [(5, 43)]})
+    def test_config_lead_rule(self):
+        # windows of user 4 end at 26, 42, 58 and of user 5 at 27, 43, 59
+        self.assertEqual(self.config_lead_case(27), [(4, 42), (5, 43), (4, 58), (5, 59)])
+        self.assertEqual(self.config_lead_case(28), [(5, 43), (4, 58), (5, 59)])
+        self.assertEqual(self.config_lead_case(43), [(4, 58), (5, 59)])
+        self.assertEqual(self.config_lead_case(44), [(5, 59)])
 
     def test_mode_off_late(self):
         model = Model()
@@ -129,28 +127,33 @@ class Windows(unittest.TestCase):
         for _ in range(30):
             model.chip(0)
         self.assertEqual(model.users[2].next_end, 46)
-        # window at 30 checked at chip 30, step -15 lands at 31: less than two ahead
+        # step -15 at chip 31 lands at 31, less than 15 chips ahead
         model.config(config_word(2, offset=0))
         model.chip(0)
         self.assertEqual(model.users[2].next_end, 47)
+        self.assertTrue(model.users[2].zero_error)
         model.config(config_word(2, offset=2))
         model.chip(0)
         self.assertEqual(model.users[2].next_end, 49)
         model.config(config_word(2, offset=1))
-        for _ in range(15):
+        model.chip(0)
+        self.assertEqual(model.users[2].next_end, 48)
+        # window 48 is final from chip 33 on, so the step waits for it
+        model.config(config_word(2, offset=0))
+        for _ in range(14):
             model.chip(0)
         self.assertEqual(model.users[2].next_end, 48)
-        model.config(config_word(2, offset=0))
         model.chip(0)
-        # window 48 is checked first, so the step moves 64 to 63
+        self.assertEqual(model.chip_count, 49)
         self.assertEqual(model.users[2].next_end, 63)
+        # step +1 at chip 49 finds window 63 final, and waits until chip 63
         model.config(config_word(2, offset=1))
-        model.chip(0)
-        self.assertEqual(model.users[2].next_end, 64)
-        for _ in range(13):
+        for _ in range(14):
             model.chip(0)
-        self.assertEqual(model.chip_count, 63)
-        # step -1 to 63 with chip 63 arriving: pushed by 16
+        self.assertEqual(model.users[2].next_end, 63)
+        model.chip(0)
+        self.assertEqual(model.users[2].next_end, 80)
+        # step -1 at chip 64 lands at 79, exactly 15 chips ahead
         model.config(config_word(2, offset=0))
         model.chip(0)
         self.assertEqual(model.users[2].next_end, 79)
@@ -290,9 +293,13 @@ class Jobs(unittest.TestCase):
         model.config(config_word(9, mode=MODE_TRAINING, step=5))
         for _ in range(40):
             model.chip(chip_word(10, 20, 30, 40))
+        # window 47 is final, so the restart waits for window 63
         model.config(config_word(9, mode=MODE_TRAINING))
-        model.chip(0)
         user = model.users[9]
+        for _ in range(7):
+            model.chip(0)
+        self.assertFalse(user.fresh)
+        model.chip(0)
         self.assertTrue(user.fresh)
         self.assertEqual((user.train_count, user.pilot), (0, pilot_start(9)))
 

@@ -207,19 +207,6 @@ module dsb_bank
     end
   end
 
-  // History holds a whole window once chips 0 to 14 have arrived
-  logic history_ready;
-
-  always_ff @(posedge clk or negedge bank_rst_n) begin
-    if (!bank_rst_n) begin
-      history_ready <= 1'b0;
-    end else if (clear) begin
-      history_ready <= 1'b0;
-    end else if (chip_valid_q & (chip_index_q == CHIP_BITS'(SLOTS - 2))) begin
-      history_ready <= 1'b1;
-    end
-  end
-
   // ---------------------------------------------------------------------------
   // BIST commands and compare
   // ---------------------------------------------------------------------------
@@ -385,7 +372,6 @@ module dsb_bank
       .cfg_offset        (cfg_offset_q),
       .chip_valid        (chip_valid_q),
       .chip_index        (chip_index_q),
-      .history_ready     (history_ready),
       .window_complete   (window_complete),
       .next_end          (next_end),
       .shadow_on         (shadow_on),

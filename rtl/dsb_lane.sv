@@ -62,7 +62,6 @@ module dsb_lane
 
   localparam logic       LANE_PHASE = 1'(LANE);
   localparam logic [4:0] LAST_TAP   = 5'(TAPS - 1);
-  localparam logic [4:0] HELD_TAP   = 5'(TAPS - 2);
 
   // ===========================================================================
   // Issue: one tap per cycle
@@ -70,6 +69,7 @@ module dsb_lane
   logic                         busy;
   logic [4:0]                   tap;
   logic                         start;
+  logic [CHIP_BITS-1:0]         chip_ahead;
   logic                         chip_missing;
   logic                         hold;
   logic                         issue;
@@ -86,10 +86,13 @@ module dsb_lane
   logic                         pilot_i;
   logic                         pilot_q;
 
-  // Taps 30 and 31 read the window's last chip. An early job holds before
-  // tap 30 for whole pairs of cycles, so tap 30 stays on the lane's phase.
-  assign chip_missing = early & (history_latest == end_index - CHIP_BITS'(1));
-  assign hold         = (tap == HELD_TAP) & (chip_missing | (phase != LANE_PHASE));
+  // An early job can reach a chip that has not yet arrived. It holds before
+  // that chip's tap pair for whole pairs of cycles, so even taps stay on the
+  // lane's phase. A job never runs more than 127 chips behind the latest, so
+  // the sign of the difference tells a missing chip.
+  assign chip_ahead   = hist_current_addr - history_latest;
+  assign chip_missing = early & ~chip_ahead[CHIP_BITS-1] & (chip_ahead != '0);
+  assign hold         = ~tap[0] & (chip_missing | (phase != LANE_PHASE));
   assign issue        = busy & ~hold & ~clear;
   assign last_issue   = issue & (tap == LAST_TAP);
 

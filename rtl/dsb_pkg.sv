@@ -41,6 +41,11 @@ package dsb_pkg;
   localparam int CFG_MASK_STEP   = 1;
   localparam int CFG_MASK_OFFSET = 2;
 
+  // A word after chip c reaches windows that end at c + CONFIG_LEAD or later,
+  // so a window's values are final once the chip CONFIG_LEAD - 1 before its
+  // end has arrived. That leaves time for a whole job ahead of the last chip.
+  localparam int CONFIG_LEAD     = 16;
+
   // ---------------------------------------------------------------------------
   // Memory BIST
   // ---------------------------------------------------------------------------

@@ -99,7 +99,7 @@ module dsb_scheduler
   logic       any_event;
   logic [4:1] event_history;
   logic [4:1] start_history;
-  logic       arrived;
+  logic       finished;
 
   assign any_event = chip_valid | job_start | done_valid | clear | (|lost);
 
@@ -107,11 +107,11 @@ module dsb_scheduler
     if (!rst_n) begin
       event_history <= '0;
       start_history <= '0;
-      arrived       <= 1'b0;
+      finished      <= 1'b0;
     end else begin
       event_history <= {event_history[3:1], any_event};
       start_history <= {start_history[3:1], job_start | clear | (|lost)};
-      arrived       <= chip_valid;
+      finished      <= done_valid;
     end
   end
 
@@ -122,28 +122,23 @@ module dsb_scheduler
   logic [SLOTS-1:0]       stage1_valid;
   logic [SLOTS-1:0][7:0]  stage1_age;
   candidate_t [SLOTS-1:0] stage1_candidate;
-  logic [SLOTS-1:0]       stage1_early;
   logic                   stage1_pending;
   logic                   stage1_clk;
-  logic [SLOTS-1:0]       ends_next;
-  logic [SLOTS-1:0]       ends_after;
+  logic [SLOTS-1:0]       settled;
+  logic [SLOTS-1:0][4:0]  window_lead;
   logic [SLOTS-1:0][7:0]  head_age;
 
   assign latest_next = history_latest + 8'd1;
 
-  // Early candidates: windows that end with the next chip, or else those
-  // that end one chip later, chosen ahead so that they can start as soon as
-  // the chip before their last one arrives. A next end index lies 1 to 31
-  // chips after the latest chip, so five bits tell them apart here, and the
-  // start compares all eight.
-  logic [4:0] after_next;
-
-  assign after_next = latest_next[4:0] + 5'd1;
-
+  // Early candidates: windows whose values are final, the soonest first. A
+  // next end index lies 1 to 31 chips after the latest chip, so five bits
+  // measure the lead here. The soonest window of the lane is taken even
+  // while its user's previous job is in the lane, and then nothing starts
+  // early, so that no window can complete behind an early job.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_ends
-    assign head_age[slot]   = history_latest - queue[slot].head.end_index;
-    assign ends_next[slot]  = shadow_on[slot] & ~in_lane[slot] & (next_end[slot][4:0] == latest_next[4:0]);
-    assign ends_after[slot] = shadow_on[slot] & ~in_lane[slot] & (next_end[slot][4:0] == after_next);
+    assign head_age[slot]    = history_latest - queue[slot].head.end_index;
+    assign window_lead[slot] = next_end[slot][4:0] - latest_next[4:0];
+    assign settled[slot]     = shadow_on[slot] & (window_lead[slot] < 5'(CONFIG_LEAD - 1));
   end
 
   // Gates over registers with a reset also open while the reset is low,
@@ -160,19 +155,26 @@ module dsb_scheduler
     if (!rst_n) begin
       stage1_valid     <= '0;
       stage1_age       <= '0;
-      stage1_early     <= '0;
       stage1_pending   <= 1'b0;
-    end else begin
+    end else if (|pending) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         stage1_valid[slot] <= pending[slot] & ~in_lane[slot];
         stage1_age[slot]   <= head_age[slot] & {pending[slot], 7'h7F};
       end
-      stage1_early   <= (|ends_next) ? ends_next : ends_after;
-      stage1_pending <= |pending;
+      stage1_pending <= 1'b1;
+    end else begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        stage1_valid[slot] <= settled[slot];
+        stage1_age[slot]   <= {3'd0, ~window_lead[slot]};
+      end
+      stage1_pending <= 1'b0;
     end
   end
 
-  // The slot numbers are constants, so only validity and age are held
+  // Without a pending job the same tree picks the soonest early window, its
+  // age counting down with the lead. Bit 7 stays clear, so no early age
+  // reads as a head 128 chips old. The slot numbers are constants, so only
+  // validity and age are held.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_candidate
     assign stage1_candidate[slot] = '{valid: stage1_valid[slot], age: stage1_age[slot], slot: 4'(slot)};
   end
@@ -181,8 +183,6 @@ module dsb_scheduler
   // Selection stage 2: oldest of each group of four
   // ---------------------------------------------------------------------------
   candidate_t [3:0] stage2_candidate;
-  logic       [3:0] stage2_early_any;
-  logic [3:0][1:0]  stage2_early_index;
   logic             stage2_pending;
   logic             stage2_clk;
 
@@ -195,35 +195,17 @@ module dsb_scheduler
 
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage2_candidate   <= '0;
-      stage2_early_any   <= '0;
-      stage2_early_index <= '0;
-      stage2_pending     <= 1'b0;
+      stage2_candidate <= '0;
+      stage2_pending   <= 1'b0;
     end else begin
       for (int group = 0; group < 4; group++) begin
         stage2_candidate[group] <= pick_older(
           pick_older(stage1_candidate[4 * group],     stage1_candidate[4 * group + 1]),
           pick_older(stage1_candidate[4 * group + 2], stage1_candidate[4 * group + 3]));
-        stage2_early_any[group]   <= |stage1_early[4 * group +: 4];
-        stage2_early_index[group] <= lowest_of_four(stage1_early[4 * group +: 3]);
       end
       stage2_pending <= stage1_pending;
     end
   end
-
-  // Index of the lowest set flag of four, 3 when none of the first three is
-  function automatic logic [1:0] lowest_of_four(logic [2:0] flags);
-    if (flags[0]) begin
-      return 2'd0;
-    end
-    if (flags[1]) begin
-      return 2'd1;
-    end
-    if (flags[2]) begin
-      return 2'd2;
-    end
-    return 2'd3;
-  endfunction
 
   // ---------------------------------------------------------------------------
   // Selection stage 3: the lane's next job
@@ -231,15 +213,13 @@ module dsb_scheduler
   /* verilator lint_off UNUSEDSIGNAL */
   candidate_t oldest;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [1:0] early_group;
   logic       stage3_valid;
   logic       stage3_early;
   logic [3:0] stage3_slot;
   logic       stage3_clk;
 
-  assign oldest      = pick_older(pick_older(stage2_candidate[0], stage2_candidate[1]),
-                                  pick_older(stage2_candidate[2], stage2_candidate[3]));
-  assign early_group = lowest_of_four(stage2_early_any[2:0]);
+  assign oldest = pick_older(pick_older(stage2_candidate[0], stage2_candidate[1]),
+                             pick_older(stage2_candidate[2], stage2_candidate[3]));
 
   dsb_clock_gate u_stage3_gate (
     .clk       (clk),
@@ -254,14 +234,10 @@ module dsb_scheduler
       stage3_valid <= 1'b0;
       stage3_early <= 1'b0;
       stage3_slot  <= 4'd0;
-    end else if (stage2_pending) begin
-      stage3_valid <= oldest.valid;
-      stage3_early <= 1'b0;
-      stage3_slot  <= oldest.slot;
     end else begin
-      stage3_valid <= |stage2_early_any;
-      stage3_early <= 1'b1;
-      stage3_slot  <= {early_group, stage2_early_index[early_group]};
+      stage3_valid <= oldest.valid;
+      stage3_early <= ~stage2_pending;
+      stage3_slot  <= oldest.slot;
     end
   end
 
@@ -310,36 +286,43 @@ module dsb_scheduler
   // ---------------------------------------------------------------------------
   // A queued job stays valid across a chip arrival, which only adds younger
   // jobs. An early candidate may have been chosen before the last arrival, so
-  // it starts only while its window still ends with the next chip, its user
-  // is on and no job is pending, and not in the cycle after an arrival, when
-  // the job registers do not yet hold what that chip loaded. In an arrival
-  // cycle the window is the one completing, and its push is suppressed
-  // below. Once its last chip has arrived and queued it as the only pending
-  // job, the candidate starts from the queue without waiting for the
-  // pipeline.
-  logic start_hold;
-  logic early_due;
-  logic early_caught;
+  // it starts only while its window is still to come, its user is on, its
+  // previous job has left the lane and no job is pending. Its values must
+  // have been final before the latest chip, because the job registers take
+  // what a chip loaded one cycle after it, and the job fields of the user
+  // state take a done one cycle after it. In an arrival cycle the window may
+  // be the one completing, and its push is suppressed below. Once its last
+  // chip has arrived and queued it as the only pending job, the candidate
+  // starts from the queue without waiting for the pipeline.
+  logic [4:0] job_lead;
+  logic       start_hold;
+  logic       early_due;
+  logic       early_caught;
 
+  assign job_lead     = job_end[4:0] - latest_next[4:0];
   assign start_hold   = clear | (|start_history);
-  assign early_due    = (job_end == latest_next) & shadow_on[job_slot] & ~(|pending) & ~arrived;
-  assign early_caught = (job_end == history_latest) & (pending == SLOTS'(1) << job_slot);
+  assign early_due    = (job_lead < 5'(CONFIG_LEAD - 2)) & shadow_on[job_slot] & ~in_lane[job_slot]
+                      & ~(|pending) & ~finished;
+  assign early_caught = (job_end == history_latest) & (pending == SLOTS'(1) << job_slot)
+                      & ~in_lane[job_slot] & ~finished;
   assign job_start    = job_ready & job_valid & ~start_hold & (~job_early | early_due | early_caught);
 
   // ---------------------------------------------------------------------------
   // Early-started window
   // ---------------------------------------------------------------------------
-  // The window completes with the very next chip, which must not queue it.
-  // A job started in that chip's own arrival cycle leaves nothing pending.
+  // The window's last chip must not queue it. A job started in that chip's
+  // own arrival cycle leaves nothing to suppress later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       early_pending <= 1'b0;
       early_slot    <= 4'd0;
-    end else if (clear | chip_valid) begin
+    end else if (clear) begin
       early_pending <= 1'b0;
     end else if (job_start & job_early & ~early_caught) begin
-      early_pending <= 1'b1;
+      early_pending <= ~window_complete[job_slot];
       early_slot    <= job_slot;
+    end else if (window_complete[early_slot]) begin
+      early_pending <= 1'b0;
     end
   end
 

@@ -24,7 +24,6 @@ module dsb_user_state
   // Chip arrival
   input  logic                          chip_valid,
   input  logic [CHIP_BITS-1:0]          chip_index,
-  input  logic                          history_ready,
 
   // Window state to the scheduler
   output logic [SLOTS-1:0]              window_complete,
@@ -134,9 +133,9 @@ module dsb_user_state
   end
 
   // Offset step reference, shared by all users
-  logic [7:0] chip_ahead;
+  logic [7:0] chip_lead;
 
-  assign chip_ahead = chip_index + 8'd2;
+  assign chip_lead = chip_index + 8'(CONFIG_LEAD - 1);
 
   // ---------------------------------------------------------------------------
   // Per-user state
@@ -152,6 +151,7 @@ module dsb_user_state
     logic       shadow_training_flag;
     logic [3:0] shadow_step_value;
     logic [7:0] end_index;
+    logic       values_open;
     logic       step_passes;
 
     assign cfg_hit    = cfg_valid & (cfg_slot == 4'(slot));
@@ -206,8 +206,8 @@ module dsb_user_state
         if (cfg_hit & cfg_mask[CFG_MASK_OFFSET]) begin
           live_offset <= cfg_offset;
         end
-        live_restart <= (mode_write & (cfg_mode == MODE_TRAINING)) | (live_restart & ~chip_valid);
-        restart_flag <= (chip_valid & live_restart) | restart_set[slot] | (restart_flag & ~take[slot]);
+        live_restart <= (mode_write & (cfg_mode == MODE_TRAINING)) | (live_restart & ~(chip_valid & values_open));
+        restart_flag <= (chip_valid & values_open & live_restart) | restart_set[slot] | (restart_flag & ~take[slot]);
         gap_flag     <= (window_complete[slot] & ~shadow_on[slot]) | (chip_valid & step_passes)
                       | gap_set[slot] | (gap_flag & ~take[slot]);
       end
@@ -217,17 +217,23 @@ module dsb_user_state
     assign gap[slot]            = gap_flag;
 
     // -------------------------------------------------------------------------
-    // Shadow and window marks, loaded at every chip
+    // Window marks and shadow values
     // -------------------------------------------------------------------------
     // The applied offset is not stored. Every end index satisfies
     // (end - offset) mod 16 = 15, which makes it next_end[3:0] + 1. A step
     // then leaves offset - 1 in the low nibble and moves the high nibble by
     // at most one, which keeps the arrival path short.
+    //
+    // A chip loads the live values into the shadow, and applies an offset
+    // step, only while the next window ends CONFIG_LEAD - 1 chips or more
+    // after it. Later writes wait in the live registers for the window after.
     logic       window_clk;
+    logic       shadow_clk;
     logic       offset_change;
     logic       nibble_up;
     logic       nibble_down;
     logic [3:0] checked_high;
+    logic [4:0] window_lead;
     logic [3:0] stepped_high;
     logic [7:0] stepped_end;
     logic       too_close;
@@ -235,15 +241,26 @@ module dsb_user_state
 
     assign window_complete[slot] = chip_valid & (end_index == chip_index);
 
-    assign offset_change = live_offset != end_index[3:0] + 4'd1;
+    assign checked_high = end_index[7:4] + 4'(window_complete[slot]);
+    assign window_lead  = {checked_high[0], end_index[3:0]} - chip_index[4:0];
+    assign values_open  = window_lead >= 5'(CONFIG_LEAD - 1);
+
+    assign offset_change = values_open & (live_offset != end_index[3:0] + 4'd1);
     assign nibble_up     = (end_index[3:0] == 4'd15) & (live_offset != 4'd0);
     assign nibble_down   = (end_index[3:0] != 4'd15) & (live_offset == 4'd0);
-    assign checked_high  = end_index[7:4] + 4'(window_complete[slot]);
     assign stepped_high  = checked_high + {{3{nibble_down}}, nibble_up | nibble_down};
     assign stepped_end   = {stepped_high, live_offset - 4'd1};
-    assign too_close     = signed'(stepped_end - chip_ahead) < 8'sd0;
+    assign too_close     = signed'(stepped_end - chip_lead) < 8'sd0;
     assign step_passes   = offset_change & too_close;
-    assign following_end = step_passes ? {stepped_high + 4'd1, stepped_end[3:0]} : stepped_end;
+
+    always_comb begin
+      following_end = {checked_high, end_index[3:0]};
+      if (step_passes) begin
+        following_end = {stepped_high + 4'd1, stepped_end[3:0]};
+      end else if (offset_change) begin
+        following_end = stepped_end;
+      end
+    end
 
     dsb_clock_gate u_window_gate (
       .clk       (clk),
@@ -254,27 +271,39 @@ module dsb_user_state
 
     always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
+        end_index <= 8'd15;
+      end else if (clear) begin
+        end_index <= 8'd15;
+      end else begin
+        end_index <= following_end;
+      end
+    end
+
+    dsb_clock_gate u_shadow_gate (
+      .clk       (clk),
+      .enable    (clear | (chip_valid & values_open) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (shadow_clk)
+    );
+
+    always_ff @(posedge shadow_clk or negedge rst_n) begin
+      if (!rst_n) begin
         shadow_on_flag       <= 1'b0;
         shadow_training_flag <= 1'b0;
         shadow_step_value    <= 4'd0;
-        end_index            <= 8'd15;
       end else if (clear) begin
         shadow_on_flag       <= 1'b0;
         shadow_training_flag <= 1'b0;
         shadow_step_value    <= 4'd0;
-        end_index            <= 8'd15;
       end else begin
         shadow_on_flag       <= live_on;
         shadow_training_flag <= live_training;
         shadow_step_value    <= live_step;
-        end_index            <= following_end;
       end
     end
 
     assign next_end[slot]        = end_index;
-    // A window that reaches back before the first chip after reset or a
-    // BIST run is skipped like the window of an off user.
-    assign shadow_on[slot]       = shadow_on_flag & history_ready;
+    assign shadow_on[slot]       = shadow_on_flag;
     assign shadow_training[slot] = shadow_training_flag;
     assign shadow_step[slot]     = shadow_step_value;
 

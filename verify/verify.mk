@@ -30,7 +30,7 @@ SIM_TESTS       ?= history_burst latency_close mbist_reset tap_update
 # Cases of one lane per bank beside single_lane
 LANES1_TESTS    := history_burst_lanes1 latency_close_lanes1
 
-.PHONY: check-reset check-reset-netlist sim-lanes1 sim-mbist-fault sim-mbist-reset sim-tests mbist-netlist scan-shift
+.PHONY: check-reset check-reset-netlist sim-lanes1 sim-latency sim-mbist-fault sim-mbist-reset sim-tests mbist-netlist scan-shift
 
 # Both netlists of a stage, or a failed check that names the missing one
 # $(1) stage, $(2) check name, $(3) stage variable
@@ -96,6 +96,31 @@ sim-lanes1: $(LANES1_RTL)/rtl.f $(BENCH)
 	  judged="$$judged --log $(VERIFY_BUILD)/sim_$$test.log --status $$?"; \
 	done; \
 	$(JUDGE) lanes1 --name $@ $$judged
+
+# ----------------------------------------------------------------------------
+# Idle latency with the last chip close behind the one before
+# ----------------------------------------------------------------------------
+# Every lane, slot, spacing and start phase: latency_spacing on the RTL and
+# latency_spacing_lanes1 on the copy with one lane per bank. Both runs are
+# judged before the verdict. Each entry is case:file list:lanes.
+LATENCY_RUNS    := latency_spacing:$(VERIFY_BUILD)/rtl.f:2 \
+                   latency_spacing_lanes1:$(LANES1_RTL)/rtl.f:1
+
+sim-latency: $(VERIFY_BUILD)/rtl.f $(LANES1_RTL)/rtl.f $(BENCH)
+	@failed=0; verdicts=""; \
+	for run in $(LATENCY_RUNS); do \
+	  test=$${run%%:*}; lanes=$${run##*:}; files=$${run#*:}; files=$${files%:*}; \
+	  $(SIM_CHECK) $(call SIM_FILELIST,$$files) $(BENCH) $(call SIM_TOPS,dsb_tb) +test=$$test +lanes=$$lanes \
+	    > $(VERIFY_BUILD)/sim_$$test.log 2>&1; status=$$?; \
+	  worst=$$(sed -n 's/^FIGURE idle_latency_cycles //p' $(VERIFY_BUILD)/sim_$$test.log); \
+	  if verdict=$$($(JUDGE) bench --name $$test --log $(VERIFY_BUILD)/sim_$$test.log --status $$status); then \
+	    verdict="$$test at most $$worst cycles"; \
+	  else \
+	    failed=1; verdict="$$test: $${verdict#*: run: }"; \
+	  fi; \
+	  verdicts="$$verdicts$${verdicts:+; }$$verdict"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "$@ PASS: $$verdicts"; else echo "$@ FAIL: $$verdicts"; exit 1; fi
 
 # ----------------------------------------------------------------------------
 # Memory BIST
