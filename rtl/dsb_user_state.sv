@@ -227,13 +227,16 @@ module dsb_user_state
     // A chip loads the live values into the shadow, and applies an offset
     // step, only while the next window ends CONFIG_LEAD - 1 chips or more
     // after it. Later writes wait in the live registers for the window after.
+    // A stepped end index then lies 0 to 46 chips after the chip, so six
+    // bits decide whether it is too close.
     logic       window_clk;
     logic       shadow_clk;
+    logic [4:0] window_lead;
+    logic [3:0] step_offset;
     logic       offset_change;
     logic       nibble_up;
     logic       nibble_down;
     logic [3:0] checked_high;
-    logic [4:0] window_lead;
     logic [3:0] stepped_high;
     logic [7:0] stepped_end;
     logic       too_close;
@@ -245,22 +248,15 @@ module dsb_user_state
     assign window_lead  = {checked_high[0], end_index[3:0]} - chip_index[4:0];
     assign values_open  = window_lead >= 5'(CONFIG_LEAD - 1);
 
-    assign offset_change = values_open & (live_offset != end_index[3:0] + 4'd1);
-    assign nibble_up     = (end_index[3:0] == 4'd15) & (live_offset != 4'd0);
-    assign nibble_down   = (end_index[3:0] != 4'd15) & (live_offset == 4'd0);
+    assign step_offset   = values_open ? live_offset : end_index[3:0] + 4'd1;
+    assign offset_change = step_offset != end_index[3:0] + 4'd1;
+    assign nibble_up     = (end_index[3:0] == 4'd15) & (step_offset != 4'd0);
+    assign nibble_down   = (end_index[3:0] != 4'd15) & (step_offset == 4'd0);
     assign stepped_high  = checked_high + {{3{nibble_down}}, nibble_up | nibble_down};
-    assign stepped_end   = {stepped_high, live_offset - 4'd1};
-    assign too_close     = signed'(stepped_end - chip_lead) < 8'sd0;
+    assign stepped_end   = {stepped_high, step_offset - 4'd1};
+    assign too_close     = signed'(stepped_end[5:0] - chip_lead[5:0]) < 6'sd0;
     assign step_passes   = offset_change & too_close;
-
-    always_comb begin
-      following_end = {checked_high, end_index[3:0]};
-      if (step_passes) begin
-        following_end = {stepped_high + 4'd1, stepped_end[3:0]};
-      end else if (offset_change) begin
-        following_end = stepped_end;
-      end
-    end
+    assign following_end = step_passes ? {stepped_high + 4'd1, stepped_end[3:0]} : stepped_end;
 
     dsb_clock_gate u_window_gate (
       .clk       (clk),
