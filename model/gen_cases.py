@@ -596,8 +596,8 @@ def case_offset_steps():
             step = rng.randrange(6, 12)
             words.append(config_word(user, mode=MODE_TRACKING, step=step, offset=offset))
 
-    # users configured before chip 0 or after one of the first chips, where a
-    # window ending before chip 15 would reach back before the first chip
+    # users configured before chip 0 or after one of the first chips, so that
+    # their first windows come from chip 15 on
     early = {}
     for word in words:
         early.setdefault(rng.randrange(-1, 14), []).append(word)
@@ -751,15 +751,17 @@ def case_config_timing():
     return case
 
 
-LONE_WRITES = 6
+LONE_WRITES  = 6
+WINDOW_LEADS = (16, 15)
 
 
 def reach_next_window(case, busy):
-    """Writes after chip c to a user alone in its lane whose window ends at c + 2.
+    """Writes after chip c to a user alone in its lane whose next window ends
+    at c + 16, the first that the write reaches, or at c + 15, the last that
+    it misses.
 
-    The window is early-started just after chip c + 1, which brings the new
-    step, end index or restart, so each write reaches a job that the lane
-    has already lined up from the old values.
+    Chip c + 1 makes the window at c + 16 final with the new step, end index
+    or restart, and its early job starts once chip c + 2 has arrived.
     """
     lone = [user_of(lane, bank, (5 * lane + 3 * bank + 2) % 16) for lane in range(2) for bank in range(4)]
     case.spread([config_word(user, mode=MODE_OFF) for user in busy if user not in lone])
@@ -776,22 +778,26 @@ def reach_next_window(case, busy):
         # alternate between the two phases from one window to the next
         if now % 16 == 0:
             case.idle(1)
-        post = []
-        for index, user in enumerate(lone):
-            state = case.model.users[user]
-            if done[user] >= LONE_WRITES or state.next_end - now != 2:
-                continue
-            serial = done[user]
-            field = (serial + index) % 3
-            if field == 0:
-                word = config_word(user, step=rng.choice([step for step in range(5, 12) if step != state.step]))
-            elif field == 1:
-                word = config_word(user, offset=(state.offset + rng.choice((-3, -1, 2, 5))) % 16)
-            else:
-                word = config_word(user, mode=MODE_TRAINING)
-            post.append((2 + (5 * serial + 3 * index) % 28, word))
-            done[user] += 1
-        case.slot(post=post)
+        def writes():
+            post = []
+            for index, user in enumerate(lone):
+                state = case.model.users[user]
+                lead = WINDOW_LEADS[(done[user] + index) % 2]
+                if done[user] >= LONE_WRITES or state.next_end - now != lead:
+                    continue
+                serial = done[user]
+                field = (serial + index) % 3
+                if field == 0:
+                    word = config_word(user, step=rng.choice([step for step in range(5, 12) if step != state.step]))
+                elif field == 1:
+                    word = config_word(user, offset=(state.offset + rng.choice((-3, -1, 2, 5))) % 16)
+                else:
+                    word = config_word(user, mode=MODE_TRAINING)
+                post.append((2 + (5 * serial + 3 * index) % 28, word))
+                done[user] += 1
+            return post
+
+        case.slot(post=writes)
         rounds += 1
         assert rounds < 400
     case.chips(24)
