@@ -153,13 +153,14 @@ F3   rst_n within three TCK periods of the end of a  high     Done and fail flag
      copies it.                                               trst_n on clk                                   after the run, clean and with a fault    failed
 F4   rst_n clears the COUNTERS hold register while   medium   The snapshot handshake and hold register on     bench run mbist_reset: a snapshot read   passed (R5)
      the TAP reads it as ready.                               the same trst_n reset                           again after rst_n
-F5   Chip E one cycle after chip E - 1 leaves taps   high     The window is chosen one chip ahead and starts  bench run latency_close, one user and    48 cycles,
-     0 to 29 behind it: 52 to 53 cycles.                      once chip E - 1 has loaded its state, or from   one user per lane                        passed; eight
-                                                              the queue once chip E has queued it                                                      lanes 56,
-                                                                                                                                                       failed
-F6   An early candidate chosen before an arrival     medium   No early start in the cycle after an arrival,   bench runs offset_steps, late_chip and   passed (R5);
-     starts with job registers that do not yet hold           and the whole end index compared at the start   early_start, which failed without the    failed before
-     that chip's state.                                                                                       guard                                    the guard
+F5   Chip E one cycle after chip E - 1 leaves taps   high     A window's values are final from chip E - 15    bench runs latency_close and             passed;
+     0 to 29 behind it: 53 cycles with one lane and           (configuration words reach windows that end 16  latency_spacing (make sim-latency):      release 1.4
+     56 to 59 with every lane.                                chips later), and the idle lane starts its      every lane and slot, spacings 1 to 31,   failed
+                                                              soonest final window from chip E - 14 on,       both phases, bursts, one lane and every
+                                                              waiting for each chip that the job reaches      lane, both configurations
+F6   An early candidate chosen before an arrival     medium   No early start on values that the latest chip   bench runs offset_steps, late_chip and   passed (R5);
+     starts with job registers that do not yet hold           made final, and the whole end index compared    early_start, which failed without the    failed before
+     that chip's state.                                       at a start from the queue                       guard                                    the guard
 F7   Update-IR and Update-DR act on the rising edge  medium   The instruction, start bit and COUNTERS         bench run tap_update: TCK stopped low    passed (R5);
      that leaves the state.                                   request load on the falling edge of TCK         after the falling edge                   release 1.3
                                                                                                                                                        failed
@@ -170,10 +171,7 @@ F8   The repairs' logic does not fit the partition's medium   The arrival-cycle 
 F9   trst_n enters clk at its new synchronizer with  low      Bounded by one TCK period                       the sign-off command's constrained       passed (R5);
      a port budget on tck.                                                                                    check, which failed with a false path    failed with a
                                                                                                                                                        false path
+F10  An early job started in the cycle after its    medium   No early start in the cycle after a job ends,   bench run latency_close, which gave      passed
+     user's previous job ended takes the error and            and no start from the queue at once while the   unknown symbols without the guard
+     last window from before that end.                        user's previous job is in the lane
 ==== =============================================== ======== =============================================== ======================================== ==============
-
-F5 stays open with eight lanes. The window's configuration is final only
-once the chip before its last one has arrived (specification, section 3.3),
-so 32 taps at one a cycle remain, and the arbiter adds up to seven cycles
-when all eight lanes finish together. No change inside the lanes' schedule
-brings that case under 50 cycles.

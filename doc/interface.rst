@@ -200,8 +200,8 @@ configuration write during a job            The job's write-back covers only err
 of the same user                            training count, last window and fresh flag, which no
                                             configuration word writes. The write takes effect by the rule
                                             of the specification, section 3.3.
-two writes to one user between two chips    Each field takes the last value written. A restart of
-                                            training happens if any of the words wrote mode 1.
+two writes to one user that reach the same  Each field takes the last value written. A restart of
+window                                      training happens if any of the words wrote mode 1.
 chip write against history read             Never on one address in one cycle: a chip is read no earlier
                                             than the cycle after its write.
 tap read against tap write                  Never on one address: the next read of a tap waits for the

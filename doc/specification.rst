@@ -158,36 +158,44 @@ window that it processed last may no longer be in the history.
 -------------------------------------------
 
 A configuration word that is accepted on the stream after chip ``c`` and
-before chip ``c + 1`` takes effect from the window that ends at chip ``c + 2``.
-Windows that end at ``c + 1`` or earlier use the old values, however late
-their job starts. The rule depends only on the order of words on the stream,
+before chip ``c + 1`` takes effect from the user's first window that ends at
+chip ``c + 16`` or later. Windows that end at ``c + 15`` or earlier use the
+old values, however late their job starts. The values of a window ending
+at ``E`` are therefore final once chip ``E - 15`` has arrived, which leaves
+an idle lane the time for a whole job ahead of the window's last chip
+(section 3.6). The rule depends only on the order of words on the stream,
 so the sender can predict it and the lane's backlog never changes it.
+Writes that reach the same window combine, each field taking the last
+value written.
 
-A write of the offset is applied as a signed step ``new - old`` (-15 to +15)
-to the user's next end index when chip ``c + 1`` arrives, after the window
-ending at ``c + 1`` has been checked. If the stepped end index is then less
-than two chips ahead of ``c + 1``, 16 is added to it, which passes over one
-window position, and the user's first job for a later window then uses zero
-for ``e``. A write of the offset that the user already has is no step. No
+In terms of chips, the user's written values are loaded at each chip
+``c'`` after which the user's next end index, once the window ending at
+``c'`` has been checked, still lies 15 chips or more ahead of ``c'``. A
+write of the offset is applied there as a signed step ``new - old`` (-15 to
++15) to the next end index. If the stepped end index then lies less than 15
+chips ahead of ``c'``, 16 is added to it, which passes over one window
+position, and the user's first job for a later window then uses zero for
+``e``. A write of the offset that the user already has is no step. No
 window is skipped silently and no window is started twice, and a step never
-leaves the next end index in the past.
+leaves the next end index in the past. As the next end index is 15 after
+reset and after a BIST run, and a step never brings it closer than 15
+chips, every window ends at chip 15 or later and its chips have all been
+received.
 
 3.4 Restart of training
 -----------------------
 
 A write of mode 1 (training) restarts training, even for a user that is
-already training. The first job of the user for a window ending at ``c + 2``
-or later starts with fresh taps, zero error, a training count of zero and the
-pilot generator loaded. Jobs for earlier windows that are still pending run
-first, as before the write.
+already training. The first job of the user for a window ending at
+``c + 16`` or later starts with fresh taps, zero error, a training count of
+zero and the pilot generator loaded. Jobs for earlier windows run first, as
+before the write.
 
 3.5 Jobs and the queue
 ----------------------
 
 When chip ``E`` arrives, every user whose window ends at ``E`` and whose mode
-is training or tracking gets a pending job. A window that ends before chip 15
-after reset or after a BIST run would reach back before the first chip
-received, so it is skipped like the window of an off user. A user can have two pending jobs.
+is training or tracking gets a pending job. A user can have two pending jobs.
 A window that completes while two jobs of the same user are pending is
 dropped and counted in ``window_drops``. A pending job whose window ended
 128 chips or more before the latest chip received is dropped before it
@@ -205,27 +213,26 @@ another pending job, or waits when there is none.
 3.6 Early start
 ---------------
 
-A lane with no pending job starts early on the user whose window ends with the
-next chip (the lowest slot if there are several, and not a slot whose previous
-job is still in the lane). The user is chosen one chip ahead, while its window
-still ends two chips later. The job starts from the second cycle after the
-chip before the window's last one reaches the bank, on the lane's next start
-cycle (a lane starts jobs every other cycle). From that chip on, every
-configuration word that applies to the window is known (section 3.3), and
-the job takes the window's values as that chip loads them. The job starts
-only if the window still ends with the next chip, its user is still on and
-the lane still has no pending job. It may also start in the cycle in which
-the window's last chip arrives. If that chip arrives first and queues the
-window as the lane's only pending job, the job starts from the queue at
-once, without waiting for the selection of section 3.5.
+A lane with no pending job starts early on the window that ends soonest
+among those of its users that are on, once that window's values are final
+(section 3.3), taking the lowest slot among equal windows. For a window
+ending at ``E``, the job starts once chip ``E - 14`` has arrived, so that
+its values were final before the latest chip, on the lane's next start
+cycle (a lane starts jobs every other cycle). It starts only while no job
+is pending and the user's previous job has left the lane, and no job
+starts early while the soonest window's user still has its previous job
+in the lane. The job takes the values that chip ``E - 15`` loaded. If the
+window's last chip arrives first and queues the window as the lane's only
+pending job, the job starts from the queue at once, without waiting for
+the selection of section 3.5.
 
-The job runs taps 0 to 29 from the history and, if the awaited chip is still
-missing, waits before tap 30 until that chip has been written to the history.
-Taps 30 and 31 then read it from the history by its chip index, so a late
-chip, or a chip that arrives while the lane waits, can never be taken for
-the awaited one. When the awaited chip arrives, the early-started window is
-not queued again. Readiness changes only when a chip arrives, so an early
-start costs no throughput.
+The job runs its taps in order, and before each even tap it waits, for
+whole pairs of cycles, until the chip that the pair reads has been written
+to the history. It reads every chip from the history by its chip index, so
+a late chip can never be taken for another. When the window's last chip
+arrives, the early-started window is not queued again. As no window of the
+lane ends before the early one, no job can become pending while the early
+job waits, so an early start costs no throughput.
 
 3.7 Backlog and late chips
 --------------------------
@@ -251,33 +258,38 @@ A lane carries 16 users at 256 ksym/s each, so the design carries 128 users
 and emits 128 soft symbols per symbol period in steady state.
 
 The idle latency is measured from the cycle in which the last chip word of a
-user's window is accepted on ``s_axis`` to the cycle in which that user's soft
-symbol is presented on ``m_axis`` with ``m_axis_tready`` high, while the
-user's lane has no other job. Its limit is 50 cycles. The budget below holds
-for chips 32 cycles apart when all eight lanes finish in one cycle.
+user's window (chip ``E``) is accepted on ``s_axis`` to the cycle in which
+that user's soft symbol is presented on ``m_axis`` with ``m_axis_tready``
+high, while the user's lane holds no other job from the arrival of chip
+``E - 14`` on. Its limit is 50 cycles.
+
+With chips 32 cycles apart, the early job has run taps 0 to 29 when chip
+``E`` arrives, and the budget below holds when all eight lanes finish in
+one cycle.
 
 ===================================================== ========
 Stage                                                 Cycles
 ===================================================== ========
 input register, parser and fan-out register           2
 chip register in the bank                             1
-history write and read of the awaited chip            3
-taps 30 and 31: update, apply, accumulate             5
-final sum, scaling and saturation, bank output        3
-merge register, wait behind seven lanes, arbiter      10
-pick register                                         1
+history write, tap 30 on the lane's start phase       1 to 2
+tap 31                                                1
+tap read, update, apply, accumulate, scaling          6
+lane output register                                  1
+bank output, merge register, FIFO and pick register   4
 m_axis output register                                1
-total                                                 26
+wait behind seven lanes                               7
+total                                                 24 to 25
 ===================================================== ========
 
-When the last chip follows the chip before it by less than about 30 cycles,
-for example because configuration words held that chip back, taps 0 to 29
-are still running when the last chip arrives. They cannot start earlier,
-because the window's configuration is final only once the chip before its
-last one has arrived (section 3.3). Over such spacings the latency is at
-most 48 cycles while one lane finishes at a time, and up to 56 cycles when
-all eight lanes finish in one cycle, which exceeds the limit (bench case
-``latency_close``).
+When chips come closer together, the early job waits for fewer of them,
+until its own 32 taps set the latency. The worst case is a window whose
+last fifteen chips come one a cycle: the job starts 3 to 5 cycles after
+chip ``E - 14`` reaches the bank and runs its taps without a wait. Over
+every spacing that section 4.1 allows, the latency is at most 38 cycles
+while one lane finishes at a time and at most 44 cycles when all eight
+lanes finish in one cycle, 41 with ``LANES = 1`` (bench cases
+``latency_close`` and ``latency_spacing``).
 
 4. Streams
 ==========
@@ -676,4 +688,20 @@ Release Change
         -128 .. +127 (``sat8``), and the error range becomes -191 to +191
         (section 2.3). The change is a metal-only ECO on release 1.2: no
         register is added or removed, and the top's logic is unchanged.
+1.4     A pending job whose window ended 128 chips before the latest chip
+        is dropped and counted, and a dropped window or an offset step that
+        passes over a window position leaves zero error (sections 3.2, 3.3,
+        3.5 and 3.7). The BIST result is held on clk until the next run or
+        ``trst_n`` (sections 6.2 and 7). The input rate, the accumulated
+        lateness and the symbols held beyond the output FIFOs are stated
+        (sections 3.7, 4.1 and 4.2).
+1.5     A configuration word after chip ``c`` takes effect from the window
+        that ends at ``c + 16`` or later, in place of ``c + 2``, and an
+        offset step waits while the next window's values are final
+        (section 3.3). An idle lane starts early on its soonest window once
+        that window's values are final, and waits for each chip that the
+        job reaches before it arrives (section 3.6). No window ends before
+        chip 15, so none is skipped for that reason (sections 3.3 and 3.5).
+        The idle latency is at most 44 cycles over every chip spacing
+        (section 3.8).
 ======= ======================================================================
