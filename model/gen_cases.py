@@ -1134,33 +1134,39 @@ def case_history_burst(lanes=2):
 # Heads that start just as they turn 128 chips old
 # ----------------------------------------------------------------------------
 
-AGE_BURST = 143
+AGE_LEAD  = 7
 AGE_DELAY = 5
 AGE_PAUSE = 1100
 
 
 def case_history_age():
-    """A catch-up burst that ends on chip H + 128 of slot 7's first window H.
+    """Catch-up bursts, one for each slot, that end on chip H + 128 of the
+    slot's first window H, or of its second for slots 0 to 4.
 
-    The lane starts H in the cycle where H reaches 128 chips of age, which a
-    delay of the last chip from 0 to 30 cycles did not change. Its next
-    window H + 16 is then the user's only pending job, and the pause after
-    the burst leaves it time to run. The scored traffic ends there, so no
-    chip ever ages that window.
+    The lane starts H in the cycle where H reaches 128 chips of age, which
+    for slot 7 a delay of the last chip from 0 to 30 cycles did not change.
+    The first windows of slots 0 to 4 come too early in the burst to start
+    at that moment. H + 16 is then the user's only pending job, and the
+    pause after the burst leaves it time to run. The scored traffic ends
+    there, so no chip ever ages that window.
     """
     case = Case("history_age", seed=222)
     case.scored = True
-    for user in range(128):
-        case.config(user, mode=MODE_TRACKING, step=6, offset=user % 16)
-    case.emit("score_start")
-    case.chips(7)
-    for _ in range(AGE_BURST):
+    for slot in range(16):
+        if slot:
+            case.reset()
+        for user in range(128):
+            case.config(user, mode=MODE_TRACKING, step=6, offset=user % 16)
+        case.emit("score_start")
+        case.chips(AGE_LEAD)
+        first_window = 15 + slot + (16 if slot < 5 else 0)
+        for _ in range(first_window + 128 - AGE_LEAD):
+            case.slot(length=1)
+        case.idle(AGE_DELAY)
         case.slot(length=1)
-    case.idle(AGE_DELAY)
-    case.slot(length=1)
-    case.idle(AGE_PAUSE)
-    case.emit("score_steady")
-    case.emit("score_check", case.model.cfg_drops)
+        case.idle(AGE_PAUSE)
+        case.emit("score_steady")
+        case.emit("score_check", case.model.cfg_drops)
     case.finish()
     return case
 
