@@ -495,33 +495,27 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
 IDCODE                          the manufacturer field is 0 (section 10.1)
 spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
                                 along the spine (section 11)
-idle latency, close chips       up to 56 cycles when the window's last chip follows the one
-                                before it closely and all eight lanes finish in one cycle,
-                                against 50 (Bluethroat-DSB specification, section 3.8)
 =============================== ===============================================================
 
-13. Release 1.4
+13. Release 1.5
 ===============
 
-Release 1.4 repairs four defects of release 1.3 in the RTL and lays both
-levels out afresh (release run R5). The soft symbol clamp of release 1.3 is
-part of that RTL. The changes that an integrator sees are given below.
+Release 1.5 changes when a configuration word takes effect and how an idle
+lane starts its early job, and lays both levels out afresh (release run
+R6). The changes that an integrator sees are given below.
 
 ============================== =====================================================================
-Item                           Release 1.4
+Item                           Release 1.5
 ============================== =====================================================================
-queued jobs after a catch-up   a pending job whose window ended 128 chips before the latest chip
-                               is dropped and counted in window_drops, and the user's next job
-                               uses zero error (specification, sections 3.5 and 3.7)
-BIST result and ``rst_n``      done and the fail flags stay readable after any ``rst_n`` that
-                               follows the run, until the next run or ``trst_n`` (section 10.3)
-COUNTERS and ``rst_n``         a snapshot already taken stays readable across ``rst_n``
-TAP update edge                Update-IR and Update-DR act on the falling edge of TCK, so TCK may
-                               stop low in any state (section 10.1)
-``trst_n`` timing              also reaches clk, at a two-stage synchronizer, bounded by one TCK
-                               period in the top's SDC
-idle latency                   48 cycles for close-spaced chips with one lane finishing, 56 with
-                               eight (section 12)
+configuration timing           a word accepted after chip ``c`` takes effect from the user's window
+                               that ends at ``c + 16`` or later, where release 1.4 took ``c + 2``,
+                               so a word must come at least 16 chips ahead of the first window
+                               that is to use it (specification, section 3.3)
+offset steps                   a step waits while the next window's values are final, and a step
+                               that would end a window less than 15 chips ahead passes over one
+                               window position, as before with two chips
+idle latency                   at most 38 cycles with one lane finishing and 44 with eight, over
+                               every chip spacing down to one a cycle (specification, section 3.8)
 ============================== =====================================================================
 
 The ports, pins, outline, supply taps, routing layers, clock entry, reset

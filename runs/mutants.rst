@@ -157,3 +157,33 @@ item of the specification, section 3.8 (up to 56 cycles with eight lanes),
 which the all-lanes figure of ``latency_close`` prints. The slot 15
 measurement, made to catch mutant 32, leaves that spacing out so that it
 judges the early start alone.
+
+Survivors of release 1.5
+========================
+
+The configuration rule and the early start of release 1.5 change the
+scheduler, the user state and the lane, so both levels draw their mutants
+anew. The partition's draw on the RTL of commit ``bf59f46`` left three
+survivors, of which one is new.
+
+======== ============================================ ====================== ==========================================
+Mutant   Change                                       Answer                 First error on the mutated copy
+======== ============================================ ====================== ==========================================
+29       ``~start_history[1]`` inverted in ``aged``,  ``history_age`` now    user 13 window 44 gave no symbol, but it
+         bank 0 lane 0 slot 13                        ends one burst on the  was neither crowded nor 128 chips old
+                                                      first or second window
+                                                      of every slot
+14       scan-out gate ``test_mode`` stuck at 1       equivalent, as above
+107      ``gap_set[7]`` stuck at 0 in the enable of   not caught, as
+         the user state's configuration clock gate,   mutant 100 of release
+         bank 0 lane 0                                1.4 above
+======== ============================================ ====================== ==========================================
+
+Mutant 29 judges a head by the age of the head before it in the cycle after
+a start. That matters only when a head starts in the cycle where it turns
+128 chips old and a later window of its user is queued behind it, which
+``history_age`` arranged for slot 7 alone. Each burst now ends on chip
+``H + 128`` of one slot's window ``H``. Sixteen copies of the RTL were
+made, each with the inversion in one slot of every lane, and run on the
+case in the simulator. Every copy failed it and the RTL passed. The case
+grew from 2,151 to 33,567 cycles.
