@@ -187,3 +187,30 @@ a start. That matters only when a head starts in the cycle where it turns
 made, each with the inversion in one slot of every lane, and run on the
 case in the simulator. Every copy failed it and the RTL passed. The case
 grew from 2,151 to 33,567 cycles.
+
+The top level's draw left three survivors. Mutants 18 and 19 are the skid
+buffer's spare entry and the scan-out gate, equivalent as above. Mutant 33
+is new and was not caught:
+
+======== ============================================ ==========================================
+Mutant   Change                                       Answer
+======== ============================================ ==========================================
+33       bit 0 of ``history_latest`` inverted where   not caught: the early start moves by one
+         ``latest_next`` is formed, bank 3 lane 1     chip, which moves symbols in time only
+======== ============================================ ==========================================
+
+The inverted bit makes ``latest_next`` one chip too far on even chip
+indices and one too near on odd ones, in the lead of the early candidates
+and of the early start. The mutated lane then takes some early jobs one
+chip sooner or later, but never before the selection pipeline has run
+again on the chip that made the window's values final, so its symbols
+keep their values. Copies of the RTL with the inversion in every lane were
+run on the latency cases in the simulator. ``latency_close`` gave every
+symbol in the same cycle as the RTL, ``latency_spacing`` moved 16 symbols
+by 4 to 6 cycles, and ``latency``, whose seven fully booked lanes take
+early jobs between their queued ones, moved 767 symbols by -7 to +190
+cycles. Every symbol kept its value, every measured latency stayed within
+50 cycles, and every case passed. The bench judges symbol times only
+against the latency limit and the pacing of jobs that end on one chip, so
+no case catches the mutant. Judging each symbol's time would need a timing
+model of the lanes, which the bench does not hold.
