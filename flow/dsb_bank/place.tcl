@@ -40,10 +40,6 @@ estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup -setup_margin 0.0
 detailed_placement
-
-# Sign-off wants a buffer at every port, and setup repair at global route
-# once removed the buffer of a chip data input, so later repairs keep them
-set_dont_touch [get_cells {input* output*}]
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
