@@ -97,10 +97,18 @@ cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
 # ----------------------------------------------------------------------------
 # Pins on the spine edge, clock at its middle
 # ----------------------------------------------------------------------------
-place_pin -pin_name $::clock_pin -layer [lindex $::pin_layers 1] \
-  -location [list [snap_down [expr {$die_width / 2.0}] $::site_width] $::die_height] -pin_size {0.5 1.0}
-set_io_pin_constraint -region top:* -pin_names [lsearch -all -inline -not -exact [signal_ports] $::clock_pin]
-place_pins -hor_layers [lindex $::pin_layers 0] -ver_layers [lindex $::pin_layers 1] -min_distance 2 -min_distance_in_tracks
+# The pins keep the places of release 1.4, where the pin placer had ordered
+# them along the edge from that netlist. Left to the placer, they moved
+# with each netlist, and the top's placement and its utilization with them.
+source $::env(FLOW_DIR)/dsb_bank/pins.tcl
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "pin [$bterm getName] has no place in pins.tcl"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan flops

@@ -22,9 +22,11 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 # Timing repair on global routes
 # ----------------------------------------------------------------------------
+# Sign-off wants a buffer at every port, and the setup repair here once
+# removed the buffer of a chip data input, so it removes no buffer
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::route_setup_margin
+repair_timing -setup -setup_margin $::route_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 

@@ -108,6 +108,7 @@ set ::scan_lockup     sg13g2_dllrq_1
 set ::scan_in_gate    sg13g2_and2_1
 set ::scan_test_mode  test_mode
 set ::port_buffer     sg13g2_buf_2
+set ::port_inset      2.0
 
 # ----------------------------------------------------------------------------
 # Spare cells (specification, section 8.1)
