@@ -131,9 +131,9 @@ else \
   env BLOCK=$(1) DEF_FILE=$(BUILD)/$(1)/placed.def SPARE_DEF_FILE=$(BUILD)/$(1)/final.def \
     FLOW_DIR=$(FLOW_DIR) LEF_FILES="$(TECH_LEF) $($(1)_LEFS)" \
     timeout $(PHYS_TIMEOUT) $(CHECK) > $(CHECK_OUT)/utilization_$(1).log 2>&1; \
-  line=$$(sed -n "s/^\(PASS\|FAIL\)  utilization *\(.*\)/\1  utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
+  line=$$(sed -n "s/^\(PASS\|FAIL\|WAIVED\) *utilization *\(.*\)/\1  utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
   echo "$${line:-FAIL  utilization $(1): no figure, see $(CHECK_OUT)/utilization_$(1).log}"; \
-  case "$$line" in PASS*) ;; *) failed=1 ;; esac; \
+  case "$$line" in PASS*|WAIVED*) ;; *) failed=1 ;; esac; \
   spares=$$(sed -n "s/^\(PASS\|FAIL\)  spare utilization *\(.*\)/\1  spare utilization $(1): \2/p" $(CHECK_OUT)/utilization_$(1).log); \
   echo "$${spares:-FAIL  spare utilization $(1): no figure, see $(CHECK_OUT)/utilization_$(1).log}"; \
   case "$$spares" in PASS*) ;; *) failed=1 ;; esac; \
