@@ -90,3 +90,56 @@ scheduler gains the lead compare and the age select, and loses the two
 early-candidate trees. The cost lay in the user state, where the third
 input of the end index's select stood on the arrival path. Variant F keeps
 the select two-way and is the RTL of release 1.5.
+
+4. Port buffers, pins and the top's area
+========================================
+
+The first build of the repaired RTL failed the sign-off command's
+electrical check at the partition: the setup repair at global route had
+removed the buffer of ``chip_data[8]`` (62 buffers removed in its
+rebuffering pass), so that port met logic directly. Holding the port
+buffers under dont_touch kept them, but the top then placed at 70.8%
+against 70% at most, and the first attempt at release run R6 failed the
+top's fault check, whose clean utilization run failed.
+
+The partition's flow now removes no buffer in the setup repair at global
+route. The incremental placement had also pulled the input buffers up to
+400 um from their pins, toward the chip and configuration registers beside
+the history SRAMs, and the views counted that wire as pin capacitance (0.12
+pF on ``chip_data[7]`` against 3.6 fF in release 1.4). After the placement's
+repair each port buffer now goes back beside its pin, with the register that
+an input feeds alone (73 of them), so that the long wire lies behind the
+register, where the SRAM write path has slack. The partition's pins keep
+the places of release 1.4 (``flow/dsb_bank/pins.tcl``, written by
+``scripts/pin_positions.py`` from that release's LEF view), where the pin
+placer had moved them with the netlist.
+
+None of these brought the top back under its bound. With the same top RTL
+and flow, its placed cell area rose from 225,174 um2 (release 1.4) to
+227,200 to 227,600 um2 for every partition view that was tried, the extra
+area lying in the rebuffering of long top nets at placement (13,153 to
+15,635 um2 of ``rebuffer`` cells), while setup held 0.3 to 0.9 ns of slack.
+Trials of the top's placement alone, each from the same floorplan and
+partition views, are given below.
+
+======================================================= ============ ==========
+Top placement                                           Cell area    WNS (ns)
+======================================================= ============ ==========
+as release 1.4                                          227,254      +0.919
+setup repair on failing paths only (-few_cells)         227,624      -0.294
+no setup repair at placement                            227,617      -0.294
+placement not timing-driven                             227,504      +0.234
+target density 0.86                                     231,338      not read
+target density 0.78                                     228,555      -0.112
+target density 0.74                                     227,163      -0.308
+area recovery keeping no slack                          223,485      -0.567
+area recovery keeping 0.4 ns of setup slack             223,886      +0.483
+area recovery keeping 0.6 ns of setup slack             224,674      +0.309
+area recovery keeping 0.8 ns of setup slack             224,810      +0.320
+======================================================= ============ ==========
+
+The top's placement now ends with an area recovery that gives back cells
+sized beyond what their paths need. Kept at 0.4 ns, the whole top flow
+placed at 69.4% but ended 0.334 ns short of setup after routing, on the
+merge's arbiter path from a FIFO's read pointer to ``push_data``, whose
+cells the recovery had made smaller. The flow keeps 0.8 ns.
