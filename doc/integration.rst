@@ -18,10 +18,12 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them: the partition of run B12 and the top of run T33, which make up
-release 1.4 (Bluethroat-DSB release notes, release run R5). Section 13
-gives what release 1.4 changes for the chip. The views that ``make``
-builds from the repository for release 1.4 are listed below.
+them: the partition of run B13 and the top of run T34, which make up
+release 1.5 (Bluethroat-DSB release notes, release run R6). Figures still
+labelled B12 or T33 were read on the runs of release 1.4 and were not read
+again for release 1.5. Section 13
+gives what release 1.5 changes for the chip. The views that ``make``
+builds from the repository for release 1.5 are listed below.
 
 ======================= ====================================================== ===============================
 View                    File                                                   Content
@@ -471,8 +473,8 @@ share of the placeable area  0.46 points                          0.32 points
 12. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B12 and T33,
-release 1.4), and flat timing across the hierarchy and the boundary check
+Both levels pass the sign-off command in every mode (runs B13 and T34,
+release 1.5), and flat timing across the hierarchy and the boundary check
 pass. The items below are open or not covered.
 
 =============================== ===============================================================
@@ -495,6 +497,8 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
 IDCODE                          the manufacturer field is 0 (section 10.1)
 spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
                                 along the spine (section 11)
+top placed utilization          70.4% against 66% +- 4, waived up to 71% in the project's
+                                utilization check for release 1.5
 =============================== ===============================================================
 
 13. Release 1.5
