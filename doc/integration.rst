@@ -473,9 +473,11 @@ share of the placeable area  0.46 points                          0.32 points
 12. Known limits of this release
 ================================
 
-Both levels pass the sign-off command in every mode (runs B13 and T34,
-release 1.5), and flat timing across the hierarchy and the boundary check
-pass. The items below are open or not covered.
+The partition of release 1.5 passes the sign-off command in every mode
+(run B13). The top (run T34) fails on two items, a missing port buffer on
+``m_axis_tready`` and one Metal3 spacing miss between the clock trunk and
+``tck``, and flat timing across the hierarchy and the boundary check were
+not run on its layout. The items below are open or not covered.
 
 =============================== ===============================================================
 Item                            State
