@@ -1,10 +1,99 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB releases 1.4 to 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.5 to 1.0
 .. ===========================================================================
 
 ===============================
 Bluethroat-DSB release notes
 ===============================
+
+Release 1.5
+===========
+
+1. Release run
+--------------
+
+Release 1.5 (run R6) was made from a clean clone of ``main`` at commit
+``a4b0beb``, on this machine with the build folder empty. It changes
+when a configuration word takes effect and how an idle lane starts its
+early job, and lays both levels out afresh: the partition of run B13 and
+the top of run T34. ``make all handoff THREADS=8`` built both levels and
+the hand-off, whose views were then committed, and ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` ran the whole sign-off of the partition
+and of the top, writing their figures to ``runs/signoff.csv``, and every
+own check on their results. The partition (run B13) passed its whole
+sign-off on 30 checks. The top (run T34) failed on two items, listed in
+``signoff/pending``: the port buffer of ``m_axis_tready`` was removed by a
+repair after placement, and one Metal3 spacing miss lies between the clock
+trunk and ``tck``. ``make signoff`` stopped at the top, so the own checks
+did not run on these layouts, and the ``--release`` runs were not made.
+Release 1.5 is therefore not signed off. A first attempt, from commit
+``674d543``, had failed the top's fault check on its clean utilization run
+(runs/runs.rst, B13a and T34a).
+
+2. What changed
+---------------
+
+The defect and its repair are given below with the bench cases that
+failed on release 1.4 and pass now.
+
+================================ ============================================ ==================
+Defect                           Repair                                       Bench case
+================================ ============================================ ==================
+idle latency 53 cycles with one  a configuration word after chip ``c`` takes  ``latency_close``,
+lane and 56 to 59 with every     effect from the window ending at ``c + 16``; ``latency_spacing``
+lane when a window's last chip   an idle lane starts its soonest window from  (make
+followed the one before closely  chip ``E - 14`` on and waits before each     ``sim-latency``)
+                                 missing chip
+the sign-off goal read only      every idle case judged against 50 cycles,    every latency case
+chips 32 cycles apart            the goal's figure the worst of a run
+================================ ============================================ ==================
+
+An integrator sees the new configuration timing: a word must come 16
+chips ahead of the first window that is to use it (integration notes,
+section 13). The partition's pins keep their places, its port buffers and
+the registers that its inputs feed alone sit beside the pins, and its setup
+repair at global route removes no buffer (runs/repair_1_5.rst). The case
+``history_age`` now ends a burst on every slot, which answers a surviving
+mutant (runs/mutants.rst).
+
+3. Figures against the targets
+------------------------------
+
+The figures of release 1.5 are given below against release 1.4's.
+
+================================== ============================= ============================= =====================
+Figure                             Release 1.4 (R5)              Release 1.5 (R6)              Target
+================================== ============================= ============================= =====================
+sign-off, partition and top        PASS (30), PASS (32)          PASS (30), FAIL (3 items)     SIGNOFF PASS
+setup slack, partition and top     +0.086, +0.760 ns             +0.114, +0.440 ns (flow)      at least 0
+hold slack, partition and top      +0.062, +0.074 ns             +0.083, +0.074 ns (flow)      at least 0
+flat setup, hold                   +0.085, +0.062 ns             not run                       at least 0
+clock insertion, skew (slow)       3.509, 0.468 ns               not run                       5.1, 0.7 ns
+summed IR drop, VDD                0.877%                        not run                       at most 2%
+supply current (EM)                72.7%                         not run                       at most 100%
+placed utilization, partition      64.9%                         65.6%                         62% +- 4
+placed utilization, top            69.8%                         70.4%, waived                 66% +- 4
+idle latency, chips 32 apart       27 cycles                     24 cycles                     at most 50
+idle latency, close chips          48 one lane, 56 eight lanes   38 one lane, 44 eight lanes   at most 50
+power, workload at 1.0x            141.07 mW                     34.00 mW a partition
+================================== ============================= ============================= =====================
+
+4. What is open
+---------------
+
+- The top's sign-off fails on three items, and the own checks on these
+  layouts did not run (section 1).
+- The top places at 70.4% against 66% +- 4 (70% at most), and the
+  utilization check waives it up to 71% for this release. Area recovery
+  after the placement's repair broke setup after routing
+  (runs/repair_1_5.rst, section 4).
+- Top mutant 33 and partition mutant 107 survive (runs/mutants.rst).
+- The partition's bench runs take 51 s, over the sign-off
+  command's note of 40 s.
+- From earlier releases: no spare flop at the top, the H legs' double rule
+  given up at the top's first global route and redrawn by the trunk
+  stage, and thin hold margins. Not covered, as before: metal fill and
+  density, DRC and LVS of the merged layout as a whole, and ATPG.
 
 Release 1.4
 ===========

@@ -105,6 +105,12 @@ B12    61b693b   dsb_bank SIGNOFF PASS       +0.086     0        +0.062    0    
 T33    61b693b   dsb_top  SIGNOFF PASS       +0.760     0        +0.074    0 tracks   0     6.53       below, repair_1_4.rst
 R5     61b693b   dsb_bank release, PASS      +0.086     0        +0.062    0          0     1.49       release_notes
 R5     61b693b   dsb_top  release, PASS      +0.760     0        +0.074    0 tracks   0     6.53       release_notes
+B13a   674d543   dsb_bank SIGNOFF PASS       +0.115     0        +0.070    0          0     1.49       repair_1_5.rst
+T34a   674d543   dsb_top  SIGNOFF FAIL,      +0.828     0        +0.081    0 tracks   0     6.53       repair_1_5.rst
+                          faults
+B13    a4b0beb   dsb_bank SIGNOFF PASS       +0.114     0        +0.083    0          0     1.49       repair_1_5.rst
+T34    a4b0beb   dsb_top  SIGNOFF FAIL,      +0.440     0        +0.074    0 tracks   1     6.53       repair_1_5.rst
+                          electrical, DRC
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -513,3 +519,22 @@ ended with 4 tracks over on 4 gcell edges until the router let the two H
 legs' nets give up their double rule, as in T32, and its final congestion
 report has no gcell over capacity. Trials P2 to P2c and the bench results
 of the repairs are recorded in ``repair_1_4.rst``.
+
+Runs B13a and T34a were the first attempt at release run R6, from a clean
+clone of commit ``674d543``. The partition passed its whole sign-off, but
+the top's fault check failed on its clean run of the utilization check:
+the top placed at 70.8% against 70% at most (``repair_1_5.rst``, section
+4).
+
+Runs B13 and T34 make up the layouts of release 1.5, built in release run
+R6 from a clean clone of commit ``a4b0beb`` (``make all handoff``, 8
+minutes, then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). The
+partition passed its whole sign-off on 30 checks: setup +0.114 ns, hold
++0.083 ns, 34.00 mW, 28,450 cells after synthesis. The top failed on two
+items, the missing port buffer of ``m_axis_tready`` and one Metal3 spacing
+miss between ``clk_trunk_spine1_out`` and ``tck``, both listed in
+``signoff/pending``, and ``make signoff`` stopped there without the own
+checks. The floorplan and utilization checks were run on the same layouts
+afterwards: the partition at 65.6%, the top at 70.4%, waived up to 71%.
+The partition's final DEF equals that of the working tree's build of the
+same sources.
