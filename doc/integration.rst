@@ -474,9 +474,10 @@ share of the placeable area  0.46 points                          0.32 points
 ================================
 
 The partition of release 1.5 passes the sign-off command in every mode
-(run B13). The top (run T34) fails on two items, a missing port buffer on
-``m_axis_tready`` and one Metal3 spacing miss between the clock trunk and
-``tck``, and flat timing across the hierarchy and the boundary check were
+(run B13). The top (run T34) fails on three items: a missing port buffer
+on ``m_axis_tready``, and one Metal3 spacing miss between the clock trunk
+and ``tck`` that both the router's check and the DRC deck read. Flat
+timing across the hierarchy and the boundary check were
 not run on its layout. The items below are open or not covered.
 
 =============================== ===============================================================

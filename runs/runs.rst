@@ -530,10 +530,10 @@ Runs B13 and T34 make up the layouts of release 1.5, built in release run
 R6 from a clean clone of commit ``a4b0beb`` (``make all handoff``, 8
 minutes, then ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``). The
 partition passed its whole sign-off on 30 checks: setup +0.114 ns, hold
-+0.083 ns, 34.00 mW, 28,450 cells after synthesis. The top failed on two
-items, the missing port buffer of ``m_axis_tready`` and one Metal3 spacing
-miss between ``clk_trunk_spine1_out`` and ``tck``, both listed in
-``signoff/pending``, and ``make signoff`` stopped there without the own
++0.083 ns, 34.00 mW, 28,450 cells after synthesis. The top failed on three
+items: the missing port buffer of ``m_axis_tready``, and one Metal3 spacing
+miss between ``clk_trunk_spine1_out`` and ``tck`` that the router's check
+and the DRC deck both read. All three are listed in ``signoff/pending``, and ``make signoff`` stopped there without the own
 checks. The floorplan and utilization checks were run on the same layouts
 afterwards: the partition at 65.6%, the top at 70.4%, waived up to 71%.
 The partition's final DEF equals that of the working tree's build of the

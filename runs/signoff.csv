@@ -1,22 +1,23 @@
 name,figure,value
-dsb_bank,bench_idle_latency_close_chips_all_lanes_cycles,56
-dsb_bank,bench_idle_latency_close_chips_cycles,48
-dsb_bank,bench_idle_latency_cycles,27
+dsb_bank,bench_idle_latency_close_chips_all_lanes_cycles,44
+dsb_bank,bench_idle_latency_close_chips_cycles,38
+dsb_bank,bench_idle_latency_cycles,44
+dsb_bank,bench_idle_latency_spaced_chips_cycles,24
 dsb_bank,bench_mbist_macros_passed,16
 dsb_bank,bench_symbols_per_period,128
-dsb_bank,cell_area_um2,622216
+dsb_bank,cell_area_um2,626062
 dsb_bank,core_area_um2,1.46274e+06
 dsb_bank,die_area_um2,1.49371e+06
 dsb_bank,excepted_endpoints,10
 dsb_bank,exceptions,9
-dsb_bank,hold_slack_ns,0.06231
+dsb_bank,hold_slack_ns,0.082733
 dsb_bank,max_delays_ns,47.6294
 dsb_bank,period_ns,7.6294
-dsb_bank,power_mw,34.3381
-dsb_bank,setup_slack_ns,0.086318
-dsb_bank,synth_cells,27645
-dsb_bank,timed_endpoints,48001
-dsb_bank,wire_length_um,1.9845e+06
+dsb_bank,power_mw,34.003
+dsb_bank,setup_slack_ns,0.113828
+dsb_bank,synth_cells,28450
+dsb_bank,timed_endpoints,47616
+dsb_bank,wire_length_um,1.96958e+06
 dsb_bank_eco,bench_idle_latency_cycles,27
 dsb_bank_eco,bench_mbist_macros_passed,16
 dsb_bank_eco,bench_symbols_per_period,128
