@@ -8,7 +8,7 @@ sends one 8-bit soft symbol per user and symbol to the decoder. It is built in
 IHP SG13G2 at 131.072 MHz as four hardened `dsb_bank` partitions, each with
 two lanes and four two-port SRAMs, under the `dsb_top` level.
 
-![dsb_top layout, run T34](runs/dsb_top_layout.png)
+![dsb_top layout of release 1.4, run T33](runs/dsb_top_layout.png)
 
 The table below holds the targets against the measured results of
 release 1.5, built as release run R6 from a clean clone of commit
