@@ -9,15 +9,36 @@
 # footprint of a trunk buffer or diode. A Metal3 piece over a diode is
 # widened too: left narrow between two wide pieces, it made a notch that
 # broke the Metal3 spacing rule (run T16 trial on the layout of run T15).
+#
+# The trunk also feeds one logic cell, the TAP's test clock mux, whose
+# inputs lie one track apart: the widened Metal3 access to its clk input
+# came within the spacing rule of tck's access to the next input, and the
+# router narrowed it again after each of six rounds (release run R6, run
+# T34: one Metal3 spacing miss left at sign-off). Inside the footprint of a
+# cell with more than one input, Metal3 is pin access too.
 set ::pin_access_layers {Metal1 Metal2}
-proc cell_boxes {net} {
+set ::logic_access_layers {Metal1 Metal2 Metal3}
+proc input_count {master} {
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  return $inputs
+}
+
+# Footprints of the net's cells, or only of those with more than one input
+proc cell_boxes {net {logic_only 0}} {
   set boxes {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || ($logic_only && [input_count $master] < 2)} {
+      continue
     }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return $boxes
 }
@@ -271,6 +292,7 @@ proc widen_trunk_tapers {} {
     lassign [redraw_pin_access $net $paths $ndr] paths redrawn
     incr widened $redrawn
     set boxes [cell_boxes $net]
+    set logic [cell_boxes $net 1]
     set pins  [block_pin_boxes $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
@@ -286,10 +308,14 @@ proc widen_trunk_tapers {} {
       set items [dict get $path items]
       set tapered [expr {$rule eq "NULL" && [llength $points] > 1}]
       set rect [path_rect $points [$layer getWidth]]
-      set access [expr {[$layer getName] in $::pin_access_layers && [inside_any $rect $boxes]}]
+      set access [expr {([$layer getName] in $::pin_access_layers && [inside_any $rect $boxes])
+                     || ([$layer getName] in $::logic_access_layers && [inside_any $rect $logic])}]
       if {$tapered && !$access} {
         set rule [$ndr getLayerRule $layer]
-        lappend ::widened_pieces [list [$layer getName] [path_rect $points [$rule getWidth]]]
+        set widened_rect [path_rect $points [$rule getWidth]]
+        lappend ::widened_pieces [list [$layer getName] $widened_rect]
+        puts "trunk: [$net getName] [$layer getName] piece widened at\
+          ([join [lmap value $widened_rect {format %.3f [ord::dbu_to_microns $value]}] { }])"
         set moved [centre_on_pin $points $rect $pins]
         if {[llength $moved] != [llength $points]} {
           set items [lmap point $moved {list point {*}$point}]
