@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/dsb_top/balance.tcl
+source $::env(FLOW_DIR)/dsb_top/ports.tcl
 
 open_stage_scenes place
 set_dont_use $::dont_use
@@ -291,6 +292,7 @@ balance_test_clock $test_pin_name $test_net
 # Timing repair
 # ----------------------------------------------------------------------------
 repair_timing -setup -setup_margin $::clock_setup_margin
+restore_port_buffers
 repair_timing -hold -hold_margin $::hold_margin
 detailed_placement
 check_placement -verbose

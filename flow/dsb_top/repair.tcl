@@ -6,6 +6,7 @@ source $::env(FLOW_DIR)/dsb_top/setup.tcl
 source $::env(FLOW_DIR)/common/load.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 source $::env(FLOW_DIR)/dsb_top/trunk.tcl
+source $::env(FLOW_DIR)/dsb_top/ports.tcl
 
 set ::clock_tree_built 1
 set ::electrical_rounds 4
@@ -61,6 +62,7 @@ foreach cell [concat $clock_cells $clock_gates] {
 set_dont_touch [concat $clock_cells $clock_gates]
 puts "repair: [llength $clock_cells] clock buffers and [llength $clock_gates] clock gates left as they are"
 repair_timing -setup -setup_margin $::eco_setup_margin
+restore_port_buffers
 repair_timing -hold -hold_margin $::eco_hold_margin
 
 unset_dont_touch [concat $clock_cells $clock_gates]
@@ -154,6 +156,14 @@ proc pull_stranded_cells {} {
               lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
               lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
             }
+          }
+          # A port's pin counts as one of the net's pins: left out, port
+          # buffers were pulled over 500 um from their pins (trials on
+          # release run R6's placement)
+          foreach port [$net getBTerms] {
+            set box [$port getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
           }
         }
         if {[llength $xs] == 0} {
@@ -254,6 +264,7 @@ proc correlated_rounds {} {
     routed_round {
       pull_stranded_cells
       repair_timing -setup -setup_margin $::correlated_setup_margin
+      restore_port_buffers
     }
   }
   for {set round 0} {$round < $::correlated_rounds} {incr round} {

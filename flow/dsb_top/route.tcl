@@ -8,6 +8,7 @@ source $::env(FLOW_DIR)/common/tracks.tcl
 source $::env(FLOW_DIR)/common/floorplan.tcl
 source $::env(FLOW_DIR)/dsb_top/antenna.tcl
 source $::env(FLOW_DIR)/common/usage.tcl
+source $::env(FLOW_DIR)/dsb_top/ports.tcl
 
 set ::clock_tree_built 1
 open_stage_scenes clock
@@ -30,6 +31,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin $::setup_margin
+restore_port_buffers
 repair_timing -hold -hold_margin $::hold_margin
 protect_block_pins
 global_connect
