@@ -162,11 +162,26 @@ proc tree_below {net} {
 }
 
 # The TAP's registers, behind the test clock mux, against the top's other
-# registers in the shift mode, where both take clk: buffers go ahead of
+# registers in the shift mode, where both take clk: delay cells go ahead of
 # the mux's clk input, one at a time, while its registers come early by
-# more than half a buffer's delay. Registers that come late need an
-# earlier trunk buffer (::test_clock_source), which is reported.
+# more than 0.06 ns. Registers that come late need an earlier trunk buffer
+# (::test_clock_source), which is reported.
+#
+# The mux passes tck too, and a pin's arrival property gives the latest
+# arrival over every mode, corner and clock: at the mux's output that was
+# tck's, so clk's arrival in the shift mode went unseen, and the TAP's
+# registers reached sign-off 1.66 ns ahead of the mean (release run R7,
+# run T35, port skew in shift against 1.2 ns). While the arrivals are read,
+# the mux's other data arc is disabled in every mode.
 proc balance_test_clock {mux_pin test_net} {
+  if {![regexp {^(.*)/([^/]+)$} $mux_pin -> mux_name clk_input]} {
+    error "balance: no test clock mux pin $mux_pin"
+  }
+  set other_input [expr {$clk_input eq "A1" ? "A0" : "A1"}]
+  foreach mode $::modes {
+    set_mode $mode
+    set_disable_timing [get_cells $mux_name] -from $other_input -to X
+  }
   set_mode shift
   set test_pins {}
   foreach net [tree_below $test_net] {
@@ -195,12 +210,16 @@ proc balance_test_clock {mux_pin test_net} {
     if {$late > -0.06} {
       break
     }
-    insert_buffer -buffer_cell $::balance_buffer -load_pins [get_pins $mux_pin] -buffer_name clock_balance_test
+    insert_buffer -buffer_cell $::test_clock_delay -load_pins [get_pins $mux_pin] -buffer_name clock_balance_test
     estimate_parasitics -placement
   }
   set_dont_touch $trunk_names
   if {$late > 0.06} {
     puts [format "balance: test clock registers %.3f ns late; an earlier trunk buffer would feed the mux" $late]
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    unset_disable_timing [get_cells $mux_name] -from $other_input -to X
   }
   set_mode func
 }

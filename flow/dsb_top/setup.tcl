@@ -122,6 +122,11 @@ set ::clock_max_skew  0.15
 set ::trunk_step      275.0
 set ::trunk_tap_offset 40.0
 set ::balance_buffer  sg13g2_buf_2
+# Delay ahead of the test clock mux's clk input, about 0.6 ns a cell. In
+# the spine's full west end, twelve sg13g2_buf_2 there left the merge's
+# arbiter path 0.217 ns short of setup after routing, and two of these
+# cells left it +0.284 ns (trials on release run R7's placement)
+set ::test_clock_delay sg13g2_dlygate4sd3_1
 set ::balance_leaf_buffer sg13g2_buf_4
 set ::balance_step    0.12
 # From the tree's placement estimate to the routed layout's correlated
