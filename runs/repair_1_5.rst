@@ -2,9 +2,9 @@
 .. repair_1_5.rst -- idle latency repair of release 1.5 and its layout
 .. ===========================================================================
 
-==============================================
-Release 1.5 repair: idle latency, area trials
-==============================================
+=========================================================
+Release 1.5 repair: idle latency, area trials, top layout
+=========================================================
 
 1. Cause
 ========
@@ -138,8 +138,138 @@ area recovery keeping 0.6 ns of setup slack             224,674      +0.309
 area recovery keeping 0.8 ns of setup slack             224,810      +0.320
 ======================================================= ============ ==========
 
-The top's placement now ends with an area recovery that gives back cells
-sized beyond what their paths need. Kept at 0.4 ns, the whole top flow
-placed at 69.4% but ended 0.334 ns short of setup after routing, on the
-merge's arbiter path from a FIFO's read pointer to ``push_data``, whose
-cells the recovery had made smaller. The flow keeps 0.8 ns.
+Whole top flows whose placement ended with an area recovery keeping 0.4,
+0.8 or 1.2 ns of setup slack placed at 69.4 to 69.9%, and every one of
+them ended 0.2 to 2.1 ns short of setup after routing (0.334 ns with
+0.4 ns kept), on the merge's arbiter path from a FIFO's read pointer to
+``push_data``, whose cells the recovery had made smaller. The flow keeps
+no area recovery, and the utilization check waives the top up to 71% for
+release 1.5 and prints WAIVED with its figure.
+
+Two more placements of the top were tried after release run R6, from the
+same floorplan and views (trials P3a and P3b in the run list). Most of the
+rebuffer area comes from the timing-driven global placement, which keeps
+the buffers and sizes of its repair passes (17,543 um2 in T34's
+placement, 15,156 um2 of it from the first pass, made while the placement
+was still far from spread).
+
+=============================================== ============ ========== ===========================
+Top placement                                   Cell area    WNS (ns)   Global route
+=============================================== ============ ========== ===========================
+as release run R6 (T34)                         226,856      +0.580     no gcell over capacity
+no repair pass of the placer kept (P3a)         223,857      +0.753     failed: up to 146% of the
+                                                                        tracks in the spine's middle
+only the placer's second repair pass kept (P3b) 228,638      +0.114     not run
+=============================================== ============ ========== ===========================
+
+Without the placer's buffers, the electrical repair after placement added
+813 slew buffers (7,931 um2) into the spread placement, and the spine's
+middle could no longer be routed. Neither placement was kept.
+
+5. The top of release run R6
+============================
+
+Release run R6 signed the partition off (B13), but the top (T34) failed
+its sign-off on two faults, which the three rows of signoff/pending named.
+
+The port buffer of ``m_axis_tready``. At global route the setup repair
+removed 1,190 buffers, among them the port buffer of ``m_axis_tready`` and
+the hold buffer in front of it, and wired the port to a ``nor2b`` gate, so
+the electrical check found a switching port with no buffer. Two ways of
+keeping the buffer changed the repair's course:
+
+- With no buffer removal after placement (trial T35a), the repair at
+  global route left setup at -2.253 ns, since it no longer took out the
+  placer's surplus buffers, and the routed repair found no room to
+  legalize its changes (1,807 sites short).
+- With the nets between ports and their buffers under dont_touch (trial
+  T35b), global route ended with 4 gcells over capacity, and the merge's
+  arbiter path ended 0.322 ns short of setup after routing.
+
+The top's flow now lets each setup repair run as before, and afterwards
+puts a ``sg13g2_buf_2`` beside the pin of every switching port whose net
+meets anything but a buffer, a delay cell or a diode, ahead of the hold
+repair and legalization (``flow/dsb_top/ports.tcl``, after the setup repairs
+of the clock, global route and routed repair stages). Clock ports are left
+to their trees. In trial T35c the global route stage put back one buffer,
+for ``m_axis_tready``, and setup, hold and congestion stayed as in T34.
+The trials also showed the routed repair's pull of stranded cells moving
+port buffers over 500 um from their pins, as it counted only the pins of
+cells on a net: a port's pin now counts too.
+
+The Metal3 spacing miss between ``clk_trunk_spine1_out`` and ``tck``. The
+trunk feeds the TAP's test clock mux, whose inputs ``A0`` (``tck``) and
+``A1`` (the trunk) lie one track apart. The trunk stage redraws the
+router's narrowed pieces of the trunk at the non-default rule's width; the
+widened Metal3 access to ``A1`` came within the spacing rule of ``tck``'s
+access to ``A0``, the router narrowed it again after each of six rounds,
+and the last widening stood as the one miss (routing check and DRC M3.b at
+363.19, 1151.22 um). Inside the footprint of a cell with more than one
+input, Metal3 now counts as pin access and stays as routed, as the trunk
+check already reads any shape inside a trunk cell's footprint as pin
+access. In T35c the trunk stage ended after three rounds with no routing
+violation.
+
+================================ ========== ========= ============ =========== =====
+Top, from T34's placement        WNS (ns)   Hold (ns) Overflow     Port buffer DRC
+================================ ========== ========= ============ =========== =====
+T34 (release run R6)             +0.440     +0.074    0            missing     1
+T35a, no buffer removal          -2.184     not kept  not kept     kept        584
+T35b, port nets under dont_touch -0.322     +0.071    4 gcells     kept        0
+T35c, buffer put back            +0.488     +0.074    0            put back    0
+================================ ========== ========= ============ =========== =====
+
+Slack is the flow's final report, except T35a, whose last reading was the
+routed repair's correlated reading; DRC counts the router's check. On T35c
+the sign-off command's routing, electrical and slack checks found nothing
+but the three pending rows, which were then taken out (setup +0.490 ns,
+hold +0.071 ns).
+
+6. The test clock in release run R7
+===================================
+
+Release run R7 built the repaired flow from a clean clone of commit
+``4bd964c``. The partition passed its sign-off again (B13, the same final
+DEF), and the top (T35) passed every check but one: in the shift mode at
+the slow corner, 16 of the TAP's registers took ``clk`` 1.66 ns ahead of
+the mean arrival of 2.98 ns, against the 1.2 ns that the clocks check
+allows for port registers. T34's timing files from the sign-off command
+show the same registers at 1.33 ns against 3.00 ns; its record holds no
+verdict of the clocks check.
+
+In the shift mode the TAP's registers take ``clk`` through the test clock
+mux, which the clock stage feeds from ``clk_trunk_spine1`` (0.87 ns), with
+delay ahead of its ``clk`` input to bring them to the other registers'
+mean. The balance read each register's arrival property, which gives the
+latest arrival over every mode, corner and clock. At the mux's output that
+was ``tck``'s, 2.17 ns against ``clk``'s 1.0 ns, so the balance found the
+TAP's registers 0.04 ns early and added nothing. The mux's ``tck`` arc is
+now disabled in every mode while the arrivals are read, and the registers
+read 1.16 ns early.
+
+================================================= ========== ========= ===============
+Top, from R7's placement                          WNS (ns)   Hold (ns) Shift port skew
+================================================= ========== ========= ===============
+T35 (release run R7), no delay                    +0.490     +0.071    1.66 ns, fails
+T36a, twelve ``sg13g2_buf_2`` ahead of the mux    -0.217     +0.075    not run
+T36c, two ``sg13g2_dlygate4sd3_1``                +0.284     +0.074    passes
+================================================= ========== ========= ===============
+
+With twelve buffers the TAP's registers came to the mean (+0.02 ns), but
+the merge's arbiter path ended 0.217 ns short of setup after routing: the
+routed repair had moved an inverter of that path, ``remap4321``, 400 um from
+its driver into the spine's west end, and a later repair round pulled it
+back but could not close the path, whose four cells span 2.1 mm of the
+spine. The spine is close to full west of 1,300 um (about 100% of the row
+sites in the band of the trunk's rows, against 66 to 70% around the tap).
+Variants of the routed repair were tried on that layout (trials T36b):
+putting back cells that the setup and hold repairs moved at their size,
+and letting the neighbours of repaired cells move. Every variant ended
+0.21 to 1.53 ns short, as the hold repair or legalization in the full
+spine then sent other cells of the path 350 to 470 um away, and none was
+kept. Two delay cells of about
+0.6 ns each take a fifth of the twelve buffers' area ahead of the mux: on
+T36c the TAP's registers came to the mean (+0.03 ns), setup was +0.284 ns
+and hold +0.074 ns, and the sign-off command's routing, electrical, slack
+and clocks checks passed. Release run R8 built this flow from a clean
+clone (run list).

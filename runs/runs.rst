@@ -111,6 +111,24 @@ T34a   674d543   dsb_top  SIGNOFF FAIL,      +0.828     0        +0.081    0 tra
 B13    a4b0beb   dsb_bank SIGNOFF PASS       +0.114     0        +0.083    0          0     1.49       repair_1_5.rst
 T34    a4b0beb   dsb_top  SIGNOFF FAIL,      +0.440     0        +0.074    0 tracks   1     6.53       repair_1_5.rst
                           electrical, DRC
+T35a   none      dsb_top  routed repair      -2.184     not kept not kept  not kept   584   6.53       repair_1_5.rst
+T35b   none      dsb_top  final              -0.322     -0.445   +0.071    4 gcells   0     6.53       repair_1_5.rst
+T35c   none      dsb_top  routing,           +0.490     0        +0.071    0          0     6.53       repair_1_5.rst
+                          electrical, slack
+P3a    none      dsb_top  global route       +0.753     0                  failed           6.53       repair_1_5.rst
+                          failed
+P3b    none      dsb_top  placement          +0.114     0                                   6.53       repair_1_5.rst
+B13    4bd964c   dsb_bank SIGNOFF PASS       +0.114     0        +0.083    0          0     1.49       below
+T35    4bd964c   dsb_top  SIGNOFF FAIL,      +0.490     0        +0.071    0          0     6.53       repair_1_5.rst
+                          clocks
+T36a   none      dsb_top  final              -0.217     -0.217   +0.075    0          0     6.53       repair_1_5.rst
+T36b   none      dsb_top  final              -0.210 to  not kept +0.078    0          0     6.53       repair_1_5.rst
+                                             -1.532
+T36c   none      dsb_top  routing,           +0.284     0        +0.074    0          0     6.53       repair_1_5.rst
+                          electrical, slack,
+                          clocks
+B13    527e0e1   dsb_bank SIGNOFF PASS       +0.114     0        +0.083    0          0     1.49       below
+T36    527e0e1   dsb_top  SIGNOFF PASS       +0.284     0        +0.074    0          0     6.53       below, repair_1_5.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -538,3 +556,35 @@ checks. The floorplan and utilization checks were run on the same layouts
 afterwards: the partition at 65.6%, the top at 70.4%, waived up to 71%.
 The partition's final DEF equals that of the working tree's build of the
 same sources.
+
+Trials T35a to T35c repaired the top's flow from T34's placement: a port
+that a setup repair leaves without its buffer gets a new one beside its
+pin, and the trunk's Metal3 access inside the test clock mux stays as
+routed (``repair_1_5.rst``, section 5). Trials P3a and P3b placed the top
+without the placer's repair buffers, and with only its second repair pass
+(section 4 there).
+
+Release run R7, from a clean clone of commit ``4bd964c`` (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``, 58 minutes to the top's verdict),
+built the partition's B13 again with the same final DEF, and signed it off.
+The top (T35) passed every check but the clocks check: in the shift mode 16
+of the TAP's registers took ``clk`` 1.66 ns ahead of the mean, against 1.2
+ns. ``make signoff`` stopped there, without the own checks. Trials T36a to
+T36c balanced the TAP's registers on ``clk``'s arrival, first with twelve
+buffers, which left the merge's arbiter path short of setup after routing,
+then with two delay cells (``repair_1_5.rst``, section 6).
+
+Runs B13 and T36 make up release 1.5 as released, built in release run R8
+from a clean clone of commit ``527e0e1`` with the build folder empty
+(``make signoff THREADS=8 SIGNOFF_FLAGS=--record``, 77 minutes). The partition
+passed its sign-off on 30 checks, with the same final DEF as R6 and R7, and
+the top on 32 checks, the fault check included: setup +0.284 ns, hold
++0.074 ns, 139.85 mW, 5,688 cells after synthesis. Every own check of
+``make signoff`` passed on the same layouts: flat setup +0.113 ns and hold
++0.074 ns, clock insertion 3.480 ns and skew 0.465 ns, summed IR drop
+0.848%, 72.0% of the allowed supply current, the trunks, 524 partition pins
+within their model, reset, scan shift and MBIST on the final netlists, the
+views against flat timing and the strict antenna deck, the top's
+utilization of 70.4% printed as WAIVED. A run of ``.ci/run`` on the same
+commit in a clean clone with an empty home folder passed in 32 minutes
+beside it.
