@@ -34,24 +34,25 @@ dsb_bank_eco,setup_slack_ns,0.106319
 dsb_bank_eco,synth_cells,27157
 dsb_bank_eco,timed_endpoints,49051
 dsb_bank_eco,wire_length_um,1.94547e+06
-dsb_top,bench_idle_latency_close_chips_all_lanes_cycles,56
-dsb_top,bench_idle_latency_close_chips_cycles,48
-dsb_top,bench_idle_latency_cycles,27
+dsb_top,bench_idle_latency_close_chips_all_lanes_cycles,44
+dsb_top,bench_idle_latency_close_chips_cycles,38
+dsb_top,bench_idle_latency_cycles,44
+dsb_top,bench_idle_latency_spaced_chips_cycles,24
 dsb_top,bench_mbist_macros_passed,16
 dsb_top,bench_symbols_per_period,128
-dsb_top,cell_area_um2,247989
+dsb_top,cell_area_um2,247751
 dsb_top,core_area_um2,6.49497e+06
 dsb_top,die_area_um2,6.52722e+06
-dsb_top,excepted_endpoints,550
+dsb_top,excepted_endpoints,626
 dsb_top,exceptions,17
-dsb_top,hold_slack_ns,0.074127
+dsb_top,hold_slack_ns,0.073837
 dsb_top,max_delays_ns,97.6294
 dsb_top,period_ns,7.6294
-dsb_top,power_mw,141.068
-dsb_top,setup_slack_ns,0.759529
-dsb_top,synth_cells,5720
+dsb_top,power_mw,139.846
+dsb_top,setup_slack_ns,0.284115
+dsb_top,synth_cells,5688
 dsb_top,timed_endpoints,20135
-dsb_top,wire_length_um,997532
+dsb_top,wire_length_um,1.10262e+06
 dsb_top_eco,bench_idle_latency_cycles,27
 dsb_top_eco,bench_mbist_macros_passed,16
 dsb_top_eco,bench_symbols_per_period,128
