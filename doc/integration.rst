@@ -18,11 +18,11 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them: the partition of run B13 and the top of run T34, which make up
-release 1.5 (Bluethroat-DSB release notes, release run R6). Figures still
+them: the partition of run B13 and the top of run T36, which make up
+release 1.5 (Bluethroat-DSB release notes, release run R8). Figures still
 labelled B12 or T33 were read on the runs of release 1.4 and were not read
-again for release 1.5. Section 13
-gives what release 1.5 changes for the chip. The views that ``make``
+again for release 1.5. Section 13 gives what release 1.5 changes for the
+chip. The views that ``make``
 builds from the repository for release 1.5 are listed below.
 
 ======================= ====================================================== ===============================
@@ -156,35 +156,40 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T33. Sign-off times the top with the
+The figures below were read on run T36. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together (runs B12 and T33), over
+of both levels' netlists and parasitics together (runs B13 and T36), over
 every register and SRAM clock pin. The flat check ran at the slow and fast
 corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, port registers           3.023     1.935        1.328                   T33
-clk port skew                              0.124     0.076        0.046        0.5        T33
-mean tck arrival, TAP registers            1.632     1.033        0.689                   T33
-tck port skew                              0.410     0.262        0.176        1.5        T33
-latest clk arrival, flat, func and mbist   3.509     not measured 1.569        5.1        T33
-clk skew, flat, func and mbist             0.468     not measured 0.233        0.7        T33
-latest clk arrival, flat, shift            3.509     not measured 1.569        not judged T33
-clk skew, flat, shift                      0.913     not measured 0.442        not judged T33
+mean clk arrival, port registers           3.019     1.938        1.339                   T36
+clk port skew                              0.115     0.076        0.043        0.5        T36
+mean tck arrival, TAP registers            1.646     1.046        0.703                   T36
+tck port skew                              0.451     0.286        0.190        1.5        T36
+clk port skew, shift                       0.544     0.373        0.260        1.2        T36
+latest clk arrival, flat, func and mbist   3.480     not measured 1.622        5.1        T36
+clk skew, flat, func and mbist             0.465     not measured 0.284        0.7        T36
+latest clk arrival, flat, shift            3.480     not measured 1.622        not judged T36
+clk skew, flat, shift                      0.889     not measured 0.494        not judged T36
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 70.07 ps at the typical
-corner (limit 150 ps, run T33). The flat skew of 0.468 ns in func and mbist
-splits as the specification budgets it (section 9): flop spread 0.468 ns
-(0.297 ns in the top, 0.177 ns in the partitions), between the levels
--0.227 ns, and the SRAM clock pins taken 0.133 ns before the flops. In shift mode the TAP's registers are clocked through the test
-clock mux, whose delay brings them to the mean arrival of the top's other
-registers; the flat shift skew of 0.913 ns spans the TAP and the
-partitions' latest registers, and that mode has no skew limit.
+The clock transition at the registers is at most 109.99 ps at the typical
+corner (limit 150 ps, run T36). The flat skew in func and mbist was read
+as 0.465 ns at the slow corner; its split into the specification's budgets
+(section 9) was last read on run T33 (0.468 ns: flop spread 0.297 ns in
+the top and 0.177 ns in the partitions, -0.227 ns between the levels, the
+SRAM clock pins 0.133 ns before the flops). In shift mode the TAP's
+registers are clocked through the test clock mux, behind two delay cells
+that bring them to the mean arrival of the top's other registers; the
+flat shift skew of 0.889 ns spans the TAP and the partitions' latest
+registers (flop spread 0.775 ns in the top, 0.194 ns in the partitions),
+and the flat check sets that mode no limit. The sign-off command holds
+the shift mode's port registers to 1.2 ns of the mean.
 
 6. Supply taps
 ==============
@@ -195,32 +200,32 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 141.07 mW from 1.2 V (run T33).
+run at the typical corner, 139.85 mW from 1.2 V (run T36).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  433.21             18.41        T33
-VDD   south  1359.36            19.84        T33
-VDD   south  2285.51            19.75        T33
-VDD   north  433.21             19.13        T33
-VDD   north  1359.36            20.46        T33
-VDD   north  2285.51            19.97        T33
-VSS   south  493.21             21.70        T33
-VSS   south  1419.36            18.54        T33
-VSS   south  2345.51            17.91        T33
-VSS   north  493.21             25.20        T33
-VSS   north  1419.36            16.45        T33
-VSS   north  2345.51            17.76        T33
+VDD   south  433.21             18.24        T36
+VDD   south  1359.36            19.66        T36
+VDD   south  2285.51            19.58        T36
+VDD   north  433.21             18.96        T36
+VDD   north  1359.36            20.28        T36
+VDD   north  2285.51            19.80        T36
+VSS   south  493.21             21.53        T36
+VSS   south  1419.36            18.39        T36
+VSS   south  2345.51            17.77        T36
+VSS   north  493.21             24.97        T36
+VSS   north  1419.36            16.29        T36
+VSS   north  2345.51            17.59        T36
 ===== ====== ================== ============ ========
 
-Each rail carries 117.6 mA in all. The partitions draw 137.4 mW of the
-141.07 mW, 34.34 mW each (run B12). The activity comes from a simulation
-without cell delays, and glitch power is not included. The supply budgets
-of the specification hold at 1.25 times this power, where the largest tap
-current becomes 31.5 mA.
+Each rail carries 116.5 mA in all. The partitions draw 136.0 mW of the
+139.85 mW, 34.00 mW each in the partition's own run (B13). The activity
+comes from a simulation without cell delays, and glitch power is not
+included. The supply budgets of the specification hold at 1.25 times this
+power, where the largest tap current becomes 31.2 mA.
 
-The static IR drop at the workload power is given below (runs B12 and T33).
+The static IR drop at the workload power is given below (runs B13 and T36).
 The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
 the top and 1% for the partitions. It holds from the taps inward, so drop in
 the chip grid up to the taps belongs to the chip's own budget.
@@ -228,15 +233,16 @@ the chip grid up to the taps belongs to the chip's own budget.
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.612%        0.090%              0.877% (10.5 mV)      B12, T33
-VSS    0.613%        0.088%              0.876% (10.5 mV)      B12, T33
+VDD    0.613%        0.066%              0.848% (10.2 mV)      B13, T36
+VSS    0.594%        0.075%              0.836% (10.0 mV)      B13, T36
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
 against the kit's DC limits at 1.25 times the power, and came to at most
-72.7% of the allowed current (70% of the limit derated to 55%) on runs B12
-and T33, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
-power integrity, section 4).
+72.0% of the allowed current (70% of the limit derated to 55%) on runs B13
+and T36, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+power integrity, section 4, whose tables were last made on runs B12 and
+T33).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
 
@@ -373,25 +379,25 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (runs B12 and T33). Top chain ``4b + c`` runs
+The 20 chains are listed below (runs B13 and T36). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
-top's own flops. A full load of the longest chain takes 1,322 clk cycles,
-52.9 us at 25 MHz. Partition chains 0 and 2 hold 1,321 flops, and 1 and 3
-hold 1,322.
+top's own flops. A full load of the longest chain takes 1,308 clk cycles,
+52.3 us at 25 MHz. Partition chains 0 to 2 hold 1,307 flops, and chain 3
+holds 1,308.
 
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,321, 1,322 B12
-16 to 18     top                                        644 each     T33
-19           top                                        645          T33
+0 to 15      chain ``c`` of partition ``b``             1,307, 1,308 B13
+16 to 18     top                                        644 each     T36
+19           top                                        645          T36
 ============ ========================================== ============ ========
 
-All 23,721 functional flops are on a chain. The 16 spare scan flops, four
+All 23,493 functional flops are on a chain. The 16 spare scan flops, four
 in each partition (section 11), are on none, and their clock and reset
 pins are tied. Walking-one, walking-zero and random patterns were shifted
 through every chain of the final netlists, with ``tdo`` at 0 throughout
-(runs B12 and T33). The shift mode times shift and capture
+(runs B13 and T36, 2,840 shift cycles). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -453,8 +459,8 @@ Both levels carry spare cells for changes in metal alone. Every spare is
 named ``spare_<cluster>_<cell>_<index>``, placed FIXED, and has its inputs
 tied to its cluster's ``sg13g2_tielo``; its output is free. Each cluster
 also holds two ``sg13g2_antennanp`` diodes, tied the same way, since a
-metal-only change cannot add a diode. The spares are given below (runs B12
-and T33, ``make spare-report``).
+metal-only change cannot add a diode. The spares are given below (runs B13
+and T36, ``make spare-report``).
 
 ============================ ==================================== ====================================
 Item                         ``dsb_bank`` (each of four)          ``dsb_top``
@@ -473,20 +479,18 @@ share of the placeable area  0.46 points                          0.32 points
 12. Known limits of this release
 ================================
 
-The partition of release 1.5 passes the sign-off command in every mode
-(run B13). The top (run T34) fails on three items: a missing port buffer
-on ``m_axis_tready``, and one Metal3 spacing miss between the clock trunk
-and ``tck`` that both the router's check and the DRC deck read. Flat
-timing across the hierarchy and the boundary check were
-not run on its layout. The items below are open or not covered.
+Both levels of release 1.5 pass the sign-off command in every mode (runs
+B13 and T36, release run R8), and the project's flat timing, boundary, IR,
+electromigration, trunk, scan and MBIST checks passed on the same layouts.
+The items below are open or not covered.
 
 =============================== ===============================================================
 Item                            State
 =============================== ===============================================================
 partition input model           met: every input is timed behind ``sg13g2_buf_4`` fed 2.5 ns,
                                 and the top drives each switching partition pin through an
-                                ``sg13g2_buf_8`` 2 um outside it (run T33, 524 of 524 pins
-                                within the model, the worst at 0.84 of its limit); a top that
+                                ``sg13g2_buf_8`` 2 um outside it (run T36, 524 of 524 pins
+                                within the model, the worst at 0.77 of its limit); a top that
                                 reuses the partition needs the same repeaters
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
@@ -509,7 +513,7 @@ top placed utilization          70.4% against 66% +- 4, waived up to 71% in the 
 
 Release 1.5 changes when a configuration word takes effect and how an idle
 lane starts its early job, and lays both levels out afresh (release run
-R6). The changes that an integrator sees are given below.
+R8). The changes that an integrator sees are given below.
 
 ============================== =====================================================================
 Item                           Release 1.5

@@ -12,23 +12,26 @@ Release 1.5
 1. Release run
 --------------
 
-Release 1.5 (run R6) was made from a clean clone of ``main`` at commit
-``a4b0beb``, on this machine with the build folder empty. It changes
+Release 1.5 (run R8) was made from a clean clone of ``main`` at commit
+``527e0e1``, on this machine with the build folder empty. It changes
 when a configuration word takes effect and how an idle lane starts its
 early job, and lays both levels out afresh: the partition of run B13 and
-the top of run T34. ``make all handoff THREADS=8`` built both levels and
-the hand-off, whose views were then committed, and ``make signoff
-THREADS=8 SIGNOFF_FLAGS=--record`` ran the whole sign-off of the partition
-and of the top, writing their figures to ``runs/signoff.csv``, and every
-own check on their results. The partition (run B13) passed its whole
-sign-off on 30 checks. The top (run T34) failed on two items, listed in
-``signoff/pending``: the port buffer of ``m_axis_tready`` was removed by a
-repair after placement, and one Metal3 spacing miss lies between the clock
-trunk and ``tck``. ``make signoff`` stopped at the top, so the own checks
-did not run on these layouts, and the ``--release`` runs were not made.
-Release 1.5 is therefore not signed off. A first attempt, from commit
-``674d543``, had failed the top's fault check on its clean utilization run
-(runs/runs.rst, B13a and T34a).
+the top of run T36. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
+built both levels, their views and the hand-off from the committed files,
+ran the whole sign-off of the partition and of the top, writing their
+figures to ``runs/signoff.csv``, and every own check on their results
+(77 minutes). The partition passed its sign-off on 30 checks and the top on
+32, the top's fault check included, and every own check passed, with the
+top's utilization waived (section 4). The ``--release`` runs were not
+made.
+
+Three earlier release runs did not sign the release off. The first
+attempt at R6, from commit ``674d543``, failed the top's fault check on its
+clean utilization run (runs B13a and T34a). R6, from commit ``a4b0beb``,
+signed the partition off (B13), and the top (T34) failed on a missing port
+buffer and on one Metal3 spacing miss. R7, from commit ``4bd964c``, failed
+the top (T35) on the TAP's clock arrival in the shift mode. The top's flow
+was repaired after each (section 2).
 
 2. What changed
 ---------------
@@ -56,40 +59,61 @@ repair at global route removes no buffer (runs/repair_1_5.rst). The case
 ``history_age`` now ends a burst on every slot, which answers a surviving
 mutant (runs/mutants.rst).
 
+The top's flow was repaired where release runs R6 and R7 failed its
+sign-off (runs/repair_1_5.rst, sections 5 and 6):
+
+================================ ============================================ ==================
+Fault                            Repair                                       Run that found it
+================================ ============================================ ==================
+``m_axis_tready`` lost its port  after each setup repair, a port whose net    R6 (T34)
+buffer to the setup repair at    meets logic gets a buffer beside its pin
+global route
+one Metal3 spacing miss between  Metal3 inside the footprint of a cell with   R6 (T34)
+the clock trunk and ``tck`` at   more than one input stays as routed, as pin
+the test clock mux               access
+the TAP's registers 1.66 ns      the balance reads ``clk``'s arrival with the R7 (T35)
+ahead of the mean in shift mode  mux's ``tck`` arc disabled, and two delay
+(port skew, 1.2 ns allowed)      cells go ahead of the mux's ``clk`` input
+================================ ============================================ ==================
+
+
 3. Figures against the targets
 ------------------------------
 
 The figures of release 1.5 are given below against release 1.4's.
 
 ================================== ============================= ============================= =====================
-Figure                             Release 1.4 (R5)              Release 1.5 (R6)              Target
+Figure                             Release 1.4 (R5)              Release 1.5 (R8)              Target
 ================================== ============================= ============================= =====================
-sign-off, partition and top        PASS (30), PASS (32)          PASS (30), FAIL (3 items)     SIGNOFF PASS
-setup slack, partition and top     +0.086, +0.760 ns             +0.114, +0.440 ns (flow)      at least 0
-hold slack, partition and top      +0.062, +0.074 ns             +0.083, +0.074 ns (flow)      at least 0
-flat setup, hold                   +0.085, +0.062 ns             not run                       at least 0
-clock insertion, skew (slow)       3.509, 0.468 ns               not run                       5.1, 0.7 ns
-summed IR drop, VDD                0.877%                        not run                       at most 2%
-supply current (EM)                72.7%                         not run                       at most 100%
+sign-off, partition and top        PASS (30), PASS (32)          PASS (30), PASS (32)          SIGNOFF PASS
+setup slack, partition and top     +0.086, +0.760 ns             +0.114, +0.284 ns             at least 0
+hold slack, partition and top      +0.062, +0.074 ns             +0.083, +0.074 ns             at least 0
+flat setup, hold                   +0.085, +0.062 ns             +0.113, +0.074 ns             at least 0
+clock insertion, skew (slow)       3.509, 0.468 ns               3.480, 0.465 ns               5.1, 0.7 ns
+summed IR drop, VDD                0.877%                        0.848%                        at most 2%
+supply current (EM)                72.7%                         72.0%                         at most 100%
 placed utilization, partition      64.9%                         65.6%                         62% +- 4
 placed utilization, top            69.8%                         70.4%, waived                 66% +- 4
 idle latency, chips 32 apart       27 cycles                     24 cycles                     at most 50
 idle latency, close chips          48 one lane, 56 eight lanes   38 one lane, 44 eight lanes   at most 50
-power, workload at 1.0x            141.07 mW                     34.00 mW a partition
+power, workload at 1.0x            141.07 mW                     139.85 mW
 ================================== ============================= ============================= =====================
 
 4. What is open
 ---------------
 
-- The top's sign-off fails on three items, and the own checks on these
-  layouts did not run (section 1).
 - The top places at 70.4% against 66% +- 4 (70% at most), and the
   utilization check waives it up to 71% for this release. Area recovery
-  after the placement's repair broke setup after routing
-  (runs/repair_1_5.rst, section 4).
+  after the placement's repair broke setup after routing, and a placement
+  without the placer's repair buffers could not be routed
+  (runs/repair_1_5.rst, section 4). The spine is close to full west of
+  1,300 um, and the merge's arbiter path met setup in R8 but missed in
+  trials that changed the layout around the TAP (section 6 there).
+- No ``--release`` run was made on release 1.5.
 - Top mutant 33 and partition mutant 107 survive (runs/mutants.rst).
-- The partition's bench runs take 51 s, over the sign-off
-  command's note of 40 s.
+- The bench runs took 69 s at the top and 75 s at the partition in R8,
+  whose partition run shared the machine with a run of ``make ci``, over
+  the sign-off command's note of 40 s.
 - From earlier releases: no spare flop at the top, the H legs' double rule
   given up at the top's first global route and redrawn by the trunk
   stage, and thin hold margins. Not covered, as before: metal fill and
