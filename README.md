@@ -8,57 +8,55 @@ sends one 8-bit soft symbol per user and symbol to the decoder. It is built in
 IHP SG13G2 at 131.072 MHz as four hardened `dsb_bank` partitions, each with
 two lanes and four two-port SRAMs, under the `dsb_top` level.
 
-![dsb_top layout of release 1.4, run T33](runs/dsb_top_layout.png)
+![dsb_top layout of release 1.5, run T36](runs/dsb_top_layout.png)
 
 The table below holds the targets against the measured results of
-release 1.5, built as release run R6 from a clean clone of commit
-`a4b0beb` with the build folder empty. Release 1.5 changes when a
-configuration word takes effect and how an idle lane starts its early job,
-which brings the idle latency under 50 cycles at every chip spacing, and
-lays both levels out afresh: the partition of run B13 and the top of run
-T34. The partition passed its sign-off, the top did not (Status, below).
+release 1.5, built as release run R8 from a clean clone of commit
+`527e0e1` with the build folder empty: the partition of run B13 and the
+top of run T36. Release 1.5 changes when a configuration word takes effect
+and how an idle lane starts its early job, which brings the idle latency
+under 50 cycles at every chip spacing, and lays both levels out afresh.
+Both levels pass the sign-off command in every mode, and every own check
+passed on the same layouts (Status, below).
 [runs/runs.rst](runs/runs.rst) lists every run, and
 [runs/repair_1_5.rst](runs/repair_1_5.rst) records the repair's bench
-results, area trials and layout changes.
+results, area trials and the top's layout repairs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off command, every mode | SIGNOFF PASS | partition PASS (30 checks); **top FAIL on three items**: `m_axis_tready` meets logic with no port buffer, and one Metal3 spacing miss between the clock trunk and `tck` (both listed in signoff/pending) | R6 |
+| Sign-off command, every mode | SIGNOFF PASS | partition PASS (30 checks), top PASS (32 checks) | R8 |
 | Idle latency | at most 50 cycles | 38 cycles with one lane finishing and 44 with all eight, over every chip spacing down to one a cycle (41 with one lane per bank); 24 with chips 32 cycles apart | testbench, latency and latency_close runs; `make sim-latency` (latency_spacing) |
 | Soft symbol range | -127 .. +127, never -128 | -127 .. +127 on I and Q; no -128 on `m_axis` | testbench, soft_clamp run |
 | Symbols after catch-up bursts | right by the specification, section 2.3, or dropped and counted | every symbol right, every missing window counted and legitimately dropped | testbench, history_burst and history_age runs |
 | BIST result after `rst_n` | done and flags kept | kept for `rst_n` 0 to 15 cycles after the run, clean and with a planted fault | testbench, mbist_reset run and `make sim-mbist-reset` |
-| Setup slack, slow corner | at least 0 ns | partition +0.114 ns, top +0.440 ns by the flow's final report (the sign-off command's slack check passed; its report was not read) | R6 |
-| Hold slack, slow and fast corners | at least 0 ns | partition +0.083 ns, top +0.074 ns by the flow's final report | R6 |
+| Setup slack, slow corner | at least 0 ns | partition +0.114 ns, top +0.284 ns | R8 |
+| Hold slack, slow and fast corners | at least 0 ns | partition +0.083 ns, top +0.074 ns | R8 |
 | Throughput | 128 symbols per period | 128 | testbench, workload run |
-| Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` |
-| Flat setup and hold across the hierarchy | at least 0 ns | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; release 1.4: setup +0.085 ns, hold +0.062 ns | R5, `make physical-checks` |
-| Clock insertion delay, flat | at most 5.1 ns | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; release 1.4: 3.509 ns | R5, `make physical-checks` |
-| Clock skew, flat | at most 0.7 ns | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; release 1.4: 0.468 ns | R5, `make physical-checks` |
-| Partition pins against the partition's input and output model | within the model | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; release 1.4: 524 of 524 pins | R5, `make boundary-check` |
-| Partition views against flat timing | | not run on release 1.5: `make signoff` stopped at the top's failed sign-off | `make compare-views` |
-| Static IR drop per rail at 1.25x peak | at most 2% | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; partition alone 0.075% at 1.0x (sign-off); release 1.4: 0.877% | R5, R6 |
-| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | not run on release 1.5: `make signoff` stopped at the top's failed sign-off; release 1.4: 72.7% | R5, `make physical-checks` |
-| Clock trunks | double width and spacing | not run on release 1.5: `make signoff` stopped at the top's failed sign-off | `make trunk-check` |
-| Placed utilization with halos | 62% +- 4 partition, 66% +- 4 top | 65.6%; **top 70.4%, not met**, waived in the check up to 71% (spares included) | R6, `make check-utilization` |
-| Spare cells | about 400 in the partition, about 100 in the top, at most 0.5 points each | partition 444 cells, 0.46 points; top 115 cells, 0.32 points | R6, `make check-utilization` |
-| Top global route | no overflow | none: no gcell over capacity after the last global route | T34, `groute.usage.rpt` |
-| Instances after synthesis | about 28,000 and 17,000 | 28,450 per partition, 5,692 top | R6 |
-| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1; partition 1357.92 x 1100.00 um | R6 |
-| DRC and LVS | clean, no waiver | clean at both levels | R6 |
-| Power, workload at 1.0x | | partition 34.00 mW; top not read | R6 |
+| Memory BIST | 16 macros pass | 16, on RTL and on the final netlists | testbench, `make mbist-netlist` (R8) |
+| Flat setup and hold across the hierarchy | at least 0 ns | setup +0.113 ns, hold +0.074 ns | R8, `make physical-checks` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.480 ns | R8, `make physical-checks` |
+| Clock skew, flat, func and mbist | at most 0.7 ns | 0.465 ns (shift, not judged: 0.889 ns) | R8, `make physical-checks` |
+| Partition pins against the partition's input and output model | within the model | 524 of 524 pins, the worst at 0.77 of its limit | R8, `make boundary-check` |
+| Partition views against flat timing | | 1,040 pin rows compared at each corner, 4 timed in one model only | R8, `make compare-views` |
+| Static IR drop per rail at 1.25x peak | at most 2% | 0.848% (VDD, top 0.613% and partition 0.066% at 1.0x) | R8, `make physical-checks` |
+| Supply current at 1.25x peak | 70% of the LEF limit derated to 55% | 72.0% of the allowed current | R8, `make physical-checks` |
+| Clock trunks | double width and spacing | every segment of 19 trunk nets | R8, `make trunk-check` |
+| Placed utilization with halos | 62% +- 4 partition, 66% +- 4 top | 65.6%; **top 70.4%, not met**, waived in the check up to 71% (spares included) | R8, `make check-utilization` |
+| Spare cells | about 400 in the partition, about 100 in the top, at most 0.5 points each | partition 444 cells, 0.46 points; top 115 cells, 0.32 points | R8, `make check-utilization` |
+| Top global route | no overflow | none: no gcell over capacity after the last global route | T36, `groute.usage.rpt` |
+| Instances after synthesis | about 28,000 and 17,000 | 28,450 per partition, 5,688 top | R8 |
+| Outline | about 6.6 mm2 at 1.2:1 | 2780.64 x 2347.38 um, 6.53 mm2, 1.18:1; partition 1357.92 x 1100.00 um | R8 |
+| DRC and LVS | clean, no waiver | clean at both levels | R8 |
+| Power, workload at 1.0x | | 139.85 mW, of which 34.00 mW in each partition's own run | R8 |
 
 ## Status
 
-**Release 1.5 is not signed off.** Release run R6, from a clean clone
-of `a4b0beb`, passed the partition's whole sign-off (30 checks), but the
-top's failed on three items: a repair after placement removed the port
-buffer of `m_axis_tready` (electrical), the fault that the partition's flow
-now avoids at global route, and one Metal3 spacing miss lies between the
-clock trunk and `tck` (routing). `make signoff` stopped there, so the own checks
-on these layouts (flat timing, IR sum, EM, trunks, boundary, views, reset,
-scan and MBIST on the final netlists) did not run; only the floorplan and
-utilization checks were run on them. Closed in this round:
+**Release 1.5 is signed off by the sign-off command at both levels**
+(release run R8, from a clean clone of `527e0e1`: partition 30 checks,
+top 32 checks, the top's fault check included), and every own check of
+`make signoff` passed on the same layouts, with the top's utilization
+waived (below). No `--release` run was made on release 1.5. Closed in this
+round:
 
 - The idle latency reached 53 cycles with one lane and 56 to 59 with
   every lane when a window's last chip followed the one before within a
@@ -73,13 +71,34 @@ utilization checks were run on them. Closed in this round:
 - The bench judges every idle case against 50 cycles, and the figure of
   the sign-off goal, `idle_latency_cycles`, is the worst over every case
   of a run.
+- The top's flow was repaired where release runs R6 and R7 failed its
+  sign-off: a port that a setup repair leaves without its buffer gets a
+  new one beside its pin, the trunk's Metal3 access inside the test clock
+  mux stays as routed, and the TAP's registers are balanced on `clk`'s
+  arrival in the shift mode, with two delay cells ahead of the mux
+  ([runs/repair_1_5.rst](runs/repair_1_5.rst), sections 5 and 6).
 
 Open:
 
-- The partition's bench runs take 51 s in the sign-off command's
-  simulator, against its note of 40 s (49 s in release 1.4). The
-  history_age case now ends a burst on each of the 16 slots, and the
-  latency cases hold the close-chip inputs.
+- The top places at 70.4% against 66% +- 4, with the same top RTL
+  and flow that placed 69.8% in release 1.4: with the new partition views
+  its repairs rebuffer more long nets. Area recovery after the placement
+  brought it under 70% but left the merge's arbiter path 0.2 to 2.1 ns
+  short of setup after routing, and a placement without the placer's own
+  repair buffers could not be routed, so the utilization check waives the
+  top up to 71% for this release and prints WAIVED with the figure
+  ([runs/repair_1_5.rst](runs/repair_1_5.rst), section 4). The spine is
+  close to full west of 1,300 um, and the merge's arbiter path, whose
+  cells span 2.1 mm of it, met setup by +0.284 ns in R8 but missed in
+  trials that changed the layout around the TAP (section 6 there). The
+  partition places at 65.6% against 62% +- 4, and fits its fixed outline
+  only with the offset step from an effective offset and a six-bit
+  pass-over compare. Hold margins stay thin (+0.074 ns at the top).
+- The bench runs took 69 s in the sign-off command's simulator at the top
+  and 75 s at the partition in R8, whose partition run shared the machine
+  with a run of `make ci` (51 s in R6), against its note of 40 s. The
+  history_age case ends a burst on each of the 16 slots, and the latency
+  cases hold the close-chip inputs.
 - Top mutant 33 (bit 0 of the latest chip index inverted where the lane
   computes the lead of its early windows) moves early starts by one chip
   and symbols in time, but changes no symbol, and the bench judges symbol
@@ -87,19 +106,6 @@ Open:
   enable of the user state's configuration gate when a lone pending job
   ages out in a quiet cycle) survives as in release 1.4
   ([runs/mutants.rst](runs/mutants.rst)).
-- The top's sign-off fails on `m_axis_tready`'s port buffer and on one
-  Metal3 spacing miss (see above and signoff/pending), and the own checks
-  on release 1.5's layouts are still to run.
-- The top places at 70.4% against 66% +- 4, with the same top RTL
-  and flow that placed 69.8% in release 1.4: with the new partition views
-  its repairs rebuffer more long nets. Area recovery after the placement
-  brought it under 70% but left the merge's arbiter path 0.2 to 2.1 ns
-  short of setup after routing, so the utilization check waives the top up
-  to 71% for this release and prints WAIVED with the figure
-  ([runs/repair_1_5.rst](runs/repair_1_5.rst), section 4). The partition
-  places at 65.6% against 62% +- 4, and fits its fixed outline only with
-  the offset step from an effective offset and a six-bit pass-over
-  compare. Hold margins stay thin.
 - From earlier releases: the top carries no spare flop, since its legal
   placement leaves no gap wide enough along the spine, and the top's first
   global route ends without overflow only after the router lets the two H
@@ -136,13 +142,12 @@ function checks (lock, design, bench, coverage and mutants), then the flow
 at full size through detailed routing at both levels with its own check
 and equivalence with the RTL, the sign-off command's early constraint
 checks, the floorplan and utilization checks, and scan shift and MBIST on
-the final netlists. It took 25 minutes for commit `b4a86bc` (release
-1.4) in a clean clone with an empty home folder on this machine; release
-1.5's commits were not timed so. `make` builds every level from the
-committed files into `build/`, and `make signoff` builds them and runs the
-whole sign-off of the partition, then of the top, then every own check on
-their results (72 minutes in release run R5 of release 1.4; R6 stopped at the top's
-sign-off).
+the final netlists. `.ci/run` took 32 minutes for commit `527e0e1` in a
+clean clone with an empty home folder on this machine, beside release run
+R8. `make` builds every level from the committed files into `build/`, and
+`make signoff` builds them and runs the whole sign-off of the partition,
+then of the top, then every own check on their results (77 minutes in
+release run R8).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the IHP SG13G2 kit in `$PDK_ROOT`. The tools that run synthesis, placement and
