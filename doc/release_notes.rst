@@ -22,8 +22,11 @@ ran the whole sign-off of the partition and of the top, writing their
 figures to ``runs/signoff.csv``, and every own check on their results
 (77 minutes). The partition passed its sign-off on 30 checks and the top on
 32, the top's fault check included, and every own check passed, with the
-top's utilization waived (section 4). The ``--release`` runs were not
-made.
+top's utilization waived (section 4). ``signoff run
+signoff/dsb_bank.toml --release`` and ``signoff run signoff/dsb_top.toml
+--release`` then ran on the same build, each into a folder of its own,
+holding the figures to those just recorded: both passed, the partition on
+31 checks and the top on 33, record included.
 
 Three earlier release runs did not sign the release off. The first
 attempt at R6, from commit ``674d543``, failed the top's fault check on its
@@ -109,7 +112,6 @@ power, workload at 1.0x            141.07 mW                     139.85 mW
   (runs/repair_1_5.rst, section 4). The spine is close to full west of
   1,300 um, and the merge's arbiter path met setup in R8 but missed in
   trials that changed the layout around the TAP (section 6 there).
-- No ``--release`` run was made on release 1.5.
 - Top mutant 33 and partition mutant 107 survive (runs/mutants.rst).
 - The bench runs took 69 s at the top and 75 s at the partition in R8,
   whose partition run shared the machine with a run of ``make ci``, over

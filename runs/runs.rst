@@ -585,6 +585,8 @@ the top on 32 checks, the fault check included: setup +0.284 ns, hold
 0.848%, 72.0% of the allowed supply current, the trunks, 524 partition pins
 within their model, reset, scan shift and MBIST on the final netlists, the
 views against flat timing and the strict antenna deck, the top's
-utilization of 70.4% printed as WAIVED. A run of ``.ci/run`` on the same
-commit in a clean clone with an empty home folder passed in 32 minutes
-beside it.
+utilization of 70.4% printed as WAIVED. The sign-off command's
+``--release`` runs then passed on the same build, the partition on 31
+checks and the top on 33, record included. A run of ``.ci/run`` on the
+same commit in a clean clone with an empty home folder passed in 32
+minutes beside R8.

@@ -55,8 +55,9 @@ results, area trials and the top's layout repairs.
 (release run R8, from a clean clone of `527e0e1`: partition 30 checks,
 top 32 checks, the top's fault check included), and every own check of
 `make signoff` passed on the same layouts, with the top's utilization
-waived (below). No `--release` run was made on release 1.5. Closed in this
-round:
+waived (below). The sign-off command's `--release` runs then passed on the
+same build, each into a folder of its own: partition 31 checks, top 33,
+their records included. Closed in this round:
 
 - The idle latency reached 53 cycles with one lane and 56 to 59 with
   every lane when a window's last chip followed the one before within a
