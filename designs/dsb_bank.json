@@ -57,7 +57,7 @@
       "+test=training,history_age",
       "+test=latency,latency_close",
       "+test=late_chip",
-      "+test=offset_steps",
+      "+test=offset_steps,offset_lead",
       "+test=early_start",
       "+test=config_timing",
       "+test=backpressure,history_burst",

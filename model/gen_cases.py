@@ -1294,6 +1294,142 @@ def case_tap_update():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Two offset steps on consecutive chips, the next window far ahead
+# ----------------------------------------------------------------------------
+
+# Section 3.3 of the specification: a step that passes over a window position
+# leaves the next end index up to 30 chips ahead of its chip, and a step at
+# the next chip then puts it up to 44 chips ahead, more than five bits hold.
+# Each far user takes one lead from 32 to 44 in a lane whose other twelve
+# slots track, and a restart of training written after the steps reaches its
+# far window. The twelve windows of the lane end 47 chips before the far
+# window, so the lane runs out of jobs while the far window lies 33 to 35
+# chips ahead, nearer in five bits than any other window of the lane.
+FAR_LEADS      = tuple(range(32, 45))
+FAR_BUSY_SLOTS = 12
+FAR_SETTLE     = 40
+
+
+def far_offsets(lead, index):
+    """Offsets before, between and after the two steps for one far lead.
+
+    At the chip that completes a window the next end index lies 16 chips
+    ahead once checked, at the chip after it 15. The first step, o1 - o0 (or
+    -o0 for o1 = 0), leaves it under 15 chips ahead, so 16 is added. The
+    second step, at the next chip, adds o2 - o1 (or o2 for o1 = 0). The lead
+    after it is 31 + o2 - o0 when the first step comes at the completing
+    chip, and 30 + o2 - o0 when it comes at the chip after.
+    """
+    on_end = index % 2 == 0
+    rise = lead - (31 if on_end else 30)
+    least = 2 if on_end else 1
+    start = least + index % (16 - rise - least)
+    below = start - least
+    between = below if below and (index // 2) % 2 else 0
+    return on_end, start, between, start + rise
+
+
+class FarUser:
+    def __init__(self, user, busy, lead, index, rng):
+        self.user = user
+        self.lead = lead
+        self.on_end, self.start, self.between, self.final = far_offsets(lead, index)
+        self.step = rng.randrange(5, 12)
+        # chips after the second step's chip: the last one whose write still
+        # reaches the far window, or a few
+        self.delay = lead - 16 if index % 2 else 1 + (index // 2) % 8
+        self.state = "setup"
+        self.first = None
+        self.far_end = None
+        # the far window ends on offset final - 1, modulo 16
+        self.setup = [config_word(self.user, mode=MODE_TRACKING, step=self.step, offset=self.start)]
+        self.setup += [config_word(user, offset=(self.final + 1) % 16) for user in busy]
+
+    def post(self, model, now):
+        """The writes for the chip period after chip now, three at most."""
+        words = self.advance(model, now)
+        return words if isinstance(words, list) else [] if words is None else [words]
+
+    def advance(self, model, now):
+        state = model.users[self.user]
+        if self.state == "setup":
+            words, self.setup = self.setup[:3], self.setup[3:]
+            if not self.setup:
+                self.state = "settle"
+                self.ready = now + FAR_SETTLE
+            return words
+        if self.state == "settle":
+            lead = state.next_end - now
+            if now >= self.ready and lead == (1 if self.on_end else 16):
+                assert state.offset == self.start and state.mode == MODE_TRACKING
+                self.state = "second"
+                self.first = now + 1
+                return config_word(self.user, offset=self.between)
+            return None
+        if self.state == "second":
+            assert now == self.first and 16 <= state.next_end - now <= 30
+            self.state = "far"
+            return config_word(self.user, offset=self.final)
+        if self.state == "far":
+            assert state.next_end - now == self.lead, "lead %d, not %d" % (state.next_end - now, self.lead)
+            self.far_end = state.next_end
+            self.state = "restart"
+        if self.state == "restart":
+            if now == self.first + 1 + self.delay:
+                self.state = "off"
+                return config_word(self.user, mode=MODE_TRAINING)
+            return None
+        if self.state == "off":
+            if now == self.far_end + 1:
+                self.state = "done"
+                return config_word(self.user, mode=MODE_OFF)
+        return None
+
+
+def case_offset_lead(lanes=2):
+    case = Case("offset_lead" if lanes == 2 else "offset_lead_lanes1", lanes=lanes, seed=244 + lanes)
+    rng = case.rng
+    groups = [(lane, bank) for lane in range(lanes) for bank in range(4)]
+    for lane, bank in groups:
+        for slot in range(FAR_BUSY_SLOTS):
+            case.config(user_of(lane, bank, slot), mode=MODE_TRACKING, step=8, offset=0)
+    case.chips(20)
+
+    far_users = []
+    for first in range(0, len(FAR_LEADS), len(groups)):
+        rounds = first // len(groups)
+        batch = [FarUser(user_of(lane, bank, FAR_BUSY_SLOTS + rounds),
+                         [user_of(lane, bank, slot) for slot in range(FAR_BUSY_SLOTS)],
+                         lead, first + index, rng)
+                 for index, ((lane, bank), lead) in enumerate(zip(groups, FAR_LEADS[first:]))]
+        far_users += batch
+
+        def posts():
+            now = case.model.chip_count - 1
+            return [(2 + 3 * index + number, word) for index, far in enumerate(batch)
+                    for number, word in enumerate(far.post(case.model, now))]
+
+        periods = 0
+        while any(far.state != "done" for far in batch):
+            case.slot(post=posts)
+            periods += 1
+            assert periods < 200
+        case.chips(4)
+    case.chips(20)
+    case.counters()
+    case.finish()
+
+    # each far window comes from a restarted training job: fresh taps, pilot flag 1
+    far = {(far.user, far.far_end % 256) for far in far_users}
+    restarted = [fields for fields in map(symbol_fields, (word for _, word in case.expected))
+                 if (fields["user"], fields["end"]) in far]
+    assert sorted(far) == sorted((fields["user"], fields["end"]) for fields in restarted)
+    assert all(fields["pilot"] == 1 and fields["i"] == 0 and fields["q"] == 0 for fields in restarted)
+    assert sorted(far.lead for far in far_users) == list(FAR_LEADS)
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  case_offset_steps, case_early_start, case_config_timing, case_backpressure,
                  case_resets, case_mbist, case_jtag, case_single_lane, case_soft_clamp,
@@ -1302,7 +1438,8 @@ CASE_BUILDERS = [case_workload, case_training, case_latency, case_late_chip,
                  lambda: latency_close(Case("latency_close_lanes1", lanes=1, seed=188)),
                  case_mbist_reset, case_mbist_reset_sweep, case_tap_update, case_slot_reuse, case_history_age,
                  lambda: latency_spacing(Case("latency_spacing", seed=233)),
-                 lambda: latency_spacing(Case("latency_spacing_lanes1", lanes=1, seed=233))]
+                 lambda: latency_spacing(Case("latency_spacing_lanes1", lanes=1, seed=233)),
+                 case_offset_lead, lambda: case_offset_lead(lanes=1)]
 
 
 def main():

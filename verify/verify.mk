@@ -28,7 +28,7 @@ MBIST_FAULT_FLAG := 21
 # Bench cases for sim-tests, in the simulator on the RTL of RTL_DIR
 SIM_TESTS       ?= history_burst latency_close mbist_reset tap_update
 # Cases of one lane per bank beside single_lane
-LANES1_TESTS    := history_burst_lanes1 latency_close_lanes1
+LANES1_TESTS    := history_burst_lanes1 latency_close_lanes1 offset_lead_lanes1
 
 .PHONY: check-reset check-reset-netlist sim-lanes1 sim-latency sim-mbist-fault sim-mbist-reset sim-tests mbist-netlist scan-shift
 
