@@ -125,20 +125,21 @@ module dsb_scheduler
   logic                   stage1_pending;
   logic                   stage1_clk;
   logic [SLOTS-1:0]       settled;
-  logic [SLOTS-1:0][4:0]  window_lead;
+  logic [SLOTS-1:0][5:0]  window_lead;
   logic [SLOTS-1:0][7:0]  head_age;
 
   assign latest_next = history_latest + 8'd1;
 
-  // Early candidates: windows whose values are final, the soonest first. A
-  // next end index lies 1 to 31 chips after the latest chip, so five bits
-  // measure the lead here. The soonest window of the lane is taken even
+  // Early candidates: windows whose values are final, the soonest first. Two
+  // offset steps on consecutive chips can put a next end index up to 44
+  // chips after the latest chip (section 3.3), so six bits measure the lead
+  // here and at the job start. The soonest window of the lane is taken even
   // while its user's previous job is in the lane, and then nothing starts
   // early, so that no window can complete behind an early job.
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_ends
     assign head_age[slot]    = history_latest - queue[slot].head.end_index;
-    assign window_lead[slot] = next_end[slot][4:0] - latest_next[4:0];
-    assign settled[slot]     = shadow_on[slot] & (window_lead[slot] < 5'(CONFIG_LEAD - 1));
+    assign window_lead[slot] = next_end[slot][5:0] - latest_next[5:0];
+    assign settled[slot]     = shadow_on[slot] & (window_lead[slot] < 6'(CONFIG_LEAD - 1));
   end
 
   // Gates over registers with a reset also open while the reset is low,
@@ -165,7 +166,7 @@ module dsb_scheduler
     end else begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         stage1_valid[slot] <= settled[slot];
-        stage1_age[slot]   <= {3'd0, ~window_lead[slot]};
+        stage1_age[slot]   <= {2'd0, ~window_lead[slot]};
       end
       stage1_pending <= 1'b0;
     end
@@ -294,14 +295,14 @@ module dsb_scheduler
   // be the one completing, and its push is suppressed below. Once its last
   // chip has arrived and queued it as the only pending job, the candidate
   // starts from the queue without waiting for the pipeline.
-  logic [4:0] job_lead;
+  logic [5:0] job_lead;
   logic       start_hold;
   logic       early_due;
   logic       early_caught;
 
-  assign job_lead     = job_end[4:0] - latest_next[4:0];
+  assign job_lead     = job_end[5:0] - latest_next[5:0];
   assign start_hold   = clear | (|start_history);
-  assign early_due    = (job_lead < 5'(CONFIG_LEAD - 2)) & shadow_on[job_slot] & ~in_lane[job_slot]
+  assign early_due    = (job_lead < 6'(CONFIG_LEAD - 2)) & shadow_on[job_slot] & ~in_lane[job_slot]
                       & ~(|pending) & ~finished;
   assign early_caught = (job_end == history_latest) & (pending == SLOTS'(1) << job_slot)
                       & ~in_lane[job_slot] & ~finished;

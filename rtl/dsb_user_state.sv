@@ -227,11 +227,13 @@ module dsb_user_state
     // A chip loads the live values into the shadow, and applies an offset
     // step, only while the next window ends CONFIG_LEAD - 1 chips or more
     // after it. Later writes wait in the live registers for the window after.
-    // A stepped end index then lies 0 to 46 chips after the chip, so six
-    // bits decide whether it is too close.
+    // A step that passes over a window position leaves the next end index up
+    // to 30 chips after its chip, and a step at the next chip up to 44, so
+    // six bits measure the checked lead and decide whether a stepped end
+    // index is too close.
     logic       window_clk;
     logic       shadow_clk;
-    logic [4:0] window_lead;
+    logic [5:0] window_lead;
     logic [3:0] step_offset;
     logic       offset_change;
     logic       nibble_up;
@@ -245,8 +247,8 @@ module dsb_user_state
     assign window_complete[slot] = chip_valid & (end_index == chip_index);
 
     assign checked_high = end_index[7:4] + 4'(window_complete[slot]);
-    assign window_lead  = {checked_high[0], end_index[3:0]} - chip_index[4:0];
-    assign values_open  = window_lead >= 5'(CONFIG_LEAD - 1);
+    assign window_lead  = {checked_high[1:0], end_index[3:0]} - chip_index[5:0];
+    assign values_open  = window_lead >= 6'(CONFIG_LEAD - 1);
 
     assign step_offset   = values_open ? live_offset : end_index[3:0] + 4'd1;
     assign offset_change = step_offset != end_index[3:0] + 4'd1;
