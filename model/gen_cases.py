@@ -1301,13 +1301,14 @@ def case_tap_update():
 # Section 3.3 of the specification: a step that passes over a window position
 # leaves the next end index up to 30 chips ahead of its chip, and a step at
 # the next chip then puts it up to 44 chips ahead, more than five bits hold.
-# Each far user takes one lead from 32 to 44 in a lane whose other twelve
-# slots track, and a restart of training written after the steps reaches its
-# far window. The twelve windows of the lane end 47 chips before the far
-# window, so the lane runs out of jobs while the far window lies 33 to 35
-# chips ahead, nearer in five bits than any other window of the lane.
+# Each far user takes one lead from 32 to 44 and a slot of its lane, every
+# slot once, and a restart of training written after the steps reaches its
+# far window. Twelve other users of the lane track, with windows that end 47
+# chips before the far window, so the lane runs out of jobs while the far
+# window lies 33 to 35 chips ahead, nearer in five bits than any other
+# window of the lane.
 FAR_LEADS      = tuple(range(32, 45))
-FAR_BUSY_SLOTS = 12
+FAR_BUSY       = 12
 FAR_SETTLE     = 40
 
 
@@ -1331,8 +1332,8 @@ def far_offsets(lead, index):
 
 
 class FarUser:
-    def __init__(self, user, busy, lead, index, rng):
-        self.user = user
+    def __init__(self, lane, bank, slot, lead, index, rng):
+        self.user = user_of(lane, bank, slot)
         self.lead = lead
         self.on_end, self.start, self.between, self.final = far_offsets(lead, index)
         self.step = rng.randrange(5, 12)
@@ -1342,9 +1343,16 @@ class FarUser:
         self.state = "setup"
         self.first = None
         self.far_end = None
-        # the far window ends on offset final - 1, modulo 16
+        self.symbol = None
+        # the far window ends on offset final - 1, modulo 16, and the slots
+        # beyond the twelve busy ones are off
         self.setup = [config_word(self.user, mode=MODE_TRACKING, step=self.step, offset=self.start)]
-        self.setup += [config_word(user, offset=(self.final + 1) % 16) for user in busy]
+        for number in range(1, 16):
+            other = user_of(lane, bank, (slot + number) % 16)
+            if number <= FAR_BUSY:
+                self.setup.append(config_word(other, mode=MODE_TRACKING, step=8, offset=(self.final + 1) % 16))
+            else:
+                self.setup.append(config_word(other, mode=MODE_OFF))
 
     def post(self, model, now):
         """The writes for the chip period after chip now, three at most."""
@@ -1387,28 +1395,80 @@ class FarUser:
         return None
 
 
+def behind_windows(case, groups):
+    """A window 16 to 31 chips ahead beside a nearer one that starts early.
+
+    User M tracks at offset 15 and user F at offset 0, so that F's windows
+    end one chip after M's, alone in their lane. At the chip that completes
+    F's window, a step of +15 puts F's next window 31 chips ahead, 16 chips
+    behind M's next window on the same chip modulo 16. F takes a lower slot
+    than M, so that F would win a tie in age: M's window must still start
+    early, and its idle latency is measured. F takes every slot from 0 to 14
+    in every lane.
+    """
+    model = case.model
+    for first in range(0, 15, 4):
+        case.emit("measure_clear")
+        pairs = {}
+        words = []
+        for lane, bank in groups:
+            slot = (first + bank) % 15
+            near = user_of(lane, bank, slot + 1)
+            behind = user_of(lane, bank, slot)
+            pairs[behind] = [near, None]
+            for other in range(16):
+                user = user_of(lane, bank, other)
+                if user not in (near, behind):
+                    words.append(config_word(user, mode=MODE_OFF))
+            words.append(config_word(near, mode=MODE_TRACKING, step=8, offset=15))
+            words.append(config_word(behind, mode=MODE_TRACKING, step=8, offset=0))
+        case.spread(words)
+        case.chips(FAR_SETTLE)
+        for near, _ in pairs.values():
+            case.emit("measure_add", near)
+
+        def steps():
+            now = model.chip_count - 1
+            post = []
+            for behind, pair in pairs.items():
+                near, stepped = pair
+                if stepped is None and model.users[behind].next_end == now + 1:
+                    post.append((2 + len(post), config_word(behind, offset=15)))
+                    pair[1] = now + 1
+                elif stepped == now:
+                    assert model.users[behind].next_end == model.users[near].next_end + 16
+                    pair[1] = -1
+            return post
+
+        periods = 0
+        while any(stepped != -1 for _, stepped in pairs.values()):
+            case.slot(post=steps)
+            periods += 1
+            assert periods < 40
+        case.chips(16)
+    case.emit("measure_clear")
+
+
 def case_offset_lead(lanes=2):
     case = Case("offset_lead" if lanes == 2 else "offset_lead_lanes1", lanes=lanes, seed=244 + lanes)
     rng = case.rng
     groups = [(lane, bank) for lane in range(lanes) for bank in range(4)]
-    for lane, bank in groups:
-        for slot in range(FAR_BUSY_SLOTS):
-            case.config(user_of(lane, bank, slot), mode=MODE_TRACKING, step=8, offset=0)
-    case.chips(20)
-
     far_users = []
-    for first in range(0, len(FAR_LEADS), len(groups)):
-        rounds = first // len(groups)
-        batch = [FarUser(user_of(lane, bank, FAR_BUSY_SLOTS + rounds),
-                         [user_of(lane, bank, slot) for slot in range(FAR_BUSY_SLOTS)],
-                         lead, first + index, rng)
-                 for index, ((lane, bank), lead) in enumerate(zip(groups, FAR_LEADS[first:]))]
+    for first in range(0, 16, len(groups)):
+        batch = [FarUser(lane, bank, first + index, FAR_LEADS[(first + index) % len(FAR_LEADS)], first + index, rng)
+                 for index, (lane, bank) in enumerate(groups)]
         far_users += batch
 
         def posts():
             now = case.model.chip_count - 1
-            return [(2 + 3 * index + number, word) for index, far in enumerate(batch)
-                    for number, word in enumerate(far.post(case.model, now))]
+            words = [(2 + 3 * index + number, word) for index, far in enumerate(batch)
+                     for number, word in enumerate(far.post(case.model, now))]
+            # the far window was the chip before, its user's latest symbol
+            for far in batch:
+                if far.state == "done" and far.symbol is None:
+                    far.symbol = next(symbol_fields(word) for _, word in reversed(case.expected)
+                                      if symbol_fields(word)["user"] == far.user)
+            return words
 
         periods = 0
         while any(far.state != "done" for far in batch):
@@ -1417,16 +1477,16 @@ def case_offset_lead(lanes=2):
             assert periods < 200
         case.chips(4)
     case.chips(20)
+    behind_windows(case, groups)
     case.counters()
     case.finish()
 
     # each far window comes from a restarted training job: fresh taps, pilot flag 1
-    far = {(far.user, far.far_end % 256) for far in far_users}
-    restarted = [fields for fields in map(symbol_fields, (word for _, word in case.expected))
-                 if (fields["user"], fields["end"]) in far]
-    assert sorted(far) == sorted((fields["user"], fields["end"]) for fields in restarted)
-    assert all(fields["pilot"] == 1 and fields["i"] == 0 and fields["q"] == 0 for fields in restarted)
-    assert sorted(far.lead for far in far_users) == list(FAR_LEADS)
+    for far in far_users:
+        fields = far.symbol
+        assert fields["end"] == far.far_end % 256, "user %d has no symbol for window %d" % (far.user, far.far_end)
+        assert fields["pilot"] == 1 and fields["i"] == 0 and fields["q"] == 0
+    assert sorted({far.lead for far in far_users}) == list(FAR_LEADS)
     return case
 
 

@@ -214,3 +214,44 @@ cycles. Every symbol kept its value, every measured latency stayed within
 against the latency limit and the pacing of jobs that end on one chip, so
 no case catches the mutant. Judging each symbol's time would need a timing
 model of the lanes, which the bench does not hold.
+
+Survivors of release 1.6
+========================
+
+Release 1.6 measures the leads of the scheduler and of the user state in
+six bits, so both levels draw their mutants anew. The partition's draw on
+the repaired RTL, with ``offset_lead`` in its first form (every far user in
+slots 12 to 15), left three survivors, of which one was new:
+
+======== ============================================ ====================== ==========================================
+Mutant   Change                                       Answer                 First error on the mutated copy
+======== ============================================ ====================== ==========================================
+0        bit 4 of ``window_lead`` stuck at 0 in the   ``offset_lead`` now    idle latency 53 cycles for the window
+         scheduler, bank 0 lane 0 slot 11             places a window 16 to  beside it, against 50
+                                                      31 chips ahead beside
+                                                      a nearer one, with the
+                                                      far user in every slot
+14       scan-out gate ``test_mode`` stuck at 1       equivalent, as above
+108      ``gap_set[7]`` stuck at 0 in the enable of   not caught, the same
+         the user state's configuration clock gate,   mutant as 107 of
+         bank 0 lane 0                                release 1.5 above
+======== ============================================ ====================== ==========================================
+
+Mutant 0 reads a lead of 16 to 31 chips as 0 to 15, so a window that far
+ahead becomes an early candidate. The early start's own lead is not
+mutated, so that window never starts early, but while it is the soonest
+candidate no other window of the lane starts early either. The case's
+second part puts user F's next window 16 chips behind user M's, on the
+same chip modulo 16, by a step of +15 at the chip that completes F's
+window. F takes the lower slot, so that it wins a tie in age, and every
+slot from 0 to 14 takes F's place in every lane. A copy of the RTL with the
+bit stuck at 0 in slot 11 of both lanes' schedulers failed ``offset_lead``
+and ``offset_lead_lanes1`` in the simulator, each with an idle latency of
+53 cycles, and the RTL passed both with 24. With the case in this form the
+partition's draw left survivors 14 and 108 alone.
+
+The top level's draw left two survivors, 18 and 19, the skid buffer's
+spare entry and the scan-out gate, equivalent as above. Release 1.5's
+mutant 33 is not in this draw. A copy of the RTL with its inversion in
+every lane passed ``offset_lead`` with every symbol in time, so the bench
+still does not catch it.
