@@ -175,8 +175,10 @@ write of the offset is applied there as a signed step ``new - old`` (-15 to
 +15) to the next end index. If the stepped end index then lies less than 15
 chips ahead of ``c'``, 16 is added to it, which passes over one window
 position, and the user's first job for a later window then uses zero for
-``e``. A write of the offset that the user already has is no step. No
-window is skipped silently and no window is started twice, and a step never
+``e``. A step that passes over a window position leaves the next end
+index up to 30 chips ahead of ``c'``, and a step at the next chip can then
+put it up to 44 chips ahead of that chip. A write of the offset that the
+user already has is no step. No window is skipped silently and no window is started twice, and a step never
 leaves the next end index in the past. As the next end index is 15 after
 reset and after a BIST run, and a step never brings it closer than 15
 chips, every window ends at chip 15 or later and its chips have all been
@@ -704,4 +706,7 @@ Release Change
         chip 15, so none is skipped for that reason (sections 3.3 and 3.5).
         The idle latency is at most 44 cycles over every chip spacing
         (section 3.8).
+1.6     The lead of the next end index after two offset steps on
+        consecutive chips, up to 44 chips, is stated (section 3.3). The
+        behaviour is unchanged.
 ======= ======================================================================
