@@ -246,8 +246,9 @@ same chip modulo 16, by a step of +15 at the chip that completes F's
 window. F takes the lower slot, so that it wins a tie in age, and every
 slot from 0 to 14 takes F's place in every lane. A copy of the RTL with the
 bit stuck at 0 in slot 11 of both lanes' schedulers failed ``offset_lead``
-and ``offset_lead_lanes1`` in the simulator, each with an idle latency of
-53 cycles, and the RTL passed both with 24. With the case in this form the
+and ``offset_lead_lanes1`` in the simulator, with idle latencies of 52 and
+53 cycles in its two lanes and 53 in its one lane, and the RTL passed them
+with at most 24 and 20 cycles. With the case in this form the
 partition's draw left survivors 14 and 108 alone.
 
 The top level's draw left two survivors, 18 and 19, the skid buffer's
