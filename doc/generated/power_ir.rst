@@ -2,13 +2,13 @@
 
 The static drop of each rail at each level and their sum are given below, at peak power and at 1.25 times it.
 
-==== ======== === ======== ========= =============================== ============= =========
-Rail Level    Run Drop (%) Drop (mV) Worst at (um)                   At 1.25 x (%) Limit (%)
-==== ======== === ======== ========= =============================== ============= =========
-VDD  dsb_bank B13 0.066    0.79      clkbuf_0__00608_ (484.1, 645.9) 0.082         1.00
-VDD  dsb_top  T36 0.613    7.35      _04527_ (1382.9, 1171.4)        0.766         1.00
-VDD  sum          0.679    8.14                                      0.848         2.00
-VSS  dsb_bank B13 0.075    0.90      _25878_ (201.7, 967.9)          0.094         1.00
-VSS  dsb_top  T36 0.594    7.12      _04689_ (1397.3, 1175.9)        0.742         1.00
-VSS  sum          0.669    8.02                                      0.836         2.00
-==== ======== === ======== ========= =============================== ============= =========
+==== ======== === ======== ========= ========================================================= ============= =========
+Rail Level    Run Drop (%) Drop (mV) Worst at (um)                                             At 1.25 x (%) Limit (%)
+==== ======== === ======== ========= ========================================================= ============= =========
+VDD  dsb_bank B14 0.118    1.42      _27621_ (382.2, 283.2)                                    0.148         1.00
+VDD  dsb_top  T37 0.614    7.37      clk_tap (1435.9, 1172.3)                                  0.768         1.00
+VDD  sum          0.732    8.79                                                                0.916         2.00
+VSS  dsb_bank B14 0.106    1.27      g_lane[1].u_lane.u_update.tap_q[4]$_DFF_P_ (719.9, 158.5) 0.133         1.00
+VSS  dsb_top  T37 0.611    7.33      _03927_ (1388.1, 1175.9)                                  0.763         1.00
+VSS  sum          0.717    8.60                                                                0.896         2.00
+==== ======== === ======== ========= ========================================================= ============= =========
