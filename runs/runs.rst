@@ -129,6 +129,10 @@ T36c   none      dsb_top  routing,           +0.284     0        +0.074    0    
                           clocks
 B13    527e0e1   dsb_bank SIGNOFF PASS       +0.114     0        +0.083    0          0     1.49       below
 T36    527e0e1   dsb_top  SIGNOFF PASS       +0.284     0        +0.074    0          0     6.53       below, repair_1_5.rst
+B14    71516d7   dsb_bank SIGNOFF FAIL,      not read   not read not read  not read   n/r   1.49       below, repair_1_6.rst
+                          rebuilt; stopped
+B14    4507557   dsb_bank SIGNOFF PASS       +0.020     0        +0.083    0          0     1.49       below, repair_1_6.rst
+T37    4507557   dsb_top  SIGNOFF PASS       +0.777     0        +0.079    0          0     6.53       below, repair_1_6.rst
 ====== ========= ======== ================== ========== ======== ========= ========== ===== ========== ================================
 
 In T1 the DRC step was not reached (n/r). Overflow counts gcell edges left
@@ -590,3 +594,32 @@ utilization of 70.4% printed as WAIVED. The sign-off command's
 checks and the top on 33, record included. A run of ``.ci/run`` on the
 same commit in a clean clone with an empty home folder passed in 32
 minutes beside R8.
+
+Release run R9, from a clean clone of commit ``71516d7`` (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``), built both levels of release 1.6 and
+their views, and failed the partition's rebuilt check: the committed
+hand-off views of both levels were still those of release 1.5. It was
+stopped during the partition's sign-off, after the lock, design, size,
+placement, antenna, structure, crossings, grid, equiv and lvs checks had
+passed. The views were written again by ``make handoff`` from that build
+and committed.
+
+Runs B14 and T37 make up release 1.6, built in release run R10 from a clean
+clone of commit ``4507557`` with the build folder empty (``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record``, 64 minutes, beside a run of
+``.ci/run``). The partition passed its sign-off on 30 checks: setup +0.020
+ns, on the read of a lane's tap SRAM into its capture register, hold +0.083
+ns, 34.40 mW, 28,680 cells after synthesis. The top passed on 32 checks,
+the fault check included: setup +0.777 ns, hold +0.079 ns, 141.38 mW,
+5,734 cells after synthesis. Every own check of ``make signoff`` passed on
+the same layouts: flat setup +0.018 ns and hold +0.079 ns, clock insertion
+3.677 ns and skew 0.403 ns, summed IR drop 0.916%, 72.8% of the allowed
+supply current, the trunks, 524 partition pins within their model (the
+worst at 0.86 of its limit), reset, scan shift and MBIST on the final
+netlists, the views against flat timing, the strict antenna deck and the
+spares. The top placed at 69.6%, within 66% +- 4, and the partition at
+65.9%. The sign-off command's ``--release`` runs then passed on the same
+build, the partition on 31 checks and the top on 33, record included. A
+run of ``.ci/run`` on the same commit in a clean clone with an empty home
+folder passed in 26 minutes beside R10.
+
