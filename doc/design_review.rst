@@ -139,7 +139,8 @@ commit ``09eed0c`` and again in release run R5, which laid both levels out
 afresh from the repaired RTL and signed them off. Release 1.5 reworks F5
 and F6 with the configuration rule and the early start of specification
 sections 3.3 and 3.6, where F10 was found, and release runs R6 to R8
-ran their bench items again.
+ran their bench items again. F11 was found in release 1.5 and repaired in
+release 1.6, whose release run R10 ran every bench item again.
 
 ==== =============================================== ======== =============================================== ======================================== ==============
 ID   Failing case                                    Severity Fix                                             Covered by                               Status
@@ -156,7 +157,7 @@ F3   rst_n within three TCK periods of the end of a  high     Done and fail flag
      copies it.                                               trst_n on clk                                   after the run, clean and with a fault    failed
 F4   rst_n clears the COUNTERS hold register while   medium   The snapshot handshake and hold register on     bench run mbist_reset: a snapshot read   passed (R5)
      the TAP reads it as ready.                               the same trst_n reset                           again after rst_n
-F5   Chip E one cycle after chip E - 1 leaves taps   high     A window's values are final from chip E - 15    bench runs latency_close and             passed (R8);
+F5   Chip E one cycle after chip E - 1 leaves taps   high     A window's values are final from chip E - 15    bench runs latency_close and             passed (R10);
      0 to 29 behind it: 53 cycles with one lane and           (configuration words reach windows that end 16  latency_spacing (make sim-latency):      release 1.4
      56 to 59 with every lane.                                chips later), and the idle lane starts its      every lane and slot, spacings 1 to 31,   failed
                                                               soonest final window from chip E - 14 on,       both phases, bursts, one lane and every
@@ -174,7 +175,12 @@ F8   The repairs' logic does not fit the partition's medium   The arrival-cycle 
 F9   trst_n enters clk at its new synchronizer with  low      Bounded by one TCK period                       the sign-off command's constrained       passed (R5);
      a port budget on tck.                                                                                    check, which failed with a false path    failed with a
                                                                                                                                                        false path
-F10  An early job started in the cycle after its    medium   No early start in the cycle after a job ends,   bench run latency_close, which gave      passed (R8)
+F10  An early job started in the cycle after its     medium   No early start in the cycle after a job ends,   bench run latency_close, which gave      passed (R10)
      user's previous job ended takes the error and            and no start from the queue at once while the   unknown symbols without the guard
      last window from before that end.                        user's previous job is in the lane
+F11  Two offset steps on consecutive chips put a     high     The scheduler's early candidates and early      bench runs offset_lead and               passed (R10);
+     next window 32 to 44 chips ahead, which five             start, and the user state's load of written     offset_lead_lanes1: far windows of every release 1.5
+     bits read as near: it starts early at once on            values, measure the lead of a next end index    lead from 32 to 44 chips, a restart      failed
+     the values of the moment and holds its lane.             in six bits                                     written after the steps, twelve other
+                                                                                                              users of the lane, both configurations
 ==== =============================================== ======== =============================================== ======================================== ==============

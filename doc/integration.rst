@@ -18,12 +18,12 @@ supply taps on the north and south edges. The ports and their functions are
 given in the Bluethroat-DSB interface, section 1.
 
 Figures taken from the build results carry the name of the run that made
-them: the partition of run B13 and the top of run T36, which make up
-release 1.5 (Bluethroat-DSB release notes, release run R8). Figures still
-labelled B12 or T33 were read on the runs of release 1.4 and were not read
-again for release 1.5. Section 13 gives what release 1.5 changes for the
-chip. The views that ``make``
-builds from the repository for release 1.5 are listed below.
+them: the partition of run B14 and the top of run T37, which make up
+release 1.6 (Bluethroat-DSB release notes, release run R10). Figures still
+labelled with an earlier run were read on that run and were not read
+again for release 1.6. Section 13 gives what releases 1.5 and 1.6 change
+for the chip. The views that ``make`` builds from the repository for
+release 1.6 are listed below.
 
 ======================= ====================================================== ===============================
 View                    File                                                   Content
@@ -156,39 +156,40 @@ spine and through an H to the clock pin of each partition, at double width
 and double spacing. The top's own registers hang off the trunk through leaf
 trees. ``tck`` enters at the south edge and is asynchronous to ``clk``.
 
-The figures below were read on run T36. Sign-off times the top with the
+The figures below were read on run T37. Sign-off times the top with the
 partitions as macros, and its mean arrival is the reference of the port
 budgets. Port skew is the largest distance of a port register's clock
 arrival from that mean. The flat figures come from the project's own timing
-of both levels' netlists and parasitics together (runs B13 and T36), over
+of both levels' netlists and parasitics together (runs B14 and T37), over
 every register and SRAM clock pin. The flat check ran at the slow and fast
 corners only.
 
 ========================================== ========= ============ ============ ========== ========
 Figure (ns)                                Slow      Typical      Fast         Limit      Run
 ========================================== ========= ============ ============ ========== ========
-mean clk arrival, port registers           3.019     1.938        1.339                   T36
-clk port skew                              0.115     0.076        0.043        0.5        T36
-mean tck arrival, TAP registers            1.646     1.046        0.703                   T36
-tck port skew                              0.451     0.286        0.190        1.5        T36
-clk port skew, shift                       0.544     0.373        0.260        1.2        T36
-latest clk arrival, flat, func and mbist   3.480     not measured 1.622        5.1        T36
-clk skew, flat, func and mbist             0.465     not measured 0.284        0.7        T36
-latest clk arrival, flat, shift            3.480     not measured 1.622        not judged T36
-clk skew, flat, shift                      0.889     not measured 0.494        not judged T36
+mean clk arrival, port registers           3.255     2.081        1.428                   T37
+clk port skew                              0.124     0.090        0.061        0.5        T37
+mean tck arrival, TAP registers            1.754     1.125        0.758                   T37
+tck port skew                              0.432     0.273        0.181        1.5        T37
+clk port skew, shift                       0.327     0.191        0.135        1.2        T37
+latest clk arrival, flat, func and mbist   3.677     not measured 1.615        5.1        T37
+clk skew, flat, func and mbist             0.403     not measured 0.179        0.7        T37
+latest clk arrival, flat, shift            3.764     not measured 1.645        not judged T37
+clk skew, flat, shift                      0.614     not measured 0.274        not judged T37
 ========================================== ========= ============ ============ ========== ========
 
-The clock transition at the registers is at most 109.99 ps at the typical
-corner (limit 150 ps, run T36). The flat skew in func and mbist was read
-as 0.465 ns at the slow corner; its split into the specification's budgets
+The clock transition at the registers is at most 77.15 ps at the typical
+corner (limit 150 ps, run T37). The flat skew in func and mbist was read
+as 0.403 ns at the slow corner; its split into the specification's budgets
 (section 9) was last read on run T33 (0.468 ns: flop spread 0.297 ns in
 the top and 0.177 ns in the partitions, -0.227 ns between the levels, the
 SRAM clock pins 0.133 ns before the flops). In shift mode the TAP's
 registers are clocked through the test clock mux, behind two delay cells
 that bring them to the mean arrival of the top's other registers; the
-flat shift skew of 0.889 ns spans the TAP and the partitions' latest
-registers (flop spread 0.775 ns in the top, 0.194 ns in the partitions),
-and the flat check sets that mode no limit. The sign-off command holds
+flat shift skew of 0.614 ns spans the TAP and the partitions' latest
+registers (its split was read on run T36, at 0.889 ns: flop spread 0.775 ns
+in the top, 0.194 ns in the partitions), and the flat check sets that mode
+no limit. The sign-off command holds
 the shift mode's port registers to 1.2 ns of the mean.
 
 6. Supply taps
@@ -200,32 +201,32 @@ of the die width, VDD west of VSS. The package or the chip grid must feed
 all twelve. The tap currents below were read from the sign-off IR analysis,
 which feeds each rail at the six points of the sign-off configuration, one
 inside each tap. The analysis ran at the power of the testbench's workload
-run at the typical corner, 139.85 mW from 1.2 V (run T36).
+run at the typical corner, 141.38 mW from 1.2 V (run T37).
 
 ===== ====== ================== ============ ========
 Rail  Edge   Tap centre x (um)  Current (mA) Run
 ===== ====== ================== ============ ========
-VDD   south  433.21             18.24        T36
-VDD   south  1359.36            19.66        T36
-VDD   south  2285.51            19.58        T36
-VDD   north  433.21             18.96        T36
-VDD   north  1359.36            20.28        T36
-VDD   north  2285.51            19.80        T36
-VSS   south  493.21             21.53        T36
-VSS   south  1419.36            18.39        T36
-VSS   south  2345.51            17.77        T36
-VSS   north  493.21             24.97        T36
-VSS   north  1419.36            16.29        T36
-VSS   north  2345.51            17.59        T36
+VDD   south  433.21             18.45        T37
+VDD   south  1359.36            19.88        T37
+VDD   south  2285.51            19.80        T37
+VDD   north  433.21             19.17        T37
+VDD   north  1359.36            20.50        T37
+VDD   north  2285.51            20.01        T37
+VSS   south  493.21             21.75        T37
+VSS   south  1419.36            18.59        T37
+VSS   south  2345.51            17.96        T37
+VSS   north  493.21             25.25        T37
+VSS   north  1419.36            16.48        T37
+VSS   north  2345.51            17.80        T37
 ===== ====== ================== ============ ========
 
-Each rail carries 116.5 mA in all. The partitions draw 136.0 mW of the
-139.85 mW, 34.00 mW each in the partition's own run (B13). The activity
+Each rail carries 117.8 mA in all. The partitions draw 137.6 mW of the
+141.38 mW, 34.40 mW each in the partition's own run (B14). The activity
 comes from a simulation without cell delays, and glitch power is not
 included. The supply budgets of the specification hold at 1.25 times this
-power, where the largest tap current becomes 31.2 mA.
+power, where the largest tap current becomes 31.6 mA.
 
-The static IR drop at the workload power is given below (runs B13 and T36).
+The static IR drop at the workload power is given below (runs B14 and T37).
 The limit is 2% of 1.2 V per rail at 1.25 times the power, shared as 1% for
 the top and 1% for the partitions. It holds from the taps inward, so drop in
 the chip grid up to the taps belongs to the chip's own budget.
@@ -233,16 +234,15 @@ the chip grid up to the taps belongs to the chip's own budget.
 ====== ============= =================== ===================== ========
 Rail   Top at 1.0x   Partition at 1.0x   Sum at 1.25x          Run
 ====== ============= =================== ===================== ========
-VDD    0.613%        0.066%              0.848% (10.2 mV)      B13, T36
-VSS    0.594%        0.075%              0.836% (10.0 mV)      B13, T36
+VDD    0.614%        0.118%              0.916% (11.0 mV)      B14, T37
+VSS    0.611%        0.106%              0.896% (10.8 mV)      B14, T37
 ====== ============= =================== ===================== ========
 
 The currents in the supply wires and vias of both levels were checked
 against the kit's DC limits at 1.25 times the power, and came to at most
-72.0% of the allowed current (70% of the limit derated to 55%) on runs B13
-and T36, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
-power integrity, section 4, whose tables were last made on runs B12 and
-T33).
+72.8% of the allowed current (70% of the limit derated to 55%) on runs B14
+and T37, on a partition's VSS supply pin as the top loads it (Bluethroat-DSB
+power integrity, section 4, whose tables were made on the same runs).
 ``make -f doc/doc.mk tap-currents`` prints the tap currents of the last
 sign-off run.
 
@@ -379,7 +379,7 @@ Pin                     Setting
 stream pins             ignored, outputs carry no symbols
 ======================= =======================================================
 
-The 20 chains are listed below (runs B13 and T36). Top chain ``4b + c`` runs
+The 20 chains are listed below (runs B14 and T37). Top chain ``4b + c`` runs
 through chain ``c`` of partition ``b``, and chains 16 to 19 through the
 top's own flops. A full load of the longest chain takes 1,308 clk cycles,
 52.3 us at 25 MHz. Partition chains 0 to 2 hold 1,307 flops, and chain 3
@@ -388,16 +388,16 @@ holds 1,308.
 ============ ========================================== ============ ========
 Top chains   Flops                                      Length       Run
 ============ ========================================== ============ ========
-0 to 15      chain ``c`` of partition ``b``             1,307, 1,308 B13
-16 to 18     top                                        644 each     T36
-19           top                                        645          T36
+0 to 15      chain ``c`` of partition ``b``             1,307, 1,308 B14
+16 to 18     top                                        644 each     T37
+19           top                                        645          T37
 ============ ========================================== ============ ========
 
 All 23,493 functional flops are on a chain. The 16 spare scan flops, four
 in each partition (section 11), are on none, and their clock and reset
 pins are tied. Walking-one, walking-zero and random patterns were shifted
 through every chain of the final netlists, with ``tdo`` at 0 throughout
-(runs B13 and T36, 2,840 shift cycles). The shift mode times shift and capture
+(runs B14 and T37, 2,840 shift cycles). The shift mode times shift and capture
 at 25 MHz, and capture at full clock rate is not timed. No ATPG patterns
 have been made, and the fault coverage is not yet measured.
 
@@ -459,8 +459,8 @@ Both levels carry spare cells for changes in metal alone. Every spare is
 named ``spare_<cluster>_<cell>_<index>``, placed FIXED, and has its inputs
 tied to its cluster's ``sg13g2_tielo``; its output is free. Each cluster
 also holds two ``sg13g2_antennanp`` diodes, tied the same way, since a
-metal-only change cannot add a diode. The spares are given below (runs B13
-and T36, ``make spare-report``).
+metal-only change cannot add a diode. The spares are given below (runs B14
+and T37, ``make spare-report``).
 
 ============================ ==================================== ====================================
 Item                         ``dsb_bank`` (each of four)          ``dsb_top``
@@ -479,8 +479,8 @@ share of the placeable area  0.46 points                          0.32 points
 12. Known limits of this release
 ================================
 
-Both levels of release 1.5 pass the sign-off command in every mode (runs
-B13 and T36, release run R8), and the project's flat timing, boundary, IR,
+Both levels of release 1.6 pass the sign-off command in every mode (runs
+B14 and T37, release run R10), and the project's flat timing, boundary, IR,
 electromigration, trunk, scan and MBIST checks passed on the same layouts.
 The items below are open or not covered.
 
@@ -489,8 +489,8 @@ Item                            State
 =============================== ===============================================================
 partition input model           met: every input is timed behind ``sg13g2_buf_4`` fed 2.5 ns,
                                 and the top drives each switching partition pin through an
-                                ``sg13g2_buf_8`` 2 um outside it (run T36, 524 of 524 pins
-                                within the model, the worst at 0.77 of its limit); a top that
+                                ``sg13g2_buf_8`` 2 um outside it (run T37, 524 of 524 pins
+                                within the model, the worst at 0.86 of its limit); a top that
                                 reuses the partition needs the same repeaters
 metal fill and density          not inserted and not checked (section 8)
 whole-layout DRC and LVS        not run, each level was checked with black boxes (section 8)
@@ -504,19 +504,24 @@ SDC                             ``constraints/dsb_top.sdc`` takes the reference 
 IDCODE                          the manufacturer field is 0 (section 10.1)
 spare flops at the top          none: the top's legal placement leaves no gap for a scan flop
                                 along the spine (section 11)
-top placed utilization          70.4% against 66% +- 4, waived up to 71% in the project's
-                                utilization check for release 1.5
+top placed utilization          69.6% against 66% +- 4, 0.4 points under its bound (run T37)
+top pin places                  the pin placer places the top's pins within their edge ranges
+                                at each layout, so they move with the netlist: 79 of the 119
+                                signal pins, the output stream and the test pins, have other
+                                places than in release 1.5 (section 3)
 =============================== ===============================================================
 
-13. Release 1.5
-===============
+13. Releases 1.5 and 1.6
+========================
 
 Release 1.5 changes when a configuration word takes effect and how an idle
-lane starts its early job, and lays both levels out afresh (release run
-R8). The changes that an integrator sees are given below.
+lane starts its early job. Release 1.6 repairs the early start of a window
+that two offset steps on consecutive chips put more than 31 chips ahead,
+and lays both levels out afresh (release run R10). The changes that an
+integrator sees are given below.
 
 ============================== =====================================================================
-Item                           Release 1.5
+Item                           Change
 ============================== =====================================================================
 configuration timing           a word accepted after chip ``c`` takes effect from the user's window
                                that ends at ``c + 16`` or later, where release 1.4 took ``c + 2``,
@@ -527,9 +532,19 @@ offset steps                   a step waits while the next window's values are f
                                window position, as before with two chips
 idle latency                   at most 38 cycles with one lane finishing and 44 with eight, over
                                every chip spacing down to one a cycle (specification, section 3.8)
+two offset steps in a row      release 1.6: a next window up to 44 chips ahead, which two steps
+                               on consecutive chips can give, starts early only from chip
+                               ``E - 14`` on, with the values that section 3.3 gives it; in
+                               release 1.5 it could start at once on earlier values, hold its
+                               lane and make the lane's other windows late or dropped
+top pins                       release 1.6: 79 of the 119 signal pins, the output stream on the
+                               east edge and the test pins on the south edge, lie at other places
+                               within their ranges (section 3); the ports and ranges are unchanged
+partition views                release 1.6: the partition's timing models and pin antenna data
+                               are those of run B14
 ============================== =====================================================================
 
-The ports, pins, outline, supply taps, routing layers, clock entry, reset
+The ports, outline, supply taps, routing layers, clock entry, reset
 sequence and test access otherwise stay as sections 2 to 10 give them. The
 hand-off views are committed under ``views/`` and held to the rebuilt ones
 by the sign-off command. The scripts, patch and sign-off configurations of

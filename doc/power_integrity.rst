@@ -47,8 +47,8 @@ the power within 1%.
 
 .. include:: generated/power_workload.rst
 
-The top's figure counts each partition at the 34.00 mW of its own run (B13),
-so the top's own cells draw 3.85 mW (run T36). Every figure below is taken at 1.25 times this
+The top's figure counts each partition at the 34.40 mW of its own run (B14),
+so the top's own cells draw 3.79 mW (run T37). Every figure below is taken at 1.25 times this
 power, which covers the supply of 1.32 V at the fast corner (about 10% more
 switching current). The cells' leakage, 0.009 mW per partition here, grows
 about fivefold at 125 C for a flip-flop of the cell library and remains
@@ -60,8 +60,8 @@ are fully booked only from the first window end (chip 15) to the last chip
 (chip 143), which is (144 - 15) x 32 = 4,128 cycles or 78% of the run. If all
 the power followed the lanes, their steady state would draw up to 1.28 times
 the average, which the factor of 1.25 does not quite cover. At that power the
-worst share of section 4 would become 73.7% and the summed drop of section 6
-would become 0.87% (runs B13 and T36), so every limit would still hold. A power figure over the
+worst share of section 4 would become 74.5% and the summed drop of section 6
+would become 0.94% (runs B14 and T37), so every limit would still hold. A power figure over the
 booked cycles alone has not been made.
 
 3. Current limits
@@ -114,17 +114,17 @@ the worst tap (section 5) against the width of its pin. The rows "dsb_bank
 pin" are the partitions' TopMetal1 stripes as the top's solver loads them.
 That solver draws each partition's current at the nodes of its pin shapes,
 including the stripe ends, so these rows put more current on the stripes than
-the partition's own grid does. The worst of them, 72.0% at the north end of a
-VSS stripe of ``u_bank2`` beside the north VSS tap (run T36), is the worst
-figure of the block. The partition's own bound on its stripes is 26.8%
-(run B13).
+the partition's own grid does. The worst of them, 72.8% at the north end of a
+VSS stripe of ``u_bank2`` beside the north VSS tap (run T37), is the worst
+figure of the block. The partition's own bound on its stripes is 27.6%
+(run B14).
 
 .. include:: generated/power_em_dsb_top.rst
 
 The segments that join a cell's supply pin to its rail carry one cell's
-current, which the tables leave out: at most 0.0458 mA at 1.25 times peak
-power (run B13; 0.0407 mA in run T36). This is 39.7% of the allowed current
-of a single contact (0.1155 mA) and 33.0% of that of the narrowest Metal1
+current, which the tables leave out: at most 0.0601 mA at 1.25 times peak
+power (run T37; 0.0458 mA in run B14). This is 52.0% of the allowed current
+of a single contact (0.1155 mA) and 43.4% of that of the narrowest Metal1
 line (0.385 x 0.36 mA), so the cells' own metal is within its limits. Every
 share in both tables is below 100%.
 
@@ -134,8 +134,8 @@ share in both tables is below 100%.
 The current of each tap is the current that leaves the solver's source box
 at the tap, and the six taps of each rail add up to the rail's current of
 section 2. The chip's grid must deliver these currents at every tap, up to
-31.21 mA on one tap and 145.68 mA per rail at 1.25 times peak power (run
-T36).
+31.56 mA on one tap and 147.29 mA per rail at 1.25 times peak power (run
+T37).
 
 .. include:: generated/power_taps.rst
 

@@ -1,10 +1,96 @@
 .. ===========================================================================
-.. release_notes.rst -- Bluethroat-DSB releases 1.5 to 1.0
+.. release_notes.rst -- Bluethroat-DSB releases 1.6 to 1.0
 .. ===========================================================================
 
 ===============================
 Bluethroat-DSB release notes
 ===============================
+
+Release 1.6
+===========
+
+1. Release run
+--------------
+
+Release 1.6 (run R10) was made from a clean clone of ``main`` at commit
+``4507557``, on this machine with the build folder empty. It repairs the
+early start of a window that two offset steps on consecutive chips put
+more than 31 chips ahead, and lays both levels out afresh: the partition of
+run B14 and the top of run T37. ``make signoff THREADS=8
+SIGNOFF_FLAGS=--record`` built both levels, their views and the hand-off
+from the committed files, ran the whole sign-off of the partition and of
+the top, writing their figures to ``runs/signoff.csv``, and every own check
+on their results (64 minutes). The partition passed its sign-off on 30
+checks and the top on 32, the top's fault check included, and every own
+check passed. ``signoff run signoff/dsb_bank.toml --release`` and
+``signoff run signoff/dsb_top.toml --release`` then ran on the same build,
+each into a folder of its own: both passed, the partition on 31 checks and
+the top on 33, record included.
+
+The release run before it, R9 from commit ``71516d7``, failed the
+partition's rebuilt check, because the committed hand-off views were still
+those of release 1.5. The views were written again from its build.
+
+2. What changed
+---------------
+
+================================ ============================================ ======================
+Defect                           Repair                                       Bench case
+================================ ============================================ ======================
+a next window 32 to 44 chips     the scheduler's early candidates and early   ``offset_lead``,
+ahead, after two offset steps    start, and the user state's load of          ``offset_lead_lanes1``
+on consecutive chips, read as    written values, measure the lead of a next
+near: it started early at once   end index in six bits (specification,
+on the values of the moment,     sections 3.3 and 3.6)
+lost later writes and held its
+lane, whose other windows were
+late or dropped
+================================ ============================================ ======================
+
+Both cases fail on release 1.5's RTL, with 781 and 808 errors and 110
+dropped windows each, and pass on release 1.6 (runs/repair_1_6.rst,
+section 2). Specification section 3.3 now states the lead of up to 44
+chips that two steps can leave; the behaviour it gives is unchanged. An
+integrator sees new partition views and other places of 79 of the top's
+119 signal pins within their edge ranges (integration notes, section 13).
+
+3. Figures against the targets
+------------------------------
+
+================================== ============================= ============================= =====================
+Figure                             Release 1.5 (R8)              Release 1.6 (R10)             Target
+================================== ============================= ============================= =====================
+sign-off, partition and top        PASS (30), PASS (32)          PASS (30), PASS (32)          SIGNOFF PASS
+setup slack, partition and top     +0.114, +0.284 ns             +0.020, +0.777 ns             at least 0
+hold slack, partition and top      +0.083, +0.074 ns             +0.083, +0.079 ns             at least 0
+flat setup, hold                   +0.113, +0.074 ns             +0.018, +0.079 ns             at least 0
+clock insertion, skew (slow)       3.480, 0.465 ns               3.677, 0.403 ns               5.1, 0.7 ns
+summed IR drop, VDD                0.848%                        0.916%                        at most 2%
+supply current (EM)                72.0%                         72.8%                         at most 100%
+placed utilization, partition      65.6%                         65.9%                         62% +- 4
+placed utilization, top            70.4%, waived                 69.6%                         66% +- 4
+idle latency, chips 32 apart       24 cycles                     24 cycles                     at most 50
+idle latency, close chips          38 one lane, 44 eight lanes   38 one lane, 44 eight lanes   at most 50
+power, workload at 1.0x            139.85 mW                     141.38 mW
+================================== ============================= ============================= =====================
+
+4. What is open
+---------------
+
+- Setup margins are thin: +0.020 ns at the partition, on the read of a
+  lane's tap SRAM into its capture register, and +0.018 ns flat; hold is
+  +0.079 ns at the top.
+- The top's pins are placed by the pin placer at each layout and move with
+  its netlist.
+- Partition mutant 108 (107 in release 1.5) survives, and release 1.5's
+  top mutant 33 is not in the new draw and is still not caught by the
+  bench (runs/mutants.rst).
+- The bench runs took 65 s at the partition and 57 s at the top in R10,
+  which shared the machine with a run of ``.ci/run``, over the sign-off
+  command's note of 40 s.
+- From earlier releases: no spare flop at the top, the H legs' double rule
+  given up at the top's first global route and redrawn by the trunk stage,
+  metal fill, ATPG and the merged layout's DRC and LVS not covered.
 
 Release 1.5
 ===========
