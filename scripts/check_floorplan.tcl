@@ -35,13 +35,9 @@ set targets(dsb_bank) {
     clk                   0.5     0.05
   }
 }
-# The top's placed utilization is waived up to 71% for release 1.5: with
-# that release's partition views its repairs place 70.4%, and recovering
-# the area broke setup after routing (runs/repair_1_5.rst, section 4)
 set targets(dsb_top) {
   utilization     0.66
   tolerance       0.04
-  waived_up_to    0.71
   macro_halo      10.0
   top_layer       TopMetal1
   expected_macros 4
