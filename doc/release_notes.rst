@@ -53,6 +53,9 @@ section 2). Specification section 3.3 now states the lead of up to 44
 chips that two steps can leave; the behaviour it gives is unchanged. An
 integrator sees new partition views and other places of 79 of the top's
 119 signal pins within their edge ranges (integration notes, section 13).
+The top places at 69.6%, within 66% +- 4, and the utilization check no
+longer waives it up to 71%: run again on R10's layouts after that change,
+the check and the top's fault check both passed.
 
 3. Figures against the targets
 ------------------------------
